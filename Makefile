@@ -1,0 +1,108 @@
+# Rize-VSCH build
+
+BUILD := build/flow
+export FLOW_HOME ?= /opt/orfs/flow
+
+include flow/platform.mk
+include tools/tools.mk
+
+.PHONY: all synth-part floorplan-part scan-part pdn-part place-part views-part \
+  synth-top floorplan-top scan-top pdn-top place-top flow-part flow-top FORCE
+.DELETE_ON_ERROR:
+.PRECIOUS: $(BUILD)/%.inputs $(BUILD)/%.odb $(BUILD)/%.v
+.SECONDEXPANSION:
+
+all: place-part place-top
+
+# RTL lists come from the design descriptions
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
+PART_RTL ?= $(call design_files,vsch_part)
+TOP_RTL ?= $(call design_files,vsch_top)
+
+# Stage targets by level
+synth-part: $(BUILD)/vsch_part/1_synth.v
+floorplan-part: $(BUILD)/vsch_part/2_floorplan.odb
+scan-part: $(BUILD)/vsch_part/3_scan.odb
+pdn-part: $(BUILD)/vsch_part/4_pdn.odb
+place-part: $(BUILD)/vsch_part/5_place.odb
+views-part: $(BUILD)/vsch_part/views/vsch_part.lef
+flow-part: place-part views-part
+synth-top: $(BUILD)/vsch_top/1_synth.v
+floorplan-top: $(BUILD)/vsch_top/2_floorplan.odb
+scan-top: $(BUILD)/vsch_top/3_scan.odb
+pdn-top: $(BUILD)/vsch_top/4_pdn.odb
+place-top: $(BUILD)/vsch_top/5_place.odb
+flow-top: place-top
+
+# The partition's views, which the top reads as a hardened block
+PART_VIEWS := $(BUILD)/vsch_part/views/vsch_part.lef $(BUILD)/vsch_part/views/vsch_part_ss.lib
+
+# Inputs of each stage; a stage runs again when their content changes
+FLOW_COMMON := flow/platform.mk tools/tools.mk flow/read.tcl
+vsch_part_synth_inputs := $(PART_RTL) constraints/vsch_part.sdc tools/synth.tcl $(FLOW_COMMON)
+vsch_top_synth_inputs := $(TOP_RTL) constraints/vsch_top.sdc tools/synth.tcl $(FLOW_COMMON) \
+  $(BUILD)/vsch_part/views/vsch_part_ss.lib
+level_inputs = $(FLOW_COMMON) flow/$(1).tcl constraints/$(1).sdc
+vsch_part_floorplan_inputs := $(BUILD)/vsch_part/1_synth.v flow/floorplan.tcl flow/floorplan_vsch_part.tcl \
+  $(call level_inputs,vsch_part)
+vsch_top_floorplan_inputs := $(BUILD)/vsch_top/1_synth.v flow/floorplan.tcl flow/floorplan_vsch_top.tcl \
+  $(call level_inputs,vsch_top) $(PART_VIEWS)
+vsch_part_scan_inputs := $(BUILD)/vsch_part/2_floorplan.odb flow/scan_swap.tcl $(call level_inputs,vsch_part)
+vsch_top_scan_inputs := $(BUILD)/vsch_top/2_floorplan.odb flow/scan_swap.tcl $(call level_inputs,vsch_top)
+vsch_part_pdn_inputs := $(BUILD)/vsch_part/3_scan.odb flow/pdn.tcl flow/pdn_vsch_part.tcl $(call level_inputs,vsch_part)
+vsch_top_pdn_inputs := $(BUILD)/vsch_top/3_scan.odb flow/pdn.tcl flow/pdn_vsch_top.tcl $(call level_inputs,vsch_top)
+vsch_part_place_inputs := $(BUILD)/vsch_part/4_pdn.odb flow/place.tcl $(call level_inputs,vsch_part)
+vsch_top_place_inputs := $(BUILD)/vsch_top/4_pdn.odb flow/place.tcl $(call level_inputs,vsch_top)
+vsch_part_views_inputs := $(BUILD)/vsch_part/5_place.odb flow/views.tcl $(call level_inputs,vsch_part)
+
+# Write a stage's input digest, touching it only when the digest changes
+$(BUILD)/%.inputs: $$($$(subst /,_,$$*)_inputs) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+
+# Environment of the layout stages
+layout_env = FLOW_LEVEL=$(1) FLOW_TOP=$(1) FLOW_RESULTS=$(BUILD)/$(1) SIGNOFF_MODE=func \
+  FLOW_NETLIST=$(BUILD)/$(1)/1_synth.v FLOW_SDC=constraints/$(1).sdc \
+  FLOW_BLOCK_LEFS="$(if $(filter vsch_top,$(1)),$(BUILD)/vsch_part/views/vsch_part.lef)" \
+  FLOW_BLOCK_LIBS="$(if $(filter vsch_top,$(1)),$(BUILD)/vsch_part/views/vsch_part_ss.lib)"
+
+# Synthesis
+$(BUILD)/vsch_part/1_synth.v: $(BUILD)/vsch_part/synth.inputs
+	$(call synthesize,vsch_part,$(PART_RTL),constraints/vsch_part.sdc,,,$@,$(BUILD)/vsch_part/synth)
+
+# The partition stays an instance at the top, timed by its placed view
+$(BUILD)/vsch_top/1_synth.v: $(BUILD)/vsch_top/synth.inputs
+	$(call synthesize,vsch_top,$(TOP_RTL),constraints/vsch_top.sdc,vsch_part,$(BUILD)/vsch_part/views/vsch_part_ss.lib,$@,$(BUILD)/vsch_top/synth)
+
+# Layout stages
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.inputs
+	$(call layout_env,$*) $(call layout_stage,flow/floorplan.tcl,$(BUILD)/$*/2_floorplan.log)
+	@grep -E '^(floorplan|macros|pins):' $(BUILD)/$*/2_floorplan.log
+
+$(BUILD)/%/3_scan.odb: $(BUILD)/%/scan.inputs
+	$(call layout_env,$*) $(call layout_stage,flow/scan_swap.tcl,$(BUILD)/$*/3_scan.log)
+	@grep -E '^scan:' $(BUILD)/$*/3_scan.log
+
+$(BUILD)/%/4_pdn.odb: $(BUILD)/%/pdn.inputs
+	$(call layout_env,$*) $(call layout_stage,flow/pdn.tcl,$(BUILD)/$*/4_pdn.log)
+
+$(BUILD)/%/5_place.odb: $(BUILD)/%/place.inputs
+	$(call layout_env,$*) $(call layout_stage,flow/place.tcl,$(BUILD)/$*/5_place.log)
+	@grep -E '^(worst slack|tns|Design area)' $(BUILD)/$*/5_place.log
+
+$(BUILD)/vsch_part/views/vsch_part.lef $(BUILD)/vsch_part/views/vsch_part_ss.lib &: $(BUILD)/vsch_part/views.inputs
+	@mkdir -p $(BUILD)/vsch_part/views
+	$(call layout_env,vsch_part) FLOW_NO_DRIVERS=1 $(call layout_stage,flow/views.tcl,$(BUILD)/vsch_part/views/views.log)
+
+
+# Equivalence of each level's synthesized netlist with its RTL; the checker
+# wants real paths, so the build link is resolved
+.PHONY: equiv-part equiv-top
+equiv-part: $(BUILD)/vsch_part/1_synth.v
+	$(call equivalence,vsch_part,$(abspath $(PART_RTL)),,$(realpath $<),$(realpath $(BUILD))/vsch_part/equiv,core_clk,$(realpath $(BUILD))/vsch_part/synth/stages)
+
+equiv-top: $(BUILD)/vsch_top/1_synth.v
+	$(call equivalence,vsch_top,$(abspath $(TOP_RTL)),vsch_part,$(realpath $<),$(realpath $(BUILD))/vsch_top/equiv,core_clk fab_clk,$(realpath $(BUILD))/vsch_top/synth/stages)
+
+FORCE:

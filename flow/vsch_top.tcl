@@ -1,0 +1,48 @@
+# Top settings
+
+# Floorplan: the south strip, the partition row and the north band
+set partition_master vsch_part
+set partition_count 8
+set partition_channel 6.048
+set strip_rows 24
+set band_rows 104
+set end_margin 2.16
+set core_margin 1.08
+set site_width 0.054
+set row_height 0.27
+set macro_halo 1.08
+# rows in the channels are too short for taps, so they are dropped
+set row_min_width 14.0
+
+# Pins: lookup ports above their partition, links below, the rest on the west edge
+set north_layer M5
+set south_layer M5
+set west_layer M4
+set west_patterns {core_clk fab_clk core_rst_n fab_rst_n ahb_* scan_* test_mode}
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Power grid
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 5.4
+set m8_width 1.6
+set m8_pitch 6.0
+set m9_width 1.6
+set m9_pitch 6.0
+# via arrays at the default pitch break the V6 and V8 spacing rules
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
+
+# Placement
+set place_density 0.60
