@@ -11,7 +11,7 @@ set row_height 0.27
 # Macros
 set key_master fakeram_256x128
 set context_master fakeram_256x64
-set west_vault_pattern {*vault0*}
+set west_vault_pattern {u_vault_w.*}
 set node_channel 15.0
 set macro_halo 2.16
 set row_min_width 0.0

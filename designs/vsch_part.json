@@ -1,0 +1,92 @@
+{
+  "top": "vsch_part",
+  "files": [
+    "rtl/lib/vsch_sync.sv",
+    "rtl/lib/vsch_reset_sync.sv",
+    "rtl/lib/vsch_clock_gate.sv",
+    "rtl/lib/vsch_sram_256x128.sv",
+    "rtl/lib/vsch_sram_256x64.sv",
+    "rtl/part/vsch_vault_pkg.sv",
+    "rtl/part/vsch_find_first.sv",
+    "rtl/part/vsch_lookup_demux.sv",
+    "rtl/part/vsch_memory_bist.sv",
+    "rtl/part/vsch_part.sv",
+    "rtl/part/vsch_part_reset.sv",
+    "rtl/part/vsch_register_slice.sv",
+    "rtl/part/vsch_result_merge.sv",
+    "rtl/part/vsch_sched.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tb_vsch",
+    "files": [
+      "rtl/lib/vsch_sync.sv",
+      "rtl/lib/vsch_reset_sync.sv",
+      "rtl/lib/vsch_clock_gate.sv",
+      "rtl/lib/vsch_sram_256x128.sv",
+      "rtl/lib/vsch_sram_256x64.sv",
+      "rtl/part/vsch_vault_pkg.sv",
+      "rtl/part/vsch_find_first.sv",
+      "rtl/part/vsch_lookup_demux.sv",
+      "rtl/part/vsch_memory_bist.sv",
+      "rtl/part/vsch_part.sv",
+      "rtl/part/vsch_part_reset.sv",
+      "rtl/part/vsch_register_slice.sv",
+      "rtl/part/vsch_result_merge.sv",
+      "rtl/part/vsch_sched.sv",
+      "rtl/top/vsch_ahb_slave.sv",
+      "rtl/top/vsch_band_arbiter.sv",
+      "rtl/top/vsch_band_fifo.sv",
+      "rtl/top/vsch_bridge_core.sv",
+      "rtl/top/vsch_ctrl.sv",
+      "rtl/top/vsch_ingress.sv",
+      "rtl/top/vsch_reg_bus.sv",
+      "rtl/top/vsch_regs.sv",
+      "rtl/top/vsch_reset_ctrl.sv",
+      "tb/tb_vsch_pkg.sv",
+      "tb/tb_vsch_port.sv",
+      "tb/tb_vsch_vault.sv",
+      "tb/tb_vsch.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/lookup.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/vsch_part.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_node_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

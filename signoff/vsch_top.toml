@@ -1,0 +1,30 @@
+# Rize-VSCH top sign-off configuration
+include = "signoff/vsch_top.limits.toml"
+design = "designs/vsch_top.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vsch_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vsch_top.sdc"]
+
+[files]
+synth = "build/flow/vsch_top/1_synth.v"
+def = "build/flow/vsch_top/5_place.def"
+
+# SRAMs inside the partitions
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# The hardened partition, from its placed views until it is routed
+[[macro]]
+name = "vsch_part"
+lef = "build/flow/vsch_part/views/vsch_part.lef"
+lib = { slow = "build/flow/vsch_part/views/vsch_part_ss.lib" }
