@@ -1,0 +1,641 @@
+Rize-VSCH specification
+=======================
+
+Rize-VSCH schedules forwarding-table lookups onto 16 stacked-DRAM vaults.
+Eight lookup ports enter at the top, which steers each lookup to the
+partition that owns its vault. A partition holds two vault engines. Each
+engine keeps the key and context of its lookups in two SRAMs, indexed by
+link tag, issues node reads to its vault under link credits, and walks
+hash buckets or tree-bitmap trie nodes as the 32-byte nodes return. A
+finished lookup leaves as a 48-bit result through the top's return
+network. The registers sit behind an AHB-Lite port on the fabric clock.
+
+The block is built in two levels. The partition ``vsch_part`` is hardened
+once and placed eight times (``u_part0`` to ``u_part7``). The top
+``vsch_top`` holds the steering and return networks, the register block,
+reset and test control, and the eight partition instances. Ports, formats,
+registers and ordering rules are given in *Rize-VSCH interface*. This
+document gives the structure, the timing that the architecture fixes, the
+floorplan, clocking, power grid and test plan, and the derivations of
+their sizes. Figures marked "estimate" rest on hand sums or on the kit's
+typical-only SRAM views, and are replaced by run figures as runs are made.
+
+Data flow
+---------
+
+A lookup enters on ``lk<p>_req`` and is registered in the ingress of port
+p, above partition p. The ingress computes the hash bucket (CRC-32 of the
+key under the descriptor's seed) or takes the first trie stride, and forms
+the destination vault and the first node index. The steering network
+carries the lookup along the band to the stop above the destination
+partition, which passes it to the vault's input buffer. The vault engine
+allocates a tag, writes the key and the context into its SRAMs, and puts
+the first node read into its pending FIFO, from which it enters the queue.
+The scheduler issues the oldest queued read whose bank is free, when it
+holds a link credit. The node returns as two flits. The response pipeline
+reads the key and context by tag, evaluates the node, and either queues
+the follow-on read or ends the lookup. A result leaves the partition
+against a result credit for its port, travels the return network to the
+port's 16-entry result buffer, and leaves on ``lk<p>_res``. Releasing the
+buffer entry returns the credit to the partition.
+
+Top units
+~~~~~~~~~
+
+======================  =====================================================
+unit                    content
+======================  =====================================================
+lookup ingress (8)      request register, descriptor copy, CRC-32 or first
+                        stride, destination vault and first node, allowance
+                        counters per vault
+steering network        one registered elastic lane per direction; a stop
+                        above each partition merges the west lane, the east
+                        lane and the local ingress with round-robin
+                        priority; two-entry buffers per hop
+return network          the same structure for results, ending in each
+                        port's 16-entry result buffer; result credit pulses
+                        back to the partitions
+register block          AHB-Lite slave on ``fab_clk``, four-phase bridge
+                        into ``core_clk``, core registers, shadow
+                        descriptors, descriptor bus, register bus to the
+                        partitions
+reset and test control  reset synchronizers, pipelined reset tree,
+                        ``test_mode`` bypass, ``cg_test``
+======================  =====================================================
+
+The ingress units sit along the band, so each needs the eight active
+descriptors next to it. Carrying the 496 bits of the active set along the
+whole band does not fit the band's tracks (see `Band and strip wiring`_),
+so each ingress keeps its own copy. A commit sends the eight descriptors
+one per cycle down a pipelined descriptor bus (valid, index, 62 bits).
+Each ingress holds ``lk<p>_req_ready`` low for the eight cycles in which
+the beats pass it, so every lookup sees one whole set.
+
+Partition units
+~~~~~~~~~~~~~~~
+
+The partition has a west and an east vault engine and a shared centre.
+
+=====================  ======================================================
+unit                   content
+=====================  ======================================================
+admission              input buffer per vault, tag allocation from a 256-bit
+                       free map, initial key and context write
+queue and scheduler    ``QUEUE_DEPTH`` entries of node index, tag and valid;
+                       age matrix; 16 bank timers; credit counter; issue
+                       register
+response pipeline      flit capture with a 256-bit outstanding map and the
+                       flit order check; key and context read; node logic;
+                       follow-on or result decision; context write-back
+                       through a write buffer with read bypass
+pending FIFO and park  16 entries of (tag, node) per vault for new lookups
+                       and for follow-ons that find the queue full; the
+                       context SRAM as overflow, replayed when there is room
+result merge           both vaults into one ``prs`` port; result credit
+                       counters per port
+register slice         status counters, bank time and result limit copies
+memory BIST            March C- over the four SRAMs (2,560 cycles a macro),
+                       started by register once the partition has drained
+=====================  ======================================================
+
+``QUEUE_DEPTH`` is 28, with 12 to 40 accepted. It is the only parameter
+that changes the size of the design.
+
+Memories
+~~~~~~~~
+
+==========  =====================================  ===========================
+memory      macro (one per vault)                  word
+==========  =====================================  ===========================
+key store   ``fakeram_256x128``, 16.72 x 84.0 um   hash: the whole key; trie:
+                                                   lookup ID and
+                                                   ``key[111:0]``
+context     ``fakeram_256x64``, 16.72 x 42.0 um    port, state, key offset,
+                                                   node index, best match or
+                                                   lookup ID, spare
+==========  =====================================  ===========================
+
+Every macro is single-port, with read data 218 ps after the clock in its
+typical-only view. A vault receives at most one node every two cycles,
+because a node is two flits and the link carries one flit a cycle. The
+read for a node takes one of those two cycles, and writes (initial writes
+and context write-back) take the other. A lookup that ends on its node
+writes no context back. Each SRAM, clock gate and synchronizer stands
+behind a wrapper.
+
+Timing fixed by the architecture
+--------------------------------
+
+The core clock is 952 ps at SS, 0.63 V, 100 C, with 30 ps setup and 8 ps
+hold uncertainty, 5% derate on cells and nets and 10% on the SRAMs. The
+estimates below take about 80 ps for a flop's clock-to-output, about 30 ps
+a logic level and about 40 ps of setup, read from the kit's SS tables for
+LVT cells at light load.
+
+Scheduler loop
+~~~~~~~~~~~~~~
+
+Per vault, selecting the oldest ready entry and marking its bank busy
+completes in one cycle, so that the scheduler can issue in back-to-back
+cycles. The bank busy bits and the credit-available bit are registers, so
+the loop starts at a flop.
+
+=======================  ==========================================  ==========
+step                     logic                                       estimate
+=======================  ==========================================  ==========
+busy and credit bits     registers                                   80 ps
+entry ready              bank select from 16 busy bits, with valid   100 ps
+                         and credit (3 levels)
+oldest ready entry       age matrix, a 27-input AND per entry        130 ps
+                         (4 levels)
+grant fan-out            buffering to the bank, age and entry loads  60 ps
+bank mark                28-input OR per bank, timer load            150 ps
+                         (5 levels)
+setup and uncertainty                                                70 ps
+total, with 5% derate                                                615 ps
+=======================  ==========================================  ==========
+
+The estimate leaves about 330 ps of the period. At 40 entries the age and
+mark steps grow by about one level each.
+
+Response path
+~~~~~~~~~~~~~
+
+From the cycle in which a node's first flit is at the partition port
+(cycle 0), the follow-on read of that lookup can be selected by the
+scheduler in cycle 6, when the queue has room. The right column is the
+longest path of the stage (estimate).
+
+=====  ============  =================================================  ======
+cycle  stage         work                                               path
+=====  ============  =================================================  ======
+0      capture       first flit registered at the pin with valid,       budget
+                     last, tag and error
+1      check, read   tag checked in the outstanding map and for flit    300 ps
+                     order; key and context SRAMs addressed by tag;
+                     write buffer compared; second flit registered
+2      data          SRAM data (218 ps plus 10%) with write buffer      380 ps
+                     bypass, registered with both flits
+3      node logic 1  hash: 128-bit compare; trie: chunk at the key      600 ps
+                     offset, longest internal prefix, popcount masks
+4      node logic 2  popcounts and adds for child node and result       600 ps
+                     index; follow-on, result or error decision
+5      queue write   follow-on into a free queue entry or the pending   400 ps
+                     FIFO; result to the merge; context to the write
+                     buffer
+6      eligible      the follow-on takes part in selection, and is
+                     issued on ``vl<v>_req`` in cycle 7
+=====  ============  =================================================  ======
+
+The SRAMs are read in cycle 1, so while nodes stream every other cycle is
+a read slot and the cycles between are left for writes. A read of a tag
+whose context is still in the write buffer takes the buffered data.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers, with a
+minimum delay of zero. Every port path is registered at the first or last
+flop inside the pin. The top's budgets are the specification's limits.
+"Inside" is the period less the delay and the setup uncertainty. The
+driver is ``BUFx2_ASAP7_75t_R`` and the load 5 fF.
+
+==========================  ==========  ==================  ========
+top ports                   clock       input, output       inside
+==========================  ==========  ==================  ========
+``lk<p>_*``                 core_clk    430 ps              492 ps
+``vl<v>_*``                 core_clk    475 ps              447 ps
+``ahb_*``                   fab_clk     800 ps              1,140 ps
+other ports, functional     own clock   50% of the period
+every port, shift mode      10 ns       2.0 ns
+==========================  ==========  ==================  ========
+
+The partition's budgets follow from the top's. Its link pins face the
+top's south pins across the strip, so the partition gets the top's link
+budget plus the crossing (an 8 um wire and at most one buffer, 25 ps,
+estimate). Its north pins face registers in the band, so the partition
+gets what the band register and its wire leave. From a stop register to a
+partition pin the band needs about 80 ps of clock-to-output and 70 ps for
+up to 100 um of buffered wire, 150 ps (estimate). Into a stop register,
+``prq_ready`` passes the wire, the stop's merge select (about 200 ps) and
+40 ps of setup, 310 ps (estimate). The rest is shared so that each side
+keeps margin.
+
+=============================================  =======  =======  ===========================
+partition ports                                input    output   reason
+=============================================  =======  =======  ===========================
+``vl0_*``, ``vl1_*``                           500 ps   500 ps   top's 475 ps plus strip
+``prq_*``, ``prs_*``, ``rb_*``, ``part_id``    350 ps   450 ps   band needs 150 ps in and
+                                                                 310 ps out
+``core_rst_n``                                 350 ps            from a reset tree register
+``scan_in``, ``scan_out``, shift mode          3.0 ns   3.0 ns   top's 2.0 ns plus up to
+                                                                 1,200 um of scan line
+``scan_en``, ``test_mode``, functional mode    50%               as at the top
+=============================================  =======  =======  ===========================
+
+Inside the partition this leaves 572 ps from a band input to its register
+and 472 ps from a register to a band output, against about 150 ps needed.
+A buffered scan line across the whole length takes about 0.8 ns
+(estimate).
+
+Floorplan
+---------
+
+The outline is a strip with its long edges facing the lookup engines
+(north) and the memory-link controllers (south). From north to south it
+holds the band, the partition row and the south strip.
+
+=============  ==========================  ===================================
+region         size (estimate)             content
+=============  ==========================  ===================================
+band           30 um x full length         lookup pins, ingress, stops, result
+                                           buffers, register and descriptor
+                                           buses, the west end
+partition row  eight of 143 x 107 um,      vault engines
+               channels of 7 um
+south strip    8 um x full length          scan lines to the west edge, link
+                                           wires across to the partitions
+west end       in the band, above          AHB-Lite slave, bridge, register
+               partition 0                 block, reset and test control
+=============  ==========================  ===================================
+
+Port ``lk<p>`` lies above partition p, and the two links of partition p
+lie below it. The sizes are fixed at RTL freeze from the trial synthesis
+with scan. The trial synthesis gives the cell and flop counts of each
+level that replace the estimates below (to be added with the run).
+
+Partition area
+~~~~~~~~~~~~~~
+
+Utilization is cell and macro area over the partition's core, 62% at most.
+The hand sums give 8,000 scan flops (``SDFHx1``, 1.35 x 0.27 um,
+0.3645 um2) and 26,000 other cells at about 0.09 um2 (estimates).
+
+====================  ====================  ========
+item                  arithmetic            um2
+====================  ====================  ========
+scan flops            8,000 x 0.3645        2,916
+other cells           26,000 x 0.09         2,340
+key SRAMs             2 x 16.72 x 84.0      2,809
+context SRAMs         2 x 16.72 x 42.0      1,404
+total                                       9,469
+core at 62%           9,469 / 0.62          15,273
+====================  ====================  ========
+
+A core of 143 x 107 um (15,301 um2) gives 61.9%. Each further 1,000 flops
+adds 365 um2 of cells and 588 um2 of core, which is 5.5 um of width at
+107 um height and 44 um on the row. Area is recovered in the RTL before
+the outline grows.
+
+Outline
+~~~~~~~
+
+=========  ===================  ==================
+dimension  arithmetic           value (estimate)
+=========  ===================  ==================
+length     8 x 143 + 7 x 7      1,193 um
+height     30 + 107 + 8         145 um
+aspect     1,193 / 145          8.2 : 1
+area       1,193 x 145          172,985 um2
+=========  ===================  ==================
+
+Channels are 4 to 10 um wide. They carry the top's vertical wires between
+band and strip, and power straps. The outline at RTL freeze, from the
+trial synthesis, replaces these figures (to be added with the run).
+
+Inside a partition the west vault mirrors the east one. The key SRAM
+stands at the partition's outer edge with its pins (on its M4 west edge)
+facing inward. The context SRAM faces it across a channel of about 15 um
+that holds the node logic. The queue and scheduler lie inward of the
+context SRAM, over the vault's link pins. The centre column holds
+admission, the result merge, the register slice and BIST, under the north
+pins.
+
+Band and strip wiring
+~~~~~~~~~~~~~~~~~~~~~
+
+Partitions route on M1 to M6 and the top on M1 to M7, and M8 and M9 carry
+power only. Over a partition the top has only M7, which is vertical, so
+every horizontal top-level wire runs in the band or the strip, on M2, M4
+or M6. The kit's technology LEF and the platform's track definition give:
+
+=====  ==========  ===========================  ==============
+layer  direction   track pitch                  tracks per um
+=====  ==========  ===========================  ==============
+M2     horizontal  7 tracks per 0.270 um row    25.9
+M4     horizontal  0.048 um                     20.8
+M6     horizontal  0.064 um                     15.6
+=====  ==========  ===========================  ==============
+
+M2 in the band serves the band's own cells, so long band wires are counted
+against M4 and M6: 36.5 tracks per um, 1,093 tracks in 30 um. Every cut
+between two stops carries:
+
+============================  ==================================  =====
+wires                         arithmetic                          count
+============================  ==================================  =====
+steering lanes                2 x (176 payload + valid + ready)   356
+return lanes                  2 x (55 payload + valid + ready)    114
+result credit returns         8 ports x (valid + partition 3)     32
+register bus                  request 41, response 33             74
+descriptor bus                valid, index 3, descriptor 62       66
+enable and allowance          1 + 9                               10
+reset tree, test controls                                         3
+total                                                             655
+============================  ==================================  =====
+
+655 wires take 60% of the 1,093 tracks. Carrying the active descriptor set
+whole (496 wires instead of 66) would give 1,085 wires, 99% of the tracks,
+and would need a band of about 50 um at 60%.
+
+The strip carries the scan lines of the whole block to the west edge: 24
+for each partition and 2 for each of the top's chains. With the 110
+chains of `Scan`_ that is 220 lines at the west end, against 498 tracks of
+M2, M4 and M6 in 8 um (44%). The strip has no logic apart from link
+buffers, so its M2 is free for these slow lines.
+
+Pins
+~~~~
+
+Pins on the north and south edges are on M5 (0.048 um pitch), and on the
+west edge on M4 and M6.
+
+=================  ========================  ========  ==========  ===============
+edge               pins                      length    mean pitch  tracks per pin
+=================  ========================  ========  ==========  ===============
+north, top         8 x 228 = 1,824           1,193 um  0.65 um     13.6
+south, top         16 x 174 = 2,784          1,193 um  0.43 um     8.9
+west, top          113 + 4 + 2 + 220 = 339   145 um    0.43 um     8.9
+north, partition   318                       143 um    0.45 um     9.4
+south, partition   2 x 174 + 24 = 372        143 um    0.38 um     8.0
+=================  ========================  ========  ==========  ===============
+
+The west edge holds the 113 AHB-Lite pins, two clocks and two resets,
+``scan_en`` and ``test_mode``, and the scan pins. Each port's 228 lookup
+pins lie over its own partition (0.63 um apart), and each partition's 348
+link pins lie under it (0.41 um apart), so no edge needs more than one pin
+every 8 tracks.
+
+Clocking
+--------
+
+``core_clk`` enters on the west edge at the band and runs unloaded along
+the band to its centre. There a balanced binary tree of three levels
+spreads along the long axis to one leaf per partition column. The west
+end's core registers hang on the leaf of column 0.
+
+A leaf drives the partition's clock pin and the column's top registers
+(stop, ingress, result buffer). The partition's own tree adds its
+insertion delay behind its pin. The top therefore reaches each partition
+pin earlier than the column's registers by the partition's insertion
+delay, taken from its timing view, so that registers on both sides of the
+boundary share one mean arrival. The column's branch is built from the
+same buffer types as the partition's tree, so that both scale alike over
+the corners. Without this offset the review's estimate (*Design review*,
+DR-13) has the partition's registers about 115 ps late at FF and about
+520 boundary endpoints per partition missing hold. The partition's
+insertion delay from its timing view is given here with the first routed
+partition (to be added with the run).
+
+Port registers of either level sit at one mean arrival, because the port
+budgets count from it. ``fab_clk`` serves only the AHB-Lite slave and the
+fabric half of the bridge at the west end. In shift mode both clocks run
+at 10 ns.
+
+Power grid and IR drop
+----------------------
+
+The static drop is at most 3% per rail at 1.2 times the virus power.
+Static drop scales with current, so at the virus power that sign-off
+simulates the limit is 3% / 1.2 = 2.5%. The drops of the two levels add,
+from the bumps through the top's grid to the partition's pins and on to a
+cell. Most of the drop is spreading from bumps that stand 100 um apart per
+rail, so the top gets 2.0% and the partition 0.5%. At a 0.70 V supply
+this is 14.0 mV for the top and 3.5 mV for the partition.
+
+=========  ==================================================================
+level      grid
+=========  ==================================================================
+top        dense M9 and M8 meshes fed at the bump pads; M7 straps over the
+           partitions onto their M6 pins; M1 and M2 rails with vertical
+           straps in the band, strip and channels
+partition  M1 and M2 rails; M3 and M5 straps; M6 straps as its supply pins;
+           M5 straps across each SRAM's M4 supply pins
+=========  ==================================================================
+
+The bumps stand on a 50 um pitch over the whole outline, alternating VDD
+and VSS, so each rail's bumps are 100 um apart along a row. The outline
+holds about 24 columns by 3 rows, 72 bumps or 36 per rail (estimate,
+depending on where the chip's bump grid falls). SRAM power for IR analysis
+is 3.0 mW per 256x128 and 2.0 mW per 256x64, 10 mW per partition and
+80 mW for the block. The logic's share comes from the virus run on the
+final netlist (to be added with the run).
+
+Straps over the node-logic channels and along the clock trunk are spaced
+so that more can be added there by ECO, because the scheduler and node
+logic packed between the SRAMs, and the clock trunk, are the expected hot
+spots.
+
+Scan
+----
+
+Every flop is a scan flop, and every clock gate takes ``cg_test``
+(``scan_en`` or ``test_mode``) on its test pin. A chain holds at most 700
+flops, and all chains of the block are within 10% of each other. A
+partition's chains stay in the partition, so the chain length of each
+level is its flop count over its chain count.
+
+=========  ================  ======  ===============
+level      flops (estimate)  chains  flops a chain
+=========  ================  ======  ===============
+partition  8,000             12      667
+top        8,600             14      614
+block      72,600            110     614 to 667
+=========  ================  ======  ===============
+
+The spread is (667 - 614) / 667 = 7.9%, inside the 10%. The counts hold
+while a partition has at most 8,400 flops (12 x 700) and the top between
+8,404 (14 x 0.9 x 667) and 9,800 flops. ``scan_in`` and ``scan_out`` are
+then 110 bits wide, 220 scan pins in all.
+
+A count of the top's registers unit by unit is well above the 8,600 of the
+hand sum:
+
+=========================================  ==============================  ===========
+unit                                       arithmetic                      flops
+=========================================  ==============================  ===========
+ingress request registers                  8 x 176                         1,408
+ingress second stage                       8 x 176                         1,408
+ingress descriptor copies                  8 x 496                         3,968
+allowance counters                         8 ports x 16 vaults x 9         1,152
+steering hops                              7 x 2 directions x 2 x 176      4,928
+stop outputs to the partitions             8 x 176                         1,408
+return hops                                7 x 2 directions x 2 x 55       1,540
+result buffers                             8 x 16 x 51                     6,528
+register block, bridge, slave                                              about 1,000
+register bus, credit and reset pipelines                                   about 900
+total                                                                      about 24,200
+=========================================  ==============================  ===========
+
+At 24,200 flops the top needs 36 chains of about 673, and the block 132
+chains and 264 scan pins. The trial synthesis decides between the two
+estimates, and the chain counts and scan port widths follow it by the rule
+above. The stitched chain lengths are given here with the first stitched
+layout (to be added with the run).
+
+A chain crosses from one clock to the other only through a lockup latch.
+The fabric domain has too few flops for a chain of balanced length, so its
+flops share a chain with core flops. No chain ends on the first stage of a
+synchronizer. ``scan_en`` is distributed by a buffer tree.
+
+Power virus
+-----------
+
+The power virus is a testbench run of under 50,000 cycles that gives the
+activity for IR analysis. Every vault streams a flit in every cycle, every
+queue stays full of bank-disjoint work, all four SRAMs of every partition
+are accessed in every cycle, and every clock gate is open.
+
+Hash lookups end on their first node, so each vault reads one node every
+two cycles and each partition returns one result a cycle. Each SRAM is
+read in one cycle of a node and written (the next lookup's initial write)
+in the other. The vault model holds its credits at first and then returns
+one every two cycles. Successive lookups of a vault step through its 16
+banks, so with a bank time of 28 cycles the scheduler always finds a free
+bank.
+
+Port p sends all its lookups to one partition, chosen so that every hop of
+every lane carries exactly one lookup stream in each direction and no pair
+is more than two hops apart:
+
+=========  ==  ==  ==  ==  ==  ==  ==  ==
+port       0   1   2   3   4   5   6   7
+partition  2   0   4   1   6   3   7   5
+=========  ==  ==  ==  ==  ==  ==  ==  ==
+
+A result credit comes back about 5 + 2d cycles after the result left a
+partition d hops from its port (estimate). The limits of one port add up to
+16, and each partition has at least 1, so the feeding partition can hold
+9. That sustains one result a cycle up to two hops, with no cycle to
+spare, and not at seven, which is why the mapping avoids the wrap-around
+pair of a plain shift to the next partition. The virus writes each
+partition's own ``RESULT_LIMIT`` copy, 9 for the port that feeds it and 1
+for the others. Because each vault is fed by one port, the virus sets
+``ALLOWANCE`` to 256.
+
+======  ==========================================  ============================
+window  link data                                   toggles
+======  ==========================================  ============================
+A       every node P then ~P, so the link data      link pins, port buffers,
+        inverts in every cycle                      capture registers
+B       even nodes P then ~P, odd nodes ~P then P   node-stage registers and
+                                                    results, which A leaves
+                                                    constant
+======  ==========================================  ============================
+
+The lookup keys are P or ~P with only their low bits varied to reach each
+vault and bank, and the stored key of each node is the key sent to it, so
+every lookup hits and the result values alternate. Flit 1 keeps its entry
+valid bit set and its next-bucket bit clear. Each window runs at least
+10,000 cycles once the queues are full. The activity of each window is
+taken separately from the final netlist, and both are held to the IR limit
+before and after the ECO. The run reports each vault's queue occupancy (at
+least 27 at 28 entries), its flit duty (100%) and the parked results
+(none).
+
+Resets
+------
+
+Both resets are asynchronous at the pins. Each passes both its edges
+through a two-flop synchronizer of plain scan flops in its own clock, so
+every functional flop sees a synchronous reset. The core reset then runs
+through a pipelined tree to the partitions. What each reset alone and both
+together do, and their minimum lengths, are given in *Rize-VSCH
+interface*, section Resets.
+
+The core reset's 20 ns covers two synchronizer stages, eight tree stages
+and three partition stages (13 x 0.952 = 12.4 ns), one more core period
+for an assertion that just misses an edge (13.3 ns), and three fabric
+periods (6.0 ns) for the fabric half of the bridge to see it, 19.3 ns in
+all. The fabric reset's 8 ns covers two fabric stages (4.0 ns) and three
+core periods (2.9 ns), 6.9 ns. An 8 ns pulse is sampled low by at least
+three ``fab_clk`` edges, so the synchronized reset lasts at least two
+fabric periods, longer than the three core periods in which the core half
+of the bridge sees it.
+
+Each vault's ``vl<v>_link_en`` is low during the partition's reset and for
+one cycle after, and the memory-link controllers return no credit while it
+is low. The controllers share ``core_rst_n`` but leave reset after their
+own synchronizer, while ``u_part7`` leaves it up to 13 core cycles after
+the release, and a credit returned in between would be lost.
+
+Throughput
+----------
+
+The vault links cap the block at eight node accesses a cycle, because a
+node is two flits and each link carries one flit a cycle. The target is
+90% of that rate (``node_rate_pct`` 90) at 28 queue entries and 75% at 12,
+with uniform node addresses and destinations. With 16 banks and a bank
+time of 28 cycles a vault could issue 16 / 28 = 0.57 reads a cycle, so the
+links, not the banks, set the cap.
+
+The steering and return networks have one lane in each direction. With
+uniform destinations the cut between partitions k - 1 and k carries
+k (8 - k) / 64 of all lookups in each direction:
+
+==============================  =====  =====  =====  =====  =====  =====  =====
+cut                             0|1    1|2    2|3    3|4    4|5    5|6    6|7
+==============================  =====  =====  =====  =====  =====  =====  =====
+share of lookups                7/64   12/64  15/64  16/64  15/64  12/64  7/64
+lane load at 7.2 lookups/cycle  0.79   1.35   1.69   1.80   1.69   1.35   0.79
+==============================  =====  =====  =====  =====  =====  =====  =====
+
+A lane carries one lookup a cycle, so the middle cut limits the block to
+four lookups a cycle. A lookup of n node reads needs 7.2 / n lookups a
+cycle for 90%, which the lanes carry for n of 2 or more (middle cut at
+0.9). Hash lookups that end on their first node reach only about 50% with
+uniform destinations, and the result lanes have the same limit. This limit
+stands in the design. *Design review* gives the arithmetic of the band
+wires that a doubled middle lane would need.
+
+The reference model gives ``node_rate_pct`` at 28 and 12 entries, and the
+workload run of the testbench at 28 entries (to be added with the runs).
+
+Verification
+------------
+
+The reference model (``model/``) holds the lookup semantics and a cycle
+model of a vault engine with the rules above, and prints
+``node_rate_pct`` at 12 and 28 entries. The vault link protocol and the
+response pipeline's context read, write-back, pending FIFO, parking and
+result credits are model-checked in ``model/murphi/``. What the protocol
+models found, what their writer decided and what each model leaves out are
+given here once the models have run (to be added with the runs).
+
+The testbench ``tb/tb_vsch.sv`` is self-checking at the top level. It has
+a vault model per link (16 banks, programmed bank time, 80-cycle latency
+with jitter, 32 credits returned as accesses start, one flit a cycle,
+nodes out of order) that builds real hash and trie tables, and it checks
+every result against the lookup semantics.
+
+=========================  ========================================================
+run                        content
+=========================  ========================================================
+``+test=directed``         protocol cases, each protocol model counterexample, the
+                           hash key compare, stray, duplicate, interleaved and
+                           error flits
+``+test=random``           mixed hash and trie traffic with random stalls
+``+test=workload``         uniform trie lookups; prints ``FIGURE node_rate_pct``
+``+test=hash_uniform``     one-access hash lookups to uniform destinations; prints
+                           the node rate
+``+test=virus``            the power virus, both windows
+``+test=core_reset``       core reset alone at its minimum length, in mid-traffic,
+                           from a random start state, with an access in the first
+                           cycle after
+``+test=fab_reset``        fabric reset alone likewise, in each cycle of a bridge
+                           transfer
+``+test=both_resets``      both resets together likewise
+``+test=bist``             BIST started under traffic
+``+test=stall``            one port holds its result ready low
+``+test=descriptor``       a table switched under traffic
+=========================  ========================================================
