@@ -1,6 +1,7 @@
 # Rize-VSCH build
 
 BUILD := build/flow
+SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 
 include flow/platform.mk
@@ -104,5 +105,33 @@ equiv-part: $(BUILD)/vsch_part/1_synth.v
 
 equiv-top: $(BUILD)/vsch_top/1_synth.v
 	$(call equivalence,vsch_top,$(abspath $(TOP_RTL)),vsch_part,$(realpath $<),$(realpath $(BUILD))/vsch_top/equiv,core_clk fab_clk,$(realpath $(BUILD))/vsch_top/synth/stages)
+
+# Floorplan, scan and Vt checks on the placed layouts
+OPENROAD ?= openroad
+.PHONY: check-floorplan-part check-floorplan-top check-vt-part check-vt-top check-checks
+check_env = CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD)/$(1)/5_place.def \
+  FLOW_BLOCK_LEFS="$(if $(filter vsch_top,$(1)),$(BUILD)/vsch_part/views/vsch_part.lef)"
+
+check-floorplan-part: $(BUILD)/vsch_part/5_place.odb
+	$(call check_env,vsch_part) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -vE '^\[INFO|^$$'; exit $${PIPESTATUS[0]}
+
+check-floorplan-top: $(BUILD)/vsch_top/5_place.odb
+	$(call check_env,vsch_top) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -vE '^\[INFO|^$$'; exit $${PIPESTATUS[0]}
+
+check-vt-part: $(BUILD)/vsch_part/5_place.odb
+	python3 scripts/vt_share.py $(BUILD)/vsch_part/5_place.def
+
+check-vt-top: $(BUILD)/vsch_top/5_place.odb
+	python3 scripts/vt_share.py $(BUILD)/vsch_top/5_place.def
+
+# Each check must fail on a spoiled input
+check-checks: $(BUILD)/vsch_part/5_place.odb
+	CHECK_GOOD_DEF=$(BUILD)/vsch_part/5_place.def CHECK_BAD_DEF=$(BUILD)/vsch_part/bad_floorplan.def \
+	  $(OPENROAD) -no_splash -exit tests/cases/bad_floorplan.tcl 2>&1 | grep '^bad'
+	if CHECK_LEVEL=vsch_part CHECK_DEF=$(BUILD)/vsch_part/bad_floorplan.def FLOW_BLOCK_LEFS= \
+	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/vsch_part/bad_floorplan.log 2>&1; \
+	  then echo "check-checks: the floorplan check passed a spoiled layout"; exit 1; fi
+	grep -E 'FAIL|check:' $(BUILD)/vsch_part/bad_floorplan.log
+	! python3 scripts/vt_share.py tests/cases/slvt_heavy.v
 
 FORCE:
