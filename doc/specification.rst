@@ -211,32 +211,32 @@ every port, shift mode      10 ns       2.0 ns
 ==========================  ==========  ==================  ========
 
 The partition's budgets follow from the top's. Its link pins face the
-top's south pins across the strip, so the partition gets the top's link
-budget plus the crossing (an 8 um wire and at most one buffer, 25 ps,
-estimate). Its north pins face registers in the band, so the partition
-gets what the band register and its wire leave. From a stop register to a
-partition pin the band needs about 80 ps of clock-to-output and 70 ps for
-up to 100 um of buffered wire, 150 ps (estimate). Into a stop register,
-``prq_ready`` passes the wire, the stop's merge select (about 200 ps) and
-40 ps of setup, 310 ps (estimate). The rest is shared so that each side
-keeps margin.
+top's south pins across the 6.5 um strip, where the top has only a port
+buffer and a short wire. The partition therefore gets the top's link
+budget plus 150 ps for that buffer and the crossing. Its north pins face
+registers in the band, so the partition gets what the band register and
+its wire leave. From a stop register to a partition pin the band needs
+about 80 ps of clock-to-output and 70 ps for up to 150 um of buffered
+wire, 150 ps (estimate). Into a stop register, ``prq_ready`` passes the
+wire, the stop's merge select (about 200 ps) and 40 ps of setup, 310 ps
+(estimate). One budget of 380 ps (40% of the period) covers both
+directions.
 
-=============================================  =======  =======  ===========================
-partition ports                                input    output   reason
-=============================================  =======  =======  ===========================
-``vl0_*``, ``vl1_*``                           500 ps   500 ps   top's 475 ps plus strip
-``prq_*``, ``prs_*``, ``rb_*``, ``part_id``    350 ps   450 ps   band needs 150 ps in and
-                                                                 310 ps out
-``core_rst_n``                                 350 ps            from a reset tree register
-``scan_in``, ``scan_out``, shift mode          3.0 ns   3.0 ns   top's 2.0 ns plus up to
-                                                                 1,200 um of scan line
-``scan_en``, ``test_mode``, functional mode    50%               as at the top
-=============================================  =======  =======  ===========================
+=============================================  ===========  ===============================
+partition ports                                in and out   reason
+=============================================  ===========  ===============================
+``vl0_*``, ``vl1_*``                           625 ps       top's 475 ps plus 150 ps
+``prq_*``, ``prs_*``, ``rb_*``, ``part_id``    380 ps       band needs 150 ps in and
+                                                            310 ps out
+``core_rst_n``                                 380 ps       from a reset tree register
+``scan_*``, ``test_mode``, functional mode     476 ps       50% as at the top
+every port, shift mode                         2.0 ns       as at the top
+=============================================  ===========  ===============================
 
-Inside the partition this leaves 572 ps from a band input to its register
-and 472 ps from a register to a band output, against about 150 ps needed.
-A buffered scan line across the whole length takes about 0.8 ns
-(estimate).
+Inside the partition this leaves 297 ps on a link port and 542 ps on a
+band port, against about 150 ps needed at either. In shift mode a buffered
+scan line along the whole strip takes about 0.8 ns (estimate), which the
+10 ns period absorbs.
 
 Floorplan
 ---------
@@ -248,12 +248,12 @@ holds the band, the partition row and the south strip.
 =============  ==========================  ===================================
 region         size (estimate)             content
 =============  ==========================  ===================================
-band           30 um x full length         lookup pins, ingress, stops, result
+band           28 um (104 rows)            lookup pins, ingress, stops, result
                                            buffers, register and descriptor
                                            buses, the west end
-partition row  eight of 143 x 107 um,      vault engines
-               channels of 7 um
-south strip    8 um x full length          scan lines to the west edge, link
+partition row  eight of 145 x 109 um,      vault engines
+               channels of 6 um
+south strip    6.5 um (24 rows)            scan lines to the west edge, link
                                            wires across to the partitions
 west end       in the band, above          AHB-Lite slave, bridge, register
                partition 0                 block, reset and test control
@@ -282,26 +282,29 @@ total                                       9,469
 core at 62%           9,469 / 0.62          15,273
 ====================  ====================  ========
 
-A core of 143 x 107 um (15,301 um2) gives 61.9%. Each further 1,000 flops
-adds 365 um2 of cells and 588 um2 of core, which is 5.5 um of width at
-107 um height and 44 um on the row. Area is recovered in the RTL before
-the outline grows.
+A core of 143 x 107 um (396 rows of 0.27 um, 15,301 um2) gives 61.9%. With
+a margin of 1.08 um on each side the partition is 145 x 109 um. Each
+further 1,000 flops adds 365 um2 of cells and 588 um2 of core, which is
+5.5 um of width at 107 um height and 44 um on the row. Area is recovered
+in the RTL before the outline grows.
 
 Outline
 ~~~~~~~
 
-=========  ===================  ==================
-dimension  arithmetic           value (estimate)
-=========  ===================  ==================
-length     8 x 143 + 7 x 7      1,193 um
-height     30 + 107 + 8         145 um
-aspect     1,193 / 145          8.2 : 1
-area       1,193 x 145          172,985 um2
-=========  ===================  ==================
+=========  ======================================  ==================
+dimension  arithmetic                              value (estimate)
+=========  ======================================  ==================
+length     8 x 145 + 7 x 6.05 + 2 x (2.16 + 1.08)  1,209 um
+height     28.08 + 109.08 + 6.48 + 2 x 1.08        146 um
+aspect     1,209 / 146                             8.3 : 1
+area       1,209 x 146                             176,514 um2
+=========  ======================================  ==================
 
-Channels are 4 to 10 um wide. They carry the top's vertical wires between
-band and strip, and power straps. The outline at RTL freeze, from the
-trial synthesis, replaces these figures (to be added with the run).
+The row ends keep 2.16 um from the core edge, and the core keeps 1.08 um
+from the die edge. Channels may be 4 to 10 um wide. They carry the top's
+vertical wires between band and strip, and power straps. The outline at
+RTL freeze, from the trial synthesis, replaces these figures (to be added
+with the run).
 
 Inside a partition the west vault mirrors the east one. The key SRAM
 stands at the partition's outer edge with its pins (on its M4 west edge)
@@ -328,8 +331,8 @@ M6     horizontal  0.064 um                     15.6
 =====  ==========  ===========================  ==============
 
 M2 in the band serves the band's own cells, so long band wires are counted
-against M4 and M6: 36.5 tracks per um, 1,093 tracks in 30 um. Every cut
-between two stops carries:
+against M4 and M6: 36.5 tracks per um, 1,023 tracks in the 28.08 um
+band (585 on M4, 438 on M6). Every cut between two stops carries:
 
 ============================  ==================================  =====
 wires                         arithmetic                          count
@@ -344,14 +347,15 @@ reset tree, test controls                                         3
 total                                                             655
 ============================  ==================================  =====
 
-655 wires take 60% of the 1,093 tracks. Carrying the active descriptor set
-whole (496 wires instead of 66) would give 1,085 wires, 99% of the tracks,
-and would need a band of about 50 um at 60%.
+655 wires take 64% of the 1,023 tracks, and 60% would need a band of
+30 um. Carrying the active descriptor set whole (496 wires instead of 66)
+would give 1,085 wires, more than the band has tracks, and would need a
+band of about 50 um at 60%.
 
 The strip carries the scan lines of the whole block to the west edge: 24
-for each partition and 2 for each of the top's chains. With the 110
-chains of `Scan`_ that is 220 lines at the west end, against 498 tracks of
-M2, M4 and M6 in 8 um (44%). The strip has no logic apart from link
+for each partition and 2 for each of the top's chains. With the 110 chains
+of `Scan`_ that is 220 lines at the west end, against 404 tracks of M2, M4
+and M6 in the 6.48 um strip (54%). The strip has no logic apart from link
 buffers, so its M2 is free for these slow lines.
 
 Pins
@@ -363,17 +367,17 @@ west edge on M4 and M6.
 =================  ========================  ========  ==========  ===============
 edge               pins                      length    mean pitch  tracks per pin
 =================  ========================  ========  ==========  ===============
-north, top         8 x 228 = 1,824           1,193 um  0.65 um     13.6
-south, top         16 x 174 = 2,784          1,193 um  0.43 um     8.9
-west, top          113 + 4 + 2 + 220 = 339   145 um    0.43 um     8.9
-north, partition   318                       143 um    0.45 um     9.4
-south, partition   2 x 174 + 24 = 372        143 um    0.38 um     8.0
+north, top         8 x 228 = 1,824           1,209 um  0.66 um     13.8
+south, top         16 x 174 = 2,784          1,209 um  0.43 um     9.0
+west, top          113 + 4 + 2 + 220 = 339   146 um    0.43 um     9.0
+north, partition   318                       145 um    0.46 um     9.5
+south, partition   2 x 174 + 24 = 372        145 um    0.39 um     8.1
 =================  ========================  ========  ==========  ===============
 
 The west edge holds the 113 AHB-Lite pins, two clocks and two resets,
 ``scan_en`` and ``test_mode``, and the scan pins. Each port's 228 lookup
-pins lie over its own partition (0.63 um apart), and each partition's 348
-link pins lie under it (0.41 um apart), so no edge needs more than one pin
+pins lie over its own partition (0.64 um apart), and each partition's 348
+link pins lie under it (0.42 um apart), so no edge needs more than one pin
 every 8 tracks.
 
 Clocking
@@ -478,10 +482,11 @@ total                                                                      about
 =========================================  ==============================  ===========
 
 At 24,200 flops the top needs 36 chains of about 673, and the block 132
-chains and 264 scan pins. The trial synthesis decides between the two
-estimates, and the chain counts and scan port widths follow it by the rule
-above. The stitched chain lengths are given here with the first stitched
-layout (to be added with the run).
+chains and 264 scan pins. The strip then carries 264 lines (65% of its
+tracks) and the west edge 383 pins. The trial synthesis decides between
+the two estimates, and the chain counts and scan port widths follow it by
+the rule above. The stitched chain lengths are given here with the first
+stitched layout (to be added with the run).
 
 A chain crosses from one clock to the other only through a lockup latch.
 The fabric domain has too few flops for a chain of balanced length, so its
@@ -639,3 +644,4 @@ run                        content
 ``+test=stall``            one port holds its result ready low
 ``+test=descriptor``       a table switched under traffic
 =========================  ========================================================
+
