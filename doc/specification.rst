@@ -644,4 +644,3 @@ run                        content
 ``+test=stall``            one port holds its result ready low
 ``+test=descriptor``       a table switched under traffic
 =========================  ========================================================
-
