@@ -36,7 +36,7 @@ place-top: $(BUILD)/vsch_top/5_place.odb
 flow-top: place-top
 
 # The partition's views, which the top reads as a hardened block
-PART_VIEWS := $(BUILD)/vsch_part/views/vsch_part.lef $(BUILD)/vsch_part/views/vsch_part_ss.lib
+PART_VIEWS := $(foreach view,vsch_part.lef vsch_part_ss.lib vsch_part_ff.lib vsch_part_tt.lib,$(BUILD)/vsch_part/views/$(view))
 
 # Inputs of each stage; a stage runs again when their content changes
 FLOW_COMMON := flow/platform.mk tools/tools.mk flow/read.tcl
@@ -92,10 +92,14 @@ $(BUILD)/%/5_place.odb: $(BUILD)/%/place.inputs
 	$(call layout_env,$*) $(call layout_stage,flow/place.tcl,$(BUILD)/$*/5_place.log)
 	@grep -E '^(worst slack|tns|Design area)' $(BUILD)/$*/5_place.log
 
-$(BUILD)/vsch_part/views/vsch_part.lef $(BUILD)/vsch_part/views/vsch_part_ss.lib &: $(BUILD)/vsch_part/views.inputs
+$(PART_VIEWS) &: $(BUILD)/vsch_part/views.inputs
 	@mkdir -p $(BUILD)/vsch_part/views
-	$(call layout_env,vsch_part) FLOW_NO_DRIVERS=1 $(call layout_stage,flow/views.tcl,$(BUILD)/vsch_part/views/views.log)
-
+	$(call layout_env,vsch_part) FLOW_NO_DRIVERS=1 FLOW_VIEW_CORNER=ss \
+	  $(call layout_stage,flow/views.tcl,$(BUILD)/vsch_part/views/views_ss.log)
+	$(call layout_env,vsch_part) FLOW_NO_DRIVERS=1 FLOW_VIEW_CORNER=ff FLOW_LIBS="$(FLOW_FAST_LIBS)" \
+	  $(call layout_stage,flow/views.tcl,$(BUILD)/vsch_part/views/views_ff.log)
+	$(call layout_env,vsch_part) FLOW_NO_DRIVERS=1 FLOW_VIEW_CORNER=tt FLOW_LIBS="$(FLOW_TYPICAL_LIBS)" \
+	  $(call layout_stage,flow/views.tcl,$(BUILD)/vsch_part/views/views_tt.log)
 
 # Equivalence of each level's synthesized netlist with its RTL; the checker
 # wants real paths, so the build link is resolved

@@ -63,4 +63,4 @@ foreach entry $partitions x $partition_x {
     -region bottom:[format %.3f $middle]-[format %.3f [expr {$x + $partition_width}]]
 }
 set_io_pin_constraint -pin_names [port_names $west_patterns] -region left:*
-place_pins -hor_layers $west_layer -ver_layers $north_layer -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers $west_layers -ver_layers $north_layer -min_distance 2 -min_distance_in_tracks

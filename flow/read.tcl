@@ -13,8 +13,12 @@ if {$from_stage eq "synthesis"} {
   read_db $results/$from_stage.odb
 }
 
-# Time at the slow corner
-foreach lib [concat $::env(FLOW_SLOW_LIBS) $::env(FLOW_BLOCK_LIBS)] {
+# Time at the slow corner, unless the stage names another
+set corner_libs $::env(FLOW_SLOW_LIBS)
+if {[info exists ::env(FLOW_LIBS)]} {
+  set corner_libs $::env(FLOW_LIBS)
+}
+foreach lib [concat $corner_libs $::env(FLOW_BLOCK_LIBS)] {
   read_liberty $lib
 }
 

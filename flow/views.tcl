@@ -6,7 +6,12 @@ read_sdc $::env(FLOW_SDC)
 source $::env(FLOW_RC_TCL)
 estimate_parasitics -placement
 
-# Write the abstract and the slow-corner timing view
+# Write the abstract and one corner's timing view; each corner takes a
+# session of its own, since with several loaded every view would get the
+# slow clock-to-output
 set views $results/views
-write_abstract_lef -bloat_occupied_layers $views/$level.lef
-write_timing_model -library_name ${level}_ss -cell_name $level $views/${level}_ss.lib
+set corner $::env(FLOW_VIEW_CORNER)
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+}
+write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib

@@ -17,7 +17,7 @@ set row_min_width 14.0
 # Pins: lookup ports above their partition, links below, the rest on the west edge
 set north_layer M5
 set south_layer M5
-set west_layer M4
+set west_layers {M4 M6}
 set west_patterns {core_clk fab_clk core_rst_n fab_rst_n ahb_* scan_* test_mode}
 
 # Routing

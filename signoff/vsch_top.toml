@@ -27,4 +27,4 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "vsch_part"
 lef = "build/flow/vsch_part/views/vsch_part.lef"
-lib = { slow = "build/flow/vsch_part/views/vsch_part_ss.lib" }
+lib = { slow = "build/flow/vsch_part/views/vsch_part_ss.lib", fast = "build/flow/vsch_part/views/vsch_part_ff.lib", typical = "build/flow/vsch_part/views/vsch_part_tt.lib" }
