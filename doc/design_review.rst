@@ -9,7 +9,8 @@ requirement, moderate where it weakens a target or a measurement, and a
 limitation where the design keeps it. The bench is ``tb/tb_vsch.sv`` with
 its runs named by ``+test``, the protocol models are in ``model/murphi/``,
 the reference model is in ``model/``, and the records of flow runs are in
-``runs/``. A test or run marked "planned" does not exist yet.
+``runs/``. A test or run marked "planned" does not exist yet, and you
+should read its row as the test that will cover the finding.
 
 First review
 ------------
@@ -152,7 +153,7 @@ Second review
 -------------
 
 A second review of the architecture worked six further cases. Their
-dispositions as planned now:
+dispositions as the design stands now:
 
 .. list-table::
    :header-rows: 1

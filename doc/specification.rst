@@ -99,7 +99,9 @@ memory BIST            March C- over the four SRAMs (2,560 cycles a macro),
 =====================  ======================================================
 
 ``QUEUE_DEPTH`` is 28, with 12 to 40 accepted. It is the only parameter
-that changes the size of the design.
+that changes the size of the design. If you change it, the queue, age
+matrix and scheduler loop scale with it, and the partition's area and
+chain counts below must be derived again.
 
 Memories
 ~~~~~~~~
@@ -262,7 +264,9 @@ west end       in the band, above          AHB-Lite slave, bridge, register
 Port ``lk<p>`` lies above partition p, and the two links of partition p
 lie below it. The sizes are fixed at RTL freeze from the trial synthesis
 with scan. The trial synthesis gives the cell and flop counts of each
-level that replace the estimates below (to be added with the run).
+level that replace the estimates below (to be added with the run). When
+you re-derive a size, keep the arithmetic of this section and change only
+its inputs.
 
 Partition area
 ~~~~~~~~~~~~~~
@@ -540,13 +544,13 @@ B       even nodes P then ~P, odd nodes ~P then P   node-stage registers and
 
 The lookup keys are P or ~P with only their low bits varied to reach each
 vault and bank, and the stored key of each node is the key sent to it, so
-every lookup hits and the result values alternate. Flit 1 keeps its entry
-valid bit set and its next-bucket bit clear. Each window runs at least
-10,000 cycles once the queues are full. The activity of each window is
-taken separately from the final netlist, and both are held to the IR limit
-before and after the ECO. The run reports each vault's queue occupancy (at
-least 27 at 28 entries), its flit duty (100%) and the parked results
-(none).
+every lookup hits, and in window B the result values alternate. Flit 1
+keeps its entry valid bit set and its next-bucket bit clear. Each window
+runs at least 10,000 cycles once the queues are full. The activity of each
+window is taken separately from the final netlist, and both are held to
+the IR limit before and after the ECO. The run reports each vault's queue
+occupancy (at least 27 at 28 entries), its flit duty (100%) and the parked
+results (none).
 
 Resets
 ------
@@ -554,9 +558,9 @@ Resets
 Both resets are asynchronous at the pins. Each passes both its edges
 through a two-flop synchronizer of plain scan flops in its own clock, so
 every functional flop sees a synchronous reset. The core reset then runs
-through a pipelined tree to the partitions. What each reset alone and both
-together do, and their minimum lengths, are given in *Rize-VSCH
-interface*, section Resets.
+through a pipelined tree to the partitions. You find what each reset alone
+and both together do, and their minimum lengths, in *Rize-VSCH interface*,
+section Resets.
 
 The core reset's 20 ns covers two synchronizer stages, eight tree stages
 and three partition stages (13 x 0.952 = 12.4 ns), one more core period
