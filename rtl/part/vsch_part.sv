@@ -104,12 +104,17 @@ module vsch_part #(
     .link_en_east (vl1_link_en)
   );
 
-  // Steer lookups straight into the vault input buffers, whose slots are the
-  // port registers; a buffer that has room takes the lookup in this cycle
-  assign in_valid_west = prq_valid & ~prq_data[172];
-  assign in_valid_east = prq_valid & prq_data[172];
-  assign in_data       = prq_data[171:0];
-  assign prq_ready     = {in_ready_east, in_ready_west};
+  // Lookup input
+  vsch_lookup_demux u_lookup_demux (
+    .prq_valid     (prq_valid),
+    .prq_data      (prq_data),
+    .prq_ready     (prq_ready),
+    .in_ready_west (in_ready_west),
+    .in_ready_east (in_ready_east),
+    .in_valid_west (in_valid_west),
+    .in_valid_east (in_valid_east),
+    .in_data       (in_data)
+  );
 
   // West vault engine
   vsch_vault #(
