@@ -522,15 +522,19 @@ port       0   1   2   3   4   5   6   7
 partition  2   0   4   1   6   3   7   5
 =========  ==  ==  ==  ==  ==  ==  ==  ==
 
-A result credit comes back about 5 + 2d cycles after the result left a
-partition d hops from its port (estimate). The limits of one port add up to
-16, and each partition has at least 1, so the feeding partition can hold
-9. That sustains one result a cycle up to two hops, with no cycle to
-spare, and not at seven, which is why the mapping avoids the wrap-around
-pair of a plain shift to the next partition. The virus writes each
-partition's own ``RESULT_LIMIT`` copy, 9 for the port that feeds it and 1
-for the others. Because each vault is fed by one port, the virus sets
-``ALLOWANCE`` to 256.
+A result credit comes back about 7 + 2d cycles after a partition grants a
+result for a port d hops away (estimate: the partition's output register
+and its two credit registers, the stop, the result buffer and the band's
+credit pipeline). One result a cycle needs that many credits, 9 at one hop
+and 11 at two. The limits of one port add up to 16, so with every other
+partition's field at 1 the feeding partition could hold only 9. The virus
+therefore gives the feeding partition 15 (the largest field) for its port
+and the other seven partitions 0, which is safe because they receive no
+lookups from that port. It writes each partition's own ``RESULT_LIMIT`` copy. The wrap-around
+pair of a plain shift to the next partition would need about 21 credits,
+which no setting gives, and this is why the mapping above folds the ring.
+Because each vault is fed by one port, the virus sets ``ALLOWANCE`` to
+256.
 
 ======  ==========================================  ============================
 window  link data                                   toggles
