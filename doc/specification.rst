@@ -311,8 +311,8 @@ RTL freeze, from the trial synthesis, replaces these figures (to be added
 with the run).
 
 Inside a partition the west vault mirrors the east one. The key SRAM
-stands at the partition's outer edge with its pins (on its M4 west edge)
-facing inward. The context SRAM faces it across a channel of about 15 um
+stands at the partition's outer edge with its pin edge (M4) facing
+inward. The context SRAM faces it across a channel of about 15 um
 that holds the node logic. The queue and scheduler lie inward of the
 context SRAM, over the vault's link pins. The centre column holds
 admission, the result merge, the register slice and BIST, under the north
@@ -366,7 +366,7 @@ Pins
 ~~~~
 
 Pins on the north and south edges are on M5 (0.048 um pitch), and on the
-west edge on M4 and M6.
+west edge on M4 (0.048 um pitch).
 
 =================  ========================  ========  ==========  ===============
 edge               pins                      length    mean pitch  tracks per pin
