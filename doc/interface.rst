@@ -122,7 +122,9 @@ A request transfers in a cycle in which ``lk<p>_req_valid`` and
 ``lk<p>_req_ready`` are both high. Ready is low while the core logic is in
 reset, while the global enable (``CTRL.enable``) is 0, and while the
 destination vault of the request in the ingress register has reached the
-port's allowance (see `Allowance`_). Ready does not depend on
+port's allowance (see `Allowance`_), and for at most 16 cycles after a
+``COMMIT`` while the port loads the new descriptors (see `Table
+descriptors`_). Ready does not depend on
 ``lk<p>_req_valid`` in the same cycle.
 
 The ``type`` field selects table descriptor ``type[2:0]``. Bits
@@ -255,6 +257,17 @@ destination vault of the request in its ingress register equals
 vault has 256 tags, software must keep ``8 * ALLOWANCE.count`` at 256 or
 below when all eight ports can send to one vault. The reset value is 32.
 
+Lane capacity
+~~~~~~~~~~~~~
+
+The steering network carries one lookup per cycle in each direction
+across any boundary between two partitions, and the return network one
+result. With destinations spread evenly, the middle boundary carries a
+quarter of all lookups in each direction, so lookups that end in one
+access saturate at about four per cycle, which is 50% of the node rate.
+Lookups of two or more accesses are not limited by the lanes at the full
+node rate.
+
 Vault links
 -----------
 
@@ -339,10 +352,13 @@ Table descriptors
 -----------------
 
 Eight descriptors are written to shadow registers. A write of 1 to
-``COMMIT`` copies all eight shadows into the active set in one core
-cycle. A lookup uses the active descriptor that it finds when it enters
-the ingress register, so every result of a lookup comes from one
-descriptor even while software rewrites the shadows.
+``COMMIT`` sends all eight shadows, one per cycle, along the band to a
+copy of the active set in each ingress. Each ingress holds its ready low
+from the first to the last descriptor it loads, and switches to the new
+set as a whole. A lookup uses the active descriptor that it finds when it
+enters the ingress register, so every result of a lookup comes from one
+descriptor even while software rewrites the shadows. Two ports can
+switch a few cycles apart, because the load reaches the ports in turn.
 
 Registers
 ---------
@@ -393,9 +409,10 @@ Byte addresses:
      - ``RESULT_LIMIT``
      - RW
      - 0x22222222
-     - bits 4p+3:4p, results in flight per partition for port p (1 to
+     - bits 4p+3:4p, results in flight per partition for port p (0 to
        15); a write reaches every partition. The eight partitions'
-       limits for one port must add up to 16 or less.
+       limits for one port must add up to 16 or less. A partition with
+       limit 0 for a port parks every result for that port.
    * - 0x100 + 16d
      - ``DESC<d>_BASE``
      - RW
@@ -525,8 +542,8 @@ cycles to ``u_part7``).
        The AHB-Lite slave answers ERROR from the time it sees the core
        reset through its synchronizer until it sees the core out of reset.
    * - ``fab_rst_n`` alone
-     - 8 ns (two synchronizer stages at 2.0 ns, then three ``core_clk``
-       cycles)
+     - 10 ns (one period for an assertion just after an edge, two
+       synchronizer stages at 2.0 ns, then three ``core_clk`` cycles)
      - returns the AHB-Lite slave and both halves of the bridge to idle. A
        register access in progress is lost: a write either lands once or
        not at all, and the master sees no response. Lookups go on.
