@@ -1,0 +1,632 @@
+// Vault engine
+
+module vsch_vault
+  import vsch_vault_pkg::*;
+#(
+  parameter int QUEUE_DEPTH = 28
+) (
+  input  logic         core_clk,
+  input  logic         rst_n,
+  input  logic         cg_test,
+
+  // Lookups
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [171:0] in_data,
+
+  // Vault link
+  output logic         req_valid,
+  output logic [23:0]  req_node,
+  output logic [7:0]   req_tag,
+  input  logic         req_credit,
+  input  logic         rsp_valid,
+  input  logic         rsp_last,
+  input  logic [7:0]   rsp_tag,
+  input  logic [127:0] rsp_data,
+  input  logic         rsp_err,
+
+  // Results
+  output logic         res_valid,
+  output logic [2:0]   res_port,
+  output logic [47:0]  res_data,
+  input  logic         res_grant,
+  input  logic [7:0]   credit_avail,
+
+  // Control and status
+  input  logic [5:0]   bank_time,
+  input  logic         adm_close,
+  output logic         idle,
+  output logic         ev_issue,
+  output logic         ev_stray,
+  output logic         ev_order,
+  output logic [5:0]   queue_count,
+
+  // Memory BIST
+  input  logic         bist_mode,
+  input  logic         bist_key_ce,
+  input  logic         bist_ctx_ce,
+  input  logic         bist_we,
+  input  logic [7:0]   bist_addr,
+  input  logic         bist_wbit,
+  output logic [127:0] key_rdata,
+  output logic [63:0]  ctx_rdata
+);
+
+  // Register the link inputs
+  logic         rsp_valid_q;
+  logic         rsp_last_q;
+  logic [7:0]   rsp_tag_q;
+  logic         rsp_err_q;
+  logic [127:0] rsp_data_q;
+  logic         credit_q;
+  logic         rsp_clk;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      rsp_valid_q <= 1'b0;
+      credit_q <= 1'b0;
+    end else begin
+      rsp_valid_q <= rsp_valid;
+      credit_q <= req_credit;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    rsp_last_q <= rsp_last;
+    rsp_tag_q <= rsp_tag;
+    rsp_err_q <= rsp_err;
+  end
+
+  vsch_clock_gate u_rsp_gate (
+    .clk        (core_clk),
+    .enable     (rsp_valid),
+    .test_enable(cg_test),
+    .gclk       (rsp_clk)
+  );
+
+  always_ff @(posedge rsp_clk) begin
+    rsp_data_q <= rsp_data;
+  end
+
+  // Tag maps
+  logic       alloc;
+  logic       alloc_valid;
+  logic [7:0] alloc_tag;
+  logic       rsp_outstanding;
+  logic       rsp_retired;
+  logic       rsp_parked;
+  logic       rsp_release;
+  logic       late;
+  logic       order_break;
+  logic [7:0] f0_tag_q;
+  logic [7:0] result_tag_q;
+  logic       result_release;
+  logic       result_park;
+  logic       result_unpark;
+  logic       result_retired;
+  logic [7:0] follow_tag;
+  logic       follow_park;
+  logic       replay_follow;
+  logic       replay_now;
+  logic       replay_valid;
+  logic [7:0] replay_tag;
+  logic       tags_busy;
+  logic       take_first;
+
+  vsch_tag_table u_tags (
+    .core_clk       (core_clk),
+    .rst_n          (rst_n),
+    .alloc          (alloc),
+    .alloc_valid    (alloc_valid),
+    .alloc_tag      (alloc_tag),
+    .issue          (req_valid),
+    .issue_tag      (req_tag),
+    .rsp_tag        (rsp_tag_q),
+    .rsp_first      (take_first),
+    .rsp_late       (late),
+    .rsp_release    (rsp_release),
+    .rsp_outstanding(rsp_outstanding),
+    .rsp_retired    (rsp_retired),
+    .rsp_parked     (rsp_parked),
+    .order_break    (order_break),
+    .break_tag      (f0_tag_q),
+    .result_tag     (result_tag_q),
+    .result_release (result_release),
+    .result_park    (result_park),
+    .result_unpark  (result_unpark),
+    .result_retired (result_retired),
+    .follow_tag     (follow_tag),
+    .follow_park    (follow_park),
+    .follow_unpark  (replay_follow),
+    .replay_take    (replay_now),
+    .replay_valid   (replay_valid),
+    .replay_tag     (replay_tag),
+    .busy           (tags_busy)
+  );
+
+  // Check the flit order
+  logic         first;
+  logic         second;
+  logic         pair_ok;
+  logic         stray;
+  logic         f0_valid_q;
+  logic         f0_err_q;
+  logic [127:0] f0_data_q;
+  logic         f0_clk;
+
+  assign first = rsp_valid_q & ~rsp_last_q;
+  assign second = rsp_valid_q & rsp_last_q;
+  assign take_first = first & rsp_outstanding;
+  assign pair_ok = f0_valid_q & second & (rsp_tag_q == f0_tag_q);
+  assign order_break = f0_valid_q & ~pair_ok;
+  assign late = second & ~pair_ok & rsp_retired;
+  assign stray = (first & ~rsp_outstanding) | (second & ~pair_ok & ~rsp_retired);
+
+  // Hold the first flit
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      f0_valid_q <= 1'b0;
+    end else begin
+      f0_valid_q <= take_first;
+    end
+  end
+
+  vsch_clock_gate u_f0_gate (
+    .clk        (core_clk),
+    .enable     (take_first),
+    .test_enable(cg_test),
+    .gclk       (f0_clk)
+  );
+
+  always_ff @(posedge f0_clk) begin
+    f0_tag_q <= rsp_tag_q;
+    f0_err_q <= rsp_err_q;
+    f0_data_q <= rsp_data_q;
+  end
+
+  // SRAMs
+  logic         key_ce;
+  logic         key_we;
+  logic [7:0]   key_addr;
+  logic [127:0] key_wdata;
+  logic         ctx_ce;
+  logic         ctx_we;
+  logic [7:0]   ctx_addr;
+  logic [63:0]  ctx_wdata;
+
+  vsch_sram_256x128 u_key_sram (
+    .clk  (core_clk),
+    .ce   (key_ce),
+    .we   (key_we),
+    .addr (key_addr),
+    .wdata(key_wdata),
+    .rdata(key_rdata)
+  );
+
+  vsch_sram_256x64 u_ctx_sram (
+    .clk  (core_clk),
+    .ce   (ctx_ce),
+    .we   (ctx_we),
+    .addr (ctx_addr),
+    .wdata(ctx_wdata),
+    .rdata(ctx_rdata)
+  );
+
+  // Context write buffer
+  logic        wb_enq;
+  logic [7:0]  wb_enq_tag;
+  logic [63:0] wb_enq_data;
+  logic        wb_drain;
+  logic        wb_head_valid;
+  logic [7:0]  wb_head_tag;
+  logic [63:0] wb_head_data;
+  logic        wb_hit;
+  logic [63:0] wb_hit_data;
+  logic        wb_empty;
+
+  vsch_wbuf u_wbuf (
+    .core_clk  (core_clk),
+    .rst_n     (rst_n),
+    .cg_test   (cg_test),
+    .enq       (wb_enq),
+    .enq_tag   (wb_enq_tag),
+    .enq_data  (wb_enq_data),
+    .drain     (wb_drain),
+    .head_valid(wb_head_valid),
+    .head_tag  (wb_head_tag),
+    .head_data (wb_head_data),
+    .look_tag  (f0_tag_q),
+    .look_hit  (wb_hit),
+    .look_data (wb_hit_data),
+    .empty     (wb_empty)
+  );
+
+  // Take buffered context ahead of the SRAM
+  logic [63:0] node_context;
+
+  assign node_context = wb_hit ? wb_hit_data : ctx_rdata;
+
+  // Node logic
+  logic        c_valid;
+  logic        c_result;
+  logic        c_trie;
+  logic [7:0]  c_tag;
+  logic [63:0] c_word;
+  logic        b_valid;
+  logic        node_busy;
+
+  vsch_node u_node (
+    .core_clk    (core_clk),
+    .rst_n       (rst_n),
+    .cg_test     (cg_test),
+    .load        (pair_ok),
+    .load_tag    (f0_tag_q),
+    .load_err    (f0_err_q | rsp_err_q),
+    .flit0       (f0_data_q),
+    .flit1       (rsp_data_q[57:0]),
+    .key         (key_rdata),
+    .node_context(node_context),
+    .out_valid   (c_valid),
+    .out_result  (c_result),
+    .out_trie    (c_trie),
+    .out_tag     (c_tag),
+    .out_word    (c_word),
+    .stage2_valid(b_valid),
+    .busy        (node_busy)
+  );
+
+  // Request queue and scheduler
+  logic        queue_room;
+  logic        queue_empty;
+  logic        queue_insert;
+  logic [7:0]  queue_tag;
+  logic [23:0] queue_node;
+
+  vsch_sched #(
+    .QUEUE_DEPTH(QUEUE_DEPTH)
+  ) u_sched (
+    .core_clk   (core_clk),
+    .rst_n      (rst_n),
+    .cg_test    (cg_test),
+    .bank_time  (bank_time),
+    .credit_in  (credit_q),
+    .ins_valid  (queue_insert),
+    .ins_node   (queue_node),
+    .ins_tag    (queue_tag),
+    .room       (queue_room),
+    .empty      (queue_empty),
+    .req_valid  (req_valid),
+    .req_node   (req_node),
+    .req_tag    (req_tag),
+    .queue_count(queue_count)
+  );
+
+  // Pending FIFO
+  logic        fifo_push;
+  logic [7:0]  fifo_push_tag;
+  logic [23:0] fifo_push_node;
+  logic        fifo_pop;
+  logic        fifo_head_valid;
+  logic [7:0]  fifo_head_tag;
+  logic [23:0] fifo_head_node;
+  logic        fifo_full;
+  logic        fifo_two_free;
+
+  vsch_pending u_pending (
+    .core_clk  (core_clk),
+    .rst_n     (rst_n),
+    .cg_test   (cg_test),
+    .push      (fifo_push),
+    .push_tag  (fifo_push_tag),
+    .push_node (fifo_push_node),
+    .pop       (fifo_pop),
+    .head_valid(fifo_head_valid),
+    .head_tag  (fifo_head_tag),
+    .head_node (fifo_head_node),
+    .full      (fifo_full),
+    .two_free  (fifo_two_free)
+  );
+
+  // Place the follow-on: queue, else FIFO, else park
+  logic follow;
+  logic follow_to_queue;
+  logic follow_to_fifo;
+  logic follow_write;
+
+  assign follow = c_valid & ~c_result;
+  assign follow_to_queue = follow & queue_room;
+  assign follow_to_fifo = follow & ~queue_room & ~fifo_full;
+  assign follow_park = follow & ~queue_room & fifo_full;
+  assign follow_write = follow & (c_trie | follow_park);
+
+  // Fill the queue from the FIFO head when the pipeline leaves the slot
+  assign fifo_pop = queue_room & ~follow_to_queue & fifo_head_valid;
+  assign queue_insert = follow_to_queue | fifo_pop;
+  assign queue_tag = follow_to_queue ? c_tag : fifo_head_tag;
+  assign queue_node = follow_to_queue ? c_word[CTX_NODE +: 24] : fifo_head_node;
+
+  // Admission fields
+  logic         in_head_valid;
+  logic [171:0] in_head;
+  logic         in_trie;
+  logic [127:0] admit_key;
+  logic [63:0]  admit_context;
+
+  vsch_inbuf u_inbuf (
+    .core_clk  (core_clk),
+    .rst_n     (rst_n),
+    .cg_test   (cg_test),
+    .in_valid  (in_valid),
+    .in_ready  (in_ready),
+    .in_data   (in_data),
+    .head_valid(in_head_valid),
+    .head_data (in_head),
+    .pop       (alloc)
+  );
+
+  assign in_trie = in_head[IN_KIND];
+  assign admit_key = in_trie ? {in_head[IN_ID +: 16], in_head[111:0]} : in_head[127:0];
+
+  always_comb begin
+    admit_context = '0;
+    admit_context[CTX_PORT +: 3] = in_head[IN_PORT +: 3];
+    admit_context[ST_TRIE] = in_trie;
+    admit_context[CTX_OFFSET +: 7] = OFFSET_FIRST;
+    admit_context[CTX_NODE +: 24] = in_head[IN_NODE +: 24];
+    if (!in_trie) admit_context[CTX_BEST +: 16] = in_head[IN_ID +: 16];
+  end
+
+  // Count parked follow-ons and parked results per port
+  logic [8:0] follow_parked_q;
+  logic [8:0] port_parked_q [8];
+  logic [7:0] port_parked;
+  logic       break_q;
+  logic [2:0] break_port_q;
+  logic [2:0] result_port;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      break_q <= 1'b0;
+    end else begin
+      break_q <= order_break;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    break_port_q <= node_context[CTX_PORT +: 3];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      follow_parked_q <= '0;
+    end else begin
+      follow_parked_q <= follow_parked_q + 9'(follow_park) - 9'(replay_follow);
+    end
+  end
+
+  for (genvar p = 0; p < 8; p++) begin : g_port
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        port_parked_q[p] <= '0;
+      end else begin
+        port_parked_q[p] <= port_parked_q[p]
+                            + 9'(result_park && result_port == 3'(p))
+                            + 9'(break_q && break_port_q == 3'(p))
+                            - 9'(result_unpark && result_port == 3'(p));
+      end
+    end
+
+    assign port_parked[p] = port_parked_q[p] != 9'd0;
+  end
+
+  // Share the free SRAM cycles between replay and admission
+  logic       slot_free;
+  logic       replay_want;
+  logic       admit_want;
+  logic       admit_turn_q;
+  logic [1:0] replay_wait_q;
+
+  assign slot_free = ~bist_mode & ~take_first & wb_empty;
+  assign replay_want = replay_valid & (replay_wait_q == 2'd0) & ~b_valid & ~(c_valid & c_result)
+                     & (((follow_parked_q != 9'd0) & fifo_two_free) | (|(credit_avail & port_parked)));
+  assign admit_want = in_head_valid & ~adm_close & (follow_parked_q == 9'd0) & alloc_valid
+                    & ~fifo_full & ~follow_to_fifo;
+  assign replay_now = slot_free & replay_want & ~(admit_want & admit_turn_q);
+  assign alloc = slot_free & admit_want & ~replay_now;
+  assign wb_drain = ~bist_mode & ~take_first & wb_head_valid;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      admit_turn_q <= 1'b1;
+      replay_wait_q <= 2'd0;
+    end else begin
+      if (slot_free && replay_want && admit_want) admit_turn_q <= ~admit_turn_q;
+      if (replay_now) replay_wait_q <= 2'd3;
+      else if (replay_wait_q != 2'd0) replay_wait_q <= replay_wait_q - 2'd1;
+    end
+  end
+
+  // Drive the SRAM ports
+  always_comb begin
+    if (bist_mode) begin
+      key_ce = bist_key_ce;
+      key_we = bist_we;
+      key_addr = bist_addr;
+      key_wdata = {128{bist_wbit}};
+      ctx_ce = bist_ctx_ce;
+      ctx_we = bist_we;
+      ctx_addr = bist_addr;
+      ctx_wdata = {64{bist_wbit}};
+    end else begin
+      key_ce = take_first | replay_now | alloc;
+      key_we = alloc;
+      key_addr = take_first ? rsp_tag_q : (replay_now ? replay_tag : alloc_tag);
+      key_wdata = admit_key;
+      ctx_ce = take_first | wb_drain | replay_now | alloc;
+      ctx_we = wb_drain | alloc;
+      ctx_addr = take_first ? rsp_tag_q : (wb_drain ? wb_head_tag : (replay_now ? replay_tag : alloc_tag));
+      ctx_wdata = wb_drain ? wb_head_data : admit_context;
+    end
+  end
+
+  // Read back a replayed tag
+  logic        replay_phase_q;
+  logic [7:0]  replay_tag_q;
+  logic        replay_result;
+  logic        replay_offer;
+  logic [2:0]  replay_port;
+  logic [15:0] replay_id;
+  logic [63:0] replay_word;
+  logic [63:0] replay_context;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      replay_phase_q <= 1'b0;
+    end else begin
+      replay_phase_q <= replay_now;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (replay_now) replay_tag_q <= replay_tag;
+  end
+
+  assign replay_result = ctx_rdata[ST_RESULT];
+  assign replay_port = ctx_rdata[CTX_PORT +: 3];
+  assign replay_follow = replay_phase_q & ~replay_result & ctx_rdata[CTX_FOLLOW] & ~fifo_full;
+  assign replay_offer = replay_phase_q & (replay_result | ~ctx_rdata[CTX_FOLLOW]) & credit_avail[replay_port];
+
+  // A tag parked without a result word broke the flit order
+  always_comb begin
+    if (ctx_rdata[ST_TRIE]) replay_id = key_rdata[127:112];
+    else replay_id = ctx_rdata[CTX_BEST +: 16];
+    replay_word = '0;
+    replay_word[CTX_PORT +: 3] = replay_port;
+    replay_word[ST_RESULT] = 1'b1;
+    replay_word[RES_STATUS +: 2] = STATUS_ERROR;
+    replay_word[RES_ID +: 16] = replay_id;
+    if (replay_result) replay_word = ctx_rdata;
+  end
+
+  // Clear the follow-on mark so that a later break is read as one
+  always_comb begin
+    replay_context = ctx_rdata;
+    replay_context[CTX_FOLLOW] = 1'b0;
+  end
+
+  assign follow_tag = follow_park ? c_tag : replay_tag_q;
+
+  // Feed the pending FIFO
+  assign fifo_push = follow_to_fifo | replay_follow | alloc;
+
+  always_comb begin
+    if (follow_to_fifo) begin
+      fifo_push_tag = c_tag;
+      fifo_push_node = c_word[CTX_NODE +: 24];
+    end else if (replay_follow) begin
+      fifo_push_tag = replay_tag_q;
+      fifo_push_node = ctx_rdata[CTX_NODE +: 24];
+    end else begin
+      fifo_push_tag = alloc_tag;
+      fifo_push_node = in_head[IN_NODE +: 24];
+    end
+  end
+
+  // Offer results for one cycle
+  logic        result_valid_q;
+  logic        result_replayed_q;
+  logic [63:0] result_word_q;
+  logic        result_load;
+  logic        result_clk;
+  logic        deliver;
+
+  assign result_load = (c_valid & c_result) | replay_offer;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      result_valid_q <= 1'b0;
+    end else begin
+      result_valid_q <= result_load;
+    end
+  end
+
+  vsch_clock_gate u_result_gate (
+    .clk        (core_clk),
+    .enable     (result_load),
+    .test_enable(cg_test),
+    .gclk       (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_replayed_q <= ~(c_valid & c_result);
+    result_tag_q <= (c_valid & c_result) ? c_tag : replay_tag_q;
+    result_word_q <= (c_valid & c_result) ? c_word : replay_word;
+  end
+
+  assign res_valid = result_valid_q;
+  assign result_port = result_word_q[CTX_PORT +: 3];
+  assign res_port = result_port;
+  assign res_data = {result_word_q[RES_ID +: 16], result_word_q[RES_STATUS +: 2], result_word_q[RES_VALUE +: 30]};
+
+  // Park an unsent result, free the tag of a sent one
+  assign deliver = result_valid_q & res_grant;
+  assign result_park = result_valid_q & ~res_grant & ~result_replayed_q;
+  assign result_unpark = deliver & result_replayed_q;
+  assign result_release = deliver & (~result_retired | (late & rsp_tag_q == result_tag_q));
+  assign rsp_release = late & (~rsp_parked | (result_unpark & rsp_tag_q == result_tag_q));
+
+  // Feed the write buffer
+  assign wb_enq = follow_write | result_park | replay_follow;
+
+  always_comb begin
+    if (follow_write) begin
+      wb_enq_tag = c_tag;
+      wb_enq_data = c_word;
+      wb_enq_data[CTX_FOLLOW] = follow_park;
+    end else if (result_park) begin
+      wb_enq_tag = result_tag_q;
+      wb_enq_data = result_word_q;
+    end else begin
+      wb_enq_tag = replay_tag_q;
+      wb_enq_data = replay_context;
+    end
+  end
+
+  // Report status
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      ev_stray <= 1'b0;
+      ev_order <= 1'b0;
+      idle <= 1'b0;
+    end else begin
+      ev_stray <= stray;
+      ev_order <= order_break;
+      idle <= ~tags_busy & ~f0_valid_q & ~node_busy & ~result_valid_q & ~replay_phase_q
+            & wb_empty & queue_empty & ~fifo_head_valid & ~req_valid
+            & (follow_parked_q == 9'd0);
+    end
+  end
+
+  assign ev_issue = req_valid;
+
+  // A follow-on leaves stage 2 five cycles after its first flit reached the port
+  a_follow_latency : assert property (@(posedge core_clk) disable iff (!rst_n)
+    follow |-> $past(rsp_valid, 5) && !$past(rsp_last, 5) && $past(rsp_tag, 5) == c_tag);
+
+  // With queue room the follow-on is inserted at once, and selectable in cycle 6
+  a_follow_inserted : assert property (@(posedge core_clk) disable iff (!rst_n)
+    follow && queue_room |-> queue_insert && queue_tag == c_tag);
+
+  a_one_write : assert property (@(posedge core_clk) disable iff (!rst_n)
+    $onehot0({follow_write, result_park, replay_follow}));
+
+  a_one_push : assert property (@(posedge core_clk) disable iff (!rst_n)
+    $onehot0({follow_to_fifo, replay_follow, alloc}));
+
+  a_one_result : assert property (@(posedge core_clk) disable iff (!rst_n)
+    !(c_valid && c_result && replay_offer));
+
+  a_one_follow_tag : assert property (@(posedge core_clk) disable iff (!rst_n)
+    !(follow_park && replay_follow));
+
+endmodule
