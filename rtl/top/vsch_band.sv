@@ -1,0 +1,331 @@
+// Lookup band: ingress, steering, return and credit networks
+
+module vsch_band (
+  input  logic             core_clk,
+  input  logic             cg_test,
+  input  logic [7:0]       stop_rst_n,
+  input  logic [7:0]       lk_req_valid,
+  output logic [7:0]       lk_req_ready,
+  input  logic [8*176-1:0] lk_req_data,
+  output logic [7:0]       lk_res_valid,
+  input  logic [7:0]       lk_res_ready,
+  output logic [8*48-1:0]  lk_res_data,
+  output logic [7:0]       prq_valid,
+  output logic [8*173-1:0] prq_data,
+  input  logic [15:0]      prq_ready,
+  input  logic [7:0]       prs_valid,
+  input  logic [8*55-1:0]  prs_data,
+  output logic [63:0]      prs_credit,
+  input  logic             enable,
+  input  logic [8:0]       allowance,
+  input  logic [8*62-1:0]  desc_active
+);
+
+  // Settings as seen at each stop
+  logic         stop_enable [8];
+  logic [8:0]   stop_allowance [8];
+  logic [463:0] stop_desc [8];
+  logic [463:0] desc_prepared;
+
+  // Steering lanes: heads of the buffers at each stop, and what each stop
+  // offers to its neighbours
+  logic         steer_east_valid [8];
+  logic [175:0] steer_east_data [8];
+  logic         steer_east_pop [8];
+  logic         steer_east_ready [8];
+  logic         steer_west_valid [8];
+  logic [175:0] steer_west_data [8];
+  logic         steer_west_pop [8];
+  logic         steer_west_ready [8];
+  logic         steer_east_out_valid [8];
+  logic [175:0] steer_east_out_data [8];
+  logic         steer_west_out_valid [8];
+  logic [175:0] steer_west_out_data [8];
+
+  // Return lanes
+  logic         return_east_valid [8];
+  logic [54:0]  return_east_data [8];
+  logic         return_east_pop [8];
+  logic         return_east_ready [8];
+  logic         return_west_valid [8];
+  logic [54:0]  return_west_data [8];
+  logic         return_west_pop [8];
+  logic         return_west_ready [8];
+  logic         return_east_out_valid [8];
+  logic [54:0]  return_east_out_data [8];
+  logic         return_west_out_valid [8];
+  logic [54:0]  return_west_out_data [8];
+
+  // Releases from the result buffers
+  logic [7:0]   release_valid;
+  logic [3:0]   release_vault [8];
+  logic [23:0]  release_part;
+
+  // Fold each seed into its CRC term before the settings enter the band
+  vsch_desc_prepare u_desc_prepare (
+    .desc_active   (desc_active),
+    .desc_prepared (desc_prepared)
+  );
+
+  for (genvar stop = 0; stop < 8; stop++) begin : g_stop
+    logic         ingress_valid;
+    logic         ingress_ready;
+    logic         ingress_ready_next;
+    logic [175:0] ingress_data;
+    logic         local_valid;
+    logic [175:0] local_data;
+    logic         local_pop;
+    logic         east_out_ready;
+    logic         west_out_ready;
+    logic         result_valid;
+    logic [54:0]  result_data;
+    logic         result_pop;
+    logic         port_valid;
+    logic         port_ready;
+    logic [51:0]  port_data;
+    logic         return_east_out_ready;
+    logic         return_west_out_ready;
+
+    // Pass the settings on, one register per stop
+    if (stop > 0) begin : g_config
+      vsch_config_stage u_config (
+        .core_clk      (core_clk),
+        .rst_n         (stop_rst_n[stop]),
+        .enable_in     (stop_enable[stop-1]),
+        .allowance_in  (stop_allowance[stop-1]),
+        .desc_in       (stop_desc[stop-1]),
+        .enable_out    (stop_enable[stop]),
+        .allowance_out (stop_allowance[stop]),
+        .desc_out      (stop_desc[stop])
+      );
+    end else begin : g_config_head
+      vsch_config_stage u_config (
+        .core_clk      (core_clk),
+        .rst_n         (stop_rst_n[stop]),
+        .enable_in     (enable),
+        .allowance_in  (allowance),
+        .desc_in       (desc_prepared),
+        .enable_out    (stop_enable[stop]),
+        .allowance_out (stop_allowance[stop]),
+        .desc_out      (stop_desc[stop])
+      );
+    end
+
+    // Lookup ingress of the port above this stop
+    vsch_ingress u_ingress (
+      .core_clk       (core_clk),
+      .rst_n          (stop_rst_n[stop]),
+      .cg_test        (cg_test),
+      .port_index     (3'(stop)),
+      .enable         (stop_enable[stop]),
+      .allowance      (stop_allowance[stop]),
+      .desc_prepared  (stop_desc[stop]),
+      .req_valid      (lk_req_valid[stop]),
+      .req_ready      (lk_req_ready[stop]),
+      .req_data       (lk_req_data[stop*176 +: 176]),
+      .out_valid      (ingress_valid),
+      .out_ready      (ingress_ready),
+      .out_ready_next (ingress_ready_next),
+      .out_data       (ingress_data),
+      .release_valid  (release_valid[stop]),
+      .release_vault  (release_vault[stop])
+    );
+
+    vsch_lane_buffer #(
+      .WIDTH (176)
+    ) u_local_buffer (
+      .core_clk      (core_clk),
+      .rst_n         (stop_rst_n[stop]),
+      .cg_test       (cg_test),
+      .in_valid      (ingress_valid),
+      .in_ready      (ingress_ready),
+      .in_ready_next (ingress_ready_next),
+      .in_data       (ingress_data),
+      .out_valid     (local_valid),
+      .out_pop       (local_pop),
+      .out_data      (local_data)
+    );
+
+    // Steering lane buffers arriving at this stop
+    if (stop > 0) begin : g_steer_east
+      vsch_lane_buffer #(
+        .WIDTH (176)
+      ) u_buffer (
+        .core_clk      (core_clk),
+        .rst_n         (stop_rst_n[stop]),
+        .cg_test       (cg_test),
+        .in_valid      (steer_east_out_valid[stop-1]),
+        .in_ready      (steer_east_ready[stop]),
+        .in_ready_next (),
+        .in_data       (steer_east_out_data[stop-1]),
+        .out_valid     (steer_east_valid[stop]),
+        .out_pop       (steer_east_pop[stop]),
+        .out_data      (steer_east_data[stop])
+      );
+    end else begin : g_steer_east_end
+      assign steer_east_valid[stop] = 1'b0;
+      assign steer_east_data[stop]  = '0;
+      assign steer_east_ready[stop] = 1'b0;
+    end
+
+    if (stop < 7) begin : g_steer_west
+      vsch_lane_buffer #(
+        .WIDTH (176)
+      ) u_buffer (
+        .core_clk      (core_clk),
+        .rst_n         (stop_rst_n[stop]),
+        .cg_test       (cg_test),
+        .in_valid      (steer_west_out_valid[stop+1]),
+        .in_ready      (steer_west_ready[stop]),
+        .in_ready_next (),
+        .in_data       (steer_west_out_data[stop+1]),
+        .out_valid     (steer_west_valid[stop]),
+        .out_pop       (steer_west_pop[stop]),
+        .out_data      (steer_west_data[stop])
+      );
+    end else begin : g_steer_west_end
+      assign steer_west_valid[stop] = 1'b0;
+      assign steer_west_data[stop]  = '0;
+      assign steer_west_ready[stop] = 1'b0;
+    end
+
+    assign east_out_ready = (stop < 7) ? steer_east_ready[(stop + 1) % 8] : 1'b0;
+    assign west_out_ready = (stop > 0) ? steer_west_ready[(stop + 7) % 8] : 1'b0;
+
+    // Steering stop above partition stop
+    vsch_steer_stop u_steer (
+      .core_clk       (core_clk),
+      .rst_n          (stop_rst_n[stop]),
+      .cg_test        (cg_test),
+      .stop_index     (3'(stop)),
+      .east_valid     (steer_east_valid[stop]),
+      .east_data      (steer_east_data[stop]),
+      .east_pop       (steer_east_pop[stop]),
+      .west_valid     (steer_west_valid[stop]),
+      .west_data      (steer_west_data[stop]),
+      .west_pop       (steer_west_pop[stop]),
+      .local_valid    (local_valid),
+      .local_data     (local_data),
+      .local_pop      (local_pop),
+      .east_out_valid (steer_east_out_valid[stop]),
+      .east_out_data  (steer_east_out_data[stop]),
+      .east_out_ready (east_out_ready),
+      .west_out_valid (steer_west_out_valid[stop]),
+      .west_out_data  (steer_west_out_data[stop]),
+      .west_out_ready (west_out_ready),
+      .prq_valid      (prq_valid[stop]),
+      .prq_data       (prq_data[stop*173 +: 173]),
+      .prq_ready      (prq_ready[stop*2 +: 2])
+    );
+
+    // Results from the partition below
+    vsch_result_queue u_result_queue (
+      .core_clk  (core_clk),
+      .rst_n     (stop_rst_n[stop]),
+      .cg_test   (cg_test),
+      .in_valid  (prs_valid[stop]),
+      .in_data   (prs_data[stop*55 +: 55]),
+      .out_valid (result_valid),
+      .out_pop   (result_pop),
+      .out_data  (result_data)
+    );
+
+    // Return lane buffers arriving at this stop
+    if (stop > 0) begin : g_return_east
+      vsch_lane_buffer #(
+        .WIDTH (55)
+      ) u_buffer (
+        .core_clk      (core_clk),
+        .rst_n         (stop_rst_n[stop]),
+        .cg_test       (cg_test),
+        .in_valid      (return_east_out_valid[stop-1]),
+        .in_ready      (return_east_ready[stop]),
+        .in_ready_next (),
+        .in_data       (return_east_out_data[stop-1]),
+        .out_valid     (return_east_valid[stop]),
+        .out_pop       (return_east_pop[stop]),
+        .out_data      (return_east_data[stop])
+      );
+    end else begin : g_return_east_end
+      assign return_east_valid[stop] = 1'b0;
+      assign return_east_data[stop]  = '0;
+      assign return_east_ready[stop] = 1'b0;
+    end
+
+    if (stop < 7) begin : g_return_west
+      vsch_lane_buffer #(
+        .WIDTH (55)
+      ) u_buffer (
+        .core_clk      (core_clk),
+        .rst_n         (stop_rst_n[stop]),
+        .cg_test       (cg_test),
+        .in_valid      (return_west_out_valid[stop+1]),
+        .in_ready      (return_west_ready[stop]),
+        .in_ready_next (),
+        .in_data       (return_west_out_data[stop+1]),
+        .out_valid     (return_west_valid[stop]),
+        .out_pop       (return_west_pop[stop]),
+        .out_data      (return_west_data[stop])
+      );
+    end else begin : g_return_west_end
+      assign return_west_valid[stop] = 1'b0;
+      assign return_west_data[stop]  = '0;
+      assign return_west_ready[stop] = 1'b0;
+    end
+
+    assign return_east_out_ready = (stop < 7) ? return_east_ready[(stop + 1) % 8] : 1'b0;
+    assign return_west_out_ready = (stop > 0) ? return_west_ready[(stop + 7) % 8] : 1'b0;
+
+    // Return stop above partition stop
+    vsch_return_stop u_return (
+      .core_clk       (core_clk),
+      .rst_n          (stop_rst_n[stop]),
+      .stop_index     (3'(stop)),
+      .east_valid     (return_east_valid[stop]),
+      .east_data      (return_east_data[stop]),
+      .east_pop       (return_east_pop[stop]),
+      .west_valid     (return_west_valid[stop]),
+      .west_data      (return_west_data[stop]),
+      .west_pop       (return_west_pop[stop]),
+      .local_valid    (result_valid),
+      .local_data     (result_data),
+      .local_pop      (result_pop),
+      .east_out_valid (return_east_out_valid[stop]),
+      .east_out_data  (return_east_out_data[stop]),
+      .east_out_ready (return_east_out_ready),
+      .west_out_valid (return_west_out_valid[stop]),
+      .west_out_data  (return_west_out_data[stop]),
+      .west_out_ready (return_west_out_ready),
+      .port_valid     (port_valid),
+      .port_data      (port_data),
+      .port_ready     (port_ready)
+    );
+
+    // Result buffer of the port above this stop
+    vsch_result_buffer u_result_buffer (
+      .core_clk      (core_clk),
+      .rst_n         (stop_rst_n[stop]),
+      .cg_test       (cg_test),
+      .in_valid      (port_valid),
+      .in_ready      (port_ready),
+      .in_data       (port_data),
+      .res_valid     (lk_res_valid[stop]),
+      .res_ready     (lk_res_ready[stop]),
+      .res_data      (lk_res_data[stop*48 +: 48]),
+      .release_valid (release_valid[stop]),
+      .release_vault (release_vault[stop])
+    );
+
+    assign release_part[stop*3 +: 3] = release_vault[stop][3:1];
+  end
+
+  // Result credits back to the partitions
+  vsch_credit_return u_credit_return (
+    .core_clk      (core_clk),
+    .stop_rst_n    (stop_rst_n),
+    .release_valid (release_valid),
+    .release_part  (release_part),
+    .prs_credit    (prs_credit)
+  );
+
+endmodule

@@ -1,0 +1,67 @@
+// Partition result queue
+
+module vsch_result_queue (
+  input  logic        core_clk,
+  input  logic        rst_n,
+  input  logic        cg_test,
+  input  logic        in_valid,
+  input  logic [54:0] in_data,
+  output logic        out_valid,
+  input  logic        out_pop,
+  output logic [54:0] out_data
+);
+
+  logic        direct;
+  logic        store_ready;
+  logic        store_valid;
+  logic [54:0] store_data;
+  logic        head_ready;
+  logic        head_valid;
+  logic [54:0] head_data;
+
+  // The partition sends only against result credits and has no ready, so
+  // the queue holds sixteen results, the most that its credits allow when
+  // every port's limit comes from the top's register.
+  vsch_band_fifo #(
+    .WIDTH (55),
+    .DEPTH (14)
+  ) u_store (
+    .core_clk      (core_clk),
+    .rst_n         (rst_n),
+    .cg_test       (cg_test),
+    .in_valid      (in_valid & ~direct),
+    .in_ready      (store_ready),
+    .in_ready_next (),
+    .in_data       (in_data),
+    .out_valid     (store_valid),
+    .out_pop       (store_valid & head_ready),
+    .out_data      (store_data)
+  );
+
+  // Write straight into the head registers while the store is empty
+  assign direct     = ~store_valid & head_ready;
+  assign head_valid = direct ? in_valid : store_valid;
+  assign head_data  = direct ? in_data : store_data;
+
+  vsch_lane_buffer #(
+    .WIDTH (55)
+  ) u_head (
+    .core_clk      (core_clk),
+    .rst_n         (rst_n),
+    .cg_test       (cg_test),
+    .in_valid      (head_valid),
+    .in_ready      (head_ready),
+    .in_ready_next (),
+    .in_data       (head_data),
+    .out_valid     (out_valid),
+    .out_pop       (out_pop),
+    .out_data      (out_data)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (rst_n) begin
+      assert (!in_valid || direct || store_ready) else $error("result queue overflow");
+    end
+  end
+
+endmodule
