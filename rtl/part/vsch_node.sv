@@ -26,14 +26,40 @@ module vsch_node
   output logic         busy
 );
 
-  // Register the node, key and context
+  // Compare the key and take the stride chunk as the SRAM data arrives
+  logic        load_trie;
+  logic [6:0]  load_offset;
+  logic        load_match;
+  logic [5:0]  load_chunk;
+
+  assign load_trie = node_context[ST_TRIE];
+  assign load_offset = node_context[CTX_OFFSET +: 7];
+  assign load_match = flit0 == key;
+
+  always_comb begin
+    load_chunk = {key[3:0], 2'b00};
+    for (int step = 0; step < 18; step++) begin
+      if (load_offset == OFFSET_FIRST + 7'(6 * step)) begin
+        load_chunk = key[111 - 6 * step -: 6];
+      end
+    end
+  end
+
+  // Register the node with its key chunk and context
   logic         a_valid_q;
   logic [7:0]   a_tag_q;
   logic         a_err_q;
-  logic [127:0] a_flit0_q;
+  logic [126:0] a_bitmap_q;
   logic [57:0]  a_flit1_q;
-  logic [127:0] a_key_q;
-  logic [63:0]  a_context_q;
+  logic         a_match_q;
+  logic [5:0]   a_chunk_q;
+  logic         a_last_q;
+  logic         a_trie_q;
+  logic [2:0]   a_port_q;
+  logic [6:0]   a_offset_q;
+  logic         a_best_valid_q;
+  logic [23:0]  a_best_q;
+  logic [15:0]  a_id_q;
   logic         a_clk;
 
   vsch_clock_gate u_a_gate (
@@ -46,10 +72,17 @@ module vsch_node
   always_ff @(posedge a_clk) begin
     a_tag_q <= load_tag;
     a_err_q <= load_err;
-    a_flit0_q <= flit0;
+    a_bitmap_q <= flit0[126:0];
     a_flit1_q <= flit1;
-    a_key_q <= key;
-    a_context_q <= node_context;
+    a_match_q <= load_match;
+    a_chunk_q <= load_chunk;
+    a_last_q <= load_offset >= OFFSET_LAST;
+    a_trie_q <= load_trie;
+    a_port_q <= node_context[CTX_PORT +: 3];
+    a_offset_q <= load_offset;
+    a_best_valid_q <= node_context[ST_BEST];
+    a_best_q <= node_context[CTX_BEST +: 24];
+    a_id_q <= load_trie ? key[127:112] : node_context[CTX_BEST +: 16];
   end
 
   always_ff @(posedge core_clk) begin
@@ -61,11 +94,6 @@ module vsch_node
   end
 
   // Stage 1 fields
-  logic        trie;
-  logic [6:0]  offset;
-  logic        last;
-  logic [5:0]  chunk;
-  logic        key_match;
   logic [62:0] internal;
   logic [63:0] external;
   logic [5:0]  level_hit;
@@ -76,32 +104,18 @@ module vsch_node
   logic [63:0] external_below;
   logic        internal_hit;
   logic        external_hit;
+  logic [2:0]  internal_nibble [16];
+  logic [2:0]  external_nibble [16];
 
-  assign trie = a_context_q[ST_TRIE];
-  assign offset = a_context_q[CTX_OFFSET +: 7];
-  assign last = offset >= OFFSET_LAST;
-  assign internal = a_flit0_q[62:0];
-  assign external = a_flit0_q[126:63];
-
-  // Compare the whole key
-  assign key_match = a_flit0_q == a_key_q;
-
-  // Take the six key bits at the offset
-  always_comb begin
-    chunk = {a_key_q[3:0], 2'b00};
-    for (int step = 0; step < 18; step++) begin
-      if (offset == OFFSET_FIRST + 7'(6 * step)) begin
-        chunk = a_key_q[111 - 6 * step -: 6];
-      end
-    end
-  end
+  assign internal = a_bitmap_q[62:0];
+  assign external = a_bitmap_q[126:63];
 
   // Test each prefix length; the last node tries lengths 0 to 4
   always_comb begin
     for (int length = 0; length < 6; length++) begin
-      level_hit[length] = internal[(1 << length) - 1 + (int'(chunk) >> (6 - length))];
+      level_hit[length] = internal[(1 << length) - 1 + (int'(a_chunk_q) >> (6 - length))];
     end
-    level_hit[5] = level_hit[5] & ~last;
+    level_hit[5] = level_hit[5] & ~a_last_q;
   end
 
   // Keep the longest matching length
@@ -120,7 +134,7 @@ module vsch_node
       for (int position = 0; position < (1 << length); position++) begin
         internal_mask[(1 << length) - 1 + position] =
           level_above[length]
-          | (level_pick[length] & (position < (int'(chunk) >> (6 - length))));
+          | (level_pick[length] & (position < (int'(a_chunk_q) >> (6 - length))));
       end
     end
   end
@@ -131,11 +145,23 @@ module vsch_node
   // Mask the external bits below the chunk
   always_comb begin
     for (int position = 0; position < 64; position++) begin
-      external_below[position] = external[position] & (position < int'(chunk));
+      external_below[position] = external[position] & (position < int'(a_chunk_q));
     end
   end
 
-  assign external_hit = external[chunk] & ~last;
+  assign external_hit = external[a_chunk_q] & ~a_last_q;
+
+  // Count the masked bits nibble by nibble
+  always_comb begin
+    for (int group = 0; group < 16; group++) begin
+      internal_nibble[group] = '0;
+      external_nibble[group] = '0;
+      for (int position = 4 * group; position < 4 * group + 4; position++) begin
+        if (position < 63) internal_nibble[group] = internal_nibble[group] + 3'(internal_below[position]);
+        external_nibble[group] = external_nibble[group] + 3'(external_below[position]);
+      end
+    end
+  end
 
   // Register stage 1
   logic        b_valid_q;
@@ -144,8 +170,8 @@ module vsch_node
   logic        b_trie_q;
   logic        b_hit_q;
   logic        b_external_q;
-  logic [62:0] b_internal_q;
-  logic [63:0] b_external_bits_q;
+  logic [2:0]  b_internal_nibble_q [16];
+  logic [2:0]  b_external_nibble_q [16];
   logic [56:0] b_flit1_q;
   logic [2:0]  b_port_q;
   logic [6:0]  b_offset_q;
@@ -164,17 +190,17 @@ module vsch_node
   always_ff @(posedge b_clk) begin
     b_tag_q <= a_tag_q;
     b_err_q <= a_err_q;
-    b_trie_q <= trie;
-    b_hit_q <= trie ? internal_hit : key_match & a_flit1_q[57];
+    b_trie_q <= a_trie_q;
+    b_hit_q <= a_trie_q ? internal_hit : a_match_q & a_flit1_q[57];
     b_external_q <= external_hit;
-    b_internal_q <= internal_below;
-    b_external_bits_q <= external_below;
+    b_internal_nibble_q <= internal_nibble;
+    b_external_nibble_q <= external_nibble;
     b_flit1_q <= a_flit1_q[56:0];
-    b_port_q <= a_context_q[CTX_PORT +: 3];
-    b_offset_q <= offset;
-    b_best_valid_q <= a_context_q[ST_BEST];
-    b_best_q <= a_context_q[CTX_BEST +: 24];
-    b_id_q <= trie ? a_key_q[127:112] : a_context_q[CTX_BEST +: 16];
+    b_port_q <= a_port_q;
+    b_offset_q <= a_offset_q;
+    b_best_valid_q <= a_best_valid_q;
+    b_best_q <= a_best_q;
+    b_id_q <= a_id_q;
   end
 
   always_ff @(posedge core_clk) begin
@@ -198,12 +224,10 @@ module vsch_node
 
   always_comb begin
     internal_count = '0;
-    for (int position = 0; position < 63; position++) begin
-      internal_count = internal_count + 6'(b_internal_q[position]);
-    end
     external_count = '0;
-    for (int position = 0; position < 64; position++) begin
-      external_count = external_count + 7'(b_external_bits_q[position]);
+    for (int group = 0; group < 16; group++) begin
+      internal_count = internal_count + 6'(b_internal_nibble_q[group]);
+      external_count = external_count + 7'(b_external_nibble_q[group]);
     end
   end
 

@@ -33,6 +33,7 @@ module vsch_sched #(
   logic [7:0]          tag_q [N];
   logic [AGE_BITS-1:0] age_q;
   logic [5:0]          timer_q [16];
+  logic [5:0]          timer_load_q;
   logic [7:0]          credit_q;
   logic [5:0]          count_q;
 
@@ -95,13 +96,21 @@ module vsch_sched #(
     end
   end
 
-  // Load bank timers
+  // Load bank timers with the busy cycles that follow an issue
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      timer_load_q <= 6'd27;
+    end else begin
+      timer_load_q <= (bank_time == 6'd0) ? 6'd0 : bank_time - 6'd1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     for (int b = 0; b < 16; b++) begin
       if (!rst_n) begin
         timer_q[b] <= 6'd0;
       end else if (issue && issue_bank[b]) begin
-        timer_q[b] <= (bank_time == 6'd0) ? 6'd0 : bank_time - 6'd1;
+        timer_q[b] <= timer_load_q;
       end else if (timer_q[b] != 6'd0) begin
         timer_q[b] <= timer_q[b] - 6'd1;
       end
@@ -216,7 +225,7 @@ module vsch_sched #(
 
   // Selected bank reads busy in the next cycle
   a_bank_marked : assert property (@(posedge core_clk) disable iff (!rst_n)
-    issue && bank_time > 6'd1 |=> (busy & $past(issue_bank)) == $past(issue_bank));
+    issue && timer_load_q != 6'd0 |=> (busy & $past(issue_bank)) == $past(issue_bank));
 
   // A ready entry with a credit issues in the same cycle
   a_no_bubble : assert property (@(posedge core_clk) disable iff (!rst_n)

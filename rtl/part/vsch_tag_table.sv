@@ -17,10 +17,13 @@ module vsch_tag_table (
   input  logic [7:0] rsp_tag,
   input  logic       rsp_first,
   input  logic       rsp_late,
-  input  logic       rsp_release,
   output logic       rsp_outstanding,
   output logic       rsp_retired,
   output logic       rsp_parked,
+
+  // Late flit frees its tag, a cycle after it was seen
+  input  logic       late_release,
+  input  logic [7:0] late_tag,
 
   // Order break of the held first flit
   input  logic       order_break,
@@ -31,7 +34,10 @@ module vsch_tag_table (
   input  logic       result_release,
   input  logic       result_park,
   input  logic       result_unpark,
-  output logic       result_retired,
+
+  // Replay read-back
+  input  logic [7:0] readback_tag,
+  output logic       readback_retired,
 
   // Follow-on park and replay
   input  logic [7:0] follow_tag,
@@ -57,6 +63,8 @@ module vsch_tag_table (
   logic [255:0] break_hot;
   logic [255:0] result_hot;
   logic [255:0] follow_hot;
+  logic [255:0] readback_hot;
+  logic [255:0] late_hot;
 
   // Decode the tags
   always_comb begin
@@ -67,6 +75,8 @@ module vsch_tag_table (
       break_hot[i] = break_tag == 8'(i);
       result_hot[i] = result_tag == 8'(i);
       follow_hot[i] = follow_tag == 8'(i);
+      readback_hot[i] = readback_tag == 8'(i);
+      late_hot[i] = late_tag == 8'(i);
     end
   end
 
@@ -74,7 +84,7 @@ module vsch_tag_table (
   assign rsp_outstanding = |(outstanding_q & rsp_hot);
   assign rsp_retired = |(retired_q & rsp_hot);
   assign rsp_parked = |(parked_q & rsp_hot);
-  assign result_retired = |(retired_q & result_hot);
+  assign readback_retired = |(retired_q & readback_hot);
 
   // Update the maps
   always_ff @(posedge core_clk) begin
@@ -85,7 +95,7 @@ module vsch_tag_table (
       parked_q <= '0;
     end else begin
       free_q <= (free_q & ~({256{alloc}} & alloc_hot))
-              | ({256{rsp_release}} & rsp_hot)
+              | ({256{late_release}} & late_hot)
               | ({256{result_release}} & result_hot);
       outstanding_q <= (outstanding_q & ~({256{rsp_first}} & rsp_hot))
                      | ({256{issue}} & issue_hot);
@@ -99,14 +109,14 @@ module vsch_tag_table (
     end
   end
 
-  // Keep a free tag ready, never the one being taken
+  // Keep a free tag ready; after an allocation the next one is ready a cycle later
   logic       next_free_found;
   logic [7:0] next_free_tag;
 
   vsch_find_first #(
     .WIDTH(256)
   ) u_free (
-    .bits (free_q & ~({256{alloc_valid}} & alloc_hot)),
+    .bits (free_q),
     .found(next_free_found),
     .index(next_free_tag)
   );
@@ -115,51 +125,121 @@ module vsch_tag_table (
     if (!rst_n) begin
       alloc_valid <= 1'b0;
       alloc_tag <= 8'd0;
-    end else if (alloc || !alloc_valid) begin
-      alloc_valid <= next_free_found;
+    end else begin
+      alloc_valid <= next_free_found & ~alloc;
       alloc_tag <= next_free_tag;
     end
   end
 
-  // Pick parked tags in turn from the last one taken
-  logic [7:0]   replay_pointer_q;
-  logic [255:0] above_pointer;
-  logic         upper_found;
-  logic [7:0]   upper_tag;
-  logic         any_found;
-  logic [7:0]   any_tag;
+  // Pick parked tags in turn from the last one taken, in two registered steps:
+  // the lowest parked tag of each group of 16, then the group
+  logic [7:0]  replay_pointer_q;
+  logic [15:0] pointer_group_q;
+  logic [7:0]  pointer_next;
+  logic [15:0] group_any;
+  logic [3:0]  group_low [16];
+  logic [15:0] own_group;
+  logic        own_upper_found;
+  logic [3:0]  own_upper_low;
+  logic [15:0] group_any_q;
+  logic [3:0]  group_low_q [16];
+  logic        own_upper_found_q;
+  logic [3:0]  own_upper_low_q;
+  logic [3:0]  own_q;
 
+  for (genvar g = 0; g < 16; g++) begin : g_group
+    vsch_find_first #(
+      .WIDTH(16)
+    ) u_low (
+      .bits (parked_q[16*g +: 16]),
+      .found(group_any[g]),
+      .index(group_low[g])
+    );
+  end
+
+  // Select the pointer's own group by a one-hot copy, to keep the pointer's fan-out low
   always_comb begin
-    for (int i = 0; i < 256; i++) begin
-      above_pointer[i] = 8'(i) >= replay_pointer_q;
+    own_group = '0;
+    for (int g = 0; g < 16; g++) begin
+      own_group = own_group | ({16{pointer_group_q[g]}} & parked_q[16*g +: 16]);
+    end
+    for (int i = 0; i < 16; i++) begin
+      own_group[i] = own_group[i] & (4'(i) >= replay_pointer_q[3:0]);
     end
   end
 
   vsch_find_first #(
-    .WIDTH(256)
-  ) u_replay_upper (
-    .bits (parked_q & above_pointer),
-    .found(upper_found),
-    .index(upper_tag)
-  );
-
-  vsch_find_first #(
-    .WIDTH(256)
-  ) u_replay_any (
-    .bits (parked_q),
-    .found(any_found),
-    .index(any_tag)
+    .WIDTH(16)
+  ) u_own_upper (
+    .bits (own_group),
+    .found(own_upper_found),
+    .index(own_upper_low)
   );
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      group_any_q <= '0;
+      own_upper_found_q <= 1'b0;
+    end else begin
+      group_any_q <= group_any;
+      own_upper_found_q <= own_upper_found;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    group_low_q <= group_low;
+    own_upper_low_q <= own_upper_low;
+    own_q <= replay_pointer_q[7:4];
+  end
+
+  // Own group upward, then later groups, then from the first group round
+  logic [15:0] later_groups;
+  logic        later_found;
+  logic [3:0]  later_group;
+  logic        first_found;
+  logic [3:0]  first_group;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      later_groups[g] = group_any_q[g] & (4'(g) > own_q);
+    end
+  end
+
+  vsch_find_first #(
+    .WIDTH(16)
+  ) u_later (
+    .bits (later_groups),
+    .found(later_found),
+    .index(later_group)
+  );
+
+  vsch_find_first #(
+    .WIDTH(16)
+  ) u_first (
+    .bits (group_any_q),
+    .found(first_found),
+    .index(first_group)
+  );
+
+  assign pointer_next = replay_tag + 8'd1;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
       replay_pointer_q <= 8'd0;
+      pointer_group_q <= 16'd1;
       replay_valid <= 1'b0;
       replay_tag <= 8'd0;
     end else begin
-      if (replay_take) replay_pointer_q <= replay_tag + 8'd1;
-      replay_valid <= any_found;
-      replay_tag <= upper_found ? upper_tag : any_tag;
+      if (replay_take) begin
+        replay_pointer_q <= pointer_next;
+        for (int g = 0; g < 16; g++) begin
+          pointer_group_q[g] <= pointer_next[7:4] == 4'(g);
+        end
+      end
+      replay_valid <= first_found;
+      if (own_upper_found_q) replay_tag <= {own_q, own_upper_low_q};
+      else if (later_found) replay_tag <= {later_group, group_low_q[later_group]};
+      else replay_tag <= {first_group, group_low_q[first_group]};
     end
   end
 
@@ -174,6 +254,10 @@ module vsch_tag_table (
 
   a_alloc_free : assert property (@(posedge core_clk) disable iff (!rst_n)
     alloc |-> alloc_valid && (free_q & alloc_hot) != '0);
+
+  // A replay reads a tag that is still parked
+  a_replay_parked : assert property (@(posedge core_clk) disable iff (!rst_n)
+    replay_take |-> replay_valid && parked_q[replay_tag]);
 
   a_issue_once : assert property (@(posedge core_clk) disable iff (!rst_n)
     issue |-> (outstanding_q & issue_hot) == '0);

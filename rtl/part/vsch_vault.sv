@@ -96,6 +96,8 @@ module vsch_vault
   logic       rsp_retired;
   logic       rsp_parked;
   logic       rsp_release;
+  logic       late_release_q;
+  logic [7:0] late_tag_q;
   logic       late;
   logic       order_break;
   logic [7:0] f0_tag_q;
@@ -103,7 +105,8 @@ module vsch_vault
   logic       result_release;
   logic       result_park;
   logic       result_unpark;
-  logic       result_retired;
+  logic       readback_retired;
+  logic [7:0] replay_tag_q;
   logic [7:0] follow_tag;
   logic       follow_park;
   logic       replay_follow;
@@ -124,17 +127,19 @@ module vsch_vault
     .rsp_tag        (rsp_tag_q),
     .rsp_first      (take_first),
     .rsp_late       (late),
-    .rsp_release    (rsp_release),
     .rsp_outstanding(rsp_outstanding),
     .rsp_retired    (rsp_retired),
     .rsp_parked     (rsp_parked),
+    .late_release   (late_release_q),
+    .late_tag       (late_tag_q),
     .order_break    (order_break),
     .break_tag      (f0_tag_q),
     .result_tag     (result_tag_q),
     .result_release (result_release),
     .result_park    (result_park),
     .result_unpark  (result_unpark),
-    .result_retired (result_retired),
+    .readback_tag    (replay_tag_q),
+    .readback_retired(readback_retired),
     .follow_tag     (follow_tag),
     .follow_park    (follow_park),
     .follow_unpark  (replay_follow),
@@ -404,30 +409,51 @@ module vsch_vault
     end
   end
 
+  // Count one cycle late, away from the grant; only replay attempts read the counts
+  logic       park_event_q;
+  logic       unpark_event_q;
+  logic [2:0] event_port_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      park_event_q <= 1'b0;
+      unpark_event_q <= 1'b0;
+    end else begin
+      park_event_q <= result_park;
+      unpark_event_q <= result_unpark;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    event_port_q <= result_port;
+  end
+
   for (genvar p = 0; p < 8; p++) begin : g_port
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
         port_parked_q[p] <= '0;
       end else begin
         port_parked_q[p] <= port_parked_q[p]
-                            + 9'(result_park && result_port == 3'(p))
+                            + 9'(park_event_q && event_port_q == 3'(p))
                             + 9'(break_q && break_port_q == 3'(p))
-                            - 9'(result_unpark && result_port == 3'(p));
+                            - 9'(unpark_event_q && event_port_q == 3'(p));
       end
     end
 
     assign port_parked[p] = port_parked_q[p] != 9'd0;
   end
 
-  // Share the free SRAM cycles between replay and admission
+  // Share the free SRAM cycles between replay and admission. Replays stand five
+  // cycles apart, because the candidate is two cycles old and a granted replay
+  // clears its parked bit two cycles after the read.
   logic       slot_free;
   logic       replay_want;
   logic       admit_want;
   logic       admit_turn_q;
-  logic [1:0] replay_wait_q;
+  logic [2:0] replay_wait_q;
 
   assign slot_free = ~bist_mode & ~take_first & wb_empty;
-  assign replay_want = replay_valid & (replay_wait_q == 2'd0) & ~b_valid & ~(c_valid & c_result)
+  assign replay_want = replay_valid & (replay_wait_q == 3'd0) & ~b_valid & ~(c_valid & c_result)
                      & (((follow_parked_q != 9'd0) & fifo_two_free) | (|(credit_avail & port_parked)));
   assign admit_want = in_head_valid & ~adm_close & (follow_parked_q == 9'd0) & alloc_valid
                     & ~fifo_full & ~follow_to_fifo;
@@ -438,11 +464,11 @@ module vsch_vault
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       admit_turn_q <= 1'b1;
-      replay_wait_q <= 2'd0;
+      replay_wait_q <= 3'd0;
     end else begin
       if (slot_free && replay_want && admit_want) admit_turn_q <= ~admit_turn_q;
-      if (replay_now) replay_wait_q <= 2'd3;
-      else if (replay_wait_q != 2'd0) replay_wait_q <= replay_wait_q - 2'd1;
+      if (replay_now) replay_wait_q <= 3'd4;
+      else if (replay_wait_q != 3'd0) replay_wait_q <= replay_wait_q - 3'd1;
     end
   end
 
@@ -471,7 +497,6 @@ module vsch_vault
 
   // Read back a replayed tag
   logic        replay_phase_q;
-  logic [7:0]  replay_tag_q;
   logic        replay_result;
   logic        replay_offer;
   logic [2:0]  replay_port;
@@ -535,6 +560,7 @@ module vsch_vault
   // Offer results for one cycle
   logic        result_valid_q;
   logic        result_replayed_q;
+  logic        result_retired_q;
   logic [63:0] result_word_q;
   logic        result_load;
   logic        result_clk;
@@ -559,6 +585,7 @@ module vsch_vault
 
   always_ff @(posedge result_clk) begin
     result_replayed_q <= ~(c_valid & c_result);
+    result_retired_q <= ~(c_valid & c_result) & readback_retired & ~(late & rsp_tag_q == replay_tag_q);
     result_tag_q <= (c_valid & c_result) ? c_tag : replay_tag_q;
     result_word_q <= (c_valid & c_result) ? c_word : replay_word;
   end
@@ -568,12 +595,28 @@ module vsch_vault
   assign res_port = result_port;
   assign res_data = {result_word_q[RES_ID +: 16], result_word_q[RES_STATUS +: 2], result_word_q[RES_VALUE +: 30]};
 
-  // Park an unsent result, free the tag of a sent one
+  // Park an unsent result, free the tag of a sent one. Only a replayed order break
+  // can be retired, and its retired bit is read a cycle ahead, with the cycle's
+  // late flit taken into account.
   assign deliver = result_valid_q & res_grant;
   assign result_park = result_valid_q & ~res_grant & ~result_replayed_q;
   assign result_unpark = deliver & result_replayed_q;
-  assign result_release = deliver & (~result_retired | (late & rsp_tag_q == result_tag_q));
+  assign result_release = deliver & (~result_retired_q | (late & rsp_tag_q == result_tag_q));
   assign rsp_release = late & (~rsp_parked | (result_unpark & rsp_tag_q == result_tag_q));
+
+  // Free a tag on its late flit a cycle later. The tag cannot be taken again in
+  // between, because a tag freed in cycle t is offered for allocation in t + 2.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      late_release_q <= 1'b0;
+    end else begin
+      late_release_q <= rsp_release;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    late_tag_q <= rsp_tag_q;
+  end
 
   // Feed the write buffer
   assign wb_enq = follow_write | result_park | replay_follow;

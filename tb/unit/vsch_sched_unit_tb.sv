@@ -52,6 +52,7 @@ module vsch_sched_unit_tb;
   int          issued;
   logic        expect_valid;
   logic [31:0] expect_entry;
+  logic [5:0]  bank_time_used = 6'd28;
 
   task automatic check(input bit condition, input string message);
     if (!condition) begin
@@ -84,12 +85,15 @@ module vsch_sched_unit_tb;
         end
       end
       if (expect_valid) begin
-        bank_free_at[expect_entry[3:0]] = cycle + longint'(bank_time);
+        bank_free_at[expect_entry[3:0]] = cycle + longint'(bank_time_used);
         credits--;
         link_credits++;
       end
       if (credit_in) credits++;
       if (ins_valid) queue_model.push_back({ins_tag, ins_node});
+
+      // The scheduler takes a new bank time one cycle late
+      bank_time_used = bank_time;
 
       // Compare the registered issue
       @(posedge clk);
