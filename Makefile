@@ -57,7 +57,10 @@ vsch_top_place_inputs := $(BUILD)/vsch_top/4_pdn.odb flow/place.tcl $(call level
 vsch_part_views_inputs := $(BUILD)/vsch_part/5_place.odb flow/views.tcl $(call level_inputs,vsch_part)
 
 # Write a stage's input digest, touching it only when the digest changes
-$(BUILD)/%.inputs: $$($$(subst /,_,$$*)_inputs) FORCE
+LEVELS := vsch_part vsch_top
+INPUT_DIGESTS := $(foreach level,$(LEVELS),$(foreach stage,synth floorplan scan pdn place,$(BUILD)/$(level)/$(stage).inputs)) \
+  $(BUILD)/vsch_part/views.inputs
+$(INPUT_DIGESTS): $(BUILD)/%.inputs: $$($$(subst /,_,$$*)_inputs) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
@@ -77,18 +80,18 @@ $(BUILD)/vsch_top/1_synth.v: $(BUILD)/vsch_top/synth.inputs
 	$(call synthesize,vsch_top,$(TOP_RTL),constraints/vsch_top.sdc,vsch_part,$(BUILD)/vsch_part/views/vsch_part_ss.lib,$@,$(BUILD)/vsch_top/synth)
 
 # Layout stages
-$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.inputs
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/2_floorplan.odb): $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.inputs
 	$(call layout_env,$*) $(call layout_stage,flow/floorplan.tcl,$(BUILD)/$*/2_floorplan.log)
 	@grep -E '^(floorplan|macros|pins):' $(BUILD)/$*/2_floorplan.log
 
-$(BUILD)/%/3_scan.odb: $(BUILD)/%/scan.inputs
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/3_scan.odb): $(BUILD)/%/3_scan.odb: $(BUILD)/%/scan.inputs
 	$(call layout_env,$*) $(call layout_stage,flow/scan_swap.tcl,$(BUILD)/$*/3_scan.log)
 	@grep -E '^scan:' $(BUILD)/$*/3_scan.log
 
-$(BUILD)/%/4_pdn.odb: $(BUILD)/%/pdn.inputs
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/4_pdn.odb): $(BUILD)/%/4_pdn.odb: $(BUILD)/%/pdn.inputs
 	$(call layout_env,$*) $(call layout_stage,flow/pdn.tcl,$(BUILD)/$*/4_pdn.log)
 
-$(BUILD)/%/5_place.odb: $(BUILD)/%/place.inputs
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/5_place.odb): $(BUILD)/%/5_place.odb: $(BUILD)/%/place.inputs
 	$(call layout_env,$*) $(call layout_stage,flow/place.tcl,$(BUILD)/$*/5_place.log)
 	@grep -E '^(worst slack|tns|Design area)' $(BUILD)/$*/5_place.log
 

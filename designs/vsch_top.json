@@ -8,22 +8,34 @@
     "rtl/lib/vsch_sram_256x64.sv",
     "rtl/part/vsch_vault_pkg.sv",
     "rtl/part/vsch_find_first.sv",
+    "rtl/part/vsch_inbuf.sv",
     "rtl/part/vsch_lookup_demux.sv",
     "rtl/part/vsch_memory_bist.sv",
+    "rtl/part/vsch_node.sv",
     "rtl/part/vsch_part.sv",
     "rtl/part/vsch_part_reset.sv",
+    "rtl/part/vsch_pending.sv",
     "rtl/part/vsch_register_slice.sv",
     "rtl/part/vsch_result_merge.sv",
     "rtl/part/vsch_sched.sv",
+    "rtl/part/vsch_tag_table.sv",
+    "rtl/part/vsch_vault.sv",
+    "rtl/part/vsch_wbuf.sv",
     "rtl/top/vsch_ahb_slave.sv",
+    "rtl/top/vsch_band.sv",
     "rtl/top/vsch_band_arbiter.sv",
     "rtl/top/vsch_band_fifo.sv",
     "rtl/top/vsch_bridge_core.sv",
+    "rtl/top/vsch_config_stage.sv",
+    "rtl/top/vsch_credit_return.sv",
     "rtl/top/vsch_ctrl.sv",
     "rtl/top/vsch_ingress.sv",
     "rtl/top/vsch_reg_bus.sv",
     "rtl/top/vsch_regs.sv",
-    "rtl/top/vsch_reset_ctrl.sv"
+    "rtl/top/vsch_reset_ctrl.sv",
+    "rtl/top/vsch_result_buffer.sv",
+    "rtl/top/vsch_return_stop.sv",
+    "rtl/top/vsch_steer_stop.sv"
   ],
   "inc": [],
   "clocks": [

@@ -17,6 +17,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
 
 # Report slack at the slow corner
 report_worst_slack -max -digits 1

@@ -21,7 +21,8 @@ if {$scan_enable_net eq "NULL"} {
 # input floats and no net gains fan-out.
 set swapped 0
 set plain {}
-foreach inst [$block getInsts] {
+set flops [$block getInsts]
+foreach inst $flops {
   set name [[$inst getMaster] getName]
   if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(\w+)$} $name -> edge drive vt]} {
     if {[regexp {^DFF} $name]} {

@@ -1,0 +1,2 @@
+run,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,note
+part-01,placement,10.8,0.0,-5.5,0.0985,,10940,"first full-size partition; SS, ideal clocks; die 163.6 x 109.1 um; utilization 63.4%; synthesis estimate WNS -44.7 ps, 36843 cells, 10055 flops"
