@@ -11,7 +11,8 @@ module vsch_config_stage (
   output logic [463:0] desc_out
 );
 
-  // Copy the settings one stop along the band
+  // Copy the settings one stop along the band, so a commit or an enable
+  // reaches the ingress of stop q after q + 1 cycles
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       enable_out <= 1'b0;

@@ -44,7 +44,9 @@ module vsch_steer_stop (
   logic [1:0]   west_grant;
   logic         west_fire;
 
-  // Sort each head by its destination partition
+  // Sort each head by its destination partition. A head that waits for a
+  // full vault still holds back the lookups behind it in its own buffer,
+  // through traffic included; the allowance bounds how many can queue there.
   assign east_here  = east_valid & (east_data[175:173] == stop_index);
   assign west_here  = west_valid & (west_data[175:173] == stop_index);
   assign local_here = local_valid & (local_data[175:173] == stop_index);
