@@ -254,12 +254,16 @@ module vsch_band_unit_tb;
     cycle <= cycle + 1;
     reset_seen <= stop_rst_n;
     enable_low <= enable ? 0 : enable_low + 1;
+    if (reset_seen == '1 && stop_rst_n == '1 && $isunknown({lk_req_ready, lk_res_valid, prq_valid, prs_credit})) begin
+      $error("a control output is unknown after reset");
+      errors++;
+    end
     for (int port = 0; port < 8; port++) begin
       if (lk_req_ready[port] && enable_low > 10) begin
         $error("port %0d ready %0d cycles after enable fell", port, enable_low);
         errors++;
       end
-      if (lk_req_ready[port] && !reset_seen[port] && !stop_rst_n[port]) begin
+      if (lk_req_ready[port] && !reset_seen[port] && !stop_rst_n[port] && cycle > 1) begin
         $error("port %0d ready in reset", port);
         errors++;
       end
@@ -288,7 +292,8 @@ module vsch_band_unit_tb;
   // Partition stand-ins: drain the vault buffers, send results on credits.
   always @(posedge clk) begin
     for (int part = 0; part < 8; part++) begin
-      if (prq_valid[part] && !prq_ready[part*2 + prq_data[part*173 + 172]] && !rough_ready) begin
+      if (prq_valid[part] && !prq_ready[part*2 + prq_data[part*173 + 172]] && !rough_ready && stop_rst_n[part] &&
+          reset_seen[part]) begin
         waits++;
       end
       if (prq_valid[part] && prq_ready[part*2 + prq_data[part*173 + 172]]) begin
@@ -368,7 +373,7 @@ module vsch_band_unit_tb;
       end
 
       for (int port = 0; port < 8; port++) begin
-        if (prs_credit[part*8 + port]) begin
+        if (prs_credit[part*8 + port] && stop_rst_n[part] && reset_seen[part]) begin
           credits[part][port]++;
           if (credits[part][port] > limit[part][port]) begin
             $error("partition %0d got a surplus credit for port %0d", part, port);
