@@ -1,0 +1,139 @@
+// AHB-Lite register slave
+
+module vsch_ahb_slave (
+  input  logic        fab_clk,
+  input  logic        rst_n,
+  input  logic        core_rst_n,
+  input  logic        ahb_hsel,
+  input  logic [11:0] ahb_haddr,
+  input  logic        ahb_active,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+  output logic [31:0] ahb_hrdata,
+  output logic        bridge_req,
+  output logic [9:0]  bridge_addr,
+  output logic        bridge_write,
+  output logic [31:0] bridge_wdata,
+  input  logic        bridge_ack,
+  input  logic [31:0] bridge_rdata
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    PENDING,
+    REQUEST,
+    ERROR
+  } state_t;
+
+  state_t state;
+  logic   ack_sync;
+  logic   accept;
+  logic   defined;
+  logic   legal;
+  logic   send;
+  logic   complete;
+
+  // Synchronize the acknowledge
+  vsch_sync u_ack_sync (
+    .clk (fab_clk),
+    .d   (bridge_ack),
+    .q   (ack_sync)
+  );
+
+  // Decode the defined addresses: core registers, descriptors, partition windows
+  always_comb begin
+    unique case (ahb_haddr[11:8])
+      4'h0:    defined = ahb_haddr[7:2] <= 6'd5;
+      4'h1:    defined = !ahb_haddr[7] && ahb_haddr[3:2] != 2'd3;
+      4'h4,
+      4'h5,
+      4'h6,
+      4'h7,
+      4'h8,
+      4'h9,
+      4'hA,
+      4'hB:    defined = ahb_haddr[7:2] <= 6'd10;
+      default: defined = 1'b0;
+    endcase
+  end
+
+  assign accept = ahb_hsel && ahb_hready && ahb_active;
+  assign legal = defined && ahb_hsize == 3'b010 && ahb_haddr[1:0] == 2'b00;
+
+  // Raise the request only after the previous acknowledge has fallen
+  assign send = state == PENDING && rst_n && core_rst_n && !ack_sync;
+  assign complete = state == REQUEST && rst_n && core_rst_n && ack_sync;
+
+  // Sequence each transfer through the bridge
+  // The slave keeps answering while either reset is seen: a transfer then
+  // gets ERROR, because the master can leave its reset before this slave.
+  always_ff @(posedge fab_clk) begin
+    case (state)
+      PENDING: begin
+        if (!rst_n || !core_rst_n) begin
+          ahb_hresp <= 1'b1;
+          state <= ERROR;
+        end else if (send) begin
+          state <= REQUEST;
+        end
+      end
+      REQUEST: begin
+        if (!rst_n || !core_rst_n) begin
+          ahb_hresp <= 1'b1;
+          state <= ERROR;
+        end else if (complete) begin
+          ahb_hreadyout <= 1'b1;
+          state <= IDLE;
+        end
+      end
+      ERROR: begin
+        ahb_hreadyout <= 1'b1;
+        state <= IDLE;
+      end
+      default: begin
+        ahb_hreadyout <= !accept;
+        ahb_hresp <= accept && !legal;
+        if (accept) begin
+          state <= legal ? PENDING : ERROR;
+        end else begin
+          state <= IDLE;
+        end
+      end
+    endcase
+  end
+
+  // Drive the request
+  always_ff @(posedge fab_clk) begin
+    if (!rst_n || !core_rst_n || complete) begin
+      bridge_req <= 1'b0;
+    end else if (send) begin
+      bridge_req <= 1'b1;
+    end
+  end
+
+  // Hold the bundle while the request is up
+  always_ff @(posedge fab_clk) begin
+    if (state == IDLE && accept) begin
+      bridge_addr <= ahb_haddr[11:2];
+      bridge_write <= ahb_hwrite;
+    end
+  end
+
+  always_ff @(posedge fab_clk) begin
+    if (send && bridge_write) begin
+      bridge_wdata <= ahb_hwdata;
+    end
+  end
+
+  // Take the read data under the synchronized acknowledge
+  always_ff @(posedge fab_clk) begin
+    if (complete && !bridge_write) begin
+      ahb_hrdata <= bridge_rdata;
+    end
+  end
+
+endmodule
