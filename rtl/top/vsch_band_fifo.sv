@@ -9,7 +9,6 @@ module vsch_band_fifo #(
   input  logic             cg_test,
   input  logic             in_valid,
   output logic             in_ready,
-  output logic             in_ready_next,
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   input  logic             out_pop,
@@ -26,6 +25,7 @@ module vsch_band_fifo #(
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
   logic                  push;
+  logic                  ready_next;
   logic [WIDTH-1:0]      stored [2**PTR_BITS];
 
   assign push = in_valid & in_ready;
@@ -33,7 +33,7 @@ module vsch_band_fifo #(
   // Track fill level and pointers. Full is decided from the current
   // count alone, to keep the adder off the ready path.
   assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(out_pop);
-  assign in_ready_next = ~(((count == FULL) & ~out_pop) | ((count == FULL - 1'b1) & push & ~out_pop));
+  assign ready_next = ~(((count == FULL) & ~out_pop) | ((count == FULL - 1'b1) & push & ~out_pop));
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -43,7 +43,7 @@ module vsch_band_fifo #(
       in_ready  <= 1'b0;
     end else begin
       count    <= count_next;
-      in_ready <= in_ready_next;
+      in_ready <= ready_next;
       if (push) begin
         write_ptr <= (write_ptr == LAST) ? '0 : write_ptr + 1'b1;
       end

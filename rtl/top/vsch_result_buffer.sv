@@ -32,7 +32,6 @@ module vsch_result_buffer (
     .cg_test       (cg_test),
     .in_valid      (in_valid),
     .in_ready      (in_ready),
-    .in_ready_next (),
     .in_data       (in_data),
     .out_valid     (queue_valid),
     .out_pop       (queue_pop),

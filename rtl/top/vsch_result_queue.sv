@@ -31,7 +31,6 @@ module vsch_result_queue (
     .cg_test       (cg_test),
     .in_valid      (in_valid & ~direct),
     .in_ready      (store_ready),
-    .in_ready_next (),
     .in_data       (in_data),
     .out_valid     (store_valid),
     .out_pop       (store_valid & head_ready),
