@@ -21,6 +21,7 @@
     "rtl/part/vsch_tag_table.sv",
     "rtl/part/vsch_vault.sv",
     "rtl/part/vsch_wbuf.sv",
+    "rtl/top/vsch_crc_pkg.sv",
     "rtl/top/vsch_ahb_slave.sv",
     "rtl/top/vsch_band.sv",
     "rtl/top/vsch_band_arbiter.sv",
@@ -29,13 +30,17 @@
     "rtl/top/vsch_config_stage.sv",
     "rtl/top/vsch_credit_return.sv",
     "rtl/top/vsch_ctrl.sv",
+    "rtl/top/vsch_desc_prepare.sv",
     "rtl/top/vsch_ingress.sv",
+    "rtl/top/vsch_lane_buffer.sv",
     "rtl/top/vsch_reg_bus.sv",
     "rtl/top/vsch_regs.sv",
     "rtl/top/vsch_reset_ctrl.sv",
     "rtl/top/vsch_result_buffer.sv",
+    "rtl/top/vsch_result_queue.sv",
     "rtl/top/vsch_return_stop.sv",
-    "rtl/top/vsch_steer_stop.sv"
+    "rtl/top/vsch_steer_stop.sv",
+    "rtl/top/vsch_top.sv"
   ],
   "inc": [],
   "clocks": [

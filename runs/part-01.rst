@@ -71,9 +71,15 @@ With 10,055 flops the partition's 12 scan chains hold 838 flops each,
 above the 700 limit, and the floorplan check fails on chain length. The
 partition needs at least 15 chains (671 flops each).
 
+The sign-off command's early run on the placed DEF
+(``signoff run signoff/vsch_part.toml --early build/flow/vsch_part/5_place.def``)
+gave SIGNOFF PARTIAL with lock, placement (taps), sdc (20 of 20),
+constrained (19 of 19) and exceptions (3 of 3) passing, over 41,598 timed
+endpoints in both modes.
+
 Not checked
 -----------
 
-Clock tree, hold repair, routing, parasitic extraction and the sign-off
-command were not run on this layout. The scan chains are not stitched
+Clock tree, hold repair, routing, parasitic extraction and the full
+sign-off run were not made on this layout. The scan chains are not stitched
 yet: each scan flop's SI takes its own QN.
