@@ -7,7 +7,8 @@ module vsch_node
   input  logic         rst_n,
   input  logic         cg_test,
 
-  // Node with its key and context
+  // Node with its key and context. The first flit must hold its value in the
+  // cycle after the load too, where stage 1 reads its bitmaps.
   input  logic         load,
   input  logic [7:0]   load_tag,
   input  logic         load_err,
@@ -49,7 +50,6 @@ module vsch_node
   logic         a_valid_q;
   logic [7:0]   a_tag_q;
   logic         a_err_q;
-  logic [126:0] a_bitmap_q;
   logic [57:0]  a_flit1_q;
   logic         a_match_q;
   logic [5:0]   a_chunk_q;
@@ -72,7 +72,6 @@ module vsch_node
   always_ff @(posedge a_clk) begin
     a_tag_q <= load_tag;
     a_err_q <= load_err;
-    a_bitmap_q <= flit0[126:0];
     a_flit1_q <= flit1;
     a_match_q <= load_match;
     a_chunk_q <= load_chunk;
@@ -107,8 +106,8 @@ module vsch_node
   logic [2:0]  internal_nibble [16];
   logic [2:0]  external_nibble [16];
 
-  assign internal = a_bitmap_q[62:0];
-  assign external = a_bitmap_q[126:63];
+  assign internal = flit0[62:0];
+  assign external = flit0[126:63];
 
   // Test each prefix length; the last node tries lengths 0 to 4
   always_comb begin

@@ -63,7 +63,6 @@ module vsch_tag_table (
   logic [255:0] break_hot;
   logic [255:0] result_hot;
   logic [255:0] follow_hot;
-  logic [255:0] readback_hot;
   logic [255:0] late_hot;
 
   // Decode the tags
@@ -75,16 +74,15 @@ module vsch_tag_table (
       break_hot[i] = break_tag == 8'(i);
       result_hot[i] = result_tag == 8'(i);
       follow_hot[i] = follow_tag == 8'(i);
-      readback_hot[i] = readback_tag == 8'(i);
       late_hot[i] = late_tag == 8'(i);
     end
   end
 
   // Look up the flit and result tags
-  assign rsp_outstanding = |(outstanding_q & rsp_hot);
-  assign rsp_retired = |(retired_q & rsp_hot);
-  assign rsp_parked = |(parked_q & rsp_hot);
-  assign readback_retired = |(retired_q & readback_hot);
+  assign rsp_outstanding = outstanding_q[rsp_tag];
+  assign rsp_retired = retired_q[rsp_tag];
+  assign rsp_parked = parked_q[rsp_tag];
+  assign readback_retired = retired_q[readback_tag];
 
   // Update the maps
   always_ff @(posedge core_clk) begin

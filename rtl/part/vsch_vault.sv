@@ -167,7 +167,8 @@ module vsch_vault
   assign late = second & ~pair_ok & rsp_retired;
   assign stray = (first & ~rsp_outstanding) | (second & ~pair_ok & ~rsp_retired);
 
-  // Hold the first flit
+  // Hold the first flit. A processed pair loads no first flit in its second cycle,
+  // so the held flit also serves node stage 1 in the cycle after.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       f0_valid_q <= 1'b0;
@@ -668,6 +669,9 @@ module vsch_vault
 
   a_one_result : assert property (@(posedge core_clk) disable iff (!rst_n)
     !(c_valid && c_result && replay_offer));
+
+  a_flit0_held : assert property (@(posedge core_clk) disable iff (!rst_n)
+    pair_ok |=> !$changed(f0_data_q));
 
   a_one_follow_tag : assert property (@(posedge core_clk) disable iff (!rst_n)
     !(follow_park && replay_follow));

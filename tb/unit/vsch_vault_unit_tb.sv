@@ -102,6 +102,12 @@ module vsch_vault_unit_tb;
   int credit_gap = 0;
   int block_port = -1;
   int send_pct = 70;
+  int latency_min = 6;
+  int burst_pct = 0;
+  int burst_left = 0;
+  int hold_pct = 0;
+  int hold_left = 0;
+  int latency_max = 40;
   bit link_on = 1'b0;
   bit quiet = 1'b0;
 
@@ -121,6 +127,7 @@ module vsch_vault_unit_tb;
   int           issues_seen = 0;
   int           follow_parks = 0;
   int           result_parks = 0;
+  int           bypasses = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -288,7 +295,7 @@ module vsch_vault_unit_tb;
         if (bank_last[req_node[3:0]] + longint'(bank_time) > cycle) fail("bank time broken");
         bank_last[req_node[3:0]] = cycle;
         tag_waiting[req_tag] = 1;
-        responses.push_back('{req_tag, node, cycle + longint'($urandom_range(6, 40))});
+        responses.push_back('{req_tag, node, cycle + longint'($urandom_range(latency_min, latency_max))});
         credit_returns.push_back(cycle + longint'($urandom_range(2, 12)));
       end
 
@@ -311,7 +318,9 @@ module vsch_vault_unit_tb;
       rsp_valid <= 1'b0;
       rsp_err <= 1'b0;
       rsp_data <= {$urandom, $urandom, $urandom, $urandom};
-      if (second_due) begin
+      if (hold_left > 0) begin
+        hold_left--;
+      end else if (second_due) begin
         rsp_valid <= 1'b1;
         rsp_last <= 1'b1;
         rsp_tag <= second_tag;
@@ -322,6 +331,25 @@ module vsch_vault_unit_tb;
         automatic int pick = -1;
         foreach (responses[i]) begin
           if (pick < 0 && responses[i].ready <= cycle && $urandom_range(3) != 0) pick = i;
+        end
+        // Start a burst as a node enters stage A, so that reads hold its write-back in
+        // the buffer, and end it on a tag whose context waits there
+        if (burst_left > 0) begin
+          foreach (responses[i]) begin
+            for (int e = 0; e < 4; e++) begin
+              if (responses[i].ready <= cycle && dut.u_wbuf.valid_q[e]
+                  && dut.u_wbuf.tag_data[e] == responses[i].tag) begin
+                pick = i;
+                burst_left = 1;
+              end
+            end
+          end
+        end else if (pick >= 0 && dut.u_node.a_valid_q && $urandom_range(99) < burst_pct) begin
+          burst_left = 16;
+        end else if ($urandom_range(99) < hold_pct) begin
+          // Pause the responses so that a backlog builds up for the next burst
+          hold_left = 12;
+          pick = -1;
         end
         if (pick >= 0) begin
           automatic response_t response = responses[pick];
@@ -335,13 +363,15 @@ module vsch_vault_unit_tb;
           rsp_tag <= response.tag;
           rsp_data <= word[127:0];
           rsp_err <= err0;
-          if ($urandom_range(999) < break_pct * 10) begin
+          if (burst_left > 1 || (burst_left == 0 && $urandom_range(999) < break_pct * 10)) begin
+            if (burst_left > 0) burst_left--;
             // Drop the second flit, sometimes to send it late
             breaks_sent++;
             tag_retired[response.tag] = 1;
             end_lookup(response.node, ERROR);
             if ($urandom_range(99) < late_pct) late_tags.push_back({response.tag, cycle + 3});
           end else begin
+            burst_left = 0;
             second_due = 1;
             second_tag = response.tag;
             second_data = word[255:128];
@@ -417,6 +447,7 @@ module vsch_vault_unit_tb;
       if (ev_order) breaks_seen++;
       if (dut.follow_park) follow_parks++;
       if (dut.result_park) result_parks++;
+      if (dut.pair_ok && dut.wb_hit) bypasses++;
     end
   end
 
@@ -496,8 +527,32 @@ module vsch_vault_unit_tb;
     adm_close = 1'b0;
   endtask
 
+  // Measure issues per cycle under a steady trie load, against the link's 0.5
+  task automatic measure_rate();
+    int start_issues;
+    hash_pct = 0;
+    continue_pct = 85;
+    send_pct = 100;
+    latency_min = 70;
+    latency_max = 90;
+    $display("phase workload: trie lookups, uniform nodes, 80-cycle latency");
+    lookups_to_send = 2000;
+    repeat (1500) @(posedge clk);
+    start_issues = issues_seen;
+    repeat (4000) @(posedge clk);
+    $display("  node rate %0d%% of the link limit", (issues_seen - start_issues) * 100 / 2000);
+    run_phase("workload drain", 0, 40000);
+    hash_pct = 50;
+    continue_pct = 75;
+    send_pct = 70;
+    latency_min = 6;
+    latency_max = 40;
+  endtask
+
   initial begin
     reset_all();
+
+    measure_rate();
 
     run_phase("mixed", 400, 40000);
 
@@ -510,6 +565,24 @@ module vsch_vault_unit_tb;
     run_phase("stray flits and order breaks", 300, 40000);
     if (strays_seen != strays_sent) fail("stray count differs");
     if (breaks_seen != breaks_sent) fail("order break count differs");
+
+    // Short latency and runs of first flits keep write-backs buffered at their next read
+    hash_pct = 10;
+    continue_pct = 90;
+    latency_min = 1;
+    latency_max = 3;
+    break_pct = 5;
+    burst_pct = 30;
+    hold_pct = 5;
+    bank_time = 6'd1;
+    run_phase("short latency with bursts of first flits", 300, 40000);
+    bank_time = 6'd28;
+    burst_pct = 0;
+    hold_pct = 0;
+    latency_min = 6;
+    latency_max = 40;
+    hash_pct = 50;
+    continue_pct = 75;
 
     stray_pct = 0;
     break_pct = 0;
@@ -546,6 +619,8 @@ module vsch_vault_unit_tb;
     run_phase("after reset", 200, 40000);
     if (!idle) fail("not idle at the end");
 
+    $display("%0d reads took buffered context", bypasses);
+    if (bypasses == 0) fail("the write buffer bypass was never used");
     $display("%0d errors", errors);
     if (errors == 0) $display("UNIT PASS");
     else $display("UNIT FAIL");
