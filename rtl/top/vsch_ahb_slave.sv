@@ -34,6 +34,7 @@ module vsch_ahb_slave (
   logic   accept;
   logic   defined;
   logic   legal;
+  logic   down;
   logic   send;
   logic   complete;
 
@@ -64,17 +65,21 @@ module vsch_ahb_slave (
   assign accept = ahb_hsel && ahb_hready && ahb_active;
   assign legal = defined && ahb_hsize == 3'b010 && ahb_haddr[1:0] == 2'b00;
 
+  // Treat either reset alike
+  assign down = !rst_n || !core_rst_n;
+
   // Raise the request only after the previous acknowledge has fallen
-  assign send = state == PENDING && rst_n && core_rst_n && !ack_sync;
-  assign complete = state == REQUEST && rst_n && core_rst_n && ack_sync;
+  assign send = state == PENDING && !ack_sync;
+  assign complete = state == REQUEST && ack_sync;
 
   // Sequence each transfer through the bridge
-  // The slave keeps answering while either reset is seen: a transfer then
-  // gets ERROR, because the master can leave its reset before this slave.
+  // Either reset only ends the transfer in progress with ERROR, and a new
+  // transfer then gets ERROR too, because the master can leave its own reset
+  // before this slave does. An unknown state at power-up settles in IDLE.
   always_ff @(posedge fab_clk) begin
     case (state)
       PENDING: begin
-        if (!rst_n || !core_rst_n) begin
+        if (down) begin
           ahb_hresp <= 1'b1;
           state <= ERROR;
         end else if (send) begin
@@ -82,7 +87,7 @@ module vsch_ahb_slave (
         end
       end
       REQUEST: begin
-        if (!rst_n || !core_rst_n) begin
+        if (down) begin
           ahb_hresp <= 1'b1;
           state <= ERROR;
         end else if (complete) begin
@@ -108,7 +113,7 @@ module vsch_ahb_slave (
 
   // Drive the request
   always_ff @(posedge fab_clk) begin
-    if (!rst_n || !core_rst_n || complete) begin
+    if (down || complete) begin
       bridge_req <= 1'b0;
     end else if (send) begin
       bridge_req <= 1'b1;

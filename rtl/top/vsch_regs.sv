@@ -48,8 +48,26 @@ module vsch_regs (
   logic [1:0]  desc_field;
   logic        local_write;
   logic        desc_write;
-  logic        commit;
   logic        broadcast;
+  logic        commit_request;
+  logic        pending;
+  logic        local_done;
+  logic        read_local;
+  logic        write_ctrl;
+  logic        write_bank_time;
+  logic        write_allowance;
+  logic        write_result_limit;
+  logic        commit;
+  logic [7:0]  write_desc;
+  logic        issue;
+  logic        issue_broadcast;
+  logic        read_id;
+  logic        read_ctrl;
+  logic        read_bank_time;
+  logic        read_allowance;
+  logic        read_result_limit;
+  logic [7:0]  read_desc;
+  logic [2:0]  read_field;
   logic [5:0]  bank_time;
   logic [31:0] result_limit;
   logic [31:0] read_value;
@@ -67,21 +85,66 @@ module vsch_regs (
 
   assign local_write = access_valid && access_write && local_select;
   assign desc_write = access_valid && access_write && desc_select;
-  assign commit = local_write && local_word == WORD_COMMIT && access_wdata[0];
-
-  // Copy BANK_TIME and RESULT_LIMIT writes to every partition
   assign broadcast = local_write && (local_word == WORD_BANK_TIME || local_word == WORD_RESULT_LIMIT);
+  assign commit_request = local_write && local_word == WORD_COMMIT && access_wdata[0];
+
+  // Register the decoded access, which acts in the next cycle
+  // The bridge holds the address and write data until the access is done.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+      local_done <= 1'b0;
+      read_local <= 1'b0;
+      write_ctrl <= 1'b0;
+      write_bank_time <= 1'b0;
+      write_allowance <= 1'b0;
+      write_result_limit <= 1'b0;
+      commit <= 1'b0;
+      write_desc <= 8'd0;
+      issue <= 1'b0;
+      issue_broadcast <= 1'b0;
+    end else begin
+      pending <= access_valid;
+      local_done <= access_valid && (local_select || desc_select) && !broadcast && !commit_request;
+      read_local <= access_valid && !access_write && (local_select || desc_select);
+      write_ctrl <= local_write && local_word == WORD_CTRL;
+      write_bank_time <= local_write && local_word == WORD_BANK_TIME;
+      write_allowance <= local_write && local_word == WORD_ALLOWANCE;
+      write_result_limit <= local_write && local_word == WORD_RESULT_LIMIT;
+      commit <= commit_request;
+      for (int d = 0; d < 8; d++) begin
+        write_desc[d] <= desc_write && desc_index == 3'(d);
+      end
+      issue <= access_valid && (broadcast || !(local_select || desc_select));
+      issue_broadcast <= broadcast;
+    end
+  end
+
+  // Register the read selects as one-hot codes
+  always_ff @(posedge core_clk) begin
+    read_id <= local_select && local_word == WORD_ID;
+    read_ctrl <= local_select && local_word == WORD_CTRL;
+    read_bank_time <= local_select && local_word == WORD_BANK_TIME;
+    read_allowance <= local_select && local_word == WORD_ALLOWANCE;
+    read_result_limit <= local_select && local_word == WORD_RESULT_LIMIT;
+    for (int d = 0; d < 8; d++) begin
+      read_desc[d] <= desc_select && desc_index == 3'(d);
+    end
+    for (int f = 0; f < 3; f++) begin
+      read_field[f] <= desc_field == 2'(f);
+    end
+  end
 
   // Issue partition accesses and broadcasts on the register bus
   // Nothing is issued in the first cycle of a reset, so that every request
   // travels ahead of the reset tree and no partition sees one in reset.
-  assign bus_valid = access_valid && rst_n && (broadcast || !(local_select || desc_select));
-  assign bus_broadcast = broadcast;
+  assign bus_valid = issue && rst_n;
+  assign bus_broadcast = issue_broadcast;
   assign bus_target = {access_addr[9], access_addr[7:6]};
   assign bus_write = access_write;
 
   always_comb begin
-    if (!local_select) begin
+    if (!issue_broadcast) begin
       bus_addr = access_addr[3:0];
       bus_wdata = access_wdata;
     end else if (local_word == WORD_BANK_TIME) begin
@@ -100,17 +163,17 @@ module vsch_regs (
       bank_time <= 6'd28;
       allowance <= 9'd32;
       result_limit <= 32'h2222_2222;
-    end else if (local_write) begin
-      if (local_word == WORD_CTRL) begin
+    end else begin
+      if (write_ctrl) begin
         enable <= access_wdata[0];
       end
-      if (local_word == WORD_BANK_TIME) begin
+      if (write_bank_time) begin
         bank_time <= access_wdata[5:0];
       end
-      if (local_word == WORD_ALLOWANCE) begin
+      if (write_allowance) begin
         allowance <= access_wdata[8:0];
       end
-      if (local_word == WORD_RESULT_LIMIT) begin
+      if (write_result_limit) begin
         result_limit <= access_wdata;
       end
     end
@@ -118,18 +181,15 @@ module vsch_regs (
 
   // Write the shadow descriptors, each behind its own clock gate
   for (genvar d = 0; d < 8; d++) begin : g_shadow
-    logic        select;
     logic        gated_clk;
     logic        kind;
     logic [23:0] base;
     logic [4:0]  log2_buckets;
     logic [31:0] seed;
 
-    assign select = desc_write && desc_index == d;
-
     vsch_clock_gate u_gate (
       .clk         (core_clk),
-      .enable      (select || !rst_n),
+      .enable      (write_desc[d] || !rst_n),
       .test_enable (cg_test),
       .gclk        (gated_clk)
     );
@@ -140,7 +200,7 @@ module vsch_regs (
         base <= DESC_RESET[60:37];
         log2_buckets <= DESC_RESET[36:32];
         seed <= DESC_RESET[31:0];
-      end else if (select) begin
+      end else if (write_desc[d]) begin
         if (desc_field == 2'd0) begin
           kind <= access_wdata[31];
           base <= access_wdata[23:0];
@@ -178,36 +238,30 @@ module vsch_regs (
 
   // Select the read value
   always_comb begin
-    if (local_select) begin
-      unique case (local_word)
-        WORD_ID:           read_value = ID_VALUE;
-        WORD_CTRL:         read_value = {31'd0, enable};
-        WORD_BANK_TIME:    read_value = {26'd0, bank_time};
-        WORD_ALLOWANCE:    read_value = {23'd0, allowance};
-        WORD_RESULT_LIMIT: read_value = result_limit;
-        default:           read_value = 32'd0;
-      endcase
-    end else begin
-      unique case (desc_field)
-        2'd0:    read_value = {shadow[desc_index][61], 7'd0, shadow[desc_index][60:37]};
-        2'd1:    read_value = {27'd0, shadow[desc_index][36:32]};
-        default: read_value = shadow[desc_index][31:0];
-      endcase
+    read_value = {32{read_id}} & ID_VALUE;
+    read_value |= {32{read_ctrl}} & {31'd0, enable};
+    read_value |= {32{read_bank_time}} & {26'd0, bank_time};
+    read_value |= {32{read_allowance}} & {23'd0, allowance};
+    read_value |= {32{read_result_limit}} & result_limit;
+    for (int d = 0; d < 8; d++) begin
+      read_value |= {32{read_desc[d] && read_field[0]}} & {shadow[d][61], 7'd0, shadow[d][60:37]};
+      read_value |= {32{read_desc[d] && read_field[1]}} & {27'd0, shadow[d][36:32]};
+      read_value |= {32{read_desc[d] && read_field[2]}} & shadow[d][31:0];
     end
   end
 
   // Count the partition responses still due
   assign bus_last = bus_rvalid && outstanding == 4'd1;
-  assign access_ready = outstanding == 4'd0 && !desc_load_valid;
+  assign access_ready = outstanding == 4'd0 && !desc_load_valid && !pending;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       outstanding <= 4'd0;
       access_done <= 1'b0;
     end else begin
-      access_done <= (access_valid && !bus_valid && !commit) || bus_last || (desc_load_valid && desc_load_last);
+      access_done <= local_done || bus_last || (desc_load_valid && desc_load_last);
       if (bus_valid) begin
-        outstanding <= broadcast ? 4'd8 : 4'd1;
+        outstanding <= issue_broadcast ? 4'd8 : 4'd1;
       end else if (bus_rvalid && outstanding != 4'd0) begin
         outstanding <= outstanding - 4'd1;
       end
@@ -216,7 +270,7 @@ module vsch_regs (
 
   // Hold the read data for the bridge
   always_ff @(posedge core_clk) begin
-    if (access_valid && !bus_valid) begin
+    if (read_local) begin
       access_rdata <= read_value;
     end else if (bus_last) begin
       access_rdata <= bus_rdata;
