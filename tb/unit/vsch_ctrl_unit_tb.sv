@@ -705,7 +705,12 @@ module vsch_ctrl_unit_tb;
     scan_en = 1'b0;
     settle();
 
+    measure(32'h010);
+    $display("read of ALLOWANCE takes %0d fab cycles", transfer_cycles);
+    measure(32'h424);
+    $display("read of partition 0 takes %0d fab cycles", transfer_cycles);
     measure(32'hB24);
+    $display("read of partition 7 takes %0d fab cycles", transfer_cycles);
     $display("reset sweep over %0d fab cycles of a partition 7 transfer", transfer_cycles + 3);
     // The last pass uses a fab reset of 2.5 ns, shorter than the contract asks
     for (int kind = 0; kind < 4; kind++) begin
