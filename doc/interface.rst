@@ -459,8 +459,9 @@ Partition registers (word w):
      - ``BIST_STATUS``
      - RO
      - 0
-     - bit 0 waiting, bit 1 running, bit 2 done, bits 7:4 fail for key
-       west, context west, key east, context east
+     - bit 0 waiting, bit 1 running, bit 2 done, then one fail bit per
+       SRAM: bit 4 key west, bit 5 context west, bit 6 key east, bit 7
+       context east
    * - 3
      - ``ISSUED_W``
      - RO
