@@ -2,6 +2,7 @@
 
 module vsch_ahb_slave (
   input  logic        fab_clk,
+  input  logic        cg_test,
   input  logic        rst_n,
   input  logic        core_rst_n,
   input  logic        ahb_hsel,
@@ -121,24 +122,43 @@ module vsch_ahb_slave (
   end
 
   // Hold the bundle while the request is up
-  always_ff @(posedge fab_clk) begin
-    if (state == IDLE && accept) begin
-      bridge_addr <= ahb_haddr[11:2];
-      bridge_write <= ahb_hwrite;
-    end
+  logic address_clk;
+  logic wdata_clk;
+  logic rdata_clk;
+
+  vsch_clock_gate u_address_gate (
+    .clk         (fab_clk),
+    .enable      (state == IDLE && accept),
+    .test_enable (cg_test),
+    .gclk        (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    bridge_addr <= ahb_haddr[11:2];
+    bridge_write <= ahb_hwrite;
   end
 
-  always_ff @(posedge fab_clk) begin
-    if (send && bridge_write) begin
-      bridge_wdata <= ahb_hwdata;
-    end
+  vsch_clock_gate u_wdata_gate (
+    .clk         (fab_clk),
+    .enable      (send && bridge_write),
+    .test_enable (cg_test),
+    .gclk        (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    bridge_wdata <= ahb_hwdata;
   end
 
   // Take the read data under the synchronized acknowledge
-  always_ff @(posedge fab_clk) begin
-    if (complete && !bridge_write) begin
-      ahb_hrdata <= bridge_rdata;
-    end
+  vsch_clock_gate u_rdata_gate (
+    .clk         (fab_clk),
+    .enable      (complete),
+    .test_enable (cg_test),
+    .gclk        (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    ahb_hrdata <= bridge_rdata;
   end
 
 endmodule

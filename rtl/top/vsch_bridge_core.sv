@@ -2,6 +2,7 @@
 
 module vsch_bridge_core (
   input  logic        core_clk,
+  input  logic        cg_test,
   input  logic        core_rst_n,
   input  logic        fab_rst_n,
   input  logic        bridge_req,
@@ -75,12 +76,19 @@ module vsch_bridge_core (
   end
 
   // Take the held bundle under the synchronized request
-  always_ff @(posedge core_clk) begin
-    if (start) begin
-      access_addr <= bridge_addr;
-      access_write <= bridge_write;
-      access_wdata <= bridge_wdata;
-    end
+  logic bundle_clk;
+
+  vsch_clock_gate u_bundle_gate (
+    .clk         (core_clk),
+    .enable      (start),
+    .test_enable (cg_test),
+    .gclk        (bundle_clk)
+  );
+
+  always_ff @(posedge bundle_clk) begin
+    access_addr <= bridge_addr;
+    access_write <= bridge_write;
+    access_wdata <= bridge_wdata;
   end
 
 endmodule

@@ -78,6 +78,7 @@ module vsch_ctrl (
 
   vsch_ahb_slave u_ahb (
     .fab_clk       (fab_clk),
+    .cg_test       (cg_test),
     .rst_n         (fab_rst_sync_n),
     .core_rst_n    (core_rst_fab_n),
     .ahb_hsel      (ahb_hsel),
@@ -100,6 +101,7 @@ module vsch_ctrl (
 
   vsch_bridge_core u_bridge (
     .core_clk     (core_clk),
+    .cg_test      (cg_test),
     .core_rst_n   (core_rst_sync_n),
     .fab_rst_n    (fab_rst_core_n),
     .bridge_req   (bridge_req),
@@ -144,6 +146,7 @@ module vsch_ctrl (
 
   vsch_reg_bus u_bus (
     .core_clk      (core_clk),
+    .cg_test       (cg_test),
     .stop_rst_n    (stop_rst_n),
     .bus_valid     (bus_valid),
     .bus_broadcast (bus_broadcast),

@@ -2,6 +2,7 @@
 
 module vsch_reg_bus (
   input  logic         core_clk,
+  input  logic         cg_test,
   input  logic [7:0]   stop_rst_n,
   input  logic         bus_valid,
   input  logic         bus_broadcast,
@@ -19,10 +20,9 @@ module vsch_reg_bus (
   input  logic [255:0] rb_rdata
 );
 
+  // Each stop's request is {broadcast, target, write, addr, wdata}
   logic [7:0]  forward_valid;
-  logic [7:0]  forward_broadcast;
-  logic [2:0]  forward_target [8];
-  logic [31:0] forward_wdata [8];
+  logic [40:0] forward_request [8];
   logic [8:0]  return_valid;
   logic [31:0] return_rdata [9];
 
@@ -31,26 +31,18 @@ module vsch_reg_bus (
 
   for (genvar q = 0; q < 8; q++) begin : g_stop
     logic        previous_valid;
-    logic        previous_broadcast;
-    logic [2:0]  previous_target;
-    logic        previous_write;
-    logic [3:0]  previous_addr;
-    logic [31:0] previous_wdata;
+    logic [40:0] previous_request;
+    logic [40:0] request;
+    logic [31:0] rdata;
+    logic        forward_clk;
+    logic        return_clk;
 
     if (q == 0) begin : g_head
       assign previous_valid = bus_valid;
-      assign previous_broadcast = bus_broadcast;
-      assign previous_target = bus_target;
-      assign previous_write = bus_write;
-      assign previous_addr = bus_addr;
-      assign previous_wdata = bus_wdata;
+      assign previous_request = {bus_broadcast, bus_target, bus_write, bus_addr, bus_wdata};
     end else begin : g_chain
       assign previous_valid = forward_valid[q-1];
-      assign previous_broadcast = forward_broadcast[q-1];
-      assign previous_target = forward_target[q-1];
-      assign previous_write = rb_write[q-1];
-      assign previous_addr = rb_addr[(q-1)*4 +: 4];
-      assign previous_wdata = forward_wdata[q-1];
+      assign previous_request = forward_request[q-1];
     end
 
     // Move the request one partition pitch east
@@ -62,16 +54,22 @@ module vsch_reg_bus (
       end
     end
 
-    always_ff @(posedge core_clk) begin
-      forward_broadcast[q] <= previous_broadcast;
-      forward_target[q] <= previous_target;
-      rb_write[q] <= previous_write;
-      rb_addr[q*4 +: 4] <= previous_addr;
-      forward_wdata[q] <= previous_wdata;
+    vsch_clock_gate u_forward_gate (
+      .clk         (core_clk),
+      .enable      (previous_valid),
+      .test_enable (cg_test),
+      .gclk        (forward_clk)
+    );
+
+    always_ff @(posedge forward_clk) begin
+      request <= previous_request;
     end
 
-    assign rb_valid[q] = forward_valid[q] && (forward_broadcast[q] || forward_target[q] == q);
-    assign rb_wdata[q*32 +: 32] = forward_wdata[q];
+    assign forward_request[q] = request;
+    assign rb_valid[q] = forward_valid[q] && (request[40] || request[39:37] == q);
+    assign rb_write[q] = request[36];
+    assign rb_addr[q*4 +: 4] = request[35:32];
+    assign rb_wdata[q*32 +: 32] = request[31:0];
 
     // Merge the partition's response into the westbound return
     // At most one response reaches a stop in any cycle, because only one
@@ -85,9 +83,18 @@ module vsch_reg_bus (
       end
     end
 
-    always_ff @(posedge core_clk) begin
-      return_rdata[q] <= rb_rvalid[q] ? rb_rdata[q*32 +: 32] : return_rdata[q+1];
+    vsch_clock_gate u_return_gate (
+      .clk         (core_clk),
+      .enable      (rb_rvalid[q] || return_valid[q+1]),
+      .test_enable (cg_test),
+      .gclk        (return_clk)
+    );
+
+    always_ff @(posedge return_clk) begin
+      rdata <= rb_rvalid[q] ? rb_rdata[q*32 +: 32] : return_rdata[q+1];
     end
+
+    assign return_rdata[q] = rdata;
   end
 
   assign bus_rvalid = return_valid[0];

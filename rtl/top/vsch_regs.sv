@@ -179,38 +179,46 @@ module vsch_regs (
     end
   end
 
-  // Write the shadow descriptors, each behind its own clock gate
+  // Write the shadow descriptors, each field behind its own clock gate
   for (genvar d = 0; d < 8; d++) begin : g_shadow
-    logic        gated_clk;
+    logic [2:0]  field_clk;
     logic        kind;
     logic [23:0] base;
     logic [4:0]  log2_buckets;
     logic [31:0] seed;
 
-    vsch_clock_gate u_gate (
-      .clk         (core_clk),
-      .enable      (write_desc[d] || !rst_n),
-      .test_enable (cg_test),
-      .gclk        (gated_clk)
-    );
+    for (genvar f = 0; f < 3; f++) begin : g_field
+      vsch_clock_gate u_gate (
+        .clk         (core_clk),
+        .enable      ((write_desc[d] && desc_field == 2'(f)) || !rst_n),
+        .test_enable (cg_test),
+        .gclk        (field_clk[f])
+      );
+    end
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge field_clk[0]) begin
       if (!rst_n) begin
         kind <= DESC_RESET[61];
         base <= DESC_RESET[60:37];
+      end else begin
+        kind <= access_wdata[31];
+        base <= access_wdata[23:0];
+      end
+    end
+
+    always_ff @(posedge field_clk[1]) begin
+      if (!rst_n) begin
         log2_buckets <= DESC_RESET[36:32];
+      end else begin
+        log2_buckets <= access_wdata[4:0];
+      end
+    end
+
+    always_ff @(posedge field_clk[2]) begin
+      if (!rst_n) begin
         seed <= DESC_RESET[31:0];
-      end else if (write_desc[d]) begin
-        if (desc_field == 2'd0) begin
-          kind <= access_wdata[31];
-          base <= access_wdata[23:0];
-        end
-        if (desc_field == 2'd1) begin
-          log2_buckets <= access_wdata[4:0];
-        end
-        if (desc_field == 2'd2) begin
-          seed <= access_wdata;
-        end
+      end else begin
+        seed <= access_wdata;
       end
     end
 
@@ -220,21 +228,38 @@ module vsch_regs (
   // Send the eight shadows along the band after a commit, one per cycle
   // The commit completes only after the last one, so no shadow can change
   // while they are sent.
+  logic       load_next;
+  logic [2:0] load_next_index;
+  logic       load_clk;
+
+  assign load_next = commit || (desc_load_valid && !desc_load_last);
+  assign load_next_index = commit ? 3'd0 : desc_load_index + 3'd1;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       desc_load_valid <= 1'b0;
       desc_load_index <= 3'd0;
-    end else if (commit) begin
-      desc_load_valid <= 1'b1;
-      desc_load_index <= 3'd0;
-    end else if (desc_load_valid) begin
-      desc_load_valid <= !desc_load_last;
-      desc_load_index <= desc_load_index + 3'd1;
+    end else begin
+      desc_load_valid <= load_next;
+      if (load_next) begin
+        desc_load_index <= load_next_index;
+      end
     end
   end
 
   assign desc_load_last = desc_load_index == 3'd7;
-  assign desc_load_data = shadow[desc_load_index];
+
+  // Register the beat so that the band's first stop starts from a flop
+  vsch_clock_gate u_load_gate (
+    .clk         (core_clk),
+    .enable      (load_next),
+    .test_enable (cg_test),
+    .gclk        (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    desc_load_data <= shadow[load_next_index];
+  end
 
   // Select the read value
   always_comb begin
@@ -269,12 +294,17 @@ module vsch_regs (
   end
 
   // Hold the read data for the bridge
-  always_ff @(posedge core_clk) begin
-    if (read_local) begin
-      access_rdata <= read_value;
-    end else if (bus_last) begin
-      access_rdata <= bus_rdata;
-    end
+  logic rdata_clk;
+
+  vsch_clock_gate u_rdata_gate (
+    .clk         (core_clk),
+    .enable      (read_local || bus_last),
+    .test_enable (cg_test),
+    .gclk        (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    access_rdata <= read_local ? read_value : bus_rdata;
   end
 
 endmodule

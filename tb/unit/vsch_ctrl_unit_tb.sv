@@ -198,6 +198,24 @@ module vsch_ctrl_unit_tb;
     previous_fab_in_fab <= dut.fab_rst_sync_n;
   end
 
+  // Check that the register bus data moves only with a request or response
+  logic [36:0] previous_forward [8];
+  logic [7:0]  previous_upstream;
+  logic        previous_cg_test;
+
+  always @(posedge core_clk) begin
+    for (int q = 0; q < 8; q++) begin
+      logic [36:0] forward;
+      forward = {rb_write[q], rb_addr[q*4 +: 4], rb_wdata[q*32 +: 32]};
+      if (started && forward !== previous_forward[q] && !previous_upstream[q] && !previous_cg_test) begin
+        fail($sformatf("register bus data at stop %0d changed without a request", q));
+      end
+      previous_forward[q] <= forward;
+    end
+    previous_upstream <= {dut.u_bus.forward_valid[6:0], dut.u_bus.bus_valid};
+    previous_cg_test <= cg_test;
+  end
+
   // Check that no partition response arrives unasked
   always @(posedge core_clk) begin
     if (started && dut.core_rst_sync_n && dut.u_regs.bus_rvalid && dut.u_regs.outstanding == 4'd0) begin
