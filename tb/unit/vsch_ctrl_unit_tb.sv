@@ -9,6 +9,9 @@ module vsch_ctrl_unit_tb;
   localparam real CORE_RESET_NS = 20.0;
   localparam real FAB_RESET_NS = 10.0;
 
+  // A run may shorten the core reset of the sweep below the contract minimum
+  real core_reset_ns = CORE_RESET_NS;
+
   localparam logic [31:0] ID_VALUE = 32'h5653_4348;
   localparam int OKAY = 0;
   localparam int ERROR = 1;
@@ -156,8 +159,12 @@ module vsch_ctrl_unit_tb;
   // Count every register write that lands in the core
   int      core_writes [1024];
   realtime core_write_time [1024];
+  realtime core_regs_reset_time;
 
   always @(posedge core_clk) begin
+    if (!dut.core_rst_sync_n) begin
+      core_regs_reset_time = $realtime;
+    end
     if (dut.u_regs.access_valid && dut.u_regs.access_write) begin
       core_writes[dut.u_regs.access_addr]++;
       core_write_time[dut.u_regs.access_addr] = $realtime;
@@ -367,11 +374,11 @@ module vsch_ctrl_unit_tb;
     if (fab) fab_rst_n = 1'b0;
     fab_reset_start = $realtime;
     if (core && fab) begin
-      #(CORE_RESET_NS);
+      #(core_reset_ns);
       core_rst_n = 1'b1;
       fab_rst_n = 1'b1;
     end else if (core) begin
-      #(CORE_RESET_NS);
+      #(core_reset_ns);
       core_rst_n = 1'b1;
     end else begin
       #(fab_reset_ns);
@@ -492,8 +499,10 @@ module vsch_ctrl_unit_tb;
       end
     end
 
-    // Read back what must be there now
-    if (core) begin
+    // Read back what must be there now; a short reset can end before the write lands
+    if (core && write && landed == 1 && land_time > (partition ? part_reset_time[q] : core_regs_reset_time)) begin
+      expected = new_value;
+    end else if (core) begin
       expected = reset_value;
     end else if (write && landed == 1) begin
       expected = new_value;
@@ -510,6 +519,9 @@ module vsch_ctrl_unit_tb;
     int changes;
 
     void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("core_reset_ns=%f", core_reset_ns)) begin
+      $display("core reset of the sweep shortened to %0.1f ns", core_reset_ns);
+    end
     void'($urandom(seed));
     $display("vsch_ctrl unit: seed %0d", seed);
 
@@ -730,17 +742,26 @@ module vsch_ctrl_unit_tb;
     measure(32'hB24);
     $display("read of partition 7 takes %0d fab cycles", transfer_cycles);
     $display("reset sweep over %0d fab cycles of a partition 7 transfer", transfer_cycles + 3);
-    // The last pass uses a fab reset of 2.5 ns, shorter than the contract asks
-    for (int kind = 0; kind < 4; kind++) begin
+    // The last two passes use a fab reset of 2.5 ns and a core reset of
+    // 4.1 ns, shorter than the contract asks
+    for (int kind = 0; kind < 5; kind++) begin
+      bit core;
+      bit fab;
+      core = kind == 0 || kind == 2 || kind == 4;
+      fab = kind == 1 || kind == 2 || kind == 3;
       fab_reset_ns = kind == 3 ? 2.5 : FAB_RESET_NS;
-      for (int k = 0; k <= transfer_cycles + 3; k++) begin
-        reset_in_transfer(kind == 0 || kind == 2, kind != 0, 1'b1, 32'hB24, k);
-        reset_in_transfer(kind == 0 || kind == 2, kind != 0, 1'b0, 32'hB24, k);
-        reset_in_transfer(kind == 0 || kind == 2, kind != 0, 1'b1, 32'h010, k);
-        reset_in_transfer(kind == 0 || kind == 2, kind != 0, 1'b0, 32'h010, k);
+      if (kind == 4) begin
+        core_reset_ns = 4.1;
       end
-      $display("  %s done: OKAY %0d+%0d, ERROR %0d+%0d, lost %0d+%0d (not landed+landed), %0d errors so far",
-               kind == 0 ? "core reset" : kind == 1 ? "fab reset" : kind == 2 ? "both resets" : "short fab reset",
+      for (int k = 0; k <= transfer_cycles + 3; k++) begin
+        reset_in_transfer(core, fab, 1'b1, 32'hB24, k);
+        reset_in_transfer(core, fab, 1'b0, 32'hB24, k);
+        reset_in_transfer(core, fab, 1'b1, 32'h010, k);
+        reset_in_transfer(core, fab, 1'b0, 32'h010, k);
+      end
+      $display("  %s (core %0.1f ns, fab %0.1f ns) done: OKAY %0d+%0d, ERROR %0d+%0d, lost %0d+%0d (not landed+landed), %0d errors so far",
+               kind == 0 ? "core reset" : kind == 1 ? "fab reset" : kind == 2 ? "both resets" : kind == 3 ? "short fab reset" : "short core reset",
+               core ? core_reset_ns : 0.0, fab ? fab_reset_ns : 0.0,
                outcome[OKAY][0], outcome[OKAY][1], outcome[ERROR][0], outcome[ERROR][1],
                outcome[LOST][0], outcome[LOST][1], errors);
       foreach (outcome[r, l]) outcome[r][l] = 0;
