@@ -74,9 +74,10 @@ module vsch_ahb_slave (
   assign complete = state == REQUEST && ack_sync;
 
   // Sequence each transfer through the bridge
-  // Either reset only ends the transfer in progress with ERROR, and a new
-  // transfer then gets ERROR too, because the master can leave its own reset
-  // before this slave does. An unknown state at power-up settles in IDLE.
+  // Either reset ends the transfer in progress with ERROR, and a transfer
+  // offered during a reset gets ERROR too, because the master can leave its
+  // own reset before this slave does. An unknown state at power-up falls
+  // into IDLE.
   always_ff @(posedge fab_clk) begin
     case (state)
       PENDING: begin
