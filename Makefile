@@ -8,9 +8,10 @@ include flow/platform.mk
 include tools/tools.mk
 
 .PHONY: all synth-part floorplan-part scan-part pdn-part place-part views-part \
+  stitch-part cts-part grt-part route-part final-part gds-part image-part signoff-part \
   synth-top floorplan-top scan-top pdn-top place-top flow-part flow-top FORCE
 .DELETE_ON_ERROR:
-.PRECIOUS: $(BUILD)/%.inputs $(BUILD)/%.odb $(BUILD)/%.v
+.PRECIOUS: $(BUILD)/%.inputs $(BUILD)/%.odb $(BUILD)/%.v $(BUILD)/%.def
 .SECONDEXPANSION:
 
 all: place-part place-top
@@ -27,7 +28,14 @@ scan-part: $(BUILD)/vsch_part/3_scan.odb
 pdn-part: $(BUILD)/vsch_part/4_pdn.odb
 place-part: $(BUILD)/vsch_part/5_place.odb
 views-part: $(BUILD)/vsch_part/views/vsch_part.lef
-flow-part: place-part views-part
+stitch-part: $(BUILD)/vsch_part/5_stitch.odb
+cts-part: $(BUILD)/vsch_part/6_cts.odb
+grt-part: $(BUILD)/vsch_part/7_grt.odb
+route-part: $(BUILD)/vsch_part/8_route.odb
+final-part: $(BUILD)/vsch_part/9_final.spef
+gds-part: $(BUILD)/vsch_part/vsch_part.gds
+image-part: doc/images/vsch_part.png doc/images/vsch_part_congestion.png
+flow-part: gds-part final-part views-part
 synth-top: $(BUILD)/vsch_top/1_synth.v
 floorplan-top: $(BUILD)/vsch_top/2_floorplan.odb
 scan-top: $(BUILD)/vsch_top/3_scan.odb
@@ -54,12 +62,23 @@ vsch_part_pdn_inputs := $(BUILD)/vsch_part/3_scan.odb flow/pdn.tcl flow/pdn_vsch
 vsch_top_pdn_inputs := $(BUILD)/vsch_top/3_scan.odb flow/pdn.tcl flow/pdn_vsch_top.tcl $(call level_inputs,vsch_top)
 vsch_part_place_inputs := $(BUILD)/vsch_part/4_pdn.odb flow/place.tcl $(call level_inputs,vsch_part)
 vsch_top_place_inputs := $(BUILD)/vsch_top/4_pdn.odb flow/place.tcl $(call level_inputs,vsch_top)
-vsch_part_views_inputs := $(BUILD)/vsch_part/5_place.odb flow/views.tcl $(call level_inputs,vsch_part)
+
+# Partition stages from scan stitching to GDS, timed in both modes at both corners
+part_late_inputs = $(BUILD)/vsch_part/$(1).odb flow/$(2).tcl flow/read_scenes.tcl $(call level_inputs,vsch_part)
+vsch_part_stitch_inputs := $(BUILD)/vsch_part/5_place.odb flow/scan_stitch.tcl $(call level_inputs,vsch_part)
+vsch_part_cts_inputs := $(call part_late_inputs,5_stitch,cts)
+vsch_part_grt_inputs := $(call part_late_inputs,6_cts,global_route)
+vsch_part_route_inputs := $(call part_late_inputs,7_grt,detail_route)
+vsch_part_final_inputs := $(call part_late_inputs,8_route,final)
+vsch_part_gds_inputs := $(BUILD)/vsch_part/8_route.def flow/stream_gds.py flow/platform.mk
+vsch_part_views_inputs := $(BUILD)/vsch_part/8_route.odb $(BUILD)/vsch_part/9_final.spef flow/views.tcl \
+  $(call level_inputs,vsch_part)
 
 # Write a stage's input digest, touching it only when the digest changes
 LEVELS := vsch_part vsch_top
 INPUT_DIGESTS := $(foreach level,$(LEVELS),$(foreach stage,synth floorplan scan pdn place,$(BUILD)/$(level)/$(stage).inputs)) \
   $(BUILD)/vsch_part/views.inputs
+INPUT_DIGESTS += $(foreach stage,stitch cts grt route final gds,$(BUILD)/vsch_part/$(stage).inputs)
 $(INPUT_DIGESTS): $(BUILD)/%.inputs: $$($$(subst /,_,$$*)_inputs) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
@@ -94,6 +113,58 @@ $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_pdn.odb): $(BUILD)/%/4_pdn.odb: $(
 $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_place.odb): $(BUILD)/%/5_place.odb: $(BUILD)/%/place.inputs
 	$(call layout_env,$*) $(call layout_stage,flow/place.tcl,$(BUILD)/$*/5_place.log)
 	@grep -E '^(worst slack|tns|Design area)' $(BUILD)/$*/5_place.log
+
+# Partition: stitch the chains, build the tree, route, and time the result
+part_env = $(call layout_env,vsch_part) FLOW_RCX_RULES=$(RCX_RULES)
+
+$(BUILD)/vsch_part/5_stitch.odb: $(BUILD)/vsch_part/stitch.inputs
+	$(part_env) $(call layout_stage,flow/scan_stitch.tcl,$(BUILD)/vsch_part/5_stitch.log)
+	@grep -E '^scan:' $(BUILD)/vsch_part/5_stitch.log
+
+$(BUILD)/vsch_part/6_cts.odb: $(BUILD)/vsch_part/cts.inputs
+	$(part_env) $(call layout_stage,flow/cts.tcl,$(BUILD)/vsch_part/6_cts.log)
+	@grep -E '^(cts:|worst slack|tns)' $(BUILD)/vsch_part/6_cts.log
+
+$(BUILD)/vsch_part/7_grt.odb: $(BUILD)/vsch_part/grt.inputs
+	$(part_env) $(call layout_stage,flow/global_route.tcl,$(BUILD)/vsch_part/7_grt.log)
+	@grep -E '^(grt:|worst slack|tns)|GRT-9038' $(BUILD)/vsch_part/7_grt.log
+
+$(BUILD)/vsch_part/8_route.odb: $(BUILD)/vsch_part/route.inputs
+	$(part_env) $(call layout_stage,flow/detail_route.tcl,$(BUILD)/vsch_part/8_route.log)
+	@grep -E '^(route:|worst slack|tns)' $(BUILD)/vsch_part/8_route.log
+$(BUILD)/vsch_part/6_cts.def: $(BUILD)/vsch_part/6_cts.odb
+$(BUILD)/vsch_part/8_route.def: $(BUILD)/vsch_part/8_route.odb
+
+$(BUILD)/vsch_part/9_final.spef: $(BUILD)/vsch_part/final.inputs
+	$(part_env) $(call layout_stage,flow/final.tcl,$(BUILD)/vsch_part/9_final.log)
+	@grep -E '^(final:|worst slack|tns)' $(BUILD)/vsch_part/9_final.log
+
+# Merge the kit's cell layouts into the routed layout; the SRAMs have none
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(BUILD)/vsch_part/vsch_part.gds: $(BUILD)/vsch_part/gds.inputs
+	$(LAYOUT_PYTHON) flow/stream_gds.py tech=$(PLATFORM_DIR)/KLayout/asap7.lyt def=$(BUILD)/vsch_part/8_route.def out=$@ \
+	  gds="$(KIT_GDS)" lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" black_boxes='^fakeram' > $(BUILD)/vsch_part/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/vsch_part/gds.log; exit 1; }
+	@grep '^gds:' $(BUILD)/vsch_part/gds.log
+
+# Pictures of the routed partition and of the congestion of its placement
+image_env = FLOW_LEVEL=vsch_part IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" QT_QPA_PLATFORM=offscreen
+
+doc/images/vsch_part.png: $(BUILD)/vsch_part/8_route.def flow/image.tcl flow/vsch_part.tcl
+	@mkdir -p $(@D)
+	$(image_env) IMAGE_DEF=$< IMAGE_PNG=$@ \
+	  $(OPENROAD) -no_splash -exit flow/image.tcl > $(BUILD)/vsch_part/image.log 2>&1 || { tail -20 $(BUILD)/vsch_part/image.log; exit 1; }
+
+doc/images/vsch_part_congestion.png: $(BUILD)/vsch_part/6_cts.def flow/image.tcl flow/vsch_part.tcl
+	@mkdir -p $(@D)
+	$(image_env) IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_CONGESTION=1 \
+	  $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/image.tcl > $(BUILD)/vsch_part/congestion_image.log 2>&1 \
+	  || { tail -20 $(BUILD)/vsch_part/congestion_image.log; exit 1; }
+
+# Sign-off of the routed partition
+signoff-part: $(BUILD)/vsch_part/vsch_part.gds $(BUILD)/vsch_part/9_final.spef
+	signoff run -j $(THREADS) signoff/vsch_part.toml --out build/signoff/vsch_part_full
 
 $(PART_VIEWS) &: $(BUILD)/vsch_part/views.inputs
 	@mkdir -p $(BUILD)/vsch_part/views

@@ -1,10 +1,15 @@
 # Partition views for the top
 
-set from_stage 5_place
+set from_stage 8_route
+set ::clock_tree_built 1
 source [file join [file dirname [info script]] read.tcl]
-read_sdc $::env(FLOW_SDC)
 source $::env(FLOW_RC_TCL)
-estimate_parasitics -placement
+
+# Read the parasitics around the constraints, so that the reference pin is
+# chosen on routed wires and the port loads are timed
+read_spef $results/9_final.spef
+read_sdc $::env(FLOW_SDC)
+read_spef $results/9_final.spef
 
 # Write the abstract and one corner's timing view; each corner takes a
 # session of its own, since with several loaded every view would get the

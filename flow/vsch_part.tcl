@@ -50,3 +50,20 @@ set sram_strap_offset 0.1
 
 # Placement
 set place_density 0.70
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_max_skew 40
+set clock_max_slew 70
+
+# Timing repair. Hold is repaired 10 ps past its limit, because flat timing
+# at the top reads hold inside a block 4 to 6 ps worse than the block alone,
+# and the repair's parasitics differ from sign-off's extraction.
+set hold_margin 10
+
+# Global route: capacity taken off each layer
+set layer_adjustments {}
+
+# Fill
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

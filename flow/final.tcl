@@ -1,0 +1,41 @@
+# Final timing on extracted parasitics
+
+set from_stage 8_route
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] read_scenes.tcl]
+
+# Extract the routed wires; the kit has one set of rules for every corner
+set_extraction_rules_file $::env(FLOW_RCX_RULES)
+extract_parasitics
+write_spef $results/9_final.spef
+read_spef $results/9_final.spef
+
+# Report each mode at each corner
+foreach scene {func_ss func_ff shift_ss shift_ff} {
+  set report $results/9_final_$scene.rpt
+  report_checks -path_delay max -scenes $scene -group_path_count 5 -fields {slew cap fanout} > $report
+  report_checks -path_delay min -scenes $scene -group_path_count 5 -fields {slew cap fanout} >> $report
+  report_checks -path_delay max -scenes $scene -format slack_only >> $report
+  report_checks -path_delay min -scenes $scene -format slack_only >> $report
+  foreach side {max min} {
+    set path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1]
+    if {[llength $path]} {
+      puts "final: $scene $side slack [format %.1f [get_property [lindex $path 0] slack]] ps"
+    }
+  }
+}
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# Report the clock tree at each corner
+foreach scene {func_ss func_ff} {
+  report_clock_latency -scenes $scene -digits 1
+  report_clock_skew -scenes $scene -digits 1
+  report_clock_skew -hold -scenes $scene -digits 1
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_verilog $results/9_final.v

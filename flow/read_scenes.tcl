@@ -1,0 +1,33 @@
+# Database, both corners and both modes
+
+set level $::env(FLOW_LEVEL)
+set results $::env(FLOW_RESULTS)
+
+# Name the functional scenes before any library is read
+define_corners func_ss func_ff
+read_db $results/$from_stage.odb
+foreach lib $::env(FLOW_SLOW_LIBS) {
+  read_liberty -corner func_ss $lib
+}
+foreach lib $::env(FLOW_FAST_LIBS) {
+  read_liberty -corner func_ff $lib
+}
+
+# Read each mode's constraints; the shift scenes reuse the corners' libraries
+proc read_mode_constraints {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc $::env(FLOW_SDC)
+  }
+  if {"shift_ss" ni [lmap scene [get_scenes] {get_name $scene}]} {
+    define_scene shift_ss -mode shift -liberty $::env(FLOW_SLOW_LIBS)
+    define_scene shift_ff -mode shift -liberty $::env(FLOW_FAST_LIBS)
+  }
+  set_mode func
+}
+read_mode_constraints
+source $::env(FLOW_RC_TCL)
+set_dont_use $::env(FLOW_DONT_USE)
+
+source [file join [file dirname [info script]] $level.tcl]
