@@ -15,6 +15,7 @@ def main():
                        help="swap the ports scan_out[A] and scan_out[B]")
     group.add_argument("--cut", type=int, metavar="N",
                        help="tie the scan input of the N-th scan flop in the file to 0")
+    group.add_argument("--no-lockup", action="store_true", help="bypass every lockup latch")
     args = parser.parse_args()
 
     with open(args.netlist) as source:
@@ -38,6 +39,16 @@ def main():
         link = links[args.cut]
         text = text[:link.start()] + ".SI(1'b0)" + text[link.end():]
         print(f"scan_damage: cut the scan input on net {link.group(1).strip()}")
+
+    # Replace each lockup latch by a wire
+    if args.no_lockup:
+        latches = list(re.finditer(r"^\s*\w+\s+(scan_lockup_\w+)\s*\((.*?)\);", text, re.S | re.M))
+        if not latches:
+            sys.exit("scan_damage: the netlist has no lockup latch")
+        for latch in reversed(latches):
+            pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", latch.group(2)))
+            text = text[:latch.start()] + f"\n assign {pins['Q'].strip()} = {pins['D'].strip()};" + text[latch.end():]
+        print(f"scan_damage: bypassed {len(latches)} lockup latches")
 
     with open(args.copy, "w") as copy:
         copy.write(text)
