@@ -101,7 +101,7 @@ $(BUILD)/vsch_top/1_synth.v: $(BUILD)/vsch_top/synth.inputs
 # Layout stages
 $(foreach level,$(LEVELS),$(BUILD)/$(level)/2_floorplan.odb): $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.inputs
 	$(call layout_env,$*) $(call layout_stage,flow/floorplan.tcl,$(BUILD)/$*/2_floorplan.log)
-	@grep -E '^(floorplan|macros|pins):' $(BUILD)/$*/2_floorplan.log
+	@grep -E '^(floorplan|macros|pins|regions):' $(BUILD)/$*/2_floorplan.log
 
 $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_scan.odb): $(BUILD)/%/3_scan.odb: $(BUILD)/%/scan.inputs
 	$(call layout_env,$*) $(call layout_stage,flow/scan_swap.tcl,$(BUILD)/$*/3_scan.log)
@@ -112,7 +112,7 @@ $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_pdn.odb): $(BUILD)/%/4_pdn.odb: $(
 
 $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_place.odb): $(BUILD)/%/5_place.odb: $(BUILD)/%/place.inputs
 	$(call layout_env,$*) $(call layout_stage,flow/place.tcl,$(BUILD)/$*/5_place.log)
-	@grep -E '^(worst slack|tns|Design area)' $(BUILD)/$*/5_place.log
+	@grep -E '^(worst slack|tns|Design area|regions:)' $(BUILD)/$*/5_place.log
 
 # Partition: stitch the chains, build the tree, route, and time the result
 part_env = $(call layout_env,vsch_part) FLOW_RCX_RULES=$(RCX_RULES)

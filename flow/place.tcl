@@ -9,15 +9,41 @@ set_dont_use $::env(FLOW_DONT_USE)
 # Estimate clock wires on M5, as the tree will run there
 set_wire_rc -clock -layer M5
 
-# Spread the cells, driven by slack
-global_placement -timing_driven -density $place_density
+# Spread the cells, driven by slack. Where regions fence every row, cells
+# that the placer adds would find no room outside them, so it adds none and
+# repair_design buffers instead.
+set block [ord::get_db_block]
+set fenced [llength [$block getRegions]]
+if {$fenced} {
+  source [file join [file dirname [info script]] regions.tcl]
+  global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+} else {
+  global_placement -timing_driven -density $place_density
+}
 estimate_parasitics -placement
 
 # Mend slew, load and fan-out, then legalize
 repair_design
+if {$fenced} {
+  puts "regions: [region_assign_new_cells $block] repair cells joined the region where they stand"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Release the regions that only global placement needs, so that later
+# stages legalize their new cells beside the old ones
+if {$fenced} {
+  region_report $block
+  foreach region [$block getRegions] {
+    if {[$region getName] ni $kept_regions} {
+      foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+      }
+      odb::dbRegion_destroy $region
+    }
+  }
+}
 
 # Report slack at the slow corner
 report_worst_slack -max -digits 1

@@ -36,11 +36,15 @@ foreach inst $flops {
   }
   # odb swaps only masters with equal pins, so the flop is made anew under its own name
   set inst_name [$inst getName]
+  set group [$inst getGroup]
   set data [[$inst findITerm D] getNet]
   set clock [[$inst findITerm CLK] getNet]
   set output [[$inst findITerm QN] getNet]
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $block $twin $inst_name]
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
   if {$output eq "NULL"} {
     set output [odb::dbNet_create $block ${inst_name}_qn]
   }

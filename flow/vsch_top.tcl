@@ -13,6 +13,10 @@ set row_height 0.27
 set macro_halo 1.08
 # rows in the channels are too short for taps, so they are dropped
 set row_min_width 14.0
+# Cell area over row area of each region at synthesis. Scan flops and
+# placement repair added a quarter in the first fenced run, and the tree and
+# hold repair come on top.
+set region_max_utilization 0.65
 
 # Pins: lookup ports above their partition, links below, the rest on the west edge
 set north_layer M5
@@ -44,5 +48,7 @@ set m9_pitch 6.0
 set v6_cut_pitch 0.078
 set v8_cut_pitch 0.114
 
-# Placement
-set place_density 0.60
+# Placement. The band regions are near 55% full after repair, and the
+# strip keeps its fence for the link and scan buffers after placement.
+set place_density 0.65
+set kept_regions {link}
