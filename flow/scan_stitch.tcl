@@ -496,6 +496,85 @@ proc trace_chain {out_name} {
   }
 }
 
+# Rebuild the scan enable tree. Repair strings long buffer chains on a net of
+# this size (31 levels at the top), so the sinks are clustered by place instead
+# and a buffer drives each cluster, level by level up to the port.
+set tree_fanout 24
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set tree_sinks {}
+set tree_nets [list [list $scan_enable_net 0]]
+set old_buffers 0
+while {[llength $tree_nets]} {
+  set next {}
+  foreach entry $tree_nets {
+    lassign $entry net inverted
+    foreach iterm [net_sinks $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        lappend next [list [[output_iterm $inst] getNet] [expr {$inverted ^ [string match INV* $master]}]]
+        $iterm disconnect
+        odb::dbInst_destroy $inst
+        incr old_buffers
+      } elseif {$inverted} {
+        error "scan: [$inst getName] takes scan_en inverted"
+      } else {
+        set box [$iterm getBBox]
+        lappend tree_sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        $iterm disconnect
+      }
+    }
+    if {$net ne $scan_enable_net} {
+      odb::dbNet_destroy $net
+    }
+  }
+  set tree_nets $next
+}
+
+# Split a set of pins in halves across its longer side until each part fits
+proc clusters {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set axis 1
+  if {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]} {
+    set axis 2
+  }
+  set items [lsort -integer -index $axis $items]
+  set half [expr {[llength $items] / 2}]
+  return [concat [clusters [lrange $items 0 $half-1] $size] [clusters [lrange $items $half end] $size]]
+}
+
+set tree_level 0
+set tree_buffers 0
+set items $tree_sinks
+while {[llength $items] > $tree_fanout} {
+  set drivers {}
+  foreach group [clusters $items $tree_fanout] {
+    set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]]] / [llength $group])}]
+    set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]]] / [llength $group])}]
+    set name scan_en_buffer_${tree_level}_$tree_buffers
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] $name]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm Y] connect $net
+    foreach item $group {
+      [lindex $item 0] connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend drivers [list [$buffer findITerm A] $x $y]
+    incr tree_buffers
+  }
+  set items $drivers
+  incr tree_level
+}
+foreach item $items {
+  [lindex $item 0] connect $scan_enable_net
+}
+puts "scan: scan_en tree rebuilt with $tree_buffers buffers in $tree_level levels for [llength $tree_sinks] pins, $old_buffers buffers removed"
+
 # Mend the new scan wires, then legalize the added cells
 estimate_parasitics -placement
 repair_design
