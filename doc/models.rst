@@ -1,0 +1,277 @@
+Rize-VSCH models
+================
+
+Two kinds of model stand ahead of the RTL. The reference model in
+``model/`` is Python (standard library only): it holds the lookup
+semantics of *Rize-VSCH interface*, a small table builder, and a cycle
+model of the block that measures the node rate. Two Murphi models in
+``model/murphi/`` check the vault link protocol and the response pipeline
+of one vault engine by exhaustive search.
+
+You run them with::
+
+    python3 model/node_rate.py
+    sh model/murphi/check.sh
+
+Each takes about three minutes on two threads.
+
+Both print their progress and end with a pass or FAIL line, and both exit
+non-zero on a failure. ``check.sh`` needs the Debian package ``rumur`` and
+a C compiler, and builds in ``build/model`` (``MODEL_BUILD`` overrides it).
+Neither runs in CI.
+
+Lookup semantics
+----------------
+
+``model/lookup.py`` follows the interface exactly: CRC-32 (polynomial
+0x04C11DB7, most significant key bit first, seed as the start value, no
+reflection and no final XOR) into buckets and vaults, hash bucket chains
+compared on the whole 128-bit key, and tree-bitmap tries with the 16-bit
+first stride, stride 6 after it, and the four-bit last chunk at key offset
+124. ``HashBuilder`` and ``TrieBuilder`` write node images into a
+``VaultMemory``. The trie builder expands prefixes shorter than 16 bits
+into the first-stride nodes, keeps the longest prefix where two meet, and
+places each child block at a random bank offset so that node addresses
+are uniform over the banks.
+
+``python3 model/lookup.py`` runs the self-test: the CRC against
+CRC-32/MPEG-2 (``0x0376E6E7`` for "123456789") and a bitwise version,
+600 trie keys against a linear longest-prefix match, and hash hits and
+misses with chains.
+
+Cycle model
+-----------
+
+``model/cycle.py`` models the eight ingresses, the steering and return
+networks, the 16 vault engines and a vault model per link, cycle by
+cycle. Every lookup walks real table nodes, and every result is compared
+with the reference lookup (no run so far has had a mismatch). The
+defaults are the plan's rules. Where the plan is silent, the model takes
+the settings below.
+
+====================================  ==========================================================
+item                                  setting in the model
+====================================  ==========================================================
+vault model                           starts a request in the cycle after issue, returns its
+                                      credit one cycle later, data after 80 cycles plus a jitter
+                                      of 0 to 16; nodes leave in order of ready time, two
+                                      adjacent flits each
+vault input buffer                    2 entries per vault, ready when not full
+steering and return lanes             2-entry buffer per hop; a stop picks round robin among
+                                      east lane, west lane and its own port
+queue write                           one a cycle, a follow-on before the FIFO head; room is
+                                      counted at the start of the cycle
+context SRAM cycle                    first-flit read; else a drain when the write buffer holds
+                                      2 or more; else a parked result replay (its result credit
+                                      taken at once); else a parked follow-on replay; else a drain
+write buffer                          4 entries, never full in any run
+admission                             a free tag, FIFO room, no parked follow-on and fewer than
+                                      2 writes waiting
+result credits                        ``RESULT_LIMIT`` reset value (2 per port and partition);
+                                      a credit returns 2 + \|p - q\| cycles after the port takes
+                                      the result
+trie workload                         6,000 prefixes of 24 to 64 bits, 3 keys each, ports always
+                                      valid; 5.2 node reads per lookup on average
+hash workload                         65,536 buckets, one key per bucket, so every lookup ends
+                                      on its first node
+====================================  ==========================================================
+
+Node rate results
+~~~~~~~~~~~~~~~~~
+
+``python3 model/node_rate.py`` (3 seeds, 20,000 cycles after 4,000 of
+warm-up) gives:
+
+==========================================================  ========  ========
+case                                                        depth 28  depth 12
+==========================================================  ========  ========
+trie, plan's rules                                          81.2      67.7
+trie, vault engines fed directly (no ports or networks)     90.9      76.9
+trie, vault input buffers without limit                     87.7      75.3
+trie, admission by tag with parking, 8 FIFO entries kept    87.5      75.5
+hash one access, plan's rules                               36.2
+hash one access, vault engines fed directly                 82.3
+==========================================================  ========  ========
+
+With the plan's rules the block misses both targets (90 at 28 entries, 75
+at 12), and ``node_rate.py`` ends with FAIL. The vault engines alone meet
+them by about one point, which agrees with *Design review* (DR-02), so the
+loss is in the supply of lookups:
+
+- A vault whose pending FIFO is full, or that has a parked follow-on,
+  stops admission. Its two-entry input buffer fills, and the lookup at the
+  head of the in-order steering lane waits for it, so every lookup behind
+  it waits too, whatever its partition. This costs about nine points.
+- Without lane blocking (unlimited input buffers) the in-order ports still
+  stop on vaults that reach ``ALLOWANCE``. Backlogs drift apart under
+  uniform destinations, and vaults that drain to empty starve while the
+  ports wait on full ones. This costs another two to three points. An
+  ingress of 4 or 8 lookups that may pass a blocked one
+  (``cycle.Config(ingress_depth=...)``, seed 1) gains under one point.
+- Parking every lookup that finds the FIFO full keeps the lanes moving,
+  but each parked lookup costs one more context SRAM read. The SRAM is
+  already busy in about R of its cycles at node rate R (one read and one
+  write per node), so at 90% only one cycle in ten is left for replays.
+
+The hash figure is below the 50% that the lanes allow because of the
+same port blocking and because the per-hop round robin gives a stop far
+from the middle cut only an eighth of that cut.
+
+Protocol models
+---------------
+
+Each model is cut to the smallest size at which requests collide, undefines
+every idle field, and runs in well under five minutes on two threads.
+``check.sh`` runs both, and then runs one variant of each model with a
+known fault, which must fail, so that you see each check catch a fault.
+
+Vault link
+~~~~~~~~~~
+
+``link.m`` models one vault engine and its link controller as message
+steps: admission, request issue under credits, the request wire, credit
+return as an access starts, initial credits after ``vl<v>_link_en``, and
+responses as two flits on a wire that carries one flit each step. A flit
+that the engine's state does not expect is dropped as the interface
+specifies, and a message that the model's state does not allow (a request
+beyond the credits, a second request for one tag, a credit above the
+link's credits) is an error. The faults are a lost or late second flit, a
+stray flit, and a stray whole node. A core reset puts both ends into
+reset in either order and lets them out only after both are in, which the
+minimum reset length ensures.
+
+It checks that the credits at the engine, on the wire, owed by the
+controller and held by waiting accesses add up to the link's credits;
+that a tag has one access at a time and is freed once; that a processed
+node belongs to the access that the engine waits for; that each lookup
+has one result; and that from every state all lookups can end (tags free
+or retired).
+
+Size: 3 tags, 2 credits, walks of 1 or 2 nodes, 2 faults and 1 reset.
+Three tags against two credits make lookups wait for credits while two
+accesses are outstanding and their nodes return in either order.
+
+It leaves out banks, queue order, the pipeline timing (that is the second
+model) and a fault that gives a flit the tag of an outstanding access,
+which no check at the port can find.
+
+Response pipeline
+~~~~~~~~~~~~~~~~~
+
+``pipeline.m`` models one vault engine cycle by cycle: one rule is one
+core clock, with the flit at the port, the queue entry picked and a lost
+second flit as its inputs. It holds the outstanding map, the context SRAM
+and its single access a cycle, the write buffer with its bypass, the
+stages from capture to queue write, the queue, the pending FIFO, parking
+and replay of follow-ons, result credits with result parking and replay,
+admission from the input buffer, and a vault model that starts accesses
+and returns credits in any order. The scheduler may pick any queue entry,
+which covers every pattern of busy banks.
+
+It checks that each read of a context (node read and replay read) returns
+the value last written for that tag; that a node's read sees the context
+of the step before; that a tag has one access at a time and is freed once,
+with nothing left queued, pending or parked; that a result is sent once
+and only with a credit; that no queue, FIFO or write buffer overflows;
+and that all lookups can end. Covers confirm that parking, result
+parking, the replay bypass, admission held by a parked follow-on, a full
+queue and FIFO, a full write buffer and an order break are all reached.
+
+Size: 3 tags, queue depth 1, FIFO depth 1, write buffer 2, 2 link credits,
+1 result credit, walks of 1 or 2 nodes, 1 fault.
+
+It leaves out stray flits beyond one dropped first flit (the link model
+has them), reset, banks and bank time, the key SRAM, and more than one
+result port. A run at 4 tags was cut at 400 s after 37 million states
+without an error.
+
+Results
+~~~~~~~
+
+The table gives one run of ``sh model/murphi/check.sh`` (2 min 58 s in
+all). The state counts of the failing runs vary a little from run to run,
+because the search runs on two threads.
+
+==================================  ========  ==========  ===================================
+model                               expected  states      outcome
+==================================  ========  ==========  ===================================
+``link``                            pass      796,881     no error, every cover hit (19 s)
+``pipeline``                        pass      3,855,558   no error, every cover hit (119 s)
+link, controller reset alone        fail      307         deadlock
+link, duplicate while the           fail      3,355       node data from another access
+follow-on is outstanding
+link, request in flight at          fail      17,770      credits do not add up
+controller release
+pipeline without bypass             fail      60,064      replay read a stale context
+pipeline, credit taken at replay    fail      163,900     result sent without a credit
+arrival
+==================================  ========  ==========  ===================================
+
+What the models found
+~~~~~~~~~~~~~~~~~~~~~
+
+Each finding is a directed case in ``tests/cases/``.
+
+==================================  ==============================================================
+case                                finding
+==================================  ==============================================================
+``pipeline_replay_credit``          A parked result must take its result credit when its context
+                                    read starts. Taken two cycles later, a lookup that ends in
+                                    stage 5 meanwhile takes the same credit, and one result goes
+                                    out without one.
+``link_request_at_reset``           A request issued just before the partition enters reset must
+                                    reach the controller while the controller is still in reset.
+                                    If it arrives after the controller's reset ends, the
+                                    controller starts a stale access and returns a credit the
+                                    engine never spent. The request path from the partition to the
+                                    controller must therefore be shorter than the minimum reset
+                                    length less the reset tree (about 8 cycles).
+``link_reset_with_accesses``        A reset of the controller alone loses its accesses and
+                                    credits, and the engine waits for ever. The contract's core
+                                    reset of both ends recovers.
+``link_duplicate_on_follow_on``     A duplicated node is dropped only while its tag has no access
+                                    outstanding. One that arrives after the follow-on has issued
+                                    is taken as the follow-on's node, because the link carries no
+                                    sequence number. The testbench's duplicate fault must be timed
+                                    for a free tag, or expect this outcome.
+``pipeline_order_break_burst``      After an order break two nodes can end one cycle apart, so two
+                                    context writes fall in consecutive cycles. A two-entry write
+                                    buffer holds them only when a drain in the same cycle frees an
+                                    entry for the new write. The first version of the pipeline
+                                    model wrote before the drain and overflowed at 4 tags.
+==================================  ==============================================================
+
+At this size the node read never found its context in the write buffer:
+the write-back enters it in stage 5, and at least one free SRAM cycle
+passes before the follow-on's first flit can arrive. The replay read did
+need the bypass. The bypass stays on both read paths, because nothing in
+the contract bounds the vault latency.
+
+Decisions
+~~~~~~~~~
+
+The models take these decisions where the plan and the interface are
+silent:
+
+- A flit that breaks the order of a node is judged on its own: a first
+  flit of another outstanding tag starts that node, and a second flit of
+  another tag is stray.
+- The second flit after a dropped stray first flit is dropped and counted
+  too, so a stray node adds 2 to ``STRAY``.
+- A retired tag is freed by any second flit that carries its tag.
+- The SRAM cycle is chosen from the state at the start of the cycle, with
+  the priority of the cycle model above, and one replay is in flight at a
+  time. A follow-on replay reserves its FIFO entry when its read starts.
+- Admission waits while a follow-on is parked or being replayed, and
+  leaves one write buffer entry free for stage 5.
+
+Directed case format
+--------------------
+
+A case file is plain text. ``#`` starts a comment line, and the first
+comment is the title. ``level`` names the ports the case drives
+(``vsch_top`` or ``vsch_part``), ``setup`` lines give register values and
+vault model behaviour, ``lookup`` lines define the lookups by name,
+``sweep`` gives a variable that the bench runs over, and event lines give
+a cycle (relative to the anchor named in the comment above them), the
+port and the event. ``expect`` lines give what the bench must check.
