@@ -109,8 +109,8 @@ Top ports
      - scan shift enable, test mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 110
-     - scan chains: 14 of the top's own, then 12 for each partition
+     - 184
+     - scan chains: 56 of the top's own, then 16 for each partition
 
 Vault v belongs to partition v / 2. The west vault of partition q is
 vault 2q and the east vault is 2q + 1.
@@ -580,7 +580,7 @@ its outputs there.
      - test controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 12
+     - 16
      - the partition's scan chains
    * - ``prq_valid``
      - in

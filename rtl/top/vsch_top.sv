@@ -10,9 +10,9 @@ module vsch_top (
 
   // Scan chains 0 to 13 are the top's own and are stitched by the flow
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [109:0]   scan_in,
+  input  logic [183:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [109:0]   scan_out,
+  output logic [183:0]   scan_out,
 
   // AHB-Lite slave, which ignores burst, protection and address bits 31 to 12
   input  logic           ahb_hsel,
@@ -385,7 +385,7 @@ module vsch_top (
   } = lk_res_data;
 
   // Tie off the top's own scan chains
-  assign scan_out[13:0] = 14'd0;
+  assign scan_out[55:0] = 56'd0;
 
   vsch_ctrl u_ctrl (
     .core_clk        (core_clk),
@@ -449,8 +449,8 @@ module vsch_top (
     .core_rst_n     (stop_rst_n[0]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[25:14]),
-    .scan_out       (scan_out[25:14]),
+    .scan_in        (scan_in[71:56]),
+    .scan_out       (scan_out[71:56]),
     .prq_valid      (prq_valid[0]),
     .prq_data       (prq_data[172:0]),
     .prq_ready      (prq_ready[1:0]),
@@ -491,8 +491,8 @@ module vsch_top (
     .core_rst_n     (stop_rst_n[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[37:26]),
-    .scan_out       (scan_out[37:26]),
+    .scan_in        (scan_in[87:72]),
+    .scan_out       (scan_out[87:72]),
     .prq_valid      (prq_valid[1]),
     .prq_data       (prq_data[345:173]),
     .prq_ready      (prq_ready[3:2]),
@@ -533,8 +533,8 @@ module vsch_top (
     .core_rst_n     (stop_rst_n[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[49:38]),
-    .scan_out       (scan_out[49:38]),
+    .scan_in        (scan_in[103:88]),
+    .scan_out       (scan_out[103:88]),
     .prq_valid      (prq_valid[2]),
     .prq_data       (prq_data[518:346]),
     .prq_ready      (prq_ready[5:4]),
@@ -575,8 +575,8 @@ module vsch_top (
     .core_rst_n     (stop_rst_n[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[61:50]),
-    .scan_out       (scan_out[61:50]),
+    .scan_in        (scan_in[119:104]),
+    .scan_out       (scan_out[119:104]),
     .prq_valid      (prq_valid[3]),
     .prq_data       (prq_data[691:519]),
     .prq_ready      (prq_ready[7:6]),
@@ -617,8 +617,8 @@ module vsch_top (
     .core_rst_n     (stop_rst_n[4]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[73:62]),
-    .scan_out       (scan_out[73:62]),
+    .scan_in        (scan_in[135:120]),
+    .scan_out       (scan_out[135:120]),
     .prq_valid      (prq_valid[4]),
     .prq_data       (prq_data[864:692]),
     .prq_ready      (prq_ready[9:8]),
@@ -659,8 +659,8 @@ module vsch_top (
     .core_rst_n     (stop_rst_n[5]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[85:74]),
-    .scan_out       (scan_out[85:74]),
+    .scan_in        (scan_in[151:136]),
+    .scan_out       (scan_out[151:136]),
     .prq_valid      (prq_valid[5]),
     .prq_data       (prq_data[1037:865]),
     .prq_ready      (prq_ready[11:10]),
@@ -701,8 +701,8 @@ module vsch_top (
     .core_rst_n     (stop_rst_n[6]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[97:86]),
-    .scan_out       (scan_out[97:86]),
+    .scan_in        (scan_in[167:152]),
+    .scan_out       (scan_out[167:152]),
     .prq_valid      (prq_valid[6]),
     .prq_data       (prq_data[1210:1038]),
     .prq_ready      (prq_ready[13:12]),
@@ -743,8 +743,8 @@ module vsch_top (
     .core_rst_n     (stop_rst_n[7]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[109:98]),
-    .scan_out       (scan_out[109:98]),
+    .scan_in        (scan_in[183:168]),
+    .scan_out       (scan_out[183:168]),
     .prq_valid      (prq_valid[7]),
     .prq_data       (prq_data[1383:1211]),
     .prq_ready      (prq_ready[15:14]),
