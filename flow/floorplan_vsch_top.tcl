@@ -42,7 +42,30 @@ foreach entry $partitions {
   puts "macros: [$inst getName] at [format %.3f $x] [format %.3f $row_y]"
 }
 
-# Lookup ports above their partition, vault links below it
+# Put each link pin straight below the partition pin that it feeds, so that
+# a link crosses the strip on one short vertical wire
+set link_pins 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^vl\d+_} [$bterm getName]]} {
+    continue
+  }
+  set partition_pin NULL
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getInst] isBlock]} {
+      set partition_pin $iterm
+    }
+  }
+  if {$partition_pin eq "NULL"} {
+    error "pins: [$bterm getName] reaches no partition pin"
+  }
+  lassign [$partition_pin getAvgXY] found x y
+  place_pin -pin_name [$bterm getName] -layer $south_layer -location [list [expr {$x / 1000.0}] 0] \
+    -force_to_die_boundary
+  incr link_pins
+}
+puts "pins: $link_pins link pins below their partition pins"
+
+# Lookup ports above their partition, the rest on the west edge
 proc port_names {patterns} {
   set names {}
   foreach port [get_ports $patterns] {
@@ -52,18 +75,24 @@ proc port_names {patterns} {
 }
 foreach entry $partitions x $partition_x {
   set number [lindex $entry 0]
-  set middle [expr {$x + $partition_width / 2}]
   set_io_pin_constraint -pin_names [port_names lk${number}_*] \
     -region top:[format %.3f $x]-[format %.3f [expr {$x + $partition_width}]]
-  set west [expr {2 * $number}]
-  set east [expr {2 * $number + 1}]
-  set_io_pin_constraint -pin_names [port_names vl${west}_*] \
-    -region bottom:[format %.3f $x]-[format %.3f $middle]
-  set_io_pin_constraint -pin_names [port_names vl${east}_*] \
-    -region bottom:[format %.3f $middle]-[format %.3f [expr {$x + $partition_width}]]
 }
 set_io_pin_constraint -pin_names [port_names $west_patterns] -region left:*
 place_pins -hor_layers $west_layers -ver_layers $north_layer -min_distance 2 -min_distance_in_tracks
+
+# Buffer every port that switches. Link buffers go to the south strip and
+# the others beside the registers that they feed; placement places them.
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] 1
+}
+buffer_ports -buffer_cell $port_buffer
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
 
 # Band regions
 #
@@ -93,7 +122,7 @@ proc band_unit {name} {
   if {[regexp {^lk(\d+)_} $name -> p]} {
     return stop$p
   }
-  if {[regexp {^vl\d+_} $name]} {
+  if {[regexp {^(vl\d+_|scan_in|scan_out)} $name]} {
     return link
   }
   if {[regexp {^(ahb_|fab_clk$|fab_rst_n$|core_rst_n$)} $name]} {

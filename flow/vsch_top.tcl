@@ -23,6 +23,7 @@ set north_layer M5
 set south_layer M5
 set west_layers {M4 M6}
 set west_patterns {core_clk fab_clk core_rst_n fab_rst_n ahb_* scan_* test_mode}
+set port_buffer BUFx2_ASAP7_75t_L
 
 # Routing
 set signal_layers M2-M7
