@@ -4,6 +4,10 @@ set from_stage 5_stitch
 source [file join [file dirname [info script]] read_scenes.tcl]
 set block [ord::get_db_block]
 
+# Put a buffer on every port, so that no port meets logic directly
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+detailed_placement
+
 # Estimate clock wires on the layer that the tree will use
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement

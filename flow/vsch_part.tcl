@@ -51,6 +51,9 @@ set sram_strap_offset 0.1
 # Placement
 set place_density 0.70
 
+# Port buffers
+set port_buffer BUFx2_ASAP7_75t_R
+
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_wire_layer M5

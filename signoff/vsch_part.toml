@@ -12,7 +12,8 @@ sdc = ["constraints/vsch_part.sdc"]
 
 [files]
 synth = "build/flow/vsch_part/1_synth.v"
-def = "build/flow/vsch_part/5_place.def"
+def = "build/flow/vsch_part/8_route.def"
+gds = "build/flow/vsch_part/vsch_part.gds"
 
 # SRAMs, with the project's own simulation models
 [[macro]]
@@ -65,3 +66,11 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# Scan flops replace the plain flops after the floorplan, and the chains are
+# stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
