@@ -8,7 +8,7 @@ module vsch_top (
   input  logic           scan_en,
   input  logic           test_mode,
 
-  // Scan chains 0 to 13 are the top's own and are stitched by the flow
+  // Scan chains 0 to 55 are the top's own and are stitched by the flow
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [183:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
