@@ -18,14 +18,19 @@ module vsch_band (
   output logic [63:0]      prs_credit,
   input  logic             enable,
   input  logic [8:0]       allowance,
-  input  logic [8*62-1:0]  desc_active
+  input  logic             desc_load_valid,
+  input  logic [2:0]       desc_load_index,
+  input  logic             desc_load_last,
+  input  logic [61:0]      desc_load_data
 );
 
-  // Settings as seen at each stop
+  // Settings and descriptor load bus as seen at each stop
   logic         stop_enable [8];
   logic [8:0]   stop_allowance [8];
-  logic [463:0] stop_desc [8];
-  logic [463:0] desc_prepared;
+  logic         stop_load_valid [8];
+  logic [2:0]   stop_load_index [8];
+  logic [57:0]  stop_load_data [8];
+  logic [57:0]  load_prepared;
 
   // Steering lanes: heads of the buffers at each stop, and what each stop
   // offers to its neighbours
@@ -61,13 +66,24 @@ module vsch_band (
   logic [3:0]   release_vault [8];
   logic [23:0]  release_part;
 
-  // Fold each seed into its CRC term before the settings enter the band
+  // Check that the eight beats come in consecutive cycles, as the ingress
+  // units switch sets when the beats stop
+  assert property (@(posedge core_clk) disable iff (!stop_rst_n[0])
+                   desc_load_valid |-> desc_load_last == (desc_load_index == 3'd7))
+    else $error("descriptor load ends off index 7");
+
+  assert property (@(posedge core_clk) disable iff (!stop_rst_n[0])
+                   desc_load_valid && !desc_load_last |=> desc_load_valid && desc_load_index == $past(desc_load_index) + 3'd1)
+    else $error("descriptor load beats are not consecutive");
+
+  // Fold each seed into its CRC term before the load bus enters the band
   vsch_desc_prepare u_desc_prepare (
-    .desc_active   (desc_active),
-    .desc_prepared (desc_prepared)
+    .desc          (desc_load_data),
+    .desc_prepared (load_prepared)
   );
 
   for (genvar stop = 0; stop < 8; stop++) begin : g_stop
+    logic         load_arriving;
     logic         ingress_valid;
     logic         ingress_ready;
     logic         ingress_ready_next;
@@ -89,26 +105,38 @@ module vsch_band (
     // Pass the settings on, one register per stop
     if (stop > 0) begin : g_config
       vsch_config_stage u_config (
-        .core_clk      (core_clk),
-        .rst_n         (stop_rst_n[stop]),
-        .enable_in     (stop_enable[stop-1]),
-        .allowance_in  (stop_allowance[stop-1]),
-        .desc_in       (stop_desc[stop-1]),
-        .enable_out    (stop_enable[stop]),
-        .allowance_out (stop_allowance[stop]),
-        .desc_out      (stop_desc[stop])
+        .core_clk       (core_clk),
+        .rst_n          (stop_rst_n[stop]),
+        .enable_in      (stop_enable[stop-1]),
+        .allowance_in   (stop_allowance[stop-1]),
+        .load_valid_in  (stop_load_valid[stop-1]),
+        .load_index_in  (stop_load_index[stop-1]),
+        .load_data_in   (stop_load_data[stop-1]),
+        .enable_out     (stop_enable[stop]),
+        .allowance_out  (stop_allowance[stop]),
+        .load_valid_out (stop_load_valid[stop]),
+        .load_index_out (stop_load_index[stop]),
+        .load_data_out  (stop_load_data[stop])
       );
+
+      assign load_arriving = stop_load_valid[stop-1];
     end else begin : g_config_head
       vsch_config_stage u_config (
-        .core_clk      (core_clk),
-        .rst_n         (stop_rst_n[stop]),
-        .enable_in     (enable),
-        .allowance_in  (allowance),
-        .desc_in       (desc_prepared),
-        .enable_out    (stop_enable[stop]),
-        .allowance_out (stop_allowance[stop]),
-        .desc_out      (stop_desc[stop])
+        .core_clk       (core_clk),
+        .rst_n          (stop_rst_n[stop]),
+        .enable_in      (enable),
+        .allowance_in   (allowance),
+        .load_valid_in  (desc_load_valid),
+        .load_index_in  (desc_load_index),
+        .load_data_in   (load_prepared),
+        .enable_out     (stop_enable[stop]),
+        .allowance_out  (stop_allowance[stop]),
+        .load_valid_out (stop_load_valid[stop]),
+        .load_index_out (stop_load_index[stop]),
+        .load_data_out  (stop_load_data[stop])
       );
+
+      assign load_arriving = desc_load_valid;
     end
 
     // Lookup ingress of the port above this stop
@@ -119,7 +147,10 @@ module vsch_band (
       .port_index     (3'(stop)),
       .enable         (stop_enable[stop]),
       .allowance      (stop_allowance[stop]),
-      .desc_prepared  (stop_desc[stop]),
+      .load_valid     (stop_load_valid[stop]),
+      .load_index     (stop_load_index[stop]),
+      .load_data      (stop_load_data[stop]),
+      .load_arriving  (load_arriving),
       .req_valid      (lk_req_valid[stop]),
       .req_ready      (lk_req_ready[stop]),
       .req_data       (lk_req_data[stop*176 +: 176]),

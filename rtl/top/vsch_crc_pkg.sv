@@ -25,4 +25,17 @@ package vsch_crc_pkg;
 
   localparam logic [31:0][159:0] CRC_MATRIX = crc_matrix();
 
+  // Seed's share of the low 28 CRC bits, which the CRC adds to the key's
+  function automatic logic [27:0] seed_term(input logic [31:0] seed);
+    logic [27:0] term;
+    for (int crc_bit = 0; crc_bit < 28; crc_bit++) begin
+      term[crc_bit] = ^(seed & CRC_MATRIX[crc_bit][159:128]);
+    end
+    return term;
+  endfunction
+
+  // Reset descriptor {kind, base, log2_buckets, seed} in the band's form,
+  // with the seed replaced by its term
+  localparam logic [57:0] DESC_RESET_PREPARED = {1'b0, 24'd0, 5'd4, seed_term(32'hFFFF_FFFF)};
+
 endpackage

@@ -7,7 +7,10 @@ module vsch_ingress (
   input  logic [2:0]   port_index,
   input  logic         enable,
   input  logic [8:0]   allowance,
-  input  logic [463:0] desc_prepared,
+  input  logic         load_valid,
+  input  logic [2:0]   load_index,
+  input  logic [57:0]  load_data,
+  input  logic         load_arriving,
   input  logic         req_valid,
   output logic         req_ready,
   input  logic [175:0] req_data,
@@ -29,6 +32,8 @@ module vsch_ingress (
   logic         request_load;
   logic         request_clock;
 
+  logic [57:0]  active [8];
+  logic         select_open;
   logic [57:0]  descriptor;
   logic [27:0]  crc;
   logic [27:0]  bucket_mask;
@@ -60,6 +65,33 @@ module vsch_ingress (
   logic         lookup_valid_next;
   logic [3:0]   vault_next;
 
+  // Own copy of the active descriptor set, one beat of the load bus each.
+  // The eight beats come in consecutive cycles and no lookup takes a
+  // descriptor while they pass, so the set changes as a whole.
+  for (genvar index = 0; index < 8; index++) begin : g_active
+    logic        active_clock;
+    logic [57:0] entry;
+
+    vsch_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      ((load_valid && load_index == 3'(index)) || !rst_n),
+      .test_enable (cg_test),
+      .gclk        (active_clock)
+    );
+
+    always_ff @(posedge active_clock) begin
+      if (!rst_n) begin
+        entry <= DESC_RESET_PREPARED;
+      end else begin
+        entry <= load_data;
+      end
+    end
+
+    assign active[index] = entry;
+  end
+
+  assign select_open = ~load_valid;
+
   // Request register at the port
   assign request_load = req_valid & req_ready;
 
@@ -80,7 +112,7 @@ module vsch_ingress (
 
   // Select the descriptor and hash the key
   // The node keeps 24 bits of bucket >> 4, so bits 31:28 never matter
-  assign descriptor  = desc_prepared[request_type*58 +: 58];
+  assign descriptor  = active[request_type];
   for (genvar crc_bit = 0; crc_bit < 28; crc_bit++) begin : g_crc
     assign crc[crc_bit] = ^(request_key & CRC_MATRIX[crc_bit][127:0]) ^ descriptor[crc_bit];
   end
@@ -94,7 +126,7 @@ module vsch_ingress (
 
   // Ingress register, which takes the descriptor in force as the lookup enters
   assign lookup_fire = lookup_valid & out_ready & ~at_limit[lookup_vault];
-  assign lookup_load = request_valid & (~lookup_valid | lookup_fire);
+  assign lookup_load = request_valid & select_open & (~lookup_valid | lookup_fire);
 
   vsch_clock_gate u_lookup_gate (
     .clk         (core_clk),
@@ -165,8 +197,9 @@ module vsch_ingress (
   end
 
   // Predict next cycle's state, so that ready can leave a register.
-  // Ready stays low while the ingress register waits on its allowance, and
-  // while both registers are full and the stop will not take a lookup.
+  // Ready stays low while the ingress register waits on its allowance,
+  // while both registers are full and the stop will not take a lookup, and
+  // while the descriptor set is being loaded.
   assign request_valid_next = request_load | (request_valid & ~lookup_load);
   assign lookup_valid_next  = lookup_load | (lookup_valid & ~lookup_fire);
   assign vault_next         = lookup_load ? new_vault : lookup_vault;
@@ -176,6 +209,7 @@ module vsch_ingress (
       req_ready <= 1'b0;
     end else begin
       req_ready <= enable
+                 & ~load_arriving
                  & ~(lookup_valid_next & at_limit_next[vault_next])
                  & ~(request_valid_next & lookup_valid_next & ~out_ready_next);
     end

@@ -41,7 +41,10 @@ module vsch_band_unit_tb;
   logic [63:0]       prs_credit;
   logic              enable = 1'b0;
   logic [8:0]        allowance = 9'd32;
-  logic [495:0]      desc_active = '0;
+  logic              desc_load_valid = 1'b0;
+  logic [2:0]        desc_load_index = '0;
+  logic              desc_load_last = 1'b0;
+  logic [61:0]       desc_load_data = '0;
 
   vsch_band dut (
     .core_clk     (clk),
@@ -60,8 +63,11 @@ module vsch_band_unit_tb;
     .prs_data     (prs_data),
     .prs_credit   (prs_credit),
     .enable       (enable),
-    .allowance    (allowance),
-    .desc_active  (desc_active)
+    .allowance       (allowance),
+    .desc_load_valid (desc_load_valid),
+    .desc_load_index (desc_load_index),
+    .desc_load_last  (desc_load_last),
+    .desc_load_data  (desc_load_data)
   );
 
   real period_ns = 0.952;
@@ -88,6 +94,8 @@ module vsch_band_unit_tb;
   bit    port_idle [8];
   logic [7:0] reset_seen = '0;
   int    enable_low = 0;
+  int    load_start = -100;
+  logic  load_seen = 1'b0;
 
   // Scoreboard
   lookup_t      lookups [bit [18:0]];
@@ -98,6 +106,8 @@ module vsch_band_unit_tb;
   int           delivered [8];
   int           arrivals [8][2];
   int           arrivals_by_port [8][8];
+  int           first_accept [8][int];
+  int           last_accept [8][int];
   int           waits = 0;
   logic [12:0]  sequence_number [8];
   logic [175:0] next_request [8];
@@ -215,14 +225,14 @@ module vsch_band_unit_tb;
     return {port, id};
   endfunction
 
-  // Reset as the tree does, one stop per cycle
+  // Reset as the tree does, one stop per cycle, driven between edges
   task automatic apply_reset();
     enable <= 1'b0;
     for (int stop = 0; stop < 8; stop++) begin
       stop_rst_n[stop] <= 1'b0;
-      @(posedge clk);
+      @(negedge clk);
     end
-    repeat (20) @(posedge clk);
+    repeat (20) @(negedge clk);
     lookups.delete();
     expected_results.delete();
     for (int port = 0; port < 8; port++) begin
@@ -241,11 +251,17 @@ module vsch_band_unit_tb;
         in_flight[part][vault] = 0;
       end
     end
+    versions.delete();
+    versions.push_back('{start_cycle: cycle, desc: reset_descriptors()});
+    for (int port = 0; port < 8; port++) begin
+      first_accept[port].delete();
+      last_accept[port].delete();
+    end
     for (int stop = 0; stop < 8; stop++) begin
       stop_rst_n[stop] <= 1'b1;
-      @(posedge clk);
+      @(negedge clk);
     end
-    repeat (12) @(posedge clk);
+    repeat (12) @(negedge clk);
     enable <= 1'b1;
   endtask
 
@@ -254,6 +270,10 @@ module vsch_band_unit_tb;
     cycle <= cycle + 1;
     reset_seen <= stop_rst_n;
     enable_low <= enable ? 0 : enable_low + 1;
+    load_seen <= desc_load_valid;
+    if (desc_load_valid && !load_seen) begin
+      load_start = cycle - 1;
+    end
     if (reset_seen == '1 && stop_rst_n == '1 && $isunknown({lk_req_ready, lk_res_valid, prq_valid, prs_credit})) begin
       $error("a control output is unknown after reset");
       errors++;
@@ -265,6 +285,10 @@ module vsch_band_unit_tb;
       end
       if (lk_req_ready[port] && !reset_seen[port] && !stop_rst_n[port] && cycle > 1) begin
         $error("port %0d ready in reset", port);
+        errors++;
+      end
+      if (lk_req_valid[port] && lk_req_ready[port] && cycle - load_start >= port + 2 && cycle - load_start <= port + 9) begin
+        $error("port %0d took a lookup while its descriptors were loading", port);
         errors++;
       end
       if (lk_req_valid[port] && lk_req_ready[port]) begin
@@ -300,6 +324,7 @@ module vsch_band_unit_tb;
         logic [172:0] got;
         bit [18:0]    key;
         bit           matched;
+        int           used;
         got = prq_data[part*173 +: 173];
         key = lookup_key(got[170:168], got[167:152]);
         if (!lookups.exists(key) || lookups[key].arrived) begin
@@ -307,11 +332,13 @@ module vsch_band_unit_tb;
           errors++;
         end else begin
           matched = 1'b0;
+          used = -1;
           foreach (versions[index]) begin
             bit active;
-            active = (index + 1 == versions.size()) || (versions[index+1].start_cycle >= lookups[key].accept_cycle - 10);
+            active = (index + 1 == versions.size()) || (versions[index+1].start_cycle >= lookups[key].accept_cycle - 20);
             if (active && versions[index].start_cycle <= cycle &&
                 expected_entry(lookups[key].request, versions[index].desc, got[170:168]) == {3'(part), got}) begin
+              used = matched ? -2 : index;
               matched = 1'b1;
             end
           end
@@ -319,6 +346,14 @@ module vsch_band_unit_tb;
             $error("partition %0d lookup port %0d id %h does not match its descriptor: %h", part, got[170:168],
                    got[167:152], got);
             errors++;
+          end
+          if (used >= 0) begin
+            if (!first_accept[got[170:168]].exists(used) || first_accept[got[170:168]][used] > lookups[key].accept_cycle) begin
+              first_accept[got[170:168]][used] = lookups[key].accept_cycle;
+            end
+            if (!last_accept[got[170:168]].exists(used) || last_accept[got[170:168]][used] < lookups[key].accept_cycle) begin
+              last_accept[got[170:168]][used] = lookups[key].accept_cycle;
+            end
           end
           lookups[key].arrived = 1'b1;
           lookups[key].vault = {3'(part), got[172]};
@@ -453,13 +488,31 @@ module vsch_band_unit_tb;
     end
   endtask
 
+  // Send a descriptor set as the register block does after a commit
   task automatic commit(input logic [495:0] desc);
-    desc_active <= desc;
-    versions.push_back('{start_cycle: cycle + 1, desc: desc});
+    logic [495:0] beats;
+    beats = desc;
+    versions.push_back('{start_cycle: cycle, desc: desc});
+    for (int index = 0; index < 8; index++) begin
+      desc_load_valid <= 1'b1;
+      desc_load_index <= 3'(index);
+      desc_load_last  <= (index == 7);
+      desc_load_data  <= beats[index*62 +: 62];
+      @(negedge clk);
+    end
+    desc_load_valid <= 1'b0;
+    desc_load_last  <= 1'b0;
   endtask
 
+  function automatic logic [495:0] reset_descriptors();
+    return {8{1'b0, 24'd0, 5'd4, 32'hFFFF_FFFF}};
+  endfunction
+
+  // Return between clock edges, so the main thread never drives the design
+  // in the same step as an edge
   task automatic run_cycles(input int count);
     repeat (count) @(posedge clk);
+    @(negedge clk);
   endtask
 
   // Directed: the allowance stops a port at exactly its count
@@ -655,8 +708,8 @@ module vsch_band_unit_tb;
       end
     end
     check_reference();
-    commit(random_descriptors());
     apply_reset();
+    commit(random_descriptors());
 
     case (test_name)
       "random": begin
@@ -714,6 +767,8 @@ module vsch_band_unit_tb;
         sending = 1'b0;
         apply_reset();
         sending = 1'b1;
+        run_cycles(200);
+        commit(random_descriptors());
         run_cycles(1500);
         drain(20000);
       end
@@ -722,6 +777,18 @@ module vsch_band_unit_tb;
         errors++;
       end
     endcase
+
+    // Each port switches descriptor sets at one point of its request order
+    for (int port = 0; port < 8; port++) begin
+      foreach (last_accept[port][older]) begin
+        foreach (first_accept[port][newer]) begin
+          if (newer > older && first_accept[port][newer] < last_accept[port][older]) begin
+            $error("port %0d used descriptor set %0d after set %0d", port, older, newer);
+            errors++;
+          end
+        end
+      end
+    end
 
     if (check_waits && waits != 0) begin
       $error("a partition input register waited %0d cycles on its vault", waits);
