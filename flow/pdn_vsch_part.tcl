@@ -9,7 +9,7 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_p
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
-add_pdn_connect -grid core -layers {M3 M5}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # M5 straps over each SRAM's M4 supply pins
