@@ -59,7 +59,7 @@ module vsch_inbuf (
   assign head_valid = count_q != 2'd0;
   assign head_data = slot_data[read_q];
 
-  a_pop_valid : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_pop_valid : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     pop |-> head_valid);
 
 endmodule

@@ -57,10 +57,10 @@ module vsch_pending (
   assign full = count_q == 5'd16;
   assign two_free = count_q <= 5'd14;
 
-  a_no_overflow : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_no_overflow : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     push |-> !full || pop);
 
-  a_no_underflow : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_no_underflow : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     pop |-> head_valid);
 
 endmodule

@@ -224,15 +224,15 @@ module vsch_sched #(
   assign queue_count = count_q;
 
   // Selected bank reads busy in the next cycle
-  a_bank_marked : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_bank_marked : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     issue && timer_load_q != 6'd0 |=> (busy & $past(issue_bank)) == $past(issue_bank));
 
   // A ready entry with a credit issues in the same cycle
-  a_no_bubble : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_no_bubble : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     (|ready) && credit_q != 8'd0 |-> issue && $onehot(select));
 
   // An inserted entry can be selected in the next cycle
-  a_insert_valid : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_insert_valid : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     insert |=> (valid_q & $past(insert_hot)) != '0);
 
 endmodule

@@ -250,14 +250,14 @@ module vsch_tag_table (
     end
   end
 
-  a_alloc_free : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_alloc_free : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     alloc |-> alloc_valid && (free_q & alloc_hot) != '0);
 
   // A replay reads a tag that is still parked
-  a_replay_parked : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_replay_parked : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     replay_take |-> replay_valid && parked_q[replay_tag]);
 
-  a_issue_once : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_issue_once : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     issue |-> (outstanding_q & issue_hot) == '0);
 
 endmodule

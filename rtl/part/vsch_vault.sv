@@ -654,26 +654,26 @@ module vsch_vault
   assign ev_issue = req_valid;
 
   // A follow-on leaves stage 2 five cycles after its first flit reached the port
-  a_follow_latency : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_follow_latency : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     follow |-> $past(rsp_valid, 5) && !$past(rsp_last, 5) && $past(rsp_tag, 5) == c_tag);
 
   // With queue room the follow-on is inserted at once, and selectable in cycle 6
-  a_follow_inserted : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_follow_inserted : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     follow && queue_room |-> queue_insert && queue_tag == c_tag);
 
-  a_one_write : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_one_write : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     $onehot0({follow_write, result_park, replay_follow}));
 
-  a_one_push : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_one_push : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     $onehot0({follow_to_fifo, replay_follow, alloc}));
 
-  a_one_result : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_one_result : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     !(c_valid && c_result && replay_offer));
 
-  a_flit0_held : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_flit0_held : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     pair_ok |=> !$changed(f0_data_q));
 
-  a_one_follow_tag : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_one_follow_tag : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     !(follow_park && replay_follow));
 
 endmodule

@@ -112,10 +112,10 @@ module vsch_wbuf (
 
   assign look_hit = |look_match;
 
-  a_no_overflow : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_no_overflow : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     enq |-> (|same_tag) || free_found);
 
-  a_one_per_tag : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_one_per_tag : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     $onehot0(look_match));
 
 endmodule

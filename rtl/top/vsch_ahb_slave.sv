@@ -38,6 +38,8 @@ module vsch_ahb_slave (
   logic   down;
   logic   send;
   logic   complete;
+  logic [1:0] reset_age;
+  logic   settled;
 
   // Synchronize the acknowledge
   vsch_sync u_ack_sync (
@@ -73,44 +75,59 @@ module vsch_ahb_slave (
   assign send = state == PENDING && !ack_sync;
   assign complete = state == REQUEST && ack_sync;
 
+  // Count the cycles spent in the fabric reset
+  // The first cycles of a reset end a transfer in progress with a full
+  // ERROR response. From the third cycle on the state is set from the inputs
+  // alone, so that an unknown state at power-up is cleared by the reset.
+  always_ff @(posedge fab_clk) begin
+    reset_age <= {reset_age[0], !rst_n};
+  end
+
+  assign settled = !rst_n && reset_age[1];
+
   // Sequence each transfer through the bridge
   // Either reset ends the transfer in progress with ERROR, and a transfer
   // offered during a reset gets ERROR too, because the master can leave its
-  // own reset before this slave does. An unknown state at power-up falls
-  // into IDLE.
+  // own reset before this slave does.
   always_ff @(posedge fab_clk) begin
-    case (state)
-      PENDING: begin
-        if (down) begin
-          ahb_hresp <= 1'b1;
-          state <= ERROR;
-        end else if (send) begin
-          state <= REQUEST;
+    if (settled) begin
+      ahb_hreadyout <= !accept;
+      ahb_hresp <= accept || state == ERROR;
+      state <= accept ? ERROR : IDLE;
+    end else begin
+      case (state)
+        PENDING: begin
+          if (down) begin
+            ahb_hresp <= 1'b1;
+            state <= ERROR;
+          end else if (send) begin
+            state <= REQUEST;
+          end
         end
-      end
-      REQUEST: begin
-        if (down) begin
-          ahb_hresp <= 1'b1;
-          state <= ERROR;
-        end else if (complete) begin
+        REQUEST: begin
+          if (down) begin
+            ahb_hresp <= 1'b1;
+            state <= ERROR;
+          end else if (complete) begin
+            ahb_hreadyout <= 1'b1;
+            state <= IDLE;
+          end
+        end
+        ERROR: begin
           ahb_hreadyout <= 1'b1;
           state <= IDLE;
         end
-      end
-      ERROR: begin
-        ahb_hreadyout <= 1'b1;
-        state <= IDLE;
-      end
-      default: begin
-        ahb_hreadyout <= !accept;
-        ahb_hresp <= accept && !legal;
-        if (accept) begin
-          state <= legal ? PENDING : ERROR;
-        end else begin
-          state <= IDLE;
+        default: begin
+          ahb_hreadyout <= !accept;
+          ahb_hresp <= accept && !legal;
+          if (accept) begin
+            state <= legal ? PENDING : ERROR;
+          end else begin
+            state <= IDLE;
+          end
         end
-      end
-    endcase
+      endcase
+    end
   end
 
   // Drive the request
