@@ -50,16 +50,22 @@ module vsch_ingress (
   logic [23:0]  lookup_offset;
   logic [3:0]   lookup_vault;
   logic         lookup_load;
+  logic         lookup_blocked;
   logic         lookup_fire;
   logic         lookup_clock;
   logic [23:0]  node;
 
   logic [8:0]   count [16];
   logic [8:0]   count_next [16];
+  logic [8:0]   count_up [16];
+  logic [8:0]   count_down [16];
   logic [15:0]  at_limit;
   logic [15:0]  at_limit_next;
   logic [15:0]  near_limit;
   logic [15:0]  over_limit;
+  logic [9:0]   limit_low;
+  logic [9:0]   limit_mid;
+  logic [9:0]   limit_high;
 
   logic         request_valid_next;
   logic         lookup_valid_next;
@@ -125,7 +131,7 @@ module vsch_ingress (
   assign new_base   = descriptor[57] ? request_root : descriptor[56:33];
 
   // Ingress register, which takes the descriptor in force as the lookup enters
-  assign lookup_fire = lookup_valid & out_ready & ~at_limit[lookup_vault];
+  assign lookup_fire = lookup_valid & out_ready & ~lookup_blocked;
   assign lookup_load = request_valid & select_open & (~lookup_valid | lookup_fire);
 
   vsch_clock_gate u_lookup_gate (
@@ -156,23 +162,42 @@ module vsch_ingress (
 
   // Hand the lookup to the stop
   assign node      = lookup_base + lookup_offset;
-  assign out_valid = lookup_valid & ~at_limit[lookup_vault];
+  assign out_valid = lookup_valid & ~lookup_blocked;
   assign out_data  = {lookup_vault, lookup_kind, port_index, lookup_id, node, lookup_key};
 
-  // Count lookups in flight per vault. Two more flags hold the limit test
-  // one step either side, so that the ready path needs no adder.
+  // Count lookups in flight per vault. The count, its neighbours and the
+  // limit tests one step either side of the allowance all come from the
+  // count register, so a lookup leaving only chooses among them.
+  always_ff @(posedge core_clk) begin
+    limit_low  <= {1'b0, allowance} - 10'd1;
+    limit_mid  <= {1'b0, allowance};
+    limit_high <= {1'b0, allowance} + 10'd1;
+  end
+
+  always_comb begin
+    for (int vault = 0; vault < 16; vault++) begin
+      at_limit[vault]   = ({1'b0, count[vault]} >= limit_mid);
+      near_limit[vault] = ({1'b0, count[vault]} >= limit_low) || (limit_mid == 10'd0);
+      over_limit[vault] = ({1'b0, count[vault]} >= limit_high);
+      count_up[vault]   = count[vault] + 9'd1;
+      count_down[vault] = count[vault] - 9'd1;
+    end
+  end
+
   always_comb begin
     for (int vault = 0; vault < 16; vault++) begin
       logic up;
       logic down;
       up   = lookup_fire && lookup_vault == 4'(vault);
       down = release_valid && release_vault == 4'(vault);
-      count_next[vault] = count[vault] + 9'(up) - 9'(down);
       if (up && !down) begin
+        count_next[vault]    = count_up[vault];
         at_limit_next[vault] = near_limit[vault];
       end else if (down && !up) begin
+        count_next[vault]    = count_down[vault];
         at_limit_next[vault] = over_limit[vault];
       end else begin
+        count_next[vault]    = count[vault];
         at_limit_next[vault] = at_limit[vault];
       end
     end
@@ -183,15 +208,9 @@ module vsch_ingress (
       for (int vault = 0; vault < 16; vault++) begin
         count[vault] <= '0;
       end
-      at_limit   <= '0;
-      near_limit <= '0;
-      over_limit <= '0;
     end else begin
       for (int vault = 0; vault < 16; vault++) begin
-        count[vault]      <= count_next[vault];
-        at_limit[vault]   <= ({1'b0, count_next[vault]} >= {1'b0, allowance});
-        near_limit[vault] <= ({1'b0, count_next[vault]} + 10'd1 >= {1'b0, allowance});
-        over_limit[vault] <= ({1'b0, count_next[vault]} >= {1'b0, allowance} + 10'd1);
+        count[vault] <= count_next[vault];
       end
     end
   end
@@ -203,6 +222,16 @@ module vsch_ingress (
   assign request_valid_next = request_load | (request_valid & ~lookup_load);
   assign lookup_valid_next  = lookup_load | (lookup_valid & ~lookup_fire);
   assign vault_next         = lookup_load ? new_vault : lookup_vault;
+
+  // Hold the ingress register's limit test in a register too, so a lookup
+  // leaves it straight from flops
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      lookup_blocked <= 1'b0;
+    end else begin
+      lookup_blocked <= at_limit_next[vault_next];
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin

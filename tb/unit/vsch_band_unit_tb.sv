@@ -106,6 +106,8 @@ module vsch_band_unit_tb;
   int           delivered [8];
   int           arrivals [8][2];
   int           arrivals_by_port [8][8];
+  int           last_delivery [8];
+  int           last_accept_cycle [8];
   int           first_accept [8][int];
   int           last_accept [8][int];
   int           waits = 0;
@@ -301,6 +303,7 @@ module vsch_band_unit_tb;
         entry.vault = '0;
         lookups[lookup_key(entry.port, entry.id)] = entry;
         accepted[port]++;
+        last_accept_cycle[port] = cycle;
         sequence_number[port]++;
         lk_req_valid[port] <= 1'b0;
       end
@@ -440,6 +443,7 @@ module vsch_band_unit_tb;
           in_flight[port][lookups[key].vault]--;
           lookups.delete(key);
           delivered[port]++;
+          last_delivery[port] = cycle;
         end
       end
       last_res_valid[port] <= lk_res_valid[port] && stop_rst_n[port];
@@ -518,6 +522,7 @@ module vsch_band_unit_tb;
   // Directed: the allowance stops a port at exactly its count
   task automatic test_allowance();
     int earlier;
+    int first_delivery;
     allowance <= 9'd3;
     for (int port = 0; port < 8; port++) begin
       port_idle[port] = (port != 2);
@@ -539,6 +544,21 @@ module vsch_band_unit_tb;
     end
     $display("allowance 3: port 2 holds %0d lookups, %0d at the vault", accepted[2] - delivered[2], in_flight[2][9]);
     hold[4][1] = 1'b0;
+    while (delivered[2] == 0) begin
+      @(posedge clk);
+    end
+    first_delivery = last_delivery[2];
+    while (accepted[2] == earlier) begin
+      @(posedge clk);
+    end
+    $display("allowance 3: first result delivered at cycle %0d, next lookup taken at cycle %0d", first_delivery,
+             last_accept_cycle[2]);
+    if (last_accept_cycle[2] - first_delivery != 2) begin
+      $error("allowance: port 2 took its next lookup %0d cycles after a delivery, expected 2",
+             last_accept_cycle[2] - first_delivery);
+      errors++;
+    end
+    run_cycles(1);
     for (int port = 0; port < 8; port++) begin
       port_idle[port] = 1'b0;
     end
