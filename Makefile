@@ -9,7 +9,8 @@ include tools/tools.mk
 
 .PHONY: all synth-part floorplan-part scan-part pdn-part place-part views-part \
   stitch-part cts-part grt-part route-part final-part gds-part image-part signoff-part \
-  synth-top floorplan-top scan-top pdn-top place-top flow-part flow-top FORCE
+  synth-top floorplan-top scan-top pdn-top place-top stitch-top cts-top grt-top route-top final-top gds-top \
+  image-top flow-part flow-top FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/%.inputs $(BUILD)/%.odb $(BUILD)/%.v $(BUILD)/%.def
 .SECONDEXPANSION:
@@ -41,7 +42,14 @@ floorplan-top: $(BUILD)/vsch_top/2_floorplan.odb
 scan-top: $(BUILD)/vsch_top/3_scan.odb
 pdn-top: $(BUILD)/vsch_top/4_pdn.odb
 place-top: $(BUILD)/vsch_top/5_place.odb
-flow-top: place-top
+stitch-top: $(BUILD)/vsch_top/5_stitch.odb
+cts-top: $(BUILD)/vsch_top/6_cts.odb
+grt-top: $(BUILD)/vsch_top/7_grt.odb
+route-top: $(BUILD)/vsch_top/8_route.odb
+final-top: $(BUILD)/vsch_top/9_final.spef
+gds-top: $(BUILD)/vsch_top/vsch_top.gds
+image-top: doc/images/vsch_top.png
+flow-top: gds-top final-top
 
 # The partition's views, which the top reads as a hardened block
 PART_VIEWS := $(foreach view,vsch_part.lef vsch_part_ss.lib vsch_part_ff.lib vsch_part_tt.lib,$(BUILD)/vsch_part/views/$(view))
@@ -74,11 +82,22 @@ vsch_part_gds_inputs := $(BUILD)/vsch_part/8_route.def flow/stream_gds.py flow/p
 vsch_part_views_inputs := $(BUILD)/vsch_part/8_route.odb $(BUILD)/vsch_part/9_final.spef flow/views.tcl \
   $(call level_inputs,vsch_part)
 
+# Top stages from scan stitching to GDS; the tree is the top's own, the
+# later stages are shared with the partition
+top_late_inputs = $(BUILD)/vsch_top/$(1).odb flow/$(2).tcl flow/read_scenes.tcl $(call level_inputs,vsch_top) $(PART_VIEWS)
+vsch_top_stitch_inputs := $(BUILD)/vsch_top/5_place.odb flow/scan_stitch.tcl $(call level_inputs,vsch_top)
+vsch_top_cts_inputs := $(call top_late_inputs,5_stitch,cts_vsch_top)
+vsch_top_grt_inputs := $(call top_late_inputs,6_cts,global_route)
+vsch_top_route_inputs := $(call top_late_inputs,7_grt,detail_route)
+vsch_top_final_inputs := $(call top_late_inputs,8_route,final)
+vsch_top_gds_inputs := $(BUILD)/vsch_top/8_route.def $(BUILD)/vsch_part/vsch_part.gds flow/stream_gds.py flow/platform.mk
+
 # Write a stage's input digest, touching it only when the digest changes
 LEVELS := vsch_part vsch_top
 INPUT_DIGESTS := $(foreach level,$(LEVELS),$(foreach stage,synth floorplan scan pdn place,$(BUILD)/$(level)/$(stage).inputs)) \
   $(BUILD)/vsch_part/views.inputs
 INPUT_DIGESTS += $(foreach stage,stitch cts grt route final gds,$(BUILD)/vsch_part/$(stage).inputs)
+INPUT_DIGESTS += $(foreach stage,stitch cts grt route final gds,$(BUILD)/vsch_top/$(stage).inputs)
 $(INPUT_DIGESTS): $(BUILD)/%.inputs: $$($$(subst /,_,$$*)_inputs) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
@@ -88,7 +107,8 @@ $(INPUT_DIGESTS): $(BUILD)/%.inputs: $$($$(subst /,_,$$*)_inputs) FORCE
 layout_env = FLOW_LEVEL=$(1) FLOW_TOP=$(1) FLOW_RESULTS=$(BUILD)/$(1) SIGNOFF_MODE=func \
   FLOW_NETLIST=$(BUILD)/$(1)/1_synth.v FLOW_SDC=constraints/$(1).sdc \
   FLOW_BLOCK_LEFS="$(if $(filter vsch_top,$(1)),$(BUILD)/vsch_part/views/vsch_part.lef)" \
-  FLOW_BLOCK_LIBS="$(if $(filter vsch_top,$(1)),$(BUILD)/vsch_part/views/vsch_part_ss.lib)"
+  FLOW_BLOCK_LIBS="$(if $(filter vsch_top,$(1)),$(BUILD)/vsch_part/views/vsch_part_ss.lib)" \
+  $(if $(filter vsch_top,$(1)),FLOW_BLOCK_FAST_LIBS=$(BUILD)/vsch_part/views/vsch_part_ff.lib)
 
 # Synthesis
 $(BUILD)/vsch_part/1_synth.v: $(BUILD)/vsch_part/synth.inputs
@@ -155,16 +175,57 @@ doc/images/vsch_part.png: $(BUILD)/vsch_part/8_route.def flow/image.tcl flow/vsc
 	@mkdir -p $(@D)
 	$(image_env) IMAGE_DEF=$< IMAGE_PNG=$@ \
 	  $(OPENROAD) -no_splash -exit flow/image.tcl > $(BUILD)/vsch_part/image.log 2>&1 || { tail -20 $(BUILD)/vsch_part/image.log; exit 1; }
+	convert $@ -colors 128 PNG8:$@
 
 doc/images/vsch_part_congestion.png: $(BUILD)/vsch_part/6_cts.def flow/image.tcl flow/vsch_part.tcl
 	@mkdir -p $(@D)
 	$(image_env) IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_CONGESTION=1 \
 	  $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/image.tcl > $(BUILD)/vsch_part/congestion_image.log 2>&1 \
 	  || { tail -20 $(BUILD)/vsch_part/congestion_image.log; exit 1; }
+	convert $@ -colors 64 PNG8:$@
 
 # Sign-off of the routed partition
 signoff-part: $(BUILD)/vsch_part/vsch_part.gds $(BUILD)/vsch_part/9_final.spef
 	signoff run -j $(THREADS) signoff/vsch_part.toml --out build/signoff/vsch_part_full
+
+# Top: stitch the own chains, build the tree, route, and time the result
+top_env = $(call layout_env,vsch_top) FLOW_RCX_RULES=$(RCX_RULES)
+
+$(BUILD)/vsch_top/5_stitch.odb: $(BUILD)/vsch_top/stitch.inputs
+	$(top_env) $(call layout_stage,flow/scan_stitch.tcl,$(BUILD)/vsch_top/5_stitch.log)
+	@grep -E '^scan:' $(BUILD)/vsch_top/5_stitch.log
+
+$(BUILD)/vsch_top/6_cts.odb: $(BUILD)/vsch_top/cts.inputs
+	$(top_env) $(call layout_stage,flow/cts_vsch_top.tcl,$(BUILD)/vsch_top/6_cts.log)
+	@grep -E '^(cts:|worst slack|tns)' $(BUILD)/vsch_top/6_cts.log
+
+$(BUILD)/vsch_top/7_grt.odb: $(BUILD)/vsch_top/grt.inputs
+	$(top_env) $(call layout_stage,flow/global_route.tcl,$(BUILD)/vsch_top/7_grt.log)
+	@grep -E '^(grt:|worst slack|tns)|GRT-9038' $(BUILD)/vsch_top/7_grt.log
+
+$(BUILD)/vsch_top/8_route.odb: $(BUILD)/vsch_top/route.inputs
+	$(top_env) $(call layout_stage,flow/detail_route.tcl,$(BUILD)/vsch_top/8_route.log)
+	@grep -E '^(route:|worst slack|tns)' $(BUILD)/vsch_top/8_route.log
+$(BUILD)/vsch_top/6_cts.def: $(BUILD)/vsch_top/6_cts.odb
+$(BUILD)/vsch_top/8_route.def: $(BUILD)/vsch_top/8_route.odb
+
+$(BUILD)/vsch_top/9_final.spef: $(BUILD)/vsch_top/final.inputs
+	$(top_env) $(call layout_stage,flow/final.tcl,$(BUILD)/vsch_top/9_final.log)
+	@grep -E '^(final:|worst slack|tns)' $(BUILD)/vsch_top/9_final.log
+
+# Merge the cells' and the partition's layouts into the routed top
+$(BUILD)/vsch_top/vsch_top.gds: $(BUILD)/vsch_top/gds.inputs
+	$(LAYOUT_PYTHON) flow/stream_gds.py tech=$(PLATFORM_DIR)/KLayout/asap7.lyt def=$(BUILD)/vsch_top/8_route.def out=$@ \
+	  gds="$(KIT_GDS) $(BUILD)/vsch_part/vsch_part.gds" lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(BUILD)/vsch_part/views/vsch_part.lef" \
+	  black_boxes='^fakeram' > $(BUILD)/vsch_top/gds.log 2>&1 || { tail -20 $(BUILD)/vsch_top/gds.log; exit 1; }
+	@grep '^gds:' $(BUILD)/vsch_top/gds.log
+
+# Picture of the routed top
+doc/images/vsch_top.png: $(BUILD)/vsch_top/8_route.def flow/image.tcl flow/vsch_top.tcl
+	@mkdir -p $(@D)
+	FLOW_LEVEL=vsch_top IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(BUILD)/vsch_part/views/vsch_part.lef" \
+	  QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=1000 \
+	  $(OPENROAD) -no_splash -exit flow/image.tcl > $(BUILD)/vsch_top/image.log 2>&1 || { tail -20 $(BUILD)/vsch_top/image.log; exit 1; }
 
 $(PART_VIEWS) &: $(BUILD)/vsch_part/views.inputs
 	@mkdir -p $(BUILD)/vsch_part/views

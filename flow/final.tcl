@@ -31,6 +31,7 @@ report_tns -min -digits 1
 
 # Report the clock tree at each corner
 foreach scene {func_ss func_ff} {
+  puts "final: $scene mean register clock arrival [format %.1f [mean_clock_arrival core_clk $scene]] ps"
   report_clock_latency -scenes $scene -digits 1
   report_clock_skew -scenes $scene -digits 1
   report_clock_skew -hold -scenes $scene -digits 1

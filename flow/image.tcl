@@ -6,27 +6,26 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# Draw the cells, macros and wiring, without the supply grid and fill
+# Draw the cells, macros and wiring without the supply grid and fill, or
+# else route the placed layout globally with the flow's layers and draw the
+# congestion of each gcell
 if {![info exists ::env(IMAGE_CONGESTION)]} {
   save_image -width 800 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {{Instances/Physical/Fill cell} false} \
     $::env(IMAGE_PNG)
-  return
+} else {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion
+  save_image -width 800 \
+    -display_option {{Heat Maps/Routing Congestion} true} \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $::env(IMAGE_PNG)
 }
-
-# Route the placed layout globally with the flow's layers and draw the
-# congestion of each gcell over the cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -allow_congestion
-save_image -width 800 \
-  -display_option {{Heat Maps/Routing Congestion} true} \
-  -display_option {Nets/Signal false} \
-  -display_option {Nets/Clock false} \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  $::env(IMAGE_PNG)

@@ -60,10 +60,10 @@ set clock_wire_layer M5
 set clock_max_skew 40
 set clock_max_slew 70
 
-# Timing repair. Hold is repaired 10 ps past its limit, because flat timing
-# at the top reads hold inside a block 4 to 6 ps worse than the block alone,
-# and the repair's parasitics differ from sign-off's extraction.
-set hold_margin 10
+# Timing repair. Hold is repaired 15 ps past its limit: sign-off read the
+# first routed partition's hold 6 ps below the flow's own extraction, and
+# flat timing at the top reads hold inside a block 4 to 6 ps worse again.
+set hold_margin 15
 
 # Global route: capacity taken off each layer
 set layer_adjustments {}
