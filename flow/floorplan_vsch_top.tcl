@@ -65,7 +65,8 @@ foreach bterm [$block getBTerms] {
 }
 puts "pins: $link_pins link pins below their partition pins"
 
-# Lookup ports above their partition, the rest on the west edge
+# Lookup ports above their partition, the rest on the west edge with the
+# clocks at the band, where their trees start
 proc port_names {patterns} {
   set names {}
   foreach port [get_ports $patterns] {
@@ -78,7 +79,11 @@ foreach entry $partitions x $partition_x {
   set_io_pin_constraint -pin_names [port_names lk${number}_*] \
     -region top:[format %.3f $x]-[format %.3f [expr {$x + $partition_width}]]
 }
-set_io_pin_constraint -pin_names [port_names $west_patterns] -region left:*
+set band_bottom [expr {$row_y + $partition_height + $macro_halo}]
+set band_top [expr {$core_margin + $core_height}]
+set_io_pin_constraint -pin_names {core_clk fab_clk} \
+  -region left:[format %.3f $band_bottom]-[format %.3f $band_top]
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -regexp [port_names $west_patterns] {_clk$}] -region left:*
 place_pins -hor_layers $west_layers -ver_layers $north_layer -min_distance 2 -min_distance_in_tracks
 
 # Buffer every port that switches. Link buffers go to the south strip and
@@ -268,8 +273,6 @@ foreach inst [$block getInsts] {
 # cell area that it holds, so both fill their rows alike.
 set core_left [expr {$core_margin}]
 set core_right [expr {$core_margin + $core_width}]
-set band_bottom [expr {$row_y + $partition_height + $macro_halo}]
-set band_top [expr {$core_margin + $core_height}]
 set strip_top [expr {$row_y - $macro_halo}]
 set boxes [dict create]
 foreach entry $partitions x $partition_x {

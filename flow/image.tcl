@@ -5,12 +5,16 @@ foreach lef $::env(IMAGE_LEFS) {
   read_lef $lef
 }
 read_def $::env(IMAGE_DEF)
+set width 800
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
 
 # Draw the cells, macros and wiring without the supply grid and fill, or
 # else route the placed layout globally with the flow's layers and draw the
 # congestion of each gcell
 if {![info exists ::env(IMAGE_CONGESTION)]} {
-  save_image -width 800 \
+  save_image -width $width \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {{Instances/Physical/Fill cell} false} \
@@ -21,7 +25,7 @@ if {![info exists ::env(IMAGE_CONGESTION)]} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -allow_congestion
-  save_image -width 800 \
+  save_image -width $width \
     -display_option {{Heat Maps/Routing Congestion} true} \
     -display_option {Nets/Signal false} \
     -display_option {Nets/Clock false} \

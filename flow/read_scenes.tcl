@@ -3,13 +3,20 @@
 set level $::env(FLOW_LEVEL)
 set results $::env(FLOW_RESULTS)
 
-# Name the functional scenes before any library is read
+# Name the functional scenes before any library is read. Hardened blocks
+# bring a timing view for each corner.
+set slow_libs $::env(FLOW_SLOW_LIBS)
+set fast_libs $::env(FLOW_FAST_LIBS)
+if {[info exists ::env(FLOW_BLOCK_FAST_LIBS)]} {
+  lappend slow_libs {*}$::env(FLOW_BLOCK_LIBS)
+  lappend fast_libs {*}$::env(FLOW_BLOCK_FAST_LIBS)
+}
 define_corners func_ss func_ff
 read_db $results/$from_stage.odb
-foreach lib $::env(FLOW_SLOW_LIBS) {
+foreach lib $slow_libs {
   read_liberty -corner func_ss $lib
 }
-foreach lib $::env(FLOW_FAST_LIBS) {
+foreach lib $fast_libs {
   read_liberty -corner func_ff $lib
 }
 
@@ -21,8 +28,8 @@ proc read_mode_constraints {} {
     read_sdc $::env(FLOW_SDC)
   }
   if {"shift_ss" ni [lmap scene [get_scenes] {get_name $scene}]} {
-    define_scene shift_ss -mode shift -liberty $::env(FLOW_SLOW_LIBS)
-    define_scene shift_ff -mode shift -liberty $::env(FLOW_FAST_LIBS)
+    define_scene shift_ss -mode shift -liberty $::slow_libs
+    define_scene shift_ff -mode shift -liberty $::fast_libs
   }
   set_mode func
 }

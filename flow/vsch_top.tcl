@@ -53,3 +53,22 @@ set v8_cut_pitch 0.114
 # strip keeps its fence for the link and scan buffers after placement.
 set place_density 0.65
 set kept_regions {link}
+
+# Clock tree. The trunk and the halving tree have one buffer every half
+# column pitch; the tree builder completes each column below its leaf.
+set clock_tree_buffer BUFx12_ASAP7_75t_L
+set clock_segment 84.0
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_max_skew 40
+set clock_max_slew 70
+set pin_delay_buffer BUFx4_ASAP7_75t_L
+
+# Timing repair, with the partition's margin on hold
+set hold_margin 10
+
+# Global route: capacity taken off each layer
+set layer_adjustments {}
+
+# Fill
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

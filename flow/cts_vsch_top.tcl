@@ -1,0 +1,256 @@
+# Top clock tree
+
+set from_stage 5_stitch
+source [file join [file dirname [info script]] read_scenes.tcl]
+set db [ord::get_db]
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+
+# Estimate clock wires on the layer that the tree will use
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# Find the partitions and the columns of the band above them; a column runs
+# to the middle of each channel, as the band regions did
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {^u_part(\d+)$} [$inst getName] -> number]} {
+    lappend partitions [list $number $inst]
+  }
+}
+set partitions [lsort -integer -index 0 $partitions]
+set column_centre {}
+set column_edge {}
+foreach entry $partitions {
+  set box [[lindex $entry 1] getBBox]
+  lappend column_centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  lappend column_edge [$box xMax]
+}
+set columns [llength $partitions]
+set partition_top [[[lindex $partitions 0 1] getBBox] yMax]
+set core [$block getCoreArea]
+set tree_y [expr {($partition_top + [$core yMax]) / 2}]
+
+# Column of a point: the first whose east edge, moved to the middle of the
+# channel, lies east of it
+proc column_of {x} {
+  global column_edge columns partition_channel units
+  for {set q 0} {$q < $columns - 1} {incr q} {
+    if {$x < [lindex $column_edge $q] + $partition_channel * $units / 2} {
+      return $q
+    }
+  }
+  return [expr {$columns - 1}]
+}
+
+# Chain clock buffers from a net to a point, evenly spaced along the band,
+# and return the net that the last one drives
+proc clock_chain {net x_from x_to name} {
+  global db block clock_tree_buffer clock_segment tree_y units
+  set master [$db findMaster $clock_tree_buffer]
+  set length [expr {abs($x_to - $x_from) / double($units)}]
+  set count [expr {max(1, round($length / $clock_segment))}]
+  for {set k 1} {$k <= $count} {incr k} {
+    set x [expr {round($x_from + ($x_to - $x_from) * $k / double($count))}]
+    set buffer [odb::dbInst_create $block $master ${name}_$k]
+    set output [odb::dbNet_create $block ${name}_${k}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set width [[$buffer getMaster] getWidth]
+    $buffer setLocation [expr {$x - $width / 2}] $tree_y
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  return $net
+}
+
+# Collect the sinks of each clock net before the tree is built
+set clock_net [[$block findBTerm core_clk] getNet]
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend sinks $iterm
+  }
+}
+puts "cts: [llength $sinks] sinks on core_clk"
+
+# Run the trunk unloaded from the west pin to the middle of the band, at
+# the channel between the two middle partitions
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set middle [expr {([lindex $column_centre [expr {$columns / 2 - 1}]] + [lindex $column_centre [expr {$columns / 2}]]) / 2}]
+set root_net [clock_chain $clock_net [$pin_box xMax] $middle clock_trunk]
+
+# Split the band in halves down to one leaf above each partition column,
+# with the same buffers and wire on every branch
+proc clock_split {net x first last name} {
+  global column_centre leaf_net
+  if {$first == $last} {
+    set leaf_net($first) [clock_chain $net $x [lindex $column_centre $first] ${name}]
+    return
+  }
+  set half [expr {($first + $last + 1) / 2}]
+  foreach {low high} [list $first [expr {$half - 1}] $half $last] side {west east} {
+    set low_x [lindex $column_centre $low]
+    set high_x [lindex $column_centre $high]
+    set target [expr {($low_x + $high_x) / 2}]
+    if {$low == $high} {
+      set leaf_net($low) [clock_chain $net $x $low_x ${name}_$side]
+    } else {
+      clock_split [clock_chain $net $x $target ${name}_$side] $target $low $high ${name}_$side
+    }
+  }
+}
+clock_split $root_net $middle 0 [expr {$columns - 1}] clock_tree
+
+# Hang each sink on the leaf of its column: the partition's clock pin, the
+# stop's registers and clock gates, and the west end's core registers on
+# column 0
+set leaf_sinks [lrepeat $columns 0]
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    regexp {(\d+)$} [$inst getName] -> q
+  } else {
+    lassign [$iterm getAvgXY] found x y
+    set q [column_of $x]
+  }
+  $iterm disconnect
+  $iterm connect $leaf_net($q)
+  lset leaf_sinks $q [expr {[lindex $leaf_sinks $q] + 1}]
+}
+detailed_placement
+for {set q 0} {$q < $columns} {incr q} {
+  puts "cts: leaf $q at [format %.1f [expr {[lindex $column_centre $q] / double($units)}]] um drives [lindex $leaf_sinks $q] sinks"
+}
+
+# List the nets that the tree builder completes: each leaf, the fabric
+# clock, and every net behind a clock gate, which it would leave unbuffered
+set tree_nets {}
+for {set q 0} {$q < $columns} {incr q} {
+  lappend tree_nets [$leaf_net($q) getName]
+}
+lappend tree_nets [[[$block findBTerm fab_clk] getNet] getName]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+puts "cts: [llength $tree_nets] nets for the tree builder"
+
+# Build the trees under the leaves. A partition pin counts with its own
+# insertion delay from the partition's timing view, so the builder reaches
+# it that much earlier than the stop's registers.
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew
+set_propagated_clock [all_clocks]
+
+# Legalize the tree's cells
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Read a partition's internal clock latency from its timing view: the mean
+# of the shortest and longest way from its clock pin, at a sharp edge
+proc internal_latency {liberty} {
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  set pin [string first {pin("core_clk")} $text]
+  set latency {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set start [string first "timing_type : $kind" $text $pin]
+    if {$start < 0 || ![regexp -start $start {values\("([-\d.]+)} $text -> value]} {
+      error "cts: no $kind on core_clk in $liberty"
+    }
+    lappend latency $value
+  }
+  return [expr {([lindex $latency 0] + [lindex $latency 1]) / 2}]
+}
+
+# Mean late arrival at the clock pins of each column's registers
+proc column_arrivals {} {
+  global columns
+  set sums [lrepeat $columns 0.0]
+  set counts [lrepeat $columns 0]
+  foreach cell [get_cells -filter "ref_name =~ SDF*"] {
+    set pin [get_pins [get_full_name $cell]/CLK]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set q [column_of $x]
+    lset sums $q [expr {[lindex $sums $q] + [get_property $pin arrival_max_rise]}]
+    lset counts $q [expr {[lindex $counts $q] + 1}]
+  }
+  return [lmap sum $sums count $counts {expr {$sum / $count}}]
+}
+
+# Reach each partition pin earlier than the stop's registers by the
+# partition's own latency, so that registers on both sides of the boundary
+# share one mean arrival. The builder leaves the pins early, and a chain of
+# the partition's own tree buffers before each pin takes up the rest, so the
+# offset scales with the corner as the partition's tree does.
+set latency [internal_latency [lindex $::env(FLOW_BLOCK_LIBS) 0]]
+puts "cts: partition clock latency [format %.1f $latency] ps at the slow corner"
+set step_estimate 25.0
+set master [$db findMaster $pin_delay_buffer]
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set arrivals [column_arrivals]
+  set added 0
+  for {set q 0} {$q < $columns} {incr q} {
+    set pin [get_pins u_part$q/core_clk]
+    set early [expr {[lindex $arrivals $q] - $latency - [get_property $pin arrival_max_rise]}]
+    puts "cts: round $round column $q registers [format %.1f [lindex $arrivals $q]] ps, partition pin early by [format %.1f $early] ps"
+    set count [expr {int(round($early / $step_estimate))}]
+    for {set k 0} {$k < $count} {incr k} {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      insert_buffer -buffer_cell $pin_delay_buffer -load_pins [list u_part$q/core_clk] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 2.0}]] \
+        -buffer_name clock_pin_delay_$q -net_name clock_pin_delay_$q
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+  detailed_placement
+}
+
+# Report the tree before repair
+report_cts
+report_clock_latency -digits 1
+report_clock_latency -include_internal_latency -digits 1
+report_clock_skew -digits 1
+report_clock_skew -hold -digits 1
+
+# Take the port delays from the tree's mean arrival in both modes
+set ::clock_tree_built 1
+read_mode_constraints
+estimate_parasitics -placement
+puts "cts: before repair"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+# Repair limits, setup and hold at both corners and in both modes
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report slack over all scenes, then each scene's
+puts "cts: after repair"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+foreach scene {func_ss func_ff shift_ss shift_ff} {
+  report_checks -path_delay min_max -scenes $scene -format end -group_path_count 5 > $results/6_cts_$scene.rpt
+}
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+report_design_area
+
+write_db $results/6_cts.odb
+write_def $results/6_cts.def
