@@ -274,3 +274,5 @@ check-checks: $(BUILD)/vsch_part/5_place.odb
 	! python3 scripts/vt_share.py tests/cases/slvt_heavy.v
 
 FORCE:
+
+include ci.mk

@@ -38,26 +38,6 @@
   "bench": {
     "top": "tb_vsch",
     "files": [
-      "rtl/lib/vsch_sync.sv",
-      "rtl/lib/vsch_reset_sync.sv",
-      "rtl/lib/vsch_clock_gate.sv",
-      "rtl/lib/vsch_sram_256x128.sv",
-      "rtl/lib/vsch_sram_256x64.sv",
-      "rtl/part/vsch_vault_pkg.sv",
-      "rtl/part/vsch_find_first.sv",
-      "rtl/part/vsch_inbuf.sv",
-      "rtl/part/vsch_lookup_demux.sv",
-      "rtl/part/vsch_memory_bist.sv",
-      "rtl/part/vsch_node.sv",
-      "rtl/part/vsch_part.sv",
-      "rtl/part/vsch_part_reset.sv",
-      "rtl/part/vsch_pending.sv",
-      "rtl/part/vsch_register_slice.sv",
-      "rtl/part/vsch_result_merge.sv",
-      "rtl/part/vsch_sched.sv",
-      "rtl/part/vsch_tag_table.sv",
-      "rtl/part/vsch_vault.sv",
-      "rtl/part/vsch_wbuf.sv",
       "rtl/top/vsch_crc_pkg.sv",
       "rtl/top/vsch_ahb_slave.sv",
       "rtl/top/vsch_band.sv",
