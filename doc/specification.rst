@@ -402,13 +402,57 @@ same buffer types as the partition's tree, so that both scale alike over
 the corners. Without this offset the review's estimate (*Design review*,
 DR-13) has the partition's registers about 115 ps late at FF and about
 520 boundary endpoints per partition missing hold. The partition's
-insertion delay from its timing view is given here with the first routed
-partition (to be added with the run).
+insertion delay is given in `Partition clock tree`_.
 
 Port registers of either level sit at one mean arrival, because the port
 budgets count from it. ``fab_clk`` serves only the AHB-Lite slave and the
 fabric half of the bridge at the west end. In shift mode both clocks run
 at 10 ns.
+
+Partition clock tree
+~~~~~~~~~~~~~~~~~~~~
+
+Inside the partition ``core_clk`` drives one tree of LVT buffers (BUFx4
+to BUFx12), including the branches behind the clock gates. The tree is
+estimated and routed on M5, which has 19 ohm/um against the 51 ohm/um that
+the kit's default estimate assumes for clock wires. It is built for a skew
+of at most 40 ps between the partition's registers, which keeps the port
+registers within 30 ps of the mean arrival, as sign-off requires.
+
+The four SRAM clock pins are taken off the clock net while the tree is
+built, because the tree builder would give the macros a tree of their own,
+clocked well ahead of the registers. Each SRAM then gets a buffer of its
+own beside its clock pin, fed from the net that feeds the nearest leaf
+buffer, so that the macro is clocked with the registers around it. In the
+first trial a macro hung directly on a leaf net 40 to 50 um away was
+clocked about 90 ps after the registers' mean at SS.
+
+The insertion delay is the mean clock arrival at the partition's
+registers, each taken midway between its early and its late arrival. The
+spread runs from the earliest early arrival to the latest late one, with
+the 5% derates:
+
+======  ==============  ================  ===============================
+corner  insertion       register spread   source
+======  ==============  ================  ===============================
+SS      226 ps          195 to 266 ps     routed partition, run part-03
+FF      130 ps          112 to 152 ps     routed partition, run part-03
+======  ==============  ================  ===============================
+
+The top's column branch must reach the partition pin earlier than the
+column's registers by these figures, which the partition's timing views
+also give (``max_clock_tree_path`` and ``min_clock_tree_path``).
+
+Hold margin
+~~~~~~~~~~~
+
+Timing repair pads hold to 15 ps beyond the 8 ps hold uncertainty. The
+first routed partition read 6 ps less hold slack at sign-off than in the
+flow's own extraction, and flat timing across the hierarchy reads hold
+inside a block 4 to 6 ps worse again, so 15 ps leaves a few picoseconds at
+the top. Hold repair at the fast corner inserts most of the partition's
+delay buffers, on the inputs of the SRAMs and on the input ports, whose
+minimum delay is zero.
 
 Power grid and IR drop
 ----------------------

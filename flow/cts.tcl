@@ -4,6 +4,21 @@ set from_stage 5_stitch
 source [file join [file dirname [info script]] read_scenes.tcl]
 set block [ord::get_db_block]
 
+# Rename nets that share their name with an instance, because a Verilog
+# netlist can't hold both
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new_name ${name}_net
+  while {[$block findNet $new_name] ne "NULL"} {
+    append new_name _
+  }
+  $net rename $new_name
+  incr renamed
+}
+puts "cts: $renamed nets renamed apart from instances of the same name"
+
 # Put a buffer on every port, so that no port meets logic directly
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 detailed_placement
