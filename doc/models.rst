@@ -275,3 +275,134 @@ vault model behaviour, ``lookup`` lines define the lookups by name,
 ``sweep`` gives a variable that the bench runs over, and event lines give
 a cycle (relative to the anchor named in the comment above them), the
 port and the event. ``expect`` lines give what the bench must check.
+
+Revised vault engine
+--------------------
+
+The plan's rules miss both node rate targets. A variant of the cycle
+model, ``revised``, holds three changes to the vault engine that meet
+them with more than a point to spare, and leaves the vault link timing
+(80-cycle latency, bank time 28, 32 credits) and the lanes as they are.
+You run it, and any other variant of ``node_rate.py``, with::
+
+    python3 model/node_rate.py --variant revised --causes
+
+A variant runs the trie workload at 12, 28 and 40 entries over 3 seeds
+(20,000 cycles after 4,000 of warm-up). ``--causes`` prints how the
+vault engines spent their cycles: an issue, a full queue whose entries
+all wait for busy banks, or a short queue, with where the missing
+lookups were held. It also prints how often a vault's input buffer was
+full, and why.
+
+Causes
+~~~~~~
+
+The table gives seed 1 at 28 entries, from ``--variant plan --causes``
+(82.5%) and ``--variant revised --causes`` (93.3%), as a share of all
+vault cycles.
+
+==============================================================  ======  =======
+vault cycle                                                     plan    revised
+==============================================================  ======  =======
+issue                                                           41.3    46.7
+queue full, every entry on a busy bank                          8.0     31.1
+queue short, pending FIFO not empty (refilled a cycle later)    9.6     19.4
+queue short, its lookup waits in a steering lane                20.1    0.7
+queue short, the port heads for other vaults wait for a lane    11.5    0.0
+queue short, its lookup waits at the port                       4.0     0.1
+queue short, its lookup waits in the input buffer               5.3     0.2
+queue short, ports held by the allowance                        0.0     1.7
+==============================================================  ======  =======
+
+With the plan's rules most lost cycles come from lanes that stop behind
+a vault whose two-entry input buffer is full. That buffer is full in
+11.5% of the vault cycles: in 7.5% because two writes wait in the write
+buffer, so admission waits for a context SRAM cycle; in 3.3% because a
+follow-on is parked; and in 0.7% because the pending FIFO is full. The
+allowance holds no port. The context SRAM is the root of it. A node
+takes one read and one write (write-back or initial write), so at a node
+rate R a vault uses 2R of its SRAM cycles, and when nodes stream at the
+link's rate there is no free cycle for admission.
+
+The vault engine fed directly gives 90.9% at 28 entries, so even a
+perfect supply leaves no margin. Its full queue often holds several
+entries on one busy bank while other banks have none.
+
+The table builder spreads the workload unevenly. With 6,000 prefixes the
+busiest vault gets 1.10, 1.13 and 1.08 times its share of node reads
+(seeds 1 to 3). Ports that are always valid send in order, so over a long
+run the block runs at the pace of that vault. With ``destinations =
+"uniform"`` every lookup draws its vault first and then a key of that
+vault, which is what uniform destinations mean. The testbench's workload
+run must draw its lookups the same way.
+
+Changes
+~~~~~~~
+
+=============================  =================================================  =====
+change                         rule                                               flops
+=============================  =================================================  =====
+bank-aware fill                a free queue entry takes the oldest pending        5
+(``fill = "bank"``)            entry whose bank had no queue entry at the start
+                               of the cycle, else the head; the head is taken
+                               once it has been passed 16 times
+admission by tag with parking  admission takes a lookup whenever a tag is free;   256
+(``admission = "park"``)       when fewer than 4 pending FIFO entries are free
+                               it waits in the input buffer, and once that is
+                               full its context is written and its tag parked;
+                               admission no longer waits for parked follow-ons
+first-node context in flops    admission writes no context; a bit per tag marks   1,024
+(``initial = "flops"``)        a lookup on its first node, whose context is
+                               then the port kept per tag, key offset 16 and no
+                               best match; a parked lookup writes its context
+=============================  =================================================  =====
+
+The flops are per vault. The fill keeps the pending FIFO as a collapsing
+list of 16 entries and needs only a skip counter, because the queued-bank
+vector is an OR of the bank decodes that the scheduler already has, and
+the fill is not in the scheduler loop. Parked follow-ons replay before
+parked lookups, which takes a second parked map. The first-node context
+takes 256 x 3 port bits and 256 map bits. A hash lookup keeps its lookup
+ID in the context, so it writes its initial context as before, and the
+model applies the change to the trie workload only.
+
+``cycle.Config`` also has options for candidates that, added alone to
+the plan's rules, stayed within about a point of its rate in short runs
+(10,000 cycles, 2 seeds): a second entry that passes a refused lane head
+(``lane_pass``), a separate list for new lookups (``new_depth``), a queue
+refill in the cycle of the issue (``refill``), deeper input and write
+buffers (``input_depth``, ``write_buffer``, ``admit_writes``) and an
+allowance of 16 or 64.
+
+Results
+~~~~~~~
+
+Each row is one ``--variant`` run of ``node_rate.py``, over 3 seeds.
+
+===================  ==================  ==================  ==================
+variant              12 entries          28 entries          40 entries
+                     min, mean, max      min, mean, max      min, mean, max
+===================  ==================  ==================  ==================
+``plan``             67.3, 67.7, 68.3    80.4, 81.2, 82.5    83.9, 84.7, 85.8
+``uniform``          68.0, 69.0, 69.9    81.5, 82.2, 82.9    85.1, 85.8, 86.9
+``bank_fill``        76.1, 76.9, 77.4    84.2, 84.8, 85.6    86.2, 86.9, 87.5
+``park_admission``   76.5, 76.8, 77.0    88.3, 88.5, 88.8    88.0, 88.9, 89.4
+``initial_flops``    68.0, 68.9, 70.1    81.6, 82.5, 83.7    85.7, 86.3, 87.6
+``revised``          86.5, 86.6, 86.7    92.9, 93.2, 93.4    94.7, 94.9, 95.3
+``revised_table``    84.1, 84.9, 86.0    90.3, 91.0, 92.0    91.8, 92.7, 94.2
+===================  ==================  ==================  ==================
+
+``uniform`` keeps the plan's rules. ``bank_fill``, ``park_admission`` and
+``initial_flops`` each add one change to it. ``revised`` has all three,
+and ``revised_table`` has all three with the table's own spread of
+destinations, which meets the targets with less than a point at 28
+entries. No single change reaches 90 at 28 entries, and neither does
+any pair. The best pair, parking with the first-node context, gave 89.4
+to 90.1 (mean 89.7) in a run of the cycle model with the
+``park_admission`` settings and ``initial = "flops"``, over the same
+seeds and lengths. Results matched the reference lookups in every run.
+
+Note that the revised engine keeps the context SRAM 94% to 98% busy,
+because about two lookups in three are parked and replayed, so the
+margin rests on the SRAM cycle priority above. The protocol models do
+not yet cover parked lookups or the first-node context.

@@ -35,6 +35,15 @@ class Config:
         self.admission = "plan"
         self.supply = "ports"
         self.ingress_depth = 1
+        self.new_depth = 0
+        self.lane_pass = False
+        self.refill = "start"
+        self.admit_writes = 2
+        self.destinations = "pool"
+        self.fill = "order"
+        self.write_buffer = WRITE_BUFFER
+        self.initial = "sram"
+        self.fill_guard = 0
         self.seed = 1
         self.warmup = 4000
         self.cycles = 20000
@@ -76,6 +85,13 @@ class Stats:
         self.slot_samples = 0
         self.mismatches = 0
         self.write_buffer_peak = 0
+        self.causes = {}
+        self.ports_blocked = 0
+        self.lane_refusals = 0
+        self.port_cycles = 0
+
+    def count(self, cause):
+        self.causes[cause] = self.causes.get(cause, 0) + 1
 
 
 class VaultEngine:
@@ -98,6 +114,9 @@ class VaultEngine:
         # queue, pending FIFO and park
         self.queue = []
         self.fifo = deque()
+        self.new_list = deque()
+        self.head_skips = 0
+        self.banks_queued = 0
         self.parked = deque()
         self.parked_new = deque()
         self.replays = []
@@ -120,6 +139,7 @@ class VaultEngine:
         # response pipeline
         self.read_slots = set()
         self.decisions = deque()
+        self.block = None
 
     # vault model: start accesses, return credits, send flits
     def vault_side(self, cycle):
@@ -167,7 +187,7 @@ class VaultEngine:
         self.write_buffer.append((tag, payload))
         if len(self.write_buffer) > self.stats.write_buffer_peak:
             self.stats.write_buffer_peak = len(self.write_buffer)
-        assert len(self.write_buffer) <= WRITE_BUFFER, "write buffer overflow"
+        assert len(self.write_buffer) <= self.config.write_buffer, "write buffer overflow"
 
     def step(self, cycle, measuring):
         config = self.config
@@ -175,6 +195,14 @@ class VaultEngine:
         self.vault_side(cycle)
         queue_start = len(self.queue)
         queue_writes = 0
+        if config.fill == "bank":
+            self.banks_queued = 0
+            for _, node in self.queue:
+                self.banks_queued |= 1 << (node & 0xF)
+        if measuring:
+            snapshot = (len(self.fifo), len(self.new_list), len(self.input),
+                        bool(self.parked or self.parked_new or self.replays))
+        issued = False
 
         # issue the oldest entry whose bank is free
         if self.credits:
@@ -186,9 +214,16 @@ class VaultEngine:
                     self.credits -= 1
                     self.requests.append((cycle + 1, tag, node))
                     stats.issued += 1
+                    issued = True
                     if measuring:
                         stats.issued_window += 1
                     break
+        if measuring:
+            self.classify(issued, queue_start, snapshot)
+            if not self.input_ready():
+                self.stats.count("refusing: " + self.refusal())
+        if config.refill == "same":
+            queue_start = len(self.queue)
 
         # node logic result for a first flit five cycles ago
         while self.decisions and self.decisions[0][0] == cycle:
@@ -202,7 +237,7 @@ class VaultEngine:
                 if queue_start < config.queue_depth and not queue_writes:
                     self.queue.append((tag, node))
                     queue_writes += 1
-                elif len(self.fifo) + len(self.replays) < config.fifo_depth:
+                elif len(self.fifo) + self.follow_replays() < config.fifo_depth:
                     self.fifo.append((tag, node))
                 else:
                     self.parked.append(tag)
@@ -212,10 +247,14 @@ class VaultEngine:
                 entry.value = outcome[2]
                 self.finish(cycle, tag, entry)
 
-        # fill the queue from the pending FIFO head
-        if self.fifo and not queue_writes and queue_start < config.queue_depth:
-            self.queue.append(self.fifo.popleft())
-            queue_writes += 1
+        # fill the queue from the pending FIFO, then the new-lookup list
+        if not queue_writes and queue_start < config.queue_depth:
+            if self.fifo:
+                self.queue.append(self.take_pending(self.fifo))
+                queue_writes += 1
+            elif self.new_list:
+                self.queue.append(self.take_pending(self.new_list))
+                queue_writes += 1
 
         # replays read in an earlier free slot enter the FIFO
         while self.replays and self.replays[0][0] == cycle:
@@ -237,7 +276,7 @@ class VaultEngine:
             tag, port = self.parked_results.popleft()
             self.partition.take_credit(port)
             self.replays.append((cycle + 2, "result", tag))
-        elif self.parked and len(self.fifo) + len(self.replays) < config.fifo_depth:
+        elif self.parked and len(self.fifo) + self.follow_replays() < config.fifo_depth:
             tag = self.parked.popleft()
             self.replays.append((cycle + 2, "follow", tag))
         elif self.parked_new and len(self.fifo) + len(self.replays) < config.fifo_depth:
@@ -259,15 +298,92 @@ class VaultEngine:
                 self.admit_or_park()
             elif self.parked or any(kind == "follow" for _, kind, _ in self.replays):
                 stats.admission_stall_parked += 1
-            elif (self.free_tags and len(self.write_buffer) < 2
+            elif config.new_depth:
+                if self.free_tags and len(self.write_buffer) < config.admit_writes and len(self.new_list) < config.new_depth:
+                    tag = self.admit()
+                    self.new_list.append((tag, self.context_node(tag)))
+            elif (self.free_tags and len(self.write_buffer) < config.admit_writes
                   and len(self.fifo) + len(self.replays) < config.fifo_depth - config.fifo_reserve):
                 tag = self.admit()
                 self.fifo.append((tag, self.context_node(tag)))
 
-    def admit(self):
+    # Bank-aware fill takes the oldest pending entry whose bank had no queue
+    # entry at the start of the cycle, else the head. The guard takes the head
+    # after it has been passed fill_guard times, so no entry waits for ever.
+    def take_pending(self, pending):
+        config = self.config
+        if config.fill == "bank" and not (config.fill_guard and self.head_skips >= config.fill_guard):
+            for position, (tag, node) in enumerate(pending):
+                if not (self.banks_queued >> (node & 0xF)) & 1:
+                    del pending[position]
+                    self.head_skips = self.head_skips + 1 if position else 0
+                    return tag, node
+        self.head_skips = 0
+        return pending.popleft()
+
+    def refusal(self):
+        config = self.config
+        if config.admission == "park":
+            if not self.free_tags:
+                return "no tag"
+            return "write buffer" if len(self.write_buffer) >= 3 else "admitting"
+        if self.parked or any(kind == "follow" for _, kind, _ in self.replays):
+            return "follow-on parked"
+        if not self.free_tags:
+            return "no tag"
+        if config.new_depth:
+            if len(self.new_list) >= config.new_depth:
+                return "new-lookup list full"
+        elif len(self.fifo) + len(self.replays) >= config.fifo_depth - config.fifo_reserve:
+            return "pending FIFO full"
+        if len(self.write_buffer) >= config.admit_writes:
+            return "write buffer"
+        return "admitting"
+
+    def follow_replays(self):
+        if self.config.new_depth:
+            return sum(1 for _, kind, _ in self.replays if kind == "follow")
+        return len(self.replays)
+
+    # Sort a cycle without issue by what kept a ready entry out of the queue.
+    def classify(self, issued, queue_start, snapshot):
+        config = self.config
+        stats = self.stats
+        fifo, new_list, waiting, parked = snapshot
+        if issued:
+            stats.count("issue")
+        elif not self.credits:
+            stats.count("credit")
+        elif queue_start >= config.queue_depth:
+            stats.count("banks, queue full")
+        else:
+            shape = "queue empty" if queue_start == 0 else "queue short"
+            if fifo or new_list:
+                reason = "fill lag, FIFO not empty"
+            elif parked:
+                reason = "follow-on parked or in replay"
+            elif waiting:
+                if not self.free_tags:
+                    reason = "input held, no tag"
+                elif len(self.write_buffer) >= config.admit_writes:
+                    reason = "input held, write buffer"
+                else:
+                    reason = "input held, other"
+            elif self.block is None:
+                reason = "nothing offered"
+            else:
+                reason = self.block.upstream_reason(self.number)
+            stats.count("%s: %s" % (shape, reason))
+
+    # With the initial context in flops (port and a first-node flag per tag),
+    # admission takes no context SRAM cycle.
+    def admit(self, parking=False):
         entry = self.input.popleft()
         tag = self.free_tags.popleft()
-        self.write(tag, entry)
+        if self.config.initial == "flops" and not parking:
+            self.context[tag] = entry
+        else:
+            self.write(tag, entry)
         return tag
 
     def context_node(self, tag):
@@ -279,9 +395,10 @@ class VaultEngine:
         config = self.config
         room = len(self.fifo) + len(self.replays) < config.fifo_depth - config.fifo_reserve
         full = config.input_depth is not None and len(self.input) >= config.input_depth
-        if not self.free_tags or len(self.write_buffer) >= 3 or not (room or full):
+        writes = config.initial != "flops" or not room
+        if not self.free_tags or (writes and len(self.write_buffer) >= 3) or not (room or full):
             return
-        tag = self.admit()
+        tag = self.admit(parking=not room)
         if room:
             self.fifo.append((tag, self.context_node(tag)))
         else:
@@ -330,14 +447,16 @@ class Partition:
 class Lane:
     """Bidirectional registered bus with one lane per direction"""
 
-    def __init__(self, name):
+    def __init__(self, name, passing=False):
         self.name = name
+        self.passing = passing
         self.east = [deque() for _ in range(PARTITIONS)]
         self.west = [deque() for _ in range(PARTITIONS)]
         self.pointer = [0] * PARTITIONS
         self.east_pointer = [0] * PARTITIONS
         self.west_pointer = [0] * PARTITIONS
         self.cut_count = [0] * PARTITIONS
+        self.refusals = 0
 
     # one cycle: local(s) gives the stop's own source, sink(s, item) takes or refuses
     def step(self, local, destination, accept, measuring):
@@ -347,60 +466,92 @@ class Lane:
             west = self.west[stop]
             own = local(stop)
 
+            # With passing, the second entry of a hop may leave when the
+            # head waits for a refusing vault at this stop.
+            def candidates(buffer):
+                if not buffer:
+                    return []
+                if destination(buffer[0]) != stop or accept(stop, buffer[0]):
+                    return [0]
+                if measuring:
+                    self.refusals += 1
+                return [0, 1] if self.passing and len(buffer) > 1 else [0]
+
+            east_slots = candidates(east)
+            west_slots = candidates(west)
+
             # deliver to this stop, round robin over east, west and own
             sources = []
-            if east and destination(east[0]) == stop:
-                sources.append(("east", east[0]))
-            if west and destination(west[0]) == stop:
-                sources.append(("west", west[0]))
+            for index in east_slots:
+                if destination(east[index]) == stop:
+                    sources.append(("east", index, east[index]))
+                    break
+            for index in west_slots:
+                if destination(west[index]) == stop:
+                    sources.append(("west", index, west[index]))
+                    break
             if own is not None and destination(own) == stop:
-                sources.append(("own", own))
+                sources.append(("own", 0, own))
+            delivered = None
             if sources:
                 start = self.pointer[stop]
                 order = sorted(sources, key=lambda s: (("east", "west", "own").index(s[0]) - start) % 3)
-                for name, item in order:
+                for name, index, item in order:
                     if accept(stop, item):
-                        moves.append(("take", stop, name))
+                        moves.append(("take", stop, name, index))
+                        delivered = (name, index)
                         self.pointer[stop] = (("east", "west", "own").index(name) + 1) % 3
                         break
 
             # forward east
             if stop + 1 < PARTITIONS and len(self.east[stop + 1]) < LANE_DEPTH:
                 options = []
-                if east and destination(east[0]) > stop:
-                    options.append("east")
+                for index in east_slots:
+                    if destination(east[index]) > stop and delivered != ("east", index):
+                        options.append(("east", index))
+                        break
                 if own is not None and destination(own) > stop:
-                    options.append("own")
+                    options.append(("own", 0))
                 if options:
                     pick = options[self.east_pointer[stop] % len(options)] if len(options) > 1 else options[0]
                     self.east_pointer[stop] += 1
-                    moves.append(("east", stop, pick))
+                    moves.append(("east", stop) + pick)
                     if measuring:
                         self.cut_count[stop] += 1
 
             # forward west
             if stop > 0 and len(self.west[stop - 1]) < LANE_DEPTH:
                 options = []
-                if west and destination(west[0]) < stop:
-                    options.append("west")
+                for index in west_slots:
+                    if destination(west[index]) < stop and delivered != ("west", index):
+                        options.append(("west", index))
+                        break
                 if own is not None and destination(own) < stop:
-                    options.append("own")
+                    options.append(("own", 0))
                 if options:
                     pick = options[self.west_pointer[stop] % len(options)] if len(options) > 1 else options[0]
                     self.west_pointer[stop] += 1
-                    moves.append(("west", stop, pick))
+                    moves.append(("west", stop) + pick)
 
         # apply every move after all decisions, so each hop is registered
         taken_own = set()
         arrivals = []
-        for kind, stop, source in moves:
+        items = []
+        for kind, stop, source, index in moves:
             if source == "east":
-                item = self.east[stop].popleft()
+                item = self.east[stop][index]
             elif source == "west":
-                item = self.west[stop].popleft()
+                item = self.west[stop][index]
             else:
                 item = local(stop)
                 taken_own.add(stop)
+            items.append((kind, stop, item))
+        for kind, stop, source, index in sorted(moves, key=lambda m: -m[3]):
+            if source == "east":
+                del self.east[stop][index]
+            elif source == "west":
+                del self.west[stop][index]
+        for kind, stop, item in items:
             if kind == "take":
                 arrivals.append((stop, item))
             elif kind == "east":
@@ -421,9 +572,11 @@ class Block:
         for v in range(VAULTS):
             engine = VaultEngine(v, config, workload.memory, self.partitions[v // 2],
                                  random.Random(config.seed * 100 + v), self.stats)
+            if config.supply == "ports":
+                engine.block = self
             self.vaults.append(engine)
             self.partitions[v // 2].vaults.append(engine)
-        self.steering = Lane("steering")
+        self.steering = Lane("steering", config.lane_pass)
         self.returns = Lane("return")
         self.ingress = [[] for _ in range(PORTS)]
         self.in_flight = [[0] * VAULTS for _ in range(PORTS)]
@@ -433,8 +586,13 @@ class Block:
         self.numbers = 0
         self.accesses_done = 0
 
+    # With uniform destinations every lookup draws its vault first, so each
+    # vault gets one sixteenth of the lookups whatever the table's spread.
     def new_lookup(self, port):
-        key, root, expected = self.workload.next_key(self.rng)
+        if self.config.destinations == "uniform":
+            key, root, expected = self.workload.next_key(self.rng, self.rng.randrange(VAULTS))
+        else:
+            key, root, expected = self.workload.next_key(self.rng)
         vault, node = lookup.first_access(self.workload.descriptor, key, root)
         walk = lookup.Walk(self.workload.descriptor.kind, key, node)
         self.numbers += 1
@@ -528,6 +686,8 @@ class Block:
             self.ingress[stop].remove(entry)
         for stop, entry in arrivals:
             self.partitions[stop].vaults[entry.vault & 1].input.append(entry)
+        if measuring:
+            self.survey_upstream()
 
         # vault engines
         for engine in self.vaults:
@@ -542,6 +702,44 @@ class Block:
         for port in range(PORTS):
             if len(self.ingress[port]) < config.ingress_depth:
                 self.ingress[port].append(self.new_lookup(port))
+
+    # Note where the lookups for each vault wait, for the cause of a short queue.
+    def survey_upstream(self):
+        config = self.config
+        stats = self.stats
+        self.in_lane = [0] * VAULTS
+        for buffers in (self.steering.east, self.steering.west):
+            for buffer in buffers:
+                for entry in buffer:
+                    self.in_lane[entry.vault] += 1
+        self.at_port = [0] * VAULTS
+        self.held_at_port = [0] * VAULTS
+        self.held_ports = 0
+        self.waiting_ports = sum(1 for port in range(PORTS) if self.ingress[port])
+        for port in range(PORTS):
+            held = True
+            for entry in self.ingress[port]:
+                if self.in_flight[port][entry.vault] < config.allowance:
+                    self.at_port[entry.vault] += 1
+                    held = False
+                else:
+                    self.held_at_port[entry.vault] += 1
+            self.held_ports += held and bool(self.ingress[port])
+        stats.ports_blocked += self.held_ports
+        stats.port_cycles += PORTS
+
+    def upstream_reason(self, vault):
+        if self.in_lane[vault]:
+            return "lookup waits in a lane"
+        if self.held_at_port[vault]:
+            return "lookup held at a port by the allowance"
+        if self.at_port[vault]:
+            return "lookup at a port, not yet sent"
+        if self.held_ports:
+            return "ports held by the allowance for other vaults"
+        if self.waiting_ports:
+            return "port heads for other vaults wait for a lane"
+        return "nothing offered"
 
     def run(self):
         config = self.config
@@ -567,4 +765,8 @@ class Block:
             "slot_busy_pct": 100.0 * stats.busy_slots / max(1, stats.slot_samples),
             "write_buffer_peak": stats.write_buffer_peak,
             "middle_cut_east": self.steering.cut_count[3] / config.cycles,
+            "causes": dict(stats.causes),
+            "vault_cycles": VAULTS * config.cycles,
+            "ports_blocked_pct": 100.0 * stats.ports_blocked / max(1, stats.port_cycles),
+            "lane_refusals": self.steering.refusals / config.cycles,
         }
