@@ -20,6 +20,10 @@ endef
 PNR := laypnr
 PNR_FLAGS := -threads $(THREADS) -no_splash -exit
 
+# Settings that only this router knows, read by the stages that build trees
+# and repair
+export FLOW_PNR_SETTINGS := tools/pnr_settings.tcl
+
 # $(call layout_stage,SCRIPT,LOG)
 define layout_stage
 $(PNR) $(PNR_FLAGS) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
