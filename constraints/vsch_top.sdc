@@ -123,3 +123,14 @@ set_input_delay {*}$core_outside -max $test_delay $test_in
 set_input_delay {*}$core_outside -min 0 $test_in
 set_output_delay {*}$core_outside -max $test_delay $test_out
 set_output_delay {*}$core_outside -min 0 $test_out
+
+# Scan chains in functional mode
+# With scan_en held at 0 every scan flop takes its data input, so a value on
+# scan_in reaches no register, and scan_out only copies the last flop of its
+# chain, which nothing outside reads. The flops' scan input checks and the
+# partitions' timing views do not depend on scan_en, and a chain runs up to
+# 1.3 mm along the strip, so these paths are timed in shift mode alone.
+if {$mode eq "func"} {
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
+}

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] read_scenes.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set units [$block getDefUnits]
+source $::env(FLOW_PNR_SETTINGS)
 
 # Estimate clock wires on the layer that the tree will use
 set_wire_rc -clock -layer $clock_wire_layer
