@@ -402,7 +402,17 @@ to 90.1 (mean 89.7) in a run of the cycle model with the
 ``park_admission`` settings and ``initial = "flops"``, over the same
 seeds and lengths. Results matched the reference lookups in every run.
 
-Note that the revised engine keeps the context SRAM 94% to 98% busy,
-because about two lookups in three are parked and replayed, so the
-margin rests on the SRAM cycle priority above. The protocol models do
-not yet cover parked lookups or the first-node context.
+Longer runs leave less margin at 28 entries. With ``--variant revised
+--cycles 60000`` the figures are 85.1, 85.7, 86.2 at 12 entries, 90.5,
+91.8, 92.6 at 28 and 91.6, 93.3, 94.4 at 40. At saturation a few vaults
+build up backlogs of 100 or more parked lookups, their replays keep
+their SRAMs nearly always busy so they slow down, and the in-order ports
+then wait at the allowance for those vaults while other vaults run short.
+A lower allowance, a limit on parked lookups (``park_limit``) and a
+deeper ingress did not cure this in single-seed runs.
+
+Note that the revised engine keeps the context SRAM 94% to 98% busy in
+the 20,000-cycle runs, because about two lookups in three are parked and
+replayed, so the margin rests on the SRAM cycle priority above. The
+protocol models do not yet cover parked lookups or the first-node
+context.

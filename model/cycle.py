@@ -44,6 +44,7 @@ class Config:
         self.write_buffer = WRITE_BUFFER
         self.initial = "sram"
         self.fill_guard = 0
+        self.park_limit = None
         self.seed = 1
         self.warmup = 4000
         self.cycles = 20000
@@ -397,6 +398,8 @@ class VaultEngine:
         full = config.input_depth is not None and len(self.input) >= config.input_depth
         writes = config.initial != "flops" or not room
         if not self.free_tags or (writes and len(self.write_buffer) >= 3) or not (room or full):
+            return
+        if not room and config.park_limit is not None and len(self.parked_new) >= config.park_limit:
             return
         tag = self.admit(parking=not room)
         if room:
