@@ -253,9 +253,15 @@ Allowance
 Each ingress counts, for each of the 16 vaults, the lookups that it has
 sent and whose results it has not yet delivered. While the count for the
 destination vault of the request in its ingress register equals
-``ALLOWANCE.count``, the port holds ``lk<p>_req_ready`` low. Because a
-vault has 256 tags, software must keep ``8 * ALLOWANCE.count`` at 256 or
-below when all eight ports can send to one vault. The reset value is 32.
+``ALLOWANCE.count``, the port holds ``lk<p>_req_ready`` low. Because the
+port register and the ingress register each hold one more lookup, a port
+accepts at most ``ALLOWANCE.count + 2`` lookups for one vault before any
+of their results is delivered. A vault has 256 tags, and the lookups
+that find no tag wait in the vault's input buffer and hold up the
+steering lane. When a port may stop taking results, software should keep
+``8 * (ALLOWANCE.count + 2)`` at 256 or below (``ALLOWANCE.count`` of 30
+or less), so that the stopped port cannot take every tag of a vault. The
+reset value is 30.
 
 Lane capacity
 ~~~~~~~~~~~~~
@@ -333,13 +339,19 @@ into the queue. A request that waits for a busy bank never holds back a
 younger one on a free bank.
 
 Free queue entries are filled by follow-on requests from the response
-pipeline first, then from the head of the vault's 16-entry pending FIFO.
-New lookups enter the pending FIFO at admission. A follow-on that finds
-the queue full goes to the pending FIFO, and if that is full too, it is
-parked in the context SRAM and replayed when the queue or FIFO has room.
-Admission for a vault stops while the vault has parked follow-ons. The
-two vaults of a partition have separate input buffers, so one never holds
-up the other.
+pipeline first, then from the vault's 16-entry pending list. The pending
+list is not served in strict order: a free entry takes the oldest
+pending request whose bank had no queue entry at the start of the cycle,
+and the oldest pending request is taken anyway once 16 younger ones have
+passed it. A vault admits a new lookup whenever it has a free tag. The
+lookup enters the pending list while at least four list entries are
+free, and is otherwise parked in the context SRAM and replayed into the
+list later. A follow-on that finds the queue full goes to the pending
+list, and if that is full too, it is parked and replayed in the same
+way. Parked lookups and follow-ons never stop admission, so a vault takes
+lookups from its input buffer as long as it has free tags. The two
+vaults of a partition have separate input buffers, so one never holds up
+the other.
 
 A vault engine sends a result to its partition's result merge only with
 a result credit for the result's port. A partition may have at most
@@ -403,7 +415,7 @@ Byte addresses:
    * - 0x010
      - ``ALLOWANCE``
      - RW
-     - 32
+     - 30
      - bits 8:0, lookups in flight per port and vault (1 to 256)
    * - 0x014
      - ``RESULT_LIMIT``

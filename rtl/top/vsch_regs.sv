@@ -161,7 +161,7 @@ module vsch_regs (
     if (!rst_n) begin
       enable <= 1'b0;
       bank_time <= 6'd28;
-      allowance <= 9'd32;
+      allowance <= 9'd30;
       result_limit <= 32'h2222_2222;
     end else begin
       if (write_ctrl) begin

@@ -406,7 +406,7 @@ module vsch_ctrl_unit_tb;
       read_expect(32'h104 + 16 * d, 32'd4);
       read_expect(32'h108 + 16 * d, 32'hFFFF_FFFF);
     end
-    if (enable !== 1'b0 || allowance !== 9'd32) begin
+    if (enable !== 1'b0 || allowance !== 9'd30) begin
       fail("configuration outputs not at reset values");
     end
     for (int d = 0; d < 8; d++) begin
