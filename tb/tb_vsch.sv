@@ -1,0 +1,1696 @@
+// Rize-VSCH top-level testbench
+
+`timescale 1ns / 1ps
+
+module tb_vsch;
+  import tb_vsch_pkg::*;
+
+  // reset lengths and the reset latency of the lookup ports
+  localparam real CORE_RESET_NS = 20.0;
+  localparam real FAB_RESET_NS = 8.0;
+  localparam int  PORT_RESET_CYCLES = 12;
+
+  //--------------------------------------------------------------------------
+  // Clocks, resets and pins
+  //--------------------------------------------------------------------------
+  real    core_period;
+  real    fab_phase;
+  int     seed;
+  string  test;
+  logic   core_clk;
+  logic   fab_clk;
+  logic   core_rst_n;
+  logic   fab_rst_n;
+
+  logic         lk_req_valid [PORTS];
+  logic         lk_req_ready [PORTS];
+  logic [175:0] lk_req_data [PORTS];
+  logic         lk_res_valid [PORTS];
+  logic         lk_res_ready [PORTS];
+  logic [47:0]  lk_res_data [PORTS];
+
+  logic         vl_req_valid [VAULTS];
+  logic [23:0]  vl_req_node [VAULTS];
+  logic [7:0]   vl_req_tag [VAULTS];
+  logic         vl_req_credit [VAULTS];
+  logic         vl_link_en [VAULTS];
+  logic         vl_rsp_valid [VAULTS];
+  logic         vl_rsp_last [VAULTS];
+  logic [7:0]   vl_rsp_tag [VAULTS];
+  logic [127:0] vl_rsp_data [VAULTS];
+  logic         vl_rsp_err [VAULTS];
+
+  logic         ahb_hsel;
+  logic [31:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [2:0]   ahb_hburst;
+  logic [3:0]   ahb_hprot;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+
+  logic         scan_en;
+  logic         test_mode;
+  logic [109:0] scan_in;
+  logic [109:0] scan_out;
+
+  assign ahb_hready = ahb_hreadyout;
+  assign scan_en = 0;
+  assign test_mode = 0;
+  assign scan_in = '0;
+
+  initial begin
+    core_period = 0.952;
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_clk = 0;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  // Give the fabric clock a phase of its own, so that it drifts against the core clock
+  initial begin
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    fab_phase = 0.137 + 0.173 * real'(seed % 9);
+    fab_clk = 0;
+    #(fab_phase);
+    forever #1.0 fab_clk = ~fab_clk;
+  end
+
+  //--------------------------------------------------------------------------
+  // Design, ports, vaults and register master
+  //--------------------------------------------------------------------------
+  vsch_top dut (
+    .core_clk        (core_clk),
+    .fab_clk         (fab_clk),
+    .core_rst_n      (core_rst_n),
+    .fab_rst_n       (fab_rst_n),
+    .lk0_req_valid    (lk_req_valid[0]),
+    .lk0_req_ready    (lk_req_ready[0]),
+    .lk0_req_data     (lk_req_data[0]),
+    .lk0_res_valid    (lk_res_valid[0]),
+    .lk0_res_ready    (lk_res_ready[0]),
+    .lk0_res_data     (lk_res_data[0]),
+    .lk1_req_valid    (lk_req_valid[1]),
+    .lk1_req_ready    (lk_req_ready[1]),
+    .lk1_req_data     (lk_req_data[1]),
+    .lk1_res_valid    (lk_res_valid[1]),
+    .lk1_res_ready    (lk_res_ready[1]),
+    .lk1_res_data     (lk_res_data[1]),
+    .lk2_req_valid    (lk_req_valid[2]),
+    .lk2_req_ready    (lk_req_ready[2]),
+    .lk2_req_data     (lk_req_data[2]),
+    .lk2_res_valid    (lk_res_valid[2]),
+    .lk2_res_ready    (lk_res_ready[2]),
+    .lk2_res_data     (lk_res_data[2]),
+    .lk3_req_valid    (lk_req_valid[3]),
+    .lk3_req_ready    (lk_req_ready[3]),
+    .lk3_req_data     (lk_req_data[3]),
+    .lk3_res_valid    (lk_res_valid[3]),
+    .lk3_res_ready    (lk_res_ready[3]),
+    .lk3_res_data     (lk_res_data[3]),
+    .lk4_req_valid    (lk_req_valid[4]),
+    .lk4_req_ready    (lk_req_ready[4]),
+    .lk4_req_data     (lk_req_data[4]),
+    .lk4_res_valid    (lk_res_valid[4]),
+    .lk4_res_ready    (lk_res_ready[4]),
+    .lk4_res_data     (lk_res_data[4]),
+    .lk5_req_valid    (lk_req_valid[5]),
+    .lk5_req_ready    (lk_req_ready[5]),
+    .lk5_req_data     (lk_req_data[5]),
+    .lk5_res_valid    (lk_res_valid[5]),
+    .lk5_res_ready    (lk_res_ready[5]),
+    .lk5_res_data     (lk_res_data[5]),
+    .lk6_req_valid    (lk_req_valid[6]),
+    .lk6_req_ready    (lk_req_ready[6]),
+    .lk6_req_data     (lk_req_data[6]),
+    .lk6_res_valid    (lk_res_valid[6]),
+    .lk6_res_ready    (lk_res_ready[6]),
+    .lk6_res_data     (lk_res_data[6]),
+    .lk7_req_valid    (lk_req_valid[7]),
+    .lk7_req_ready    (lk_req_ready[7]),
+    .lk7_req_data     (lk_req_data[7]),
+    .lk7_res_valid    (lk_res_valid[7]),
+    .lk7_res_ready    (lk_res_ready[7]),
+    .lk7_res_data     (lk_res_data[7]),
+    .vl0_req_valid   (vl_req_valid[0]),
+    .vl0_req_node    (vl_req_node[0]),
+    .vl0_req_tag     (vl_req_tag[0]),
+    .vl0_req_credit  (vl_req_credit[0]),
+    .vl0_link_en     (vl_link_en[0]),
+    .vl0_rsp_valid   (vl_rsp_valid[0]),
+    .vl0_rsp_last    (vl_rsp_last[0]),
+    .vl0_rsp_tag     (vl_rsp_tag[0]),
+    .vl0_rsp_data    (vl_rsp_data[0]),
+    .vl0_rsp_err     (vl_rsp_err[0]),
+    .vl1_req_valid   (vl_req_valid[1]),
+    .vl1_req_node    (vl_req_node[1]),
+    .vl1_req_tag     (vl_req_tag[1]),
+    .vl1_req_credit  (vl_req_credit[1]),
+    .vl1_link_en     (vl_link_en[1]),
+    .vl1_rsp_valid   (vl_rsp_valid[1]),
+    .vl1_rsp_last    (vl_rsp_last[1]),
+    .vl1_rsp_tag     (vl_rsp_tag[1]),
+    .vl1_rsp_data    (vl_rsp_data[1]),
+    .vl1_rsp_err     (vl_rsp_err[1]),
+    .vl2_req_valid   (vl_req_valid[2]),
+    .vl2_req_node    (vl_req_node[2]),
+    .vl2_req_tag     (vl_req_tag[2]),
+    .vl2_req_credit  (vl_req_credit[2]),
+    .vl2_link_en     (vl_link_en[2]),
+    .vl2_rsp_valid   (vl_rsp_valid[2]),
+    .vl2_rsp_last    (vl_rsp_last[2]),
+    .vl2_rsp_tag     (vl_rsp_tag[2]),
+    .vl2_rsp_data    (vl_rsp_data[2]),
+    .vl2_rsp_err     (vl_rsp_err[2]),
+    .vl3_req_valid   (vl_req_valid[3]),
+    .vl3_req_node    (vl_req_node[3]),
+    .vl3_req_tag     (vl_req_tag[3]),
+    .vl3_req_credit  (vl_req_credit[3]),
+    .vl3_link_en     (vl_link_en[3]),
+    .vl3_rsp_valid   (vl_rsp_valid[3]),
+    .vl3_rsp_last    (vl_rsp_last[3]),
+    .vl3_rsp_tag     (vl_rsp_tag[3]),
+    .vl3_rsp_data    (vl_rsp_data[3]),
+    .vl3_rsp_err     (vl_rsp_err[3]),
+    .vl4_req_valid   (vl_req_valid[4]),
+    .vl4_req_node    (vl_req_node[4]),
+    .vl4_req_tag     (vl_req_tag[4]),
+    .vl4_req_credit  (vl_req_credit[4]),
+    .vl4_link_en     (vl_link_en[4]),
+    .vl4_rsp_valid   (vl_rsp_valid[4]),
+    .vl4_rsp_last    (vl_rsp_last[4]),
+    .vl4_rsp_tag     (vl_rsp_tag[4]),
+    .vl4_rsp_data    (vl_rsp_data[4]),
+    .vl4_rsp_err     (vl_rsp_err[4]),
+    .vl5_req_valid   (vl_req_valid[5]),
+    .vl5_req_node    (vl_req_node[5]),
+    .vl5_req_tag     (vl_req_tag[5]),
+    .vl5_req_credit  (vl_req_credit[5]),
+    .vl5_link_en     (vl_link_en[5]),
+    .vl5_rsp_valid   (vl_rsp_valid[5]),
+    .vl5_rsp_last    (vl_rsp_last[5]),
+    .vl5_rsp_tag     (vl_rsp_tag[5]),
+    .vl5_rsp_data    (vl_rsp_data[5]),
+    .vl5_rsp_err     (vl_rsp_err[5]),
+    .vl6_req_valid   (vl_req_valid[6]),
+    .vl6_req_node    (vl_req_node[6]),
+    .vl6_req_tag     (vl_req_tag[6]),
+    .vl6_req_credit  (vl_req_credit[6]),
+    .vl6_link_en     (vl_link_en[6]),
+    .vl6_rsp_valid   (vl_rsp_valid[6]),
+    .vl6_rsp_last    (vl_rsp_last[6]),
+    .vl6_rsp_tag     (vl_rsp_tag[6]),
+    .vl6_rsp_data    (vl_rsp_data[6]),
+    .vl6_rsp_err     (vl_rsp_err[6]),
+    .vl7_req_valid   (vl_req_valid[7]),
+    .vl7_req_node    (vl_req_node[7]),
+    .vl7_req_tag     (vl_req_tag[7]),
+    .vl7_req_credit  (vl_req_credit[7]),
+    .vl7_link_en     (vl_link_en[7]),
+    .vl7_rsp_valid   (vl_rsp_valid[7]),
+    .vl7_rsp_last    (vl_rsp_last[7]),
+    .vl7_rsp_tag     (vl_rsp_tag[7]),
+    .vl7_rsp_data    (vl_rsp_data[7]),
+    .vl7_rsp_err     (vl_rsp_err[7]),
+    .vl8_req_valid   (vl_req_valid[8]),
+    .vl8_req_node    (vl_req_node[8]),
+    .vl8_req_tag     (vl_req_tag[8]),
+    .vl8_req_credit  (vl_req_credit[8]),
+    .vl8_link_en     (vl_link_en[8]),
+    .vl8_rsp_valid   (vl_rsp_valid[8]),
+    .vl8_rsp_last    (vl_rsp_last[8]),
+    .vl8_rsp_tag     (vl_rsp_tag[8]),
+    .vl8_rsp_data    (vl_rsp_data[8]),
+    .vl8_rsp_err     (vl_rsp_err[8]),
+    .vl9_req_valid   (vl_req_valid[9]),
+    .vl9_req_node    (vl_req_node[9]),
+    .vl9_req_tag     (vl_req_tag[9]),
+    .vl9_req_credit  (vl_req_credit[9]),
+    .vl9_link_en     (vl_link_en[9]),
+    .vl9_rsp_valid   (vl_rsp_valid[9]),
+    .vl9_rsp_last    (vl_rsp_last[9]),
+    .vl9_rsp_tag     (vl_rsp_tag[9]),
+    .vl9_rsp_data    (vl_rsp_data[9]),
+    .vl9_rsp_err     (vl_rsp_err[9]),
+    .vl10_req_valid   (vl_req_valid[10]),
+    .vl10_req_node    (vl_req_node[10]),
+    .vl10_req_tag     (vl_req_tag[10]),
+    .vl10_req_credit  (vl_req_credit[10]),
+    .vl10_link_en     (vl_link_en[10]),
+    .vl10_rsp_valid   (vl_rsp_valid[10]),
+    .vl10_rsp_last    (vl_rsp_last[10]),
+    .vl10_rsp_tag     (vl_rsp_tag[10]),
+    .vl10_rsp_data    (vl_rsp_data[10]),
+    .vl10_rsp_err     (vl_rsp_err[10]),
+    .vl11_req_valid   (vl_req_valid[11]),
+    .vl11_req_node    (vl_req_node[11]),
+    .vl11_req_tag     (vl_req_tag[11]),
+    .vl11_req_credit  (vl_req_credit[11]),
+    .vl11_link_en     (vl_link_en[11]),
+    .vl11_rsp_valid   (vl_rsp_valid[11]),
+    .vl11_rsp_last    (vl_rsp_last[11]),
+    .vl11_rsp_tag     (vl_rsp_tag[11]),
+    .vl11_rsp_data    (vl_rsp_data[11]),
+    .vl11_rsp_err     (vl_rsp_err[11]),
+    .vl12_req_valid   (vl_req_valid[12]),
+    .vl12_req_node    (vl_req_node[12]),
+    .vl12_req_tag     (vl_req_tag[12]),
+    .vl12_req_credit  (vl_req_credit[12]),
+    .vl12_link_en     (vl_link_en[12]),
+    .vl12_rsp_valid   (vl_rsp_valid[12]),
+    .vl12_rsp_last    (vl_rsp_last[12]),
+    .vl12_rsp_tag     (vl_rsp_tag[12]),
+    .vl12_rsp_data    (vl_rsp_data[12]),
+    .vl12_rsp_err     (vl_rsp_err[12]),
+    .vl13_req_valid   (vl_req_valid[13]),
+    .vl13_req_node    (vl_req_node[13]),
+    .vl13_req_tag     (vl_req_tag[13]),
+    .vl13_req_credit  (vl_req_credit[13]),
+    .vl13_link_en     (vl_link_en[13]),
+    .vl13_rsp_valid   (vl_rsp_valid[13]),
+    .vl13_rsp_last    (vl_rsp_last[13]),
+    .vl13_rsp_tag     (vl_rsp_tag[13]),
+    .vl13_rsp_data    (vl_rsp_data[13]),
+    .vl13_rsp_err     (vl_rsp_err[13]),
+    .vl14_req_valid   (vl_req_valid[14]),
+    .vl14_req_node    (vl_req_node[14]),
+    .vl14_req_tag     (vl_req_tag[14]),
+    .vl14_req_credit  (vl_req_credit[14]),
+    .vl14_link_en     (vl_link_en[14]),
+    .vl14_rsp_valid   (vl_rsp_valid[14]),
+    .vl14_rsp_last    (vl_rsp_last[14]),
+    .vl14_rsp_tag     (vl_rsp_tag[14]),
+    .vl14_rsp_data    (vl_rsp_data[14]),
+    .vl14_rsp_err     (vl_rsp_err[14]),
+    .vl15_req_valid   (vl_req_valid[15]),
+    .vl15_req_node    (vl_req_node[15]),
+    .vl15_req_tag     (vl_req_tag[15]),
+    .vl15_req_credit  (vl_req_credit[15]),
+    .vl15_link_en     (vl_link_en[15]),
+    .vl15_rsp_valid   (vl_rsp_valid[15]),
+    .vl15_rsp_last    (vl_rsp_last[15]),
+    .vl15_rsp_tag     (vl_rsp_tag[15]),
+    .vl15_rsp_data    (vl_rsp_data[15]),
+    .vl15_rsp_err     (vl_rsp_err[15]),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hburst      (ahb_hburst),
+    .ahb_hprot       (ahb_hprot),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .ahb_hrdata      (ahb_hrdata),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    tb_vsch_port #(.PORT(p)) u_port (
+      .clk       (core_clk),
+      .req_valid (lk_req_valid[p]),
+      .req_ready (lk_req_ready[p]),
+      .req_data  (lk_req_data[p]),
+      .res_valid (lk_res_valid[p]),
+      .res_ready (lk_res_ready[p]),
+      .res_data  (lk_res_data[p])
+    );
+  end
+
+  for (genvar v = 0; v < VAULTS; v++) begin : g_vault
+    tb_vsch_vault #(.VAULT(v)) u_vault (
+      .clk        (core_clk),
+      .rst_n      (core_rst_n),
+      .link_en    (vl_link_en[v]),
+      .req_valid  (vl_req_valid[v]),
+      .req_node   (vl_req_node[v]),
+      .req_tag    (vl_req_tag[v]),
+      .req_credit (vl_req_credit[v]),
+      .rsp_valid  (vl_rsp_valid[v]),
+      .rsp_last   (vl_rsp_last[v]),
+      .rsp_tag    (vl_rsp_tag[v]),
+      .rsp_data   (vl_rsp_data[v]),
+      .rsp_err    (vl_rsp_err[v])
+    );
+  end
+
+  tb_vsch_ahb u_ahb (
+    .clk       (fab_clk),
+    .rst_n     (fab_rst_n),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hburst    (ahb_hburst),
+    .hprot     (ahb_hprot),
+    .hwdata    (ahb_hwdata),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp),
+    .hrdata    (ahb_hrdata)
+  );
+
+  //--------------------------------------------------------------------------
+  // Port checks
+  //--------------------------------------------------------------------------
+  bit     out_of_reset;
+  longint core_fall_at;
+  longint core_rise_at;
+  real    core_fall_ns;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+
+    // no unknown control output once the reset has acted
+    if (out_of_reset) begin
+      for (int p = 0; p < PORTS; p++)
+        if ($isunknown(lk_req_ready[p]) || $isunknown(lk_res_valid[p]))
+          fail($sformatf("port %0d: unknown ready or result valid", p));
+      for (int v = 0; v < VAULTS; v++)
+        if ($isunknown(vl_req_valid[v]) || $isunknown(vl_link_en[v]))
+          fail($sformatf("vault %0d: unknown request valid or link_en", v));
+    end
+
+    // no ready while the port logic is in reset or disabled
+    if (!accept_allowed)
+      for (int p = 0; p < PORTS; p++)
+        if (lk_req_ready[p] === 1'b1)
+          fail($sformatf("port %0d: ready while the core is in reset or not enabled", p));
+  end
+
+  always @(posedge fab_clk)
+    if (out_of_reset && fab_rst_n === 1'b1 && ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp)))
+      fail("AHB: unknown hreadyout or hresp");
+
+  // Track the core reset: ports go quiet a few cycles after it falls, lookups are dropped when it ends
+  always @(negedge core_rst_n) begin
+    reset_count++;
+    core_fall_at = core_cycle;
+    core_fall_ns = $realtime;
+    repeat (PORT_RESET_CYCLES)
+      @(posedge core_clk);
+    accept_allowed = 0;
+  end
+
+  always @(posedge core_rst_n) begin
+    int dropped;
+    core_rise_at = core_cycle;
+    if (out_of_reset && $realtime - core_fall_ns >= CORE_RESET_NS - 0.001)
+      for (int v = 0; v < VAULTS; v++)
+        if (vl_link_en[v] !== 1'b0)
+          fail($sformatf("vault %0d: link_en still high when a full-length core reset ends", v));
+    dropped = drop_lookups();
+    if (out_of_reset)
+      $display("cycle %0d: core reset ends, %0d lookups in flight were cleared", core_cycle, dropped);
+    reset_descriptors();
+    bank_time = 28;
+    for (int v = 0; v < VAULTS; v++) begin
+      vault_issued[v] = 0;
+      expect_stray[v] = 0;
+      expect_order[v] = 0;
+    end
+    for (int q = 0; q < 8; q++)
+      partition_results[q] = 0;
+    ambiguous_results = 0;
+  end
+
+  //--------------------------------------------------------------------------
+  // Watchdog and progress
+  //--------------------------------------------------------------------------
+  longint cycle_limit = 400000;
+  int     quiet_limit = 6000;
+
+  initial begin : watchdog
+    longint last_progress;
+    longint last_results;
+    last_progress = 0;
+    last_results = 0;
+    forever begin
+      longint results;
+      repeat (500)
+        @(posedge core_clk);
+      results = 0;
+      for (int p = 0; p < PORTS; p++)
+        results += port_results[p];
+      if (results != last_results || total_in_flight() == 0)
+        last_progress = core_cycle;
+      last_results = results;
+      if (core_cycle - last_progress > longint'(quiet_limit)) begin
+        fail($sformatf("watchdog: no result for %0d cycles with %0d lookups owed", quiet_limit, total_in_flight()));
+        list_missing();
+        finish_run();
+      end
+      if (core_cycle > cycle_limit) begin
+        fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
+        finish_run();
+      end
+      if (errors >= error_limit) begin
+        $display("too many errors, stopping");
+        finish_run();
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Register access
+  //--------------------------------------------------------------------------
+  task automatic access(input bit write, input bit [31:0] address, input bit [31:0] wdata, input bit [2:0] size,
+                        input bit at_once, output bit [31:0] rdata, output int response);
+    u_ahb.command_write = write;
+    u_ahb.command_address = address;
+    u_ahb.command_wdata = wdata;
+    u_ahb.command_size = size;
+    u_ahb.command_at_once = at_once;
+    u_ahb.posted++;
+    wait (u_ahb.served == u_ahb.posted);
+    rdata = u_ahb.command_rdata;
+    response = u_ahb.command_response;
+  endtask
+
+  task automatic registers();
+    while (register_ops.size() > 0) begin
+      register_op_t op;
+      bit [31:0]    data;
+      int           response;
+      op = register_ops.pop_front();
+      access(op.write, op.address, op.data, op.size, 0, data, response);
+      register_done(op, data, response);
+    end
+  endtask
+
+  task automatic reg_read(input bit [31:0] address, output bit [31:0] data);
+    int response;
+    registers();
+    access(0, address, 0, 3'd2, 0, data, response);
+    if (response != OKAY)
+      fail($sformatf("register read %08h answered %0d", address, response));
+  endtask
+
+  // Write CTRL.enable; ready may rise as soon as the write is under way
+  task automatic enable(input bit on);
+    if (on)
+      accept_allowed = 1;
+    reg_write(REG_CTRL, {31'b0, on});
+    registers();
+    if (!on) begin
+      repeat (PORT_RESET_CYCLES)
+        @(posedge core_clk);
+      accept_allowed = 0;
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Traffic helpers
+  //--------------------------------------------------------------------------
+  task automatic run(input int n);
+    repeat (n)
+      @(posedge core_clk);
+  endtask
+
+  task automatic traffic(input gen_t mode, input int rate);
+    gen_mode = mode;
+    for (int p = 0; p < PORTS; p++) begin
+      port_rate_pct[p] = rate;
+      port_generating[p] = 1;
+    end
+  endtask
+
+  task automatic stop_traffic();
+    for (int p = 0; p < PORTS; p++)
+      port_generating[p] = 0;
+  endtask
+
+  task automatic drain(input string where, input int limit = 20000);
+    longint start;
+    registers();
+    stop_traffic();
+    start = core_cycle;
+    while (total_in_flight() > 0 && core_cycle - start < limit)
+      run(10);
+    if (total_in_flight() > 0) begin
+      fail($sformatf("%s: %0d lookups still owed after %0d cycles", where, total_in_flight(), limit));
+      list_missing();
+      finish_run();
+    end
+    progress(where);
+  endtask
+
+  // Compare the partition counters with what the bench saw; the block must be idle
+  task automatic check_counters(input string where, input bit full = 0);
+    run(40);
+    for (int q = 0; q < 8; q++) begin
+      reg_expect(part_reg(q, W_ISSUED_W), 32'(vault_issued[2 * q]), '1, $sformatf("%s: partition %0d ISSUED_W", where, q));
+      reg_expect(part_reg(q, W_ISSUED_E), 32'(vault_issued[2 * q + 1]), '1, $sformatf("%s: partition %0d ISSUED_E", where, q));
+      if (ambiguous_results == 0)
+        reg_expect(part_reg(q, W_RESULTS), 32'(partition_results[q]), '1, $sformatf("%s: partition %0d RESULTS", where, q));
+      if (full || expect_stray[2 * q] + expect_stray[2 * q + 1] > 0)
+        reg_expect(part_reg(q, W_STRAY), 32'(expect_stray[2 * q] + expect_stray[2 * q + 1]), '1,
+                 $sformatf("%s: partition %0d STRAY", where, q));
+      if (full || expect_order[2 * q] + expect_order[2 * q + 1] > 0)
+        reg_expect(part_reg(q, W_ORDER), 32'(expect_order[2 * q] + expect_order[2 * q + 1]), '1,
+                 $sformatf("%s: partition %0d ORDER", where, q));
+    end
+    registers();
+
+    // a result that both tables give alike may have come from either partition, so add them up
+    if (ambiguous_results > 0) begin
+      longint sum;
+      longint counted;
+      sum = 0;
+      counted = ambiguous_results;
+      for (int q = 0; q < 8; q++) begin
+        bit [31:0] data;
+        reg_read(part_reg(q, W_RESULTS), data);
+        sum += data;
+        counted += partition_results[q];
+      end
+      if (sum != counted)
+        fail($sformatf("%s: partitions count %0d results in all, the ports took %0d", where, sum, counted));
+    end
+    $display("cycle %0d %s: partition counters read", core_cycle, where);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Start-up
+  //--------------------------------------------------------------------------
+  task automatic power_on();
+    core_rst_n = 0;
+    fab_rst_n = 0;
+    accept_allowed = 0;
+    #(40.0);
+    @(posedge fab_clk);
+    #(0.5);
+    fab_rst_n = 1;
+    core_rst_n = 1;
+    run(30);
+    out_of_reset = 1;
+    progress("out of reset");
+  endtask
+
+
+  // Program the descriptors a run uses; words still at their reset values are left alone
+  task automatic program_tables(input bit [7:0] used);
+    descriptor_t blank;
+    blank = reset_descriptor();
+    for (int d = 0; d < 8; d++) begin
+      active[d] = used[d] ? table_desc[d] : blank;
+      previous[d] = active[d];
+      if (active[d].trie != blank.trie || active[d].base != blank.base)
+        reg_write(desc_reg(d, 0), {active[d].trie, 7'b0, active[d].base});
+      if (active[d].log2_buckets != blank.log2_buckets)
+        reg_write(desc_reg(d, 1), {27'b0, active[d].log2_buckets});
+      if (active[d].seed != blank.seed)
+        reg_write(desc_reg(d, 2), active[d].seed);
+    end
+    commit();
+    registers();
+  endtask
+
+  task automatic start_up(input bit [7:0] used);
+    build_tables();
+    power_on();
+    program_tables(used);
+    enable(1);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Directed cases
+  //--------------------------------------------------------------------------
+
+  task automatic check_reset_registers();
+    reg_expect(REG_ID, ID_VALUE, '1, "ID");
+    reg_expect(REG_CTRL, 0, 32'h1, "CTRL");
+    reg_expect(REG_COMMIT, 0, 32'h1, "COMMIT");
+    reg_expect(REG_BANK_TIME, 28, 32'h3F, "BANK_TIME");
+    reg_expect(REG_ALLOWANCE, 32, 32'h1FF, "ALLOWANCE");
+    reg_expect(REG_RESULT_LIMIT, 32'h2222_2222, '1, "RESULT_LIMIT");
+    for (int d = 0; d < 8; d++) begin
+      reg_expect(desc_reg(d, 0), 0, 32'h80FF_FFFF, $sformatf("DESC%0d_BASE", d));
+      reg_expect(desc_reg(d, 1), 4, 32'h1F, $sformatf("DESC%0d_BUCKETS", d));
+      reg_expect(desc_reg(d, 2), 32'hFFFF_FFFF, '1, $sformatf("DESC%0d_SEED", d));
+    end
+    for (int q = 0; q < 8; q += 7) begin
+      reg_expect(part_reg(q, W_STATUS), 0, 32'hF, $sformatf("partition %0d STATUS", q));
+      reg_expect(part_reg(q, W_BIST_STATUS), 0, 32'hF7, $sformatf("partition %0d BIST_STATUS", q));
+      for (int w = W_ISSUED_W; w <= W_ORDER; w++)
+        reg_expect(part_reg(q, w), 0, '1, $sformatf("partition %0d word %0d", q, w));
+      reg_expect(part_reg(q, W_OCCUPANCY), 0, 32'h3F3F, $sformatf("partition %0d OCCUPANCY", q));
+      reg_expect(part_reg(q, W_BANK_TIME), 28, 32'h3F, $sformatf("partition %0d BANK_TIME", q));
+      reg_expect(part_reg(q, W_RESULT_LIMIT), 32'h2222_2222, '1, $sformatf("partition %0d RESULT_LIMIT", q));
+    end
+    registers();
+    progress("reset values read");
+  endtask
+
+  task automatic check_register_access();
+    bit [31:0] value;
+
+    // undefined addresses and other sizes
+    reg_error(0, 32'h018, 3'd2, "read of an undefined address");
+    reg_error(1, 32'h018, 3'd2, "write to an undefined address");
+    reg_error(0, 32'h200, 3'd2, "read of an undefined address");
+    reg_error(0, part_reg(3, 11), 3'd2, "read of an undefined partition word");
+    reg_error(1, part_reg(7, 15), 3'd2, "write to an undefined partition word");
+    reg_error(0, 32'hC00, 3'd2, "read past the partitions");
+    reg_error(0, REG_ID, 3'd0, "byte read");
+    reg_error(1, REG_CTRL, 3'd1, "halfword write");
+    reg_expect(REG_CTRL, 0, 32'h1, "CTRL after a refused halfword write");
+
+    // read back what was written
+    value = rnd(0);
+    reg_write(desc_reg(7, 2), value);
+    reg_expect(desc_reg(7, 2), value, '1, "DESC7_SEED");
+    reg_write(desc_reg(7, 0), 32'h8012_3456);
+    reg_expect(desc_reg(7, 0), 32'h8012_3456, 32'h80FF_FFFF, "DESC7_BASE");
+    reg_write(desc_reg(7, 1), 17);
+    reg_expect(desc_reg(7, 1), 17, 32'h1F, "DESC7_BUCKETS");
+    reg_write(REG_ALLOWANCE, 17);
+    reg_expect(REG_ALLOWANCE, 17, 32'h1FF, "ALLOWANCE");
+    reg_write(REG_ALLOWANCE, 32);
+    reg_write(REG_BANK_TIME, 33);
+    reg_expect(REG_BANK_TIME, 33, 32'h3F, "BANK_TIME");
+    for (int q = 0; q < 8; q += 3)
+      reg_expect(part_reg(q, W_BANK_TIME), 33, 32'h3F, $sformatf("partition %0d BANK_TIME copy", q));
+    reg_write(REG_BANK_TIME, 28);
+    reg_write(REG_RESULT_LIMIT, 32'h1212_1212);
+    reg_expect(REG_RESULT_LIMIT, 32'h1212_1212, '1, "RESULT_LIMIT");
+    for (int q = 1; q < 8; q += 3)
+      reg_expect(part_reg(q, W_RESULT_LIMIT), 32'h1212_1212, '1, $sformatf("partition %0d RESULT_LIMIT copy", q));
+    reg_write(part_reg(5, W_RESULT_LIMIT), 32'h2121_2121);
+    reg_expect(part_reg(5, W_RESULT_LIMIT), 32'h2121_2121, '1, "partition 5 RESULT_LIMIT written alone");
+    reg_expect(part_reg(4, W_RESULT_LIMIT), 32'h1212_1212, '1, "partition 4 RESULT_LIMIT beside it");
+    reg_write(REG_RESULT_LIMIT, 32'h2222_2222);
+    reg_expect(part_reg(5, W_RESULT_LIMIT), 32'h2222_2222, '1, "partition 5 RESULT_LIMIT after a top write");
+    reg_write(part_reg(2, W_STATUS), 32'hF);
+    reg_expect(part_reg(2, W_STATUS), 0, 32'hF, "STATUS after clearing nothing");
+    reg_expect(REG_COMMIT, 0, 32'h1, "COMMIT reads 0");
+    registers();
+    progress("register access checked");
+  endtask
+
+  // Lookups wait at the ports until the enable is set
+  task automatic check_enable_gate();
+    for (int p = 0; p < PORTS; p++)
+      send(p, hash_keys[0][p], 0, p);
+    run(150);
+    for (int p = 0; p < PORTS; p++)
+      if (port_accepted[p] != 0)
+        fail($sformatf("port %0d took a lookup before CTRL.enable was set", p));
+    enable(1);
+    drain("first lookups after enable");
+  endtask
+
+  // DR-01: two keys that differ only in key[127:112] and share a bucket
+  task automatic directed_key_width();
+    descriptor_t d;
+    bit [127:0]  k1;
+    bit [127:0]  k2;
+    bit [127:0]  k2_review;
+    bit [31:0]   bucket1;
+    d = hash_desc(24'h07_0000, 12, 32'hFFFF_FFFF);
+    k1 = 128'h0002_0102_0304_0506_0708_090a_0b0c_0d0e;
+    k2_review = 128'h0100_0102_0304_0506_0708_090a_0b0c_0d0e;
+    bucket1 = bucket_of(d, k1);
+    k2 = 0;
+    for (int top = 0; top < 65536; top++) begin
+      bit [127:0] key;
+      key = {16'(top), k1[111:0]};
+      if (key != k1 && bucket_of(d, key) == bucket1) begin
+        k2 = key;
+        break;
+      end
+    end
+    $display("DR-01: K1 %032h bucket %03h, K2 %032h bucket %03h, review K2 bucket %03h",
+             k1, bucket1, k2, bucket_of(d, k2), bucket_of(d, k2_review));
+    program_descriptor(2, d);
+    commit();
+    registers();
+    active[2] = d;
+    previous[2] = d;
+    hash_insert(d, k1, 30'h0123_4567, 1, 0);
+    expect_reference(d, k1, 0, STATUS_HIT, 30'h0123_4567, "K1");
+    expect_reference(d, k2, 0, STATUS_MISS, 0, "K2");
+    send(0, k1, 0, 2);
+    send(0, k2, 0, 2);
+    send(1, k2_review, 0, 2);
+    drain("DR-01 with K1 installed");
+    hash_insert(d, k2, 30'h0765_4321, 1, 0);
+    expect_reference(d, k2, 0, STATUS_HIT, 30'h0765_4321, "K2 installed");
+    send(2, k2, 0, 2);
+    send(3, k1, 0, 2);
+    drain("DR-01 with K1 and K2 installed");
+    program_descriptor(2, table_desc[2]);
+    commit();
+    registers();
+    active[2] = table_desc[2];
+    previous[2] = table_desc[2];
+  endtask
+
+  // Index wraps, the deepest trie walk, the ignored type bits, duplicate ids, the widest bucket count
+  task automatic directed_formats();
+    trie_shape_t shape;
+    int          wraps;
+    Lookup       first;
+    Lookup       second;
+
+    // hash base that wraps past 2**24
+    wraps = 0;
+    for (int i = 0; i < 40; i++) begin
+      bit [127:0] key;
+      key = hash_keys[6][i];
+      if ((bucket_of(table_desc[6], key) >> 4) >= 8)
+        wraps++;
+      send(i % PORTS, key, 0, 6);
+    end
+    $display("hash wrap: %0d of 40 keys index past 2**24", wraps);
+
+    // trie root that wraps
+    shape.external_pct = 50;
+    shape.internal_pct = 20;
+    trie_shape[WRAP_ROOT] = shape;
+    for (int i = 0; i < 8; i++) begin
+      bit [127:0] key;
+      key = rnd128(0);
+      key[127:116] = 12'h090 + 12'(i);
+      send(i, key, WRAP_ROOT, 4);
+    end
+
+    // widest bucket count and ignored type bits
+    for (int i = 0; i < 24; i++)
+      send(i % PORTS, hash_keys[7][i], rnd(0), {5'(rnd(0)), 3'd7});
+    for (int i = 0; i < 16; i++)
+      send(i % PORTS, hash_keys[3][i], rnd(0), {5'b10110, 3'd3});
+    drain("wraps, type bits and widest table");
+
+    // two lookups with one id on one port
+    first = make_lookup(4, hash_keys[3][20], 0, 3, 0);
+    second = make_lookup(4, hash_keys[3][21], 0, 3, 0);
+    second.id = first.id;
+    port_queue[4].push_back(first);
+    port_queue[4].push_back(second);
+    first = make_lookup(5, hash_keys[3][22], 0, 3, 0);
+    second = make_lookup(5, rnd128(0), 0, 3, 0);
+    second.id = first.id;
+    port_queue[5].push_back(first);
+    port_queue[5].push_back(second);
+    drain("duplicate ids");
+  endtask
+
+  // The last trie node at offset 124 tries prefix lengths 0 to 4 only and ignores its external bitmap
+  task automatic directed_last_stride();
+    for (int variant = 0; variant < 3; variant++) begin
+      bit [127:0] key;
+      bit [1:0]   status;
+      bit [29:0]  value;
+      int         vault;
+      int         accesses;
+      bit [255:0] data;
+      bit [23:0]  path [$];
+      int         spare [3];
+      spare = '{8, 10, 14};
+      key = rnd128(0);
+      key[115:112] = 4'(spare[variant]);
+      reference(table_desc[4], key, deep_root, 1, 0, status, value, vault, accesses);
+      path = last_path;
+      if (accesses != 19)
+        fail($sformatf("bench: deep trie walk of %0d nodes, meant 19", accesses));
+      for (int i = 0; i < path.size(); i++) begin
+        data = node_read(vault, path[i]);
+        data[62:0] = 0;
+        node_memory[vault][path[i]] = data;
+      end
+      data = node_read(vault, path[18]);
+      data[126:63] = '1;
+      case (variant)
+        0: data[62:31] = '1;
+        1: begin
+          data[15 + int'(key[3:0])] = 1;
+          data[3:0] = 4'hF;
+        end
+        default: data[0] = 1;
+      endcase
+      node_memory[vault][path[18]] = data;
+      reference(table_desc[4], key, deep_root, 0, 0, status, value, vault, accesses);
+      $display("offset 124 case %0d: vault %0d, status %0d, value %08h", variant, vault, status, value);
+      if ((variant == 0) != (status == STATUS_MISS))
+        fail("bench: offset 124 reference disagrees with its case");
+      send(variant, key, deep_root, 5);
+    end
+  endtask
+
+  // A follow-on issues within 6 cycles of its node's first flit when nothing else competes
+  task automatic directed_follow_on();
+    bit [127:0] keys [4];
+    bit [23:0]  roots [4];
+    int         kinds [4];
+    int         vaults [4];
+    int         found;
+    int         worst;
+
+    // two deep trie walks and two hash chains, each in a partition of its own
+    keys[0] = rnd128(0);
+    keys[0][115:112] = 4'd1;
+    keys[1] = rnd128(0);
+    keys[1][115:112] = 4'd6;
+    roots[0] = deep_root;
+    roots[1] = deep_root;
+    kinds[0] = 4;
+    kinds[1] = 5;
+    vaults[0] = 1;
+    vaults[1] = 6;
+    found = 2;
+    foreach (hash_keys[3][i]) begin
+      bit [1:0]  status;
+      bit [29:0] value;
+      int        vault;
+      int        accesses;
+      bit        clash;
+      if (found == 4)
+        break;
+      reference(table_desc[3], hash_keys[3][i], 0, 0, 0, status, value, vault, accesses);
+      // partitions 4, 5 and 7 carry the offset 124 walks meanwhile
+      clash = vault / 2 == 4 || vault / 2 == 5 || vault / 2 == 7;
+      for (int j = 0; j < found; j++)
+        if (vaults[j] / 2 == vault / 2)
+          clash = 1;
+      if (accesses >= 3 && !clash) begin
+        keys[found] = hash_keys[3][i];
+        roots[found] = 0;
+        kinds[found] = 3;
+        vaults[found] = vault;
+        found++;
+      end
+    end
+    if (found < 4)
+      fail("bench: no hash chains of three nodes for the follow-on case");
+
+    clear_logs();
+    vault_logging = 1;
+    for (int i = 0; i < found; i++)
+      send(3 + i, keys[i], roots[i], kinds[i]);
+    drain("follow-on timing and offset 124");
+    vault_logging = 0;
+
+    worst = 0;
+    for (int i = 0; i < found; i++) begin
+      int v;
+      v = vaults[i];
+      for (int r = 1; r < request_log_time[v].size(); r++) begin
+        longint flit_at;
+        flit_at = -1;
+        for (int f = 0; f < first_log_time[v].size(); f++)
+          if (first_log_tag[v][f] == request_log_tag[v][r] && first_log_time[v][f] < request_log_time[v][r])
+            flit_at = first_log_time[v][f];
+        if (flit_at < 0)
+          fail($sformatf("follow-on: vault %0d request %0d has no earlier node for tag %0d", v, r, request_log_tag[v][r]));
+        else begin
+          int delay;
+          delay = int'(request_log_time[v][r] - flit_at);
+          if (delay > worst)
+            worst = delay;
+          // eligible by cycle 6, then one cycle in the issue register
+          if (delay > 7)
+            fail($sformatf("follow-on: vault %0d node %06h requested %0d cycles after the first flit of its parent, limit 6 plus the issue register",
+                           v, request_log_node[v][r], delay));
+        end
+      end
+      $display("follow-on: vault %0d made %0d requests", v, request_log_time[v].size());
+    end
+    $display("follow-on: longest first flit to follow-on request %0d cycles", worst);
+  endtask
+
+  // Issues to one bank keep exactly BANK_TIME apart, and a younger request on a free bank goes ahead
+  task automatic directed_bank_time();
+    int          times [2];
+    trie_shape_t shape;
+    shape.external_pct = 0;
+    shape.internal_pct = 10;
+    trie_shape[LEAF_ROOT] = shape;
+    times = '{10, 63};
+    foreach (times[t]) begin
+      int         count;
+      longint     bank9_at;
+      longint     bank5 [$];
+      set_bank_time(times[t]);
+      registers();
+      count = times[t] == 63 ? 4 : 8;
+      clear_logs();
+      vault_logging = 1;
+      for (int i = 0; i < count; i++) begin
+        send(0, leaf_key(3, 5, 16 * t + i), LEAF_ROOT, 4);
+        if (i == 1)
+          send(0, leaf_key(3, 9, 16 * t + i), LEAF_ROOT, 4);
+      end
+      drain($sformatf("bank time %0d", times[t]));
+      vault_logging = 0;
+      bank9_at = -1;
+      for (int r = 0; r < request_log_time[3].size(); r++)
+        if (request_log_node[3][r][3:0] == 4'd5)
+          bank5.push_back(request_log_time[3][r]);
+        else
+          bank9_at = request_log_time[3][r];
+      if (bank5.size() != count || bank9_at < 0)
+        fail($sformatf("bank time %0d: %0d requests to bank 5, bank 9 seen %0d", times[t], bank5.size(), bank9_at >= 0));
+      else begin
+        // the older bank 9 request takes one issue slot when the bank time is shorter than two
+        for (int k = 2; k < count; k++) begin
+          longint gap;
+          gap = times[t];
+          if (gap < 2 && bank9_at > bank5[k - 1] && bank9_at < bank5[k])
+            gap = 2;
+          if (bank5[k] - bank5[k - 1] != gap)
+            fail($sformatf("bank time %0d: issues %0d and %0d to one bank are %0d cycles apart, meant %0d", times[t], k - 1, k,
+                           bank5[k] - bank5[k - 1], gap));
+        end
+        if (times[t] > 2 ? bank9_at > bank5[1] : bank9_at > bank5[2])
+          fail($sformatf("bank time %0d: the request on a free bank waited behind a busy bank", times[t]));
+        $display("bank time %0d: issues to bank 5 at %0d, %0d, %0d ..., bank 9 at %0d", times[t],
+                 bank5[0], bank5[1], bank5[2], bank9_at);
+      end
+    end
+    set_bank_time(28);
+    registers();
+  endtask
+
+  // With credits held back, queued requests on free banks leave in the order they came, and with a
+  // bank time of one cycle they leave back to back, the same bank included
+  task automatic directed_age_order();
+    int     banks [16];
+    longint start_count;
+    banks = '{7, 2, 11, 9, 0, 11, 12, 5, 11, 3, 14, 11, 1, 10, 11, 11};
+    set_bank_time(1);
+    registers();
+    vault_credit_hold[6] = 1;
+    start_count = vault_issued[6];
+    for (int i = 0; i < 32; i++)
+      send(1, leaf_key(6, i % 16, 64 + i), LEAF_ROOT, 4);
+    for (int n = 0; n < 200 && vault_issued[6] - start_count < 32; n++)
+      run(5);
+    if (vault_issued[6] - start_count != 32)
+      fail($sformatf("age order: %0d of 32 requests issued on the returned credits", vault_issued[6] - start_count));
+    run(20);
+    clear_logs();
+    vault_logging = 1;
+    for (int i = 0; i < 16; i++)
+      send(1, leaf_key(6, banks[i], 128 + i), LEAF_ROOT, 4);
+    run(120);
+    if (vault_issued[6] - start_count != 32)
+      fail("age order: a request issued with no credit left");
+    vault_credit_hold[6] = 0;
+    drain("age order");
+    vault_logging = 0;
+    if (request_log_time[6].size() != 16)
+      fail($sformatf("age order: %0d requests seen, meant 16", request_log_time[6].size()));
+    else begin
+      for (int i = 0; i < 16; i++)
+        if (request_log_node[6][i] != LEAF_ROOT + 24'({8'(128 + i), 4'(banks[i])}))
+          fail($sformatf("age order: request %0d went to node %06h, the oldest was node %06h", i,
+                         request_log_node[6][i], LEAF_ROOT + 24'({8'(128 + i), 4'(banks[i])})));
+      // one credit a cycle, so one issue a cycle
+      if (request_log_time[6][15] - request_log_time[6][0] != 15)
+        fail($sformatf("age order: 16 requests on one credit a cycle took %0d cycles, meant 15 with BANK_TIME 1",
+                       request_log_time[6][15] - request_log_time[6][0]));
+      $display("age order: 16 requests from cycle %0d to %0d", request_log_time[6][0], request_log_time[6][15]);
+    end
+    set_bank_time(28);
+    registers();
+  endtask
+
+  // A port stops at its allowance for one vault; another port goes on
+  task automatic directed_allowance();
+    longint taken5;
+    longint results4;
+    reg_write(REG_ALLOWANCE, 2);
+    registers();
+    port_stall[5] = 1;
+    taken5 = port_accepted[5];
+    results4 = port_results[4];
+    for (int i = 0; i < 6; i++)
+      send(5, leaf_key(9, i, 160 + i), LEAF_ROOT, 4);
+    for (int i = 0; i < 4; i++)
+      send(4, leaf_key(9, 8 + i, 176 + i), LEAF_ROOT, 4);
+    run(250);
+    // two lookups in flight, one held in the ingress register and perhaps one in the port's request register
+    if (port_accepted[5] - taken5 < 3 || port_accepted[5] - taken5 > 4)
+      fail($sformatf("allowance 2: port 5 took %0d lookups for one vault with its results held, meant 3 or 4",
+                     port_accepted[5] - taken5));
+    if (port_results[4] - results4 != 4)
+      fail($sformatf("allowance 2: port 4 got %0d of 4 results beside the stalled port", port_results[4] - results4));
+    port_stall[5] = 0;
+    drain("allowance");
+    reg_write(REG_ALLOWANCE, 32);
+    registers();
+  endtask
+
+  // Results without a credit park by tag and do not stop admission
+  task automatic directed_result_limit();
+    longint taken2;
+    longint results3;
+    reg_write(REG_RESULT_LIMIT, 32'h1111_1111);
+    registers();
+    port_stall[2] = 1;
+    taken2 = port_accepted[2];
+    results3 = port_results[3];
+    for (int i = 0; i < 20; i++)
+      send(2, leaf_key(8 + i % 2, i % 16, i), LEAF_ROOT, 4);
+    run(150);
+    for (int i = 0; i < 10; i++)
+      send(3, leaf_key(8 + i % 2, (i + 5) % 16, 32 + i), LEAF_ROOT, 4);
+    run(300);
+    if (port_accepted[2] - taken2 != 20)
+      fail($sformatf("result limit: stalled port 2 took %0d of 20 lookups", port_accepted[2] - taken2));
+    if (port_results[3] - results3 != 10)
+      fail($sformatf("result limit: port 3 got %0d of 10 results while port 2 was stalled", port_results[3] - results3));
+    port_stall[2] = 0;
+    drain("result limit");
+    reg_write(REG_RESULT_LIMIT, 32'h2222_2222);
+    reg_expect(part_reg(4, W_RESULT_LIMIT), 32'h2222_2222, '1, "partition 4 RESULT_LIMIT restored");
+    registers();
+  endtask
+
+  // Flit faults from the vault, one of each kind
+  task automatic directed_faults();
+    bit [127:0] picks [10];
+    inject_t    kinds [10];
+    int         position [10];
+    int         got;
+    int         used_node [bit [23:0]];
+    bit [31:0]  status;
+
+    kinds = '{INJECT_DUP_FIRST, INJECT_DUP_SECOND, INJECT_FLIP_TAG, INJECT_DROP_FIRST, INJECT_DROP_SECOND,
+              INJECT_ERR_FIRST, INJECT_ERR_SECOND, INJECT_INTERLEAVE, INJECT_INTERLEAVE, INJECT_DROP_FIRST};
+    // node on the path that takes the fault: 0 first, 1 middle
+    position = '{0, 0, 0, 0, 0, 1, 1, 0, 0, 1};
+    got = 0;
+    begin
+      int interleave_vault;
+      interleave_vault = -1;
+      foreach (hash_keys[3][i]) begin
+        bit [1:0]  s;
+        bit [29:0] value;
+        int        vault;
+        int        accesses;
+        bit        ok;
+        if (got == 10)
+          break;
+        reference(table_desc[3], hash_keys[3][i], 0, 0, 0, s, value, vault, accesses);
+        ok = 0;
+        case (kinds[got])
+          INJECT_DUP_FIRST, INJECT_DUP_SECOND, INJECT_FLIP_TAG: ok = accesses == 1;
+          INJECT_INTERLEAVE: ok = accesses == 1 && (interleave_vault < 0 || vault == interleave_vault);
+          default: ok = position[got] == 0 ? accesses >= 2 : accesses >= 3;
+        endcase
+        foreach (last_path[n])
+          if (used_node.exists(last_path[n]))
+            ok = 0;
+        if (ok) begin
+          bit [23:0] node;
+          node = last_path[position[got]];
+          foreach (last_path[n])
+            used_node[last_path[n]] = 1;
+          inject_map[vault][node] = kinds[got];
+          if (kinds[got] == INJECT_INTERLEAVE)
+            interleave_vault = vault;
+          picks[got] = hash_keys[3][i];
+          $display("fault %0d: kind %0d on vault %0d node %06h of a %0d-node walk", got, kinds[got], vault, node, accesses);
+          got++;
+        end
+      end
+    end
+    if (got < 10)
+      fail($sformatf("bench: only %0d keys found for the fault cases", got));
+
+    for (int i = 0; i < got; i++) begin
+      if (kinds[i] == INJECT_INTERLEAVE)
+        send(7, picks[i], 0, 3);
+      else
+        send(i % 7, picks[i], 0, 3);
+    end
+    drain("flit faults");
+
+    // sticky bits, then clear them
+    for (int q = 0; q < 8; q++) begin
+      bit [3:0] expect_bits;
+      expect_bits = {expect_order[2 * q + 1] > 0, expect_order[2 * q] > 0,
+                     expect_stray[2 * q + 1] > 0, expect_stray[2 * q] > 0};
+      reg_expect(part_reg(q, W_STATUS), 32'(expect_bits), 32'hF, $sformatf("partition %0d STATUS after faults", q));
+      reg_write(part_reg(q, W_STATUS), 32'hF);
+      reg_expect(part_reg(q, W_STATUS), 0, 32'hF, $sformatf("partition %0d STATUS after clearing", q));
+    end
+    registers();
+    for (int v = 0; v < VAULTS; v++)
+      inject_map[v].delete();
+  endtask
+
+  task automatic test_directed();
+    build_tables();
+    power_on();
+    check_reset_registers();
+    check_register_access();
+    program_tables(8'hFF);
+    check_enable_gate();
+    directed_key_width();
+    directed_formats();
+    directed_last_stride();
+    directed_follow_on();
+    directed_bank_time();
+    directed_age_order();
+    directed_allowance();
+    directed_result_limit();
+    directed_faults();
+    check_counters("directed end", 1);
+    reg_expect(part_reg(0, W_OCCUPANCY), 0, 32'h0000_3F3F, "partition 0 OCCUPANCY when idle");
+    reg_expect(part_reg(7, W_OCCUPANCY), 0, 32'h0000_3F3F, "partition 7 OCCUPANCY when idle");
+    registers();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Random mixed traffic, with flit faults in the second form
+  //--------------------------------------------------------------------------
+  task automatic test_random(input bit faults);
+    build_tables();
+    if (faults) begin
+      fault_pct = 3;
+      foreach (hash_keys[3][i]) begin
+        bit [1:0]  status;
+        bit [29:0] value;
+        int        vault;
+        int        accesses;
+        if (chance(0, 4)) begin
+          reference(table_desc[3], hash_keys[3][i], 0, 0, 0, status, value, vault, accesses);
+          inject_map[vault][last_path[rnd(0) % last_path.size()]] = random_fault(0);
+        end
+      end
+    end
+    power_on();
+    program_tables(8'hFF);
+    enable(1);
+    for (int phase = 0; phase < 1; phase++) begin
+      bit [31:0] limit;
+      int        allowance;
+      set_bank_time(rnd_range(0, 1, 63));
+      allowance = rnd_range(0, 1, 32);
+      reg_write(REG_ALLOWANCE, allowance);
+      limit = 0;
+      for (int p = 0; p < PORTS; p++)
+        limit[4 * p +: 4] = 4'(rnd_range(0, 1, 2));
+      reg_write(REG_RESULT_LIMIT, limit);
+      registers();
+      jitter = rnd_range(0, 0, 40);
+      link_idle_pct = rnd_range(0, 0, 15);
+      random_pick = 1;
+      traffic(GEN_RANDOM, 50);
+      for (int p = 0; p < PORTS; p++) begin
+        port_rate_pct[p] = rnd_range(0, 10, 100);
+        port_ready_pct[p] = rnd_range(0, 30, 100);
+      end
+      $display("random phase %0d: BANK_TIME %0d, ALLOWANCE %0d, RESULT_LIMIT %08h, jitter %0d, link idle %0d%%",
+               phase, bank_time, allowance, limit, jitter, link_idle_pct);
+      for (int chunk = 0; chunk < 3; chunk++) begin
+        run(500);
+        progress($sformatf("random phase %0d", phase));
+      end
+      drain($sformatf("random phase %0d", phase));
+      for (int p = 0; p < PORTS; p++)
+        port_ready_pct[p] = 100;
+      check_counters($sformatf("random phase %0d", phase));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Throughput
+  //--------------------------------------------------------------------------
+  task automatic measure_rate(input string figure, input int warm, input int window);
+    longint issued;
+    longint accepted;
+    longint started;
+    real    rate;
+    run(warm);
+    progress("warm");
+    issued = total_issued();
+    accepted = 0;
+    for (int p = 0; p < PORTS; p++)
+      accepted -= port_accepted[p];
+    started = core_cycle;
+    for (int chunk = 0; chunk < window / 500; chunk++) begin
+      run(500);
+      progress("window");
+    end
+    issued = total_issued() - issued;
+    for (int p = 0; p < PORTS; p++)
+      accepted += port_accepted[p];
+    rate = 100.0 * real'(issued) / (8.0 * real'(core_cycle - started));
+    $display("%s: %0d node requests in %0d cycles, %0.2f per cycle, %0.2f per lookup", figure, issued,
+             core_cycle - started, real'(issued) / real'(core_cycle - started), real'(issued) / real'(accepted));
+    $display("FIGURE %s %0.1f", figure, rate);
+  endtask
+
+  task automatic test_workload();
+    start_up(8'h10);
+    traffic(GEN_WORKLOAD, 100);
+    measure_rate("node_rate_pct", 800, 2000);
+    drain("workload");
+    check_counters("workload");
+    $display("FIGURE cycles %0d", core_cycle);
+  endtask
+
+  task automatic test_hash_rate();
+    start_up(8'h02);
+    traffic(GEN_HASH_ONE, 100);
+    measure_rate("hash_node_rate_pct", 600, 1500);
+    drain("one-access hash");
+    check_counters("one-access hash");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Power virus
+  //--------------------------------------------------------------------------
+  task automatic read_occupancy(output int occupancy [VAULTS]);
+    for (int q = 0; q < 8; q++) begin
+      bit [31:0] data;
+      reg_read(part_reg(q, W_OCCUPANCY), data);
+      occupancy[2 * q] = int'(data[5:0]);
+      occupancy[2 * q + 1] = int'(data[13:8]);
+    end
+  endtask
+
+  task automatic virus_window(input int number, input int length);
+    longint flits [VAULTS];
+    longint results [PORTS];
+    int     occupancy [VAULTS];
+    longint started;
+    string  line;
+    $display("FIGURE virus_window%0d_start_ns %0d", number, longint'($realtime));
+    started = core_cycle;
+    for (int v = 0; v < VAULTS; v++)
+      flits[v] = vault_flits[v];
+    for (int p = 0; p < PORTS; p++)
+      results[p] = port_results[p];
+    run(length / 3);
+    read_occupancy(occupancy);
+    while (core_cycle - started < length)
+      @(posedge core_clk);
+    $display("FIGURE virus_window%0d_end_ns %0d", number, longint'($realtime));
+    line = "";
+    for (int v = 0; v < VAULTS; v++) begin
+      real duty;
+      duty = 100.0 * real'(vault_flits[v] - flits[v]) / real'(length);
+      line = {line, $sformatf(" %0d:%0d/%0.1f%%", v, occupancy[v], duty)};
+      // a full queue of bank-disjoint work, and a flit on every cycle
+      if (occupancy[v] < 27)
+        fail($sformatf("virus window %0d: vault %0d queue holds %0d entries, meant at least 27", number, v, occupancy[v]));
+      if (vault_flits[v] - flits[v] < longint'(length))
+        fail($sformatf("virus window %0d: vault %0d sent %0d flits in %0d cycles", number, v, vault_flits[v] - flits[v], length));
+    end
+    $display("virus window %0d, vault:queue entries/flit duty:%s", number, line);
+    line = "";
+    for (int p = 0; p < PORTS; p++)
+      line = {line, $sformatf(" %0.2f", real'(port_results[p] - results[p]) / real'(length))};
+    $display("virus window %0d, results per cycle on each port:%s", number, line);
+  endtask
+
+  task automatic test_virus();
+    int occupancy [VAULTS];
+    string line;
+    build_tables();
+    power_on();
+    program_tables(8'h04);
+
+    // One port feeds each vault pair, so its partition gets the whole allowance and 15 result
+    // credits. The sum over partitions then exceeds 16, but no other partition ever returns a
+    // result to that port, so at most 15 stand in its 16-entry result buffer.
+    reg_write(REG_ALLOWANCE, 200);
+    for (int q = 0; q < 8; q++) begin
+      bit [31:0] limit;
+      limit = 32'h1111_1111;
+      limit[4 * ((q + 7) % 8) +: 4] = 4'd15;
+      reg_write(part_reg(q, W_RESULT_LIMIT), limit);
+    end
+    registers();
+    jitter = 0;
+    data_mode = DATA_VIRUS_PLAIN;
+    credit_mode = CREDIT_HOLD;
+    enable(1);
+    traffic(GEN_VIRUS, 100);
+
+    // fill the queues on held credits, then pace the credits
+    run(400);
+    read_occupancy(occupancy);
+    line = "";
+    for (int v = 0; v < VAULTS; v++)
+      line = {line, $sformatf(" %0d", occupancy[v])};
+    $display("virus: queue entries with credits held:%s", line);
+    credit_mode = CREDIT_PACED;
+    run(300);
+    progress("virus streaming");
+    virus_window(1, 1000);
+    data_mode = DATA_VIRUS_SPLIT;
+    virus_window(2, 1000);
+    progress("virus windows done");
+    credit_mode = CREDIT_ON_START;
+    data_mode = DATA_TABLE;
+    drain("virus");
+    check_counters("virus");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Resets in mid-traffic and in each fabric cycle of a register transfer
+  //--------------------------------------------------------------------------
+  bit [31:0] seed5_model;
+  bit [31:0] seed6_model;
+
+  // After a core reset the ports stay closed until the enable; the descriptors stay at their reset values
+  task automatic restart_after_core_reset();
+    bit [31:0] data;
+    int        response;
+    for (int tries = 0; tries < 20; tries++) begin
+      accept_allowed = 1;
+      access(1, REG_CTRL, 1, 3'd2, 0, data, response);
+      if (response == OKAY)
+        break;
+      accept_allowed = 0;
+      run(10);
+    end
+    if (response != OKAY)
+      fail("CTRL.enable not taken after the core reset");
+  endtask
+
+  task automatic reset_during_transfer(input bit core, input bit fab, input bit write, input int offset);
+    bit [31:0] first_data;
+    bit [31:0] second_data;
+    bit [31:0] w1;
+    bit [31:0] w2;
+    bit [31:0] v5;
+    bit [31:0] v6;
+    bit [31:0] base5;
+    bit [31:0] base6;
+    int        first;
+    int        second;
+    bit        busy;
+    bit        second_at_once;
+    real       done_ns;
+    real       rise_ns;
+    w1 = rnd(0);
+    w2 = rnd(0);
+    run(rnd_range(0, 30, 60));
+    busy = 1;
+    second = LOST;
+    second_at_once = 0;
+    fork
+      begin
+        access(write, write ? desc_reg(6, 2) : REG_ID, w1, 3'd2, 0, first_data, first);
+        done_ns = $realtime;
+        busy = 0;
+      end
+      begin
+        @(posedge fab_clk);
+        repeat (offset)
+          @(posedge fab_clk);
+        #(0.5);
+        if (core)
+          core_rst_n = 0;
+        if (fab)
+          fab_rst_n = 0;
+        #(core ? CORE_RESET_NS : FAB_RESET_NS);
+        core_rst_n = 1;
+        fab_rst_n = 1;
+        rise_ns = $realtime;
+
+        // an access in the first fabric cycle after the reset
+        if (!busy) begin
+          second_at_once = 1;
+          access(1, desc_reg(5, 2), w2, 3'd2, 1, second_data, second);
+        end
+      end
+    join
+    if (!second_at_once)
+      access(1, desc_reg(5, 2), w2, 3'd2, 0, second_data, second);
+    run(core ? 50 : 10);
+
+    // outcome of the interrupted transfer
+    base5 = core ? 32'hFFFF_FFFF : seed5_model;
+    base6 = core ? 32'hFFFF_FFFF : seed6_model;
+    reg_read(desc_reg(6, 2), v6);
+    reg_read(desc_reg(5, 2), v5);
+    if (!write && first == OKAY && first_data != ID_VALUE)
+      fail($sformatf("reset at offset %0d: ID read OKAY with %08h", offset, first_data));
+    if (write) begin
+      if (first == OKAY && (!core || done_ns > rise_ns)) begin
+        if (v6 != w1)
+          fail($sformatf("reset at offset %0d: write answered OKAY did not land (%08h, meant %08h)", offset, v6, w1));
+      end else if (first == LOST && !core) begin
+        if (v6 != w1 && v6 != base6)
+          fail($sformatf("reset at offset %0d: lost write left %08h, neither %08h nor %08h", offset, v6, base6, w1));
+      end else if (v6 != base6)
+        fail($sformatf("reset at offset %0d: write answered %0d left %08h, meant %08h", offset, first, v6, base6));
+    end else if (v6 != base6)
+      fail($sformatf("reset at offset %0d: DESC6_SEED changed to %08h during a read", offset, v6));
+    if (second == OKAY && v5 != w2)
+      fail($sformatf("reset at offset %0d: first write after the reset answered OKAY but reads %08h", offset, v5));
+    if (second == ERROR && v5 != base5)
+      fail($sformatf("reset at offset %0d: first write after the reset answered ERROR but landed", offset));
+    if (second == LOST)
+      fail($sformatf("reset at offset %0d: first transfer after the reset got no response", offset));
+    $display("cycle %0d: reset (core %0d, fabric %0d) at fabric offset %0d of a %s: answered %0d, first access after it %s answered %0d",
+             core_cycle, core, fab, offset, write ? "write" : "read", first, second_at_once ? "at once" : "later", second);
+
+    // a late landing shows in the next check, which starts from these values
+    if (core)
+      restart_after_core_reset();
+    seed5_model = v5;
+    seed6_model = v6;
+  endtask
+
+  task automatic test_reset(input bit core, input bit fab);
+    bit [31:0] data;
+    int        length;
+    start_up(8'h30);
+    traffic(GEN_DEFAULT, 40);
+    run(300);
+    reg_read(REG_ID, data);
+    length = u_ahb.last_cycles;
+    reg_read(desc_reg(5, 2), seed5_model);
+    reg_read(desc_reg(6, 2), seed6_model);
+    $display("a register read takes %0d fabric cycles", length);
+    for (int write = 0; write < 2; write++)
+      for (int offset = 0; offset <= length + 1; offset++)
+        reset_during_transfer(core, fab, write[0], offset);
+
+    // a write presented while the fabric reset is held must not land
+    if (fab && !core) begin
+      bit [31:0] start_count;
+      reg_read(desc_reg(7, 2), start_count);
+      @(posedge fab_clk);
+      #(0.5);
+      fab_rst_n = 0;
+      u_ahb.write_in_reset(desc_reg(7, 2), ~start_count);
+      #(2.0);
+      fab_rst_n = 1;
+      run(20);
+      reg_expect(desc_reg(7, 2), start_count, '1, "DESC7_SEED after a write presented in reset");
+      registers();
+    end
+    run(40);
+    reg_expect(desc_reg(5, 2), seed5_model, '1, "DESC5_SEED at the end");
+    reg_expect(desc_reg(6, 2), seed6_model, '1, "DESC6_SEED at the end");
+    drain("resets");
+    check_counters("resets");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Memory BIST under traffic
+  //--------------------------------------------------------------------------
+  task automatic test_bist();
+    bit     done [8];
+    bit     running [8];
+    longint issued [VAULTS];
+    int     remaining;
+    longint started;
+    start_up(8'hFF);
+    quiet_limit = 40000;
+    traffic(GEN_RANDOM, 50);
+    run(500);
+    for (int q = 0; q < 8; q++)
+      reg_write(part_reg(q, W_BIST_CTRL), 1);
+    registers();
+    started = core_cycle;
+    for (int q = 0; q < 8; q++) begin
+      bit [31:0] status;
+      reg_read(part_reg(q, W_BIST_STATUS), status);
+      if (status[1:0] == 0 || status[2])
+        fail($sformatf("BIST: partition %0d status %02h just after the start", q, status[7:0]));
+      done[q] = 0;
+      running[q] = 0;
+    end
+    // a second start while busy is ignored
+    reg_write(part_reg(0, W_BIST_CTRL), 1);
+    registers();
+    remaining = 8;
+    while (remaining > 0 && core_cycle - started < 60000) begin
+      run(400);
+      for (int q = 0; q < 8; q++) begin
+        bit [31:0] status;
+        if (done[q])
+          continue;
+        reg_read(part_reg(q, W_BIST_STATUS), status);
+        if (status[2]) begin
+          if (status[1:0] != 0 || status[7:4] != 0)
+            fail($sformatf("BIST: partition %0d done with status %02h", q, status[7:0]));
+          $display("cycle %0d: BIST of partition %0d done, status %02h", core_cycle, q, status[7:0]);
+          done[q] = 1;
+          remaining--;
+        end else if (status[1]) begin
+          // nothing goes to the links while the memories are under test
+          if (running[q] && (vault_issued[2 * q] != issued[2 * q] || vault_issued[2 * q + 1] != issued[2 * q + 1]))
+            fail($sformatf("BIST: partition %0d issued node requests while running", q));
+          running[q] = 1;
+          issued[2 * q] = vault_issued[2 * q];
+          issued[2 * q + 1] = vault_issued[2 * q + 1];
+        end else if (!status[0])
+          fail($sformatf("BIST: partition %0d status %02h", q, status[7:0]));
+      end
+    end
+    if (remaining > 0)
+      fail($sformatf("BIST: %0d partitions not done after %0d cycles", remaining, core_cycle - started));
+    run(300);
+    drain("after BIST");
+    check_counters("after BIST");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // One result port stalled in the workload
+  //--------------------------------------------------------------------------
+  task automatic test_stall();
+    longint earlier [PORTS];
+    longint during [PORTS];
+    longint mark [PORTS];
+    longint issued;
+    real    rate_before;
+    real    rate_during;
+    real    nodes_before;
+    real    nodes_during;
+    string  line;
+    start_up(8'h10);
+    traffic(GEN_WORKLOAD, 100);
+    run(800);
+    for (int p = 0; p < PORTS; p++)
+      mark[p] = port_accepted[p];
+    issued = total_issued();
+    run(1000);
+    nodes_before = real'(total_issued() - issued) / 1000.0;
+    issued = total_issued();
+    for (int p = 0; p < PORTS; p++) begin
+      earlier[p] = port_accepted[p] - mark[p];
+      mark[p] = port_accepted[p];
+    end
+    progress("before the stall");
+    port_stall[0] = 1;
+    run(1000);
+    progress("port 0 stalled");
+    run(1000);
+    progress("port 0 stalled");
+    nodes_during = real'(total_issued() - issued) / 2000.0;
+    for (int p = 0; p < PORTS; p++)
+      during[p] = port_accepted[p] - mark[p];
+    port_stall[0] = 0;
+
+    // Single ports swing with the arbitration in the band, so ports 1 to 7 are judged together
+    line = "";
+    rate_before = 0;
+    rate_during = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      line = {line, $sformatf(" %0d:%0.3f/%0.3f", p, real'(earlier[p]) / 1000.0, real'(during[p]) / 2000.0)};
+      if (p > 0) begin
+        rate_before += real'(earlier[p]) / 1000.0;
+        rate_during += real'(during[p]) / 2000.0;
+      end
+    end
+    $display("stall: lookups per cycle before/during:%s", line);
+    $display("stall: ports 1 to 7 take %0.3f lookups per cycle before and %0.3f during; %0.2f and %0.2f node requests per cycle",
+             rate_before, rate_during, nodes_before, nodes_during);
+    if (rate_during < 0.9 * rate_before)
+      fail($sformatf("stall: ports 1 to 7 fell from %0.3f to %0.3f lookups per cycle while port 0 was stalled",
+                     rate_before, rate_during));
+    drain("stall");
+    check_counters("stall");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Descriptor rewritten word by word under traffic
+  //--------------------------------------------------------------------------
+  task automatic test_switch();
+    start_up(8'h19);
+    random_types = '{3, 3, 3, 3, 0, 4};
+    traffic(GEN_SWITCH, 50);
+    run(400);
+    for (int round = 0; round < 2; round++) begin
+      descriptor_t target;
+      target = round == 0 ? switch_desc : table_desc[3];
+      reg_write(desc_reg(3, 0), {target.trie, 7'b0, target.base});
+      registers();
+      run(80);
+      reg_write(desc_reg(3, 1), {27'b0, target.log2_buckets});
+      registers();
+      run(80);
+      reg_write(desc_reg(3, 2), target.seed);
+      registers();
+      run(80);
+      progress($sformatf("descriptor 3 shadow rewritten, round %0d", round));
+      previous = active;
+      active[3] = target;
+      switch_phase = 1;
+      widen_recent();
+      commit();
+      registers();
+      switch_phase = 0;
+      previous = active;
+      run(500);
+      progress($sformatf("descriptor 3 switched, round %0d", round));
+    end
+    drain("descriptor switch");
+    check_counters("descriptor switch");
+  endtask
+
+
+  //--------------------------------------------------------------------------
+  // Run selection
+  //--------------------------------------------------------------------------
+  initial begin : main
+    if (!$value$plusargs("test=%s", test))
+      test = "directed";
+    rng_seed(seed);
+    crc_init();
+    for (int i = 0; i < 8; i++) begin
+      bit [127:0] key;
+      bit [31:0]  crc_seed;
+      key = rnd128(0);
+      crc_seed = rnd(0);
+      if (crc32(key, crc_seed) != crc32_serial(key, crc_seed))
+        fail("bench CRC forms disagree");
+    end
+    $display("tb_vsch: test %s, seed %0d, core period %0.3f ns, fabric phase %0.3f ns", test, seed, core_period, fab_phase);
+    case (test)
+      "directed": test_directed();
+      "random", "faults": test_random(test == "faults");
+      "workload": test_workload();
+      "hash_rate": test_hash_rate();
+      "virus": test_virus();
+      "reset_core", "reset_fab", "reset_both": test_reset(test != "reset_fab", test != "reset_core");
+      "bist": test_bist();
+      "stall": test_stall();
+      "switch": test_switch();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
