@@ -1,3 +1,6 @@
 run,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,note
 part-01,placement,10.8,0.0,-5.5,0.0985,,10940,"first full-size partition; SS, ideal clocks; die 163.6 x 109.1 um; utilization 63.4%; synthesis estimate WNS -44.7 ps, 36843 cells, 10055 flops"
 top-01,placement,-748.8,-389324.8,-5.5,0.0985,,163364,"first full-size top with the partition from its placed views; SS, ideal clocks; die 1345.2 x 145.8 um; 90529 synthesized cells, 35360 flops; 16520 cells pushed into the south strip"
+part-02,routed,15.9,0.0,12.1,0,0,11319,"first routed partition, 16 chains, flow extraction at SS and FF; earlier by-hand run on 12 unstitched chains gave a sign-off trial: setup +51.1 ps, hold +4.0 ps, port buffers, M4 width (grid) and equivalence failures"
+part-03,signoff,28.3,0.0,12.5,0,0,11337,"full sign-off, SIGNOFF FAIL on the testbench checks only; port buffers, M2 to M5 grid, hold margin 15 ps; clock latency 224.7 ps SS, skew 30.6 ps; utilization 66.7%; 45167 placed cells"
+part-04,routed,27.4,0.0,16.4,0,0,11259,"trial of the HB delay cells for hold repair, flow extraction; 4592 hold cells against 5196; not taken"
