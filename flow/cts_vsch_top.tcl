@@ -7,6 +7,14 @@ set block [ord::get_db_block]
 set units [$block getDefUnits]
 source $::env(FLOW_PNR_SETTINGS)
 
+# Release the strip's fence, so that repair can put link hold buffers there
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 # Estimate clock wires on the layer that the tree will use
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
@@ -182,6 +190,32 @@ proc column_arrivals {} {
     lset counts $q [expr {[lindex $counts $q] + 1}]
   }
   return [lmap sum $sums count $counts {expr {$sum / $count}}]
+}
+
+# Even out the columns. The builder completes each leaf alone, so a leaf
+# whose registers come early gets tree buffers after it until its mean
+# arrival meets the latest column's; lookup port registers stand in every
+# column and count from one mean arrival.
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set arrivals [column_arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set added 0
+  for {set q 0} {$q < $columns} {incr q} {
+    set early [expr {$latest - [lindex $arrivals $q]}]
+    puts "cts: round $round column $q registers [format %.1f [lindex $arrivals $q]] ps, early by [format %.1f $early] ps"
+    set count [expr {int(round($early / $leaf_step_estimate))}]
+    for {set k 0} {$k < $count} {incr k} {
+      insert_buffer -buffer_cell $clock_tree_buffer -net [$leaf_net($q) getName] \
+        -location [list [expr {[lindex $column_centre $q] / double($units)}] [expr {$tree_y / double($units)}]] \
+        -buffer_name clock_leaf_delay_$q -net_name clock_leaf_delay_$q
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+  detailed_placement
 }
 
 # Reach each partition pin earlier than the stop's registers by the

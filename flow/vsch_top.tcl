@@ -63,6 +63,7 @@ set clock_wire_layer M5
 set clock_max_skew 40
 set clock_max_slew 70
 set pin_delay_buffer BUFx4_ASAP7_75t_L
+set leaf_step_estimate 30.0
 
 # Timing repair, with the partition's margin on hold
 set hold_margin 10
