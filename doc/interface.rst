@@ -120,7 +120,9 @@ Lookup requests
 
 A request transfers in a cycle in which ``lk<p>_req_valid`` and
 ``lk<p>_req_ready`` are both high. Ready is low while the core logic is in
-reset, while the global enable (``CTRL.enable``) is 0, and while the
+reset (from the 13th ``core_clk`` edge after ``core_rst_n`` falls, when the
+reset has passed the synchronizer and the reset tree, until software sets
+``enable`` again; at power-up it is known from that edge on), while the global enable (``CTRL.enable``) is 0, and while the
 destination vault of the request in the ingress register has reached the
 port's allowance (see `Allowance`_), and for at most 16 cycles after a
 ``COMMIT`` while the port loads the new descriptors (see `Table
@@ -423,8 +425,11 @@ Byte addresses:
      - 0x22222222
      - bits 4p+3:4p, results in flight per partition for port p (0 to
        15); a write reaches every partition. The eight partitions'
-       limits for one port must add up to 16 or less. A partition with
-       limit 0 for a port parks every result for that port.
+       limits for one port must add up to 16 or less, and so must one
+       partition's limits over the eight ports, because a port's result
+       buffer and a partition's return stop each hold 16 results. A
+       partition with limit 0 for a port parks every result for that
+       port.
    * - 0x100 + 16d
      - ``DESC<d>_BASE``
      - RW

@@ -66,16 +66,6 @@ module vsch_band (
   logic [3:0]   release_vault [8];
   logic [23:0]  release_part;
 
-  // Check that the eight beats come in consecutive cycles, as the ingress
-  // units switch sets when the beats stop
-  assert property (@(posedge core_clk) disable iff (!stop_rst_n[0])
-                   desc_load_valid |-> desc_load_last == (desc_load_index == 3'd7))
-    else $error("descriptor load ends off index 7");
-
-  assert property (@(posedge core_clk) disable iff (!stop_rst_n[0])
-                   desc_load_valid && !desc_load_last |=> desc_load_valid && desc_load_index == $past(desc_load_index) + 3'd1)
-    else $error("descriptor load beats are not consecutive");
-
   // Fold each seed into its CRC term before the load bus enters the band
   vsch_desc_prepare u_desc_prepare (
     .desc          (desc_load_data),

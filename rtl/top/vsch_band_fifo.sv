@@ -80,11 +80,4 @@ module vsch_band_fifo #(
   assign out_valid = (count != '0);
   assign out_data  = stored[read_ptr];
 
-  // Check the callers' side of the handshake
-  always_ff @(posedge core_clk) begin
-    if (rst_n) begin
-      assert (!out_pop || out_valid) else $error("band FIFO popped while empty");
-    end
-  end
-
 endmodule

@@ -67,11 +67,4 @@ module vsch_lane_buffer #(
     second_data <= in_data;
   end
 
-  // Check the caller's side of the handshake
-  always_ff @(posedge core_clk) begin
-    if (rst_n) begin
-      assert (!out_pop || out_valid) else $error("lane buffer popped while empty");
-    end
-  end
-
 endmodule

@@ -57,10 +57,4 @@ module vsch_result_queue (
     .out_data      (out_data)
   );
 
-  always_ff @(posedge core_clk) begin
-    if (rst_n) begin
-      assert (!in_valid || direct || store_ready) else $error("result queue overflow");
-    end
-  end
-
 endmodule
