@@ -122,3 +122,22 @@ delays) and passed all 16 chains in length, polarity and order::
 
   scan_shift: vsch_part, 16 chains checked in 3 s
   scan_shift: 16 passed, 0 failed
+
+Later state of the RTL
+----------------------
+
+The synthesized netlist of this run was made from the working tree of the
+time, whose ``vsch_pending``, ``vsch_sched``, ``vsch_tag_table`` and
+``vsch_vault`` held edits not yet committed, and sign-off's RTL check
+passed against that same tree. A run of the flow at 10:39 on the next
+state of the RTL stopped at stitching, because the partition had grown to
+12,697 flops, which need 19 chains of at most 700 against its 16 scan
+ports::
+
+  scan: 16 own chain ports, 19 needed for 700 flops a chain
+  Error: scan_stitch.tcl, 217 scan: 12697 flops need 19 chains of at most 700, but the level has 16 own scan_in ports
+
+The layout, GDS and views of this run were put back in the build folder
+as the hand-off. A bench-only sign-off run on the new testbench
+(``--only bench,structure``) passed the workload with ``node_rate_pct``
+93.4, so the bench row was taken off ``signoff/pending``.
