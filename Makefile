@@ -220,11 +220,16 @@ $(BUILD)/vsch_top/vsch_top.gds: $(BUILD)/vsch_top/gds.inputs
 	  black_boxes='^fakeram' > $(BUILD)/vsch_top/gds.log 2>&1 || { tail -20 $(BUILD)/vsch_top/gds.log; exit 1; }
 	@grep '^gds:' $(BUILD)/vsch_top/gds.log
 
+# Supply bump feed points for the top's IR check, from its M9 mesh
+.PHONY: bumps-top
+bumps-top: $(BUILD)/vsch_top/8_route.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py $< signoff/vsch_top.bumps.toml
+
 # Picture of the routed top
 doc/images/vsch_top.png: $(BUILD)/vsch_top/8_route.def flow/image.tcl flow/vsch_top.tcl
 	@mkdir -p $(@D)
 	FLOW_LEVEL=vsch_top IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(BUILD)/vsch_part/views/vsch_part.lef" \
-	  QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=1000 \
+	  QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=1000 IMAGE_HEAT_MAP="Placement Density" \
 	  $(OPENROAD) -no_splash -exit flow/image.tcl > $(BUILD)/vsch_top/image.log 2>&1 || { tail -20 $(BUILD)/vsch_top/image.log; exit 1; }
 
 $(PART_VIEWS) &: $(BUILD)/vsch_part/views.inputs

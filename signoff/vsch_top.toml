@@ -1,5 +1,5 @@
 # Rize-VSCH top sign-off configuration
-include = "signoff/vsch_top.limits.toml"
+include = ["signoff/vsch_top.limits.toml", "signoff/vsch_top.bumps.toml"]
 design = "designs/vsch_top.json"
 
 [[mode]]
