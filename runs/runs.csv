@@ -4,3 +4,5 @@ top-01,placement,-748.8,-389324.8,-5.5,0.0985,,163364,"first full-size top with 
 part-02,routed,15.9,0.0,12.1,0,0,11319,"first routed partition, 16 chains, flow extraction at SS and FF; earlier by-hand run on 12 unstitched chains gave a sign-off trial: setup +51.1 ps, hold +4.0 ps, port buffers, M4 width (grid) and equivalence failures"
 part-03,signoff,28.3,0.0,12.5,0,0,11337,"full sign-off, SIGNOFF FAIL on the testbench checks only; port buffers, M2 to M5 grid, hold margin 15 ps; clock latency 224.7 ps SS, skew 30.6 ps; utilization 66.7%; 45167 placed cells"
 part-04,routed,27.4,0.0,16.4,0,0,11259,"trial of the HB delay cells for hold repair, flow extraction; 4592 hold cells against 5196; not taken"
+top-02,placement,-249.6,-169833.9,13.5,,,161499,"band regions per stop, west end and link strip; link pins below partition pins, ports buffered; 91177 synthesized cells, 35226 flops; first fenced placement of the old netlist -247.4 ps, +28.7 ps after a trial setup repair; regions 47 to 58% full after placement"
+top-03,global route,-457.2,-533386.9,-63.4,2644,,166488,"own clock tree (trunk, halving tree, columns evened within 26 ps, partition pins offset by their 220 ps latency); 23425 hold buffers at the repair limit; overflow on M2/M4/M6 in the band; all-scene WNS -1168.3 ps at scan_out[8] in shift mode; stopped before detailed route"
