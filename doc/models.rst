@@ -13,7 +13,8 @@ You run them with::
     python3 model/node_rate.py
     sh model/murphi/check.sh
 
-Each takes about three minutes on two threads.
+``node_rate.py`` takes about three minutes on two threads. ``check.sh``
+runs past its limit on the response pipeline (see `Results`_).
 
 Both print their progress and end with a pass or FAIL line, and both exit
 non-zero on a failure. ``check.sh`` needs the Debian package ``rumur`` and
@@ -121,9 +122,8 @@ Protocol models
 ---------------
 
 Each model is cut to the smallest size at which requests collide, undefines
-every idle field, and runs in well under five minutes on two threads.
-``check.sh`` runs both, and then runs one variant of each model with a
-known fault, which must fail, so that you see each check catch a fault.
+every idle field, and is meant to run in under five minutes on two
+threads. ``check.sh`` runs both, and then runs variants with a known fault, which must fail, so that you see each check catch a fault.
 
 Vault link
 ~~~~~~~~~~
@@ -158,54 +158,89 @@ which no check at the port can find.
 Response pipeline
 ~~~~~~~~~~~~~~~~~
 
-``pipeline.m`` models one vault engine cycle by cycle: one rule is one
-core clock, with the flit at the port, the queue entry picked and a lost
-second flit as its inputs. It holds the outstanding map, the context SRAM
-and its single access a cycle, the write buffer with its bypass, the
-stages from capture to queue write, the queue, the pending FIFO, parking
-and replay of follow-ons, result credits with result parking and replay,
-admission from the input buffer, and a vault model that starts accesses
-and returns credits in any order. The scheduler may pick any queue entry,
-which covers every pattern of busy banks.
+``pipeline.m`` models one vault engine of the revised design (see
+`Revised vault engine`_) cycle by cycle: one rule is one core clock, with
+the flit at the port, the queue entry issued, the pending entry taken and a
+lost second flit as its inputs. It holds the outstanding map, the context
+SRAM and its single access a cycle, the write buffer with its bypass, the
+stages from capture to queue write, the queue, the pending list with its
+pass limit, the first-node bit per tag, the parked maps for follow-ons, new
+lookups and results with their replays, result credits, admission from the
+input buffer, and a vault model that starts accesses and returns credits in
+any order. The scheduler may issue any queue entry and the fill may take
+any pending entry, unless the head has reached its pass limit, which covers
+every pattern of busy and queued banks.
 
-It checks that each read of a context (node read and replay read) returns
-the value last written for that tag; that a node's read sees the context
-of the step before; that a tag has one access at a time and is freed once,
-with nothing left queued, pending or parked; that a result is sent once
-and only with a credit; that no queue, FIFO or write buffer overflows;
-and that all lookups can end. Covers confirm that parking, result
-parking, the replay bypass, admission held by a parked follow-on, a full
-queue and FIFO, a full write buffer and an order break are all reached.
+A new lookup enters the pending list while ``LIST_RESERVE`` entries are
+free, counting a replay on its way to the list, and is otherwise parked,
+and admission no longer waits for parked follow-ons. A parked lookup writes
+its context, so admission waits for a write buffer entry only then. The
+first node of a lookup takes its context from flops, and every later node
+reads the word written back by the node before.
 
-Size: 3 tags, queue depth 1, FIFO depth 1, write buffer 2, 2 link credits,
-1 result credit, walks of 1 or 2 nodes, 1 fault.
+It checks that each context read from the SRAM (node read and replay read)
+returns the value last written for that lookup; that the flop context is
+taken only by a first node; that a node's read sees the context of the step
+before; that a lookup is in exactly one place (queue, list, a parked map, a
+replay, the vault or a stage) until its result; that a tag has one access
+at a time and is freed once, with nothing left queued, pending or parked;
+that a result is sent once and only with a credit; that no queue, list or
+write buffer overflows; and that all lookups can end. Covers confirm that
+parked follow-ons, new lookups and results, the replay bypass, the first
+node of a replayed lookup, a passed list head, a full queue and list, a
+full write buffer and an order break are all reached.
 
-It leaves out stray flits beyond one dropped first flit (the link model
-has them), reset, banks and bank time, the key SRAM, and more than one
-result port. A run at 4 tags was cut at 400 s after 37 million states
-without an error.
+It runs at two sizes, both with 3 tags, queue depth 1, write buffer 2, 2
+link credits, 1 result credit, walks of 1 or 2 nodes, 1 fault and a pass
+limit of 1:
+
+- ``pipeline``: a pending list of 1 entry and a reserve of 1, where a
+  follow-on finds the queue and list full and is parked.
+- ``pipeline_list``: a list of 2 entries and a reserve of 2, where the
+  fill passes the head and a new lookup is parked while one entry is free.
+
+It leaves out hash lookups, stray flits beyond one dropped first flit (the
+link model has them), reset, banks and bank time, the key SRAM, and more
+than one result port. With hash lookups (which write their context at
+admission and read it on the first node) the first size was cut at 295 s
+after 15.9 million states without an error. A parked follow-on beside a
+parked new lookup, and admission while a follow-on is parked, need a
+fourth tag, so neither is reached. Rumur checks that all lookups can end
+from every state, not that a fair schedule ends them, so a parked lookup
+that a replay order passes again and again is not caught.
 
 Results
 ~~~~~~~
 
-The table gives one run of ``sh model/murphi/check.sh`` (2 min 58 s in
-all). The state counts of the failing runs vary a little from run to run,
-because the search runs on two threads.
+The table gives the runs of the verifiers that ``check.sh`` builds, on two
+threads (one for the failing pipeline variants). The state counts of the
+failing runs vary a little from run to run.
 
 ==================================  ========  ==========  ===================================
 model                               expected  states      outcome
 ==================================  ========  ==========  ===================================
-``link``                            pass      796,881     no error, every cover hit (19 s)
-``pipeline``                        pass      3,855,558   no error, every cover hit (119 s)
-link, controller reset alone        fail      307         deadlock
-link, duplicate while the           fail      3,355       node data from another access
-follow-on is outstanding
-link, request in flight at          fail      17,770      credits do not add up
-controller release
-pipeline without bypass             fail      60,064      replay read a stale context
-pipeline, credit taken at replay    fail      163,900     result sent without a credit
+``link``                            pass      796,881     no error, every cover hit (22 s)
+``pipeline``                        pass      7,726,932   no safety error, every cover hit
+                                                          (129 s); liveness cut at 600 s with
+                                                          7.5 million states left: FAIL
+``pipeline_list``                   pass      7,590,240   no safety error (158 s, an earlier
+                                                          cover set); liveness not run: FAIL
+pipeline without bypass             fail      240,630     read of an undefined context word
+pipeline, credit taken at replay    fail      527,217     result sent without a credit
 arrival
+pipeline, parked bit kept at        fail      366         a lookup in two places
+replay
+pipeline, first-node bit kept       fail      84,036      a later node took the first-node
+                                                          context
 ==================================  ========  ==========  ===================================
+
+Both pipeline sizes therefore fail the five-minute limit. Every safety
+property holds over their whole state space, but "every lookup ends" is
+proved only after the search, at about 10,000 states a second, so
+deadlock freedom of the revised engine is not shown. The link model is
+unchanged, and its three failing variants were not run again for this
+table. Trial runs in which a cover was not hit stopped before the
+liveness phase, so their times (143 s and 158 s) leave it out.
 
 What the models found
 ~~~~~~~~~~~~~~~~~~~~~
@@ -239,6 +274,14 @@ case                                finding
                                     buffer holds them only when a drain in the same cycle frees an
                                     entry for the new write. The first version of the pipeline
                                     model wrote before the drain and overflowed at 4 tags.
+``pipeline_parked_lookup_replay``   A parked new lookup must leave its parked map when its replay
+                                    read starts. Left set, the next free SRAM cycle replays it
+                                    again, and the lookup has two pending entries and later two
+                                    accesses. Three lookups against a full queue and list show it.
+``pipeline_first_node_bit``         The first-node bit must be cleared when the first node is
+                                    decided in stage 5. Left set, the follow-on takes the flop
+                                    context (key offset 16, no best match) instead of the word
+                                    written back, and the walk restarts.
 ==================================  ==============================================================
 
 At this size the node read never found its context in the write buffer:
@@ -261,9 +304,25 @@ silent:
 - A retired tag is freed by any second flit that carries its tag.
 - The SRAM cycle is chosen from the state at the start of the cycle, with
   the priority of the cycle model above, and one replay is in flight at a
-  time. A follow-on replay reserves its FIFO entry when its read starts.
-- Admission waits while a follow-on is parked or being replayed, and
-  leaves one write buffer entry free for stage 5.
+  time. A replay into the list reserves its entry when its read starts.
+- Admission takes the lowest free tag in any cycle. A lookup that enters
+  the list writes no context. A parked one writes its context and waits
+  for a write buffer entry beyond the one that stage 5 may need, because
+  stage 5 cannot wait.
+- The list room for admission, a follow-on and a replay counts the replay
+  on its way to the list and the entries pushed earlier in the cycle.
+- Parked results replay before parked follow-ons, and those before parked
+  new lookups. Within a map the lowest tag goes first.
+- The first-node bit is set at every trie admission, parked or not, and
+  cleared in stage 5 of the node that it serves, whatever its outcome.
+
+Two rules of *Rize-VSCH interface* (Scheduling) are incomplete as written,
+though neither is shown unsafe at these sizes. A vault admits "whenever it
+has a free tag" only if a parked lookup also finds a write buffer entry.
+A variant without that wait ran 150 s without an overflow, so the wait is
+kept as a decision and not as a finding. The interface enters a lookup in
+the list while four entries are free, and the cycle model while five are,
+which changes the node rate and not the protocol.
 
 Directed case format
 --------------------
@@ -414,5 +473,4 @@ deeper ingress did not cure this in single-seed runs.
 Note that the revised engine keeps the context SRAM 94% to 98% busy in
 the 20,000-cycle runs, because about two lookups in three are parked and
 replayed, so the margin rests on the SRAM cycle priority above. The
-protocol models do not yet cover parked lookups or the first-node
-context.
+response pipeline model covers these changes (see `Response pipeline`_).

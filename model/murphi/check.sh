@@ -69,6 +69,7 @@ check() {
 # check both models at their planned size
 check link "$here/link.m" pass
 check pipeline "$here/pipeline.m" pass
+check pipeline_list "$here/pipeline.m" pass 's/^  LIST_DEPTH: 1;/  LIST_DEPTH: 2;/' 's/^  LIST_RESERVE: 1;/  LIST_RESERVE: 2;/'
 
 # check that each check fails on a known fault
 check link_reset_alone "$here/link.m" fail 's/^  LINK_RESET_ALONE: false;/  LINK_RESET_ALONE: true;/'
@@ -76,6 +77,8 @@ check link_late_duplicate "$here/link.m" fail 's/^  LATE_DUPLICATE: false;/  LAT
 check link_request_in_flight "$here/link.m" fail 's/^  DRAINED_REQUEST_PATH: true;/  DRAINED_REQUEST_PATH: false;/'
 check pipeline_no_bypass "$here/pipeline.m" fail 's/^  BYPASS: true;/  BYPASS: false;/'
 check pipeline_late_credit "$here/pipeline.m" fail 's/^  RESERVE_CREDIT: true;/  RESERVE_CREDIT: false;/'
+check pipeline_parked_bit_kept "$here/pipeline.m" fail 's/^  CLEAR_PARKED: true;/  CLEAR_PARKED: false;/'
+check pipeline_first_bit_kept "$here/pipeline.m" fail 's/^  CLEAR_FIRST: true;/  CLEAR_FIRST: false;/'
 
 if [ "$failures" -eq 0 ]; then
     echo "model checks: pass"

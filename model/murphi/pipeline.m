@@ -4,15 +4,20 @@ const
   TAGS: 3;
   NODES: 2;
   QUEUE_DEPTH: 1;
-  FIFO_DEPTH: 1;
+  LIST_DEPTH: 1;
+  LIST_RESERVE: 1;
+  PASS_LIMIT: 1;
   WRITE_BUFFER: 2;
   CREDITS: 2;
   RESULT_CREDITS: 1;
   FAULTS: 1;
+  HASH_LOOKUPS: false;
 
   -- Set to false only to see the checks fail on a design without them
   BYPASS: true;
   RESERVE_CREDIT: true;
+  CLEAR_PARKED: true;
+  CLEAR_FIRST: true;
 
 type
   tag_t: 0..TAGS-1;
@@ -21,8 +26,8 @@ type
   wb_count_t: 0..WRITE_BUFFER;
   queue_index_t: 0..QUEUE_DEPTH-1;
   queue_count_t: 0..QUEUE_DEPTH;
-  fifo_index_t: 0..FIFO_DEPTH-1;
-  fifo_count_t: 0..FIFO_DEPTH;
+  list_index_t: 0..LIST_DEPTH-1;
+  list_count_t: 0..LIST_DEPTH;
   credit_t: 0..CREDITS;
   result_credit_t: 0..RESULT_CREDITS;
 
@@ -34,13 +39,17 @@ type
 
   lookup_t: record
     busy: boolean;        -- tag allocated
+    hash: boolean;        -- hash lookups keep their lookup ID in the context
     nodes: step_t;        -- ghost: nodes of the walk
     done: step_t;         -- ghost: nodes processed
+    written: boolean;     -- ghost: a context was written for this lookup
     truth: context_t;     -- ghost: last context written
     result: boolean;      -- ghost: result sent
     outstanding: boolean; -- outstanding map
     retired: boolean;
+    first: boolean;       -- first-node bit, in flops
     parked: boolean;      -- parked follow-on
+    parked_new: boolean;  -- parked new lookup
     parked_result: boolean;
   end;
 
@@ -72,8 +81,9 @@ var
   wb_count: wb_count_t;
   queue: array [queue_index_t] of tag_t;
   queue_count: queue_count_t;
-  fifo: array [fifo_index_t] of tag_t;
-  fifo_count: fifo_count_t;
+  list: array [list_index_t] of tag_t;
+  list_count: list_count_t;
+  head_passes: 0..PASS_LIMIT;
   credits: credit_t;
   result_credits: result_credit_t;
   results_out: result_credit_t;
@@ -89,6 +99,7 @@ var
   -- input buffer
   input_valid: boolean;
   input_nodes: step_t;
+  input_hash: boolean;
 
   -- vault model
   vault: array [tag_t] of vault_t;
@@ -108,12 +119,13 @@ end;
 procedure check_tag_idle(t: tag_t);
 begin
   assert !lookups[t].outstanding "freed tag still outstanding";
-  assert !lookups[t].parked & !lookups[t].parked_result "freed tag still parked";
+  assert !lookups[t].parked & !lookups[t].parked_new & !lookups[t].parked_result
+    "freed tag still parked";
   for i: queue_index_t do
     assert i >= queue_count | queue[i] != t "freed tag still queued";
   endfor;
-  for i: fifo_index_t do
-    assert i >= fifo_count | fifo[i] != t "freed tag still pending";
+  for i: list_index_t do
+    assert i >= list_count | list[i] != t "freed tag still pending";
   endfor;
 end;
 
@@ -123,11 +135,14 @@ begin
   assert lookups[t].result "tag freed without a result";
   check_tag_idle(t);
   lookups[t].busy := false;
+  undefine lookups[t].hash;
   undefine lookups[t].nodes;
   undefine lookups[t].done;
+  lookups[t].written := false;
   undefine lookups[t].truth;
   lookups[t].result := false;
   lookups[t].retired := false;
+  lookups[t].first := false;
   undefine sram[t];
 end;
 
@@ -151,6 +166,7 @@ begin
   wbuf[wb_count].tag := t;
   wbuf[wb_count].value := v;
   wb_count := wb_count + 1;
+  lookups[t].written := true;
   lookups[t].truth := v;
 end;
 
@@ -167,9 +183,19 @@ begin
   return v;
 end;
 
+procedure check_context(t: tag_t; v: context_t);
+begin
+  assert lookups[t].written "read a context never written for this lookup";
+  assert v = lookups[t].truth "read a stale context";
+end;
+
+-- A write left by an ended lookup keeps the SRAM word undefined, since a
+-- read of it is caught anyway, and so states that differ only there merge.
 procedure drain_write();
 begin
-  sram[wbuf[0].tag] := wbuf[0].value;
+  if lookups[wbuf[0].tag].written then
+    sram[wbuf[0].tag] := wbuf[0].value;
+  endif;
   for i: wb_index_t do
     if i + 1 < wb_count then wbuf[i] := wbuf[i + 1]; endif;
   endfor;
@@ -177,22 +203,33 @@ begin
   undefine wbuf[wb_count];
 end;
 
-procedure push_fifo(t: tag_t);
+procedure push_list(t: tag_t);
 begin
-  assert fifo_count < FIFO_DEPTH "pending FIFO overflow";
-  fifo[fifo_count] := t;
-  fifo_count := fifo_count + 1;
+  assert list_count < LIST_DEPTH "pending list overflow";
+  list[list_count] := t;
+  list_count := list_count + 1;
 end;
 
-function pop_fifo(): tag_t;
+-- Take entry k of the pending list. Any entry may be the oldest one whose
+-- bank has no queue entry, but the head goes once it has been passed
+-- PASS_LIMIT times.
+function take_list(k: list_index_t): tag_t;
 var t: tag_t;
+    position: list_index_t;
 begin
-  t := fifo[0];
-  for i: fifo_index_t do
-    if i + 1 < fifo_count then fifo[i] := fifo[i + 1]; endif;
+  position := k;
+  if position >= list_count | head_passes = PASS_LIMIT then position := 0; endif;
+  if position = 0 then
+    head_passes := 0;
+  else
+    head_passes := head_passes + 1;
+  endif;
+  t := list[position];
+  for i: list_index_t do
+    if i >= position & i + 1 < list_count then list[i] := list[i + 1]; endif;
   endfor;
-  fifo_count := fifo_count - 1;
-  undefine fifo[fifo_count];
+  list_count := list_count - 1;
+  undefine list[list_count];
   return t;
 end;
 
@@ -203,27 +240,26 @@ begin
   queue_count := queue_count + 1;
 end;
 
-function parked_follow_ons(): boolean;
+function replay_to_list(r: replay_t): 0..1;
 begin
-  return exists t: tag_t do lookups[t].parked end;
-end;
-
-function any_parked_result(): boolean;
-begin
-  return exists t: tag_t do lookups[t].parked_result end;
+  return (r.valid & !r.value.result) ? 1 : 0;
 end;
 
 
 startstate "after reset"
   for t: tag_t do
     lookups[t].busy := false;
+    undefine lookups[t].hash;
     undefine lookups[t].nodes;
     undefine lookups[t].done;
+    lookups[t].written := false;
     undefine lookups[t].truth;
     lookups[t].result := false;
     lookups[t].outstanding := false;
     lookups[t].retired := false;
+    lookups[t].first := false;
     lookups[t].parked := false;
+    lookups[t].parked_new := false;
     lookups[t].parked_result := false;
     undefine sram[t];
     vault[t] := VIDLE;
@@ -232,8 +268,9 @@ startstate "after reset"
   wb_count := 0;
   undefine queue;
   queue_count := 0;
-  undefine fifo;
-  fifo_count := 0;
+  undefine list;
+  list_count := 0;
+  head_passes := 0;
   credits := CREDITS;
   result_credits := RESULT_CREDITS;
   results_out := 0;
@@ -247,6 +284,7 @@ startstate "after reset"
   undefine replay.value;
   input_valid := false;
   undefine input_nodes;
+  undefine input_hash;
   credit_back := 0;
   faults_left := FAULTS;
 end;
@@ -255,12 +293,15 @@ end;
 -- environment between clock edges
 
 ruleset n: 1..NODES do
+ruleset hash: boolean do
   rule "lookup arrives at the input buffer"
-    !input_valid
+    !input_valid & (HASH_LOOKUPS | !hash)
   ==>
     input_valid := true;
     input_nodes := n;
+    input_hash := hash;
   end;
+end;
 end;
 
 ruleset t: tag_t do
@@ -285,6 +326,7 @@ end;
 ruleset f: 0..TAGS do
 ruleset err: boolean do
 ruleset pick: queue_index_t do
+ruleset take: list_index_t do
 ruleset lose_second: boolean do
   rule "clock"
     -- a first flit comes only from a started access, or as a stray on a
@@ -293,6 +335,7 @@ ruleset lose_second: boolean do
      | ((!s1.valid | lose_second)
         & (vault[f] = VREADY | (faults_left > (lose_second ? 1 : 0) & !lookups[f].busy))))
     & (pick < queue_count | pick = 0)
+    & (take < list_count | take = 0)
     & (!lose_second | (faults_left > 0 & s1.valid & !s1.second))
     & (!err | f != TAGS)
   ==>
@@ -300,6 +343,7 @@ ruleset lose_second: boolean do
         room: boolean;
         queue_written: boolean;
         slot_used: boolean;
+        admitted: boolean;
         t: tag_t;
         v: context_t;
         arriving: replay_t;
@@ -319,9 +363,9 @@ ruleset lose_second: boolean do
       credit_back := 0;
     endif;
 
-    -- SRAM cycle: the first-flit read, else writes, then replays. The
-    -- choice uses the state at the start of the cycle, so a drain makes
-    -- room before stage 5 writes.
+    -- SRAM cycle: the first-flit read, else writes, then replays (results,
+    -- follow-ons, new lookups). The choice uses the state at the start of
+    -- the cycle, so a drain makes room before stage 5 writes.
     if s1.valid then
       slot_used := true;
     elsif wb_count >= 2 then
@@ -339,11 +383,20 @@ ruleset lose_second: boolean do
         endif;
       endfor;
       for r: tag_t do
-        if !slot_used & lookups[r].parked & fifo_count < FIFO_DEPTH then
+        if !slot_used & lookups[r].parked & list_count < LIST_DEPTH then
           next_replay.valid := true;
           next_replay.tag := r;
           next_replay.value := read_context(r);
           lookups[r].parked := false;
+          slot_used := true;
+        endif;
+      endfor;
+      for r: tag_t do
+        if !slot_used & lookups[r].parked_new & list_count < LIST_DEPTH then
+          next_replay.valid := true;
+          next_replay.tag := r;
+          next_replay.value := read_context(r);
+          if CLEAR_PARKED then lookups[r].parked_new := false; endif;
           slot_used := true;
         endif;
       endfor;
@@ -370,6 +423,7 @@ ruleset lose_second: boolean do
     -- stage 5: follow-on, result or park
     if s5.valid then
       t := s5.tag;
+      if CLEAR_FIRST then lookups[t].first := false; endif;
       if s5.err | !s5.second then
         if s5.err then
           lookups[t].done := lookups[t].done + 1;
@@ -404,9 +458,8 @@ ruleset lose_second: boolean do
           if room then
             push_queue(t);
             queue_written := true;
-          elsif fifo_count + (replay.valid & !replay.value.result ? 1 : 0)
-                + (next_replay.valid & !next_replay.value.result ? 1 : 0) < FIFO_DEPTH then
-            push_fifo(t);
+          elsif list_count + replay_to_list(replay) + replay_to_list(next_replay) < LIST_DEPTH then
+            push_list(t);
           else
             lookups[t].parked := true;
           endif;
@@ -414,22 +467,22 @@ ruleset lose_second: boolean do
       endif;
     endif;
 
-    -- fill the queue from the pending FIFO head
-    if !queue_written & room & fifo_count > 0 then
-      push_queue(pop_fifo());
+    -- fill the queue from the pending list
+    if !queue_written & room & list_count > 0 then
+      push_queue(take_list(take));
       queue_written := true;
     endif;
 
-    -- a replay read in the last cycle enters the FIFO or the result merge
+    -- a replay read in the last cycle enters the list or the result merge
     if arriving.valid then
       t := arriving.tag;
-      assert arriving.value = lookups[t].truth "replay read a stale context";
+      check_context(t, arriving.value);
       if arriving.value.result then
         if !RESERVE_CREDIT then take_result_credit(); endif;
         send_result(t);
         if !lookups[t].retired then free_tag(t); endif;
       else
-        push_fifo(t);
+        push_list(t);
       endif;
     endif;
     replay := next_replay;
@@ -472,32 +525,56 @@ ruleset lose_second: boolean do
       endif;
     endif;
     if s1.valid then
-      v := read_context(s1.tag);
-      assert v = lookups[s1.tag].truth "node read a stale context";
-      assert v.step = lookups[s1.tag].done & !v.result "node read the context of another step";
+      t := s1.tag;
+      if lookups[t].first then
+        -- port in flops, key offset 16, no best match
+        assert lookups[t].done = 0 "a later node took the first-node context";
+        assert !lookups[t].hash "a hash lookup took the first-node context";
+        v.step := 0;
+        v.result := false;
+      else
+        v := read_context(t);
+        check_context(t, v);
+      endif;
+      assert v.step = lookups[t].done & !v.result "node read the context of another step";
       s2.value := v;
     endif;
     s1 := next1;
 
-    -- admission: a free tag, no parked follow-on, FIFO room and a write buffer entry
-    if input_valid & !parked_follow_ons() & !(replay.valid & !replay.value.result)
-       & fifo_count < FIFO_DEPTH & wb_count < WRITE_BUFFER - 1 then
+    -- admission: a free tag and, for a lookup that writes its context, a
+    -- write buffer entry other than the one kept for stage 5
+    admitted := false;
+    if input_valid then
       for r: tag_t do
-        if input_valid & !lookups[r].busy then
-          lookups[r].busy := true;
-          lookups[r].nodes := input_nodes;
-          lookups[r].done := 0;
-          lookups[r].result := false;
-          v.step := 0;
-          v.result := false;
-          push_write(r, v);
-          push_fifo(r);
-          input_valid := false;
-          undefine input_nodes;
+        if !admitted & !lookups[r].busy then
+          admitted := true;
+          room := list_count + replay_to_list(replay) + LIST_RESERVE <= LIST_DEPTH;
+          if (room & !input_hash) | wb_count < WRITE_BUFFER - 1 then
+            lookups[r].busy := true;
+            lookups[r].hash := input_hash;
+            lookups[r].nodes := input_nodes;
+            lookups[r].done := 0;
+            lookups[r].result := false;
+            lookups[r].first := !input_hash;
+            if input_hash | !room then
+              v.step := 0;
+              v.result := false;
+              push_write(r, v);
+            endif;
+            if room then
+              push_list(r);
+            else
+              lookups[r].parked_new := true;
+            endif;
+            input_valid := false;
+            undefine input_nodes;
+            undefine input_hash;
+          endif;
         endif;
       endfor;
     endif;
   end;
+end;
 end;
 end;
 end;
@@ -509,6 +586,34 @@ end;
 invariant "one access per tag at the vault"
   forall t: tag_t do
     vault[t] != VIDLE -> (lookups[t].outstanding & lookups[t].busy)
+  end;
+
+function places(t: tag_t): 0..16;
+var count: 0..16;
+begin
+  count := 0;
+  for i: queue_index_t do
+    if i < queue_count & queue[i] = t then count := count + 1; endif;
+  endfor;
+  for i: list_index_t do
+    if i < list_count & list[i] = t then count := count + 1; endif;
+  endfor;
+  if lookups[t].parked then count := count + 1; endif;
+  if lookups[t].parked_new then count := count + 1; endif;
+  if lookups[t].parked_result then count := count + 1; endif;
+  if replay.valid & replay.tag = t then count := count + 1; endif;
+  if vault[t] != VIDLE then count := count + 1; endif;
+  if s1.valid & s1.tag = t then count := count + 1; endif;
+  if s2.valid & s2.tag = t then count := count + 1; endif;
+  if s3.valid & s3.tag = t then count := count + 1; endif;
+  if s4.valid & s4.tag = t then count := count + 1; endif;
+  if s5.valid & s5.tag = t then count := count + 1; endif;
+  return count;
+end;
+
+invariant "a lookup is in one place until its result"
+  forall t: tag_t do
+    places(t) = ((lookups[t].busy & !lookups[t].result) ? 1 : 0)
   end;
 
 function requested(): 0..TAGS;
@@ -531,23 +636,34 @@ liveness "every lookup ends"
 
 -- the cases the checks must see
 
+-- A parked follow-on takes a tag in stage 5 beyond the full queue and list,
+-- so at LIST_DEPTH 2 it needs a fourth tag.
 cover "follow-on parked"
-  exists t: tag_t do lookups[t].parked end;
+  LIST_DEPTH > 1 | exists t: tag_t do lookups[t].parked end;
+
+cover "new lookup parked"
+  exists t: tag_t do lookups[t].parked_new end;
 
 cover "result parked"
   exists t: tag_t do lookups[t].parked_result end;
 
 cover "replay read bypasses the write buffer"
   exists t: tag_t do
-    (lookups[t].parked | lookups[t].parked_result)
+    (lookups[t].parked | lookups[t].parked_new | lookups[t].parked_result)
     & exists i: wb_index_t do i < wb_count & wbuf[i].tag = t end
   end;
 
-cover "admission held by a parked follow-on"
-  input_valid & parked_follow_ons();
+cover "first node of a parked new lookup at the port"
+  s1.valid & lookups[s1.tag].first & lookups[s1.tag].written;
 
-cover "queue and FIFO full"
-  queue_count = QUEUE_DEPTH & fifo_count = FIFO_DEPTH;
+cover "hash lookup on its first node at the port"
+  !HASH_LOOKUPS | (s1.valid & lookups[s1.tag].hash & lookups[s1.tag].done = 0);
+
+cover "pending list head passed"
+  LIST_DEPTH = 1 | head_passes = PASS_LIMIT;
+
+cover "queue and list full"
+  LIST_DEPTH > 1 | (queue_count = QUEUE_DEPTH & list_count = LIST_DEPTH);
 
 cover "write buffer full"
   wb_count = WRITE_BUFFER;
