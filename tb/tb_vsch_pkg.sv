@@ -22,7 +22,8 @@ package tb_vsch_pkg;
     INJECT_DROP_SECOND,
     INJECT_ERR_FIRST,
     INJECT_ERR_SECOND,
-    INJECT_INTERLEAVE
+    INJECT_INTERLEAVE,
+    INJECT_DUP_NODE
   } inject_t;
 
   // lookup generators
@@ -282,6 +283,7 @@ package tb_vsch_pkg;
   longint    ambiguous_results;
   int        reset_count;
   bit        accept_allowed;
+  bit        outputs_known;
 
   Lookup     recent [PORTS][$];
 
@@ -474,7 +476,7 @@ package tb_vsch_pkg;
 
     static function void widen_recent();
       for (int p = 0; p < PORTS; p++)
-        foreach (recent[p][i]) begin
+        for (int i = 0; i < recent[p].size(); i++) begin
           Lookup lk;
           int    accesses;
           lk = recent[p][i];
@@ -816,17 +818,16 @@ package tb_vsch_pkg;
     static function void list_missing();
       int shown;
       shown = 0;
-      for (int p = 0; p < PORTS; p++)
-        foreach (expected[p][id]) begin
-          Lookup lk;
-          lk = expected[p][id];
-          while (lk != null) begin
-            if (shown < 20)
-              $display("  no result yet: %s, accepted at cycle %0d", lk.text(), lk.accepted_at);
-            shown++;
-            lk = lk.next;
-          end
+      foreach (expected[p, id]) begin
+        Lookup lk;
+        lk = expected[p][id];
+        while (lk != null) begin
+          if (shown < 20)
+            $display("  no result yet: %s, accepted at cycle %0d", lk.text(), lk.accepted_at);
+          shown++;
+          lk = lk.next;
         end
+      end
       if (shown > 20)
         $display("  and %0d more", shown - 20);
     endfunction
@@ -1026,7 +1027,7 @@ package tb_vsch_pkg;
       hash_keys[1] = hash_one_keys;
 
       // the switch target holds the keys of table 3 under other values
-      foreach (hash_keys[3][i]) begin
+      for (int i = 0; i < hash_keys[3].size(); i++) begin
         bit [1:0]  status;
         bit [29:0] value;
         int        vault;

@@ -101,7 +101,9 @@ module tb_vsch_port
   always @(posedge clk) begin
     now++;
 
-    // result side
+    // result side, once the reset has reached the ports
+    if (!outputs_known)
+      held = 0;
     if (held && held_epoch == reset_count) begin
       if (res_valid !== 1'b1)
         fail($sformatf("port %0d: result valid dropped prior the transfer", PORT));
@@ -109,16 +111,16 @@ module tb_vsch_port
         fail($sformatf("port %0d: result data changed prior the transfer (%012h to %012h)", PORT, held_data, res_data));
     end
     held = 0;
-    if (res_valid === 1'b1 && res_ready) begin
+    if (outputs_known && res_valid === 1'b1 && res_ready) begin
       take_result(res_data);
-    end else if (res_valid === 1'b1) begin
+    end else if (outputs_known && res_valid === 1'b1) begin
       held = 1;
       held_data = res_data;
       held_epoch = reset_count;
     end
 
     // request side
-    if (req_valid && req_ready === 1'b1) begin
+    if (req_valid && req_ready === 1'b1 && outputs_known) begin
       if (!accept_allowed)
         fail($sformatf("port %0d: request taken while the core is in reset or disabled", PORT));
       current.accepted_at = now;

@@ -45,6 +45,7 @@ module tb_vsch_vault
   localparam int NODE = 0;
   localparam int RESEND = 1;
   localparam int LONE_SECOND = 2;
+  localparam int STALE_PAIR = 3;
 
   int        stream;
   longint    now;
@@ -223,6 +224,13 @@ module tb_vsch_vault
         push_idle();
         return;
       end
+      STALE_PAIR: begin
+        node_flits(a, flit0, flit1);
+        push_flit(1, 0, a.tag, flit0, 0, -1, a.node);
+        push_flit(1, 1, a.tag, flit1, 0, -1, a.node);
+        push_idle();
+        return;
+      end
       default: ;
     endcase
 
@@ -278,6 +286,11 @@ module tb_vsch_vault
         push_idle();
         requeue(a, LONE_SECOND);
         expect_order[VAULT]++;
+      end
+      INJECT_DUP_NODE: begin
+        push_pair(a, 0, 0);
+        requeue(a, STALE_PAIR);
+        expect_stray[VAULT] += 2;
       end
       INJECT_ERR_FIRST: push_pair(a, 1, 0);
       INJECT_ERR_SECOND: push_pair(a, 0, 1);
