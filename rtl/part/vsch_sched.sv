@@ -13,6 +13,7 @@ module vsch_sched #(
   input  logic [7:0]  ins_tag,
   output logic        room,
   output logic        empty,
+  output logic [15:0] queued_banks,
   output logic        req_valid,
   output logic [23:0] req_node,
   output logic [7:0]  req_tag,
@@ -176,6 +177,36 @@ module vsch_sched #(
     assign tag_q[i] = entry_tag_q;
   end
 
+  // Register the banks that hold queue entries. The entry issued in this cycle
+  // is left out here, and the entry inserted in this cycle is added from its own
+  // register, so the fill path starts at flops.
+  logic [15:0] kept_banks;
+  logic [15:0] kept_banks_q;
+  logic [15:0] inserted_bank_q;
+
+  always_comb begin
+    kept_banks = '0;
+    for (int i = 0; i < N; i++) begin
+      for (int b = 0; b < 16; b++) begin
+        kept_banks[b] = kept_banks[b] | (valid_q[i] & ~(issue & select[i]) & (node_q[i][3:0] == 4'(b)));
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      kept_banks_q <= '0;
+      inserted_bank_q <= '0;
+    end else begin
+      kept_banks_q <= kept_banks;
+      for (int b = 0; b < 16; b++) begin
+        inserted_bank_q[b] <= insert & (ins_node[3:0] == 4'(b));
+      end
+    end
+  end
+
+  assign queued_banks = kept_banks_q | inserted_bank_q;
+
   // Age new entries as youngest
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < N; i++) begin
@@ -230,6 +261,21 @@ module vsch_sched #(
   // A ready entry with a credit issues in the same cycle
   a_no_bubble : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     (|ready) && credit_q != 8'd0 |-> issue && $onehot(select));
+
+  // The bank vector holds exactly the banks of the valid entries
+  logic [15:0] present_banks;
+
+  always_comb begin
+    present_banks = '0;
+    for (int i = 0; i < N; i++) begin
+      for (int b = 0; b < 16; b++) begin
+        present_banks[b] = present_banks[b] | (valid_q[i] & (node_q[i][3:0] == 4'(b)));
+      end
+    end
+  end
+
+  a_queued_banks : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+    queued_banks == present_banks);
 
   // An inserted entry can be selected in the next cycle
   a_insert_valid : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)

@@ -115,11 +115,27 @@ module vsch_vault
   logic [7:0] replay_tag;
   logic       tags_busy;
   logic       take_first;
+  logic       alloc_park;
+  logic       alloc_first;
+  logic       rsp_first_node;
+  logic [2:0] rsp_port;
+  logic       readback_first_node;
+  logic [2:0] readback_port;
+  logic       renew_now;
+  logic       renew_valid;
+  logic [7:0] renew_tag;
+  logic       c_valid;
+  logic [7:0] c_tag;
+  logic [171:0] in_head;
+  logic [63:0]  replay_read;
 
   vsch_tag_table u_tags (
     .core_clk       (core_clk),
     .rst_n          (rst_n),
     .alloc          (alloc),
+    .alloc_park     (alloc_park),
+    .alloc_first    (alloc_first),
+    .alloc_port     (in_head[IN_PORT +: 3]),
     .alloc_valid    (alloc_valid),
     .alloc_tag      (alloc_tag),
     .issue          (req_valid),
@@ -130,6 +146,10 @@ module vsch_vault
     .rsp_outstanding(rsp_outstanding),
     .rsp_retired    (rsp_retired),
     .rsp_parked     (rsp_parked),
+    .rsp_first_node (rsp_first_node),
+    .rsp_port       (rsp_port),
+    .node_done      (c_valid),
+    .node_done_tag  (c_tag),
     .late_release   (late_release_q),
     .late_tag       (late_tag_q),
     .order_break    (order_break),
@@ -140,12 +160,17 @@ module vsch_vault
     .result_unpark  (result_unpark),
     .readback_tag    (replay_tag_q),
     .readback_retired(readback_retired),
+    .readback_first_node(readback_first_node),
+    .readback_port  (readback_port),
     .follow_tag     (follow_tag),
     .follow_park    (follow_park),
     .follow_unpark  (replay_follow),
     .replay_take    (replay_now),
     .replay_valid   (replay_valid),
     .replay_tag     (replay_tag),
+    .renew_take     (renew_now),
+    .renew_valid    (renew_valid),
+    .renew_tag      (renew_tag),
     .busy           (tags_busy)
   );
 
@@ -157,6 +182,8 @@ module vsch_vault
   logic         f0_valid_q;
   logic         f0_err_q;
   logic [127:0] f0_data_q;
+  logic         f0_first_q;
+  logic [2:0]   f0_port_q;
   logic         f0_clk;
 
   assign first = rsp_valid_q & ~rsp_last_q;
@@ -188,6 +215,8 @@ module vsch_vault
     f0_tag_q <= rsp_tag_q;
     f0_err_q <= rsp_err_q;
     f0_data_q <= rsp_data_q;
+    f0_first_q <= rsp_first_node;
+    f0_port_q <= rsp_port;
   end
 
   // SRAMs
@@ -229,6 +258,10 @@ module vsch_vault
   logic        wb_hit;
   logic [63:0] wb_hit_data;
   logic        wb_empty;
+  logic        wb_several;
+  logic        wb_admit_room;
+  logic        wb_replay_hit;
+  logic [63:0] wb_replay_data;
 
   vsch_wbuf u_wbuf (
     .core_clk  (core_clk),
@@ -244,19 +277,31 @@ module vsch_vault
     .look_tag  (f0_tag_q),
     .look_hit  (wb_hit),
     .look_data (wb_hit_data),
-    .empty     (wb_empty)
+    .replay_look_tag (replay_tag_q),
+    .replay_look_hit (wb_replay_hit),
+    .replay_look_data(wb_replay_data),
+    .empty     (wb_empty),
+    .several   (wb_several),
+    .admit_room(wb_admit_room)
   );
 
-  // Take buffered context ahead of the SRAM
+  // Build a first node's context from the tag's flops, else take buffered
+  // context ahead of the SRAM
+  logic [63:0] first_context;
   logic [63:0] node_context;
 
-  assign node_context = wb_hit ? wb_hit_data : ctx_rdata;
+  always_comb begin
+    first_context = '0;
+    first_context[CTX_PORT +: 3] = f0_port_q;
+    first_context[ST_TRIE] = 1'b1;
+    first_context[CTX_OFFSET +: 7] = OFFSET_FIRST;
+  end
+
+  assign node_context = f0_first_q ? first_context : (wb_hit ? wb_hit_data : ctx_rdata);
 
   // Node logic
-  logic        c_valid;
   logic        c_result;
   logic        c_trie;
-  logic [7:0]  c_tag;
   logic [63:0] c_word;
   logic        b_valid;
   logic        node_busy;
@@ -284,6 +329,7 @@ module vsch_vault
   // Request queue and scheduler
   logic        queue_room;
   logic        queue_empty;
+  logic [15:0] queued_banks;
   logic        queue_insert;
   logic [7:0]  queue_tag;
   logic [23:0] queue_node;
@@ -301,59 +347,66 @@ module vsch_vault
     .ins_tag    (queue_tag),
     .room       (queue_room),
     .empty      (queue_empty),
+    .queued_banks(queued_banks),
     .req_valid  (req_valid),
     .req_node   (req_node),
     .req_tag    (req_tag),
     .queue_count(queue_count)
   );
 
-  // Pending FIFO
-  logic        fifo_push;
-  logic [7:0]  fifo_push_tag;
-  logic [23:0] fifo_push_node;
-  logic        fifo_pop;
-  logic        fifo_head_valid;
-  logic [7:0]  fifo_head_tag;
-  logic [23:0] fifo_head_node;
-  logic        fifo_full;
-  logic        fifo_two_free;
+  // Pending list
+  logic        list_push;
+  logic [7:0]  list_push_tag;
+  logic [23:0] list_push_node;
+  logic        list_replay_push;
+  logic        list_pop;
+  logic        list_head_valid;
+  logic [7:0]  list_pick_tag;
+  logic [23:0] list_pick_node;
+  logic        list_full;
+  logic        list_three_free;
+  logic        list_four_free;
 
   vsch_pending u_pending (
-    .core_clk  (core_clk),
-    .rst_n     (rst_n),
-    .cg_test   (cg_test),
-    .push      (fifo_push),
-    .push_tag  (fifo_push_tag),
-    .push_node (fifo_push_node),
-    .pop       (fifo_pop),
-    .head_valid(fifo_head_valid),
-    .head_tag  (fifo_head_tag),
-    .head_node (fifo_head_node),
-    .full      (fifo_full),
-    .two_free  (fifo_two_free)
+    .core_clk    (core_clk),
+    .rst_n       (rst_n),
+    .cg_test     (cg_test),
+    .queued_banks(queued_banks),
+    .push        (list_push),
+    .push_tag    (list_push_tag),
+    .push_node   (list_push_node),
+    .replay_push (list_replay_push),
+    .replay_tag  (replay_tag_q),
+    .replay_node (replay_read[CTX_NODE +: 24]),
+    .pop         (list_pop),
+    .head_valid  (list_head_valid),
+    .pick_tag    (list_pick_tag),
+    .pick_node   (list_pick_node),
+    .full        (list_full),
+    .three_free  (list_three_free),
+    .four_free   (list_four_free)
   );
 
-  // Place the follow-on: queue, else FIFO, else park
+  // Place the follow-on: queue, else list, else park
   logic follow;
   logic follow_to_queue;
-  logic follow_to_fifo;
+  logic follow_to_list;
   logic follow_write;
 
   assign follow = c_valid & ~c_result;
   assign follow_to_queue = follow & queue_room;
-  assign follow_to_fifo = follow & ~queue_room & ~fifo_full;
-  assign follow_park = follow & ~queue_room & fifo_full;
+  assign follow_to_list = follow & ~queue_room & ~list_full;
+  assign follow_park = follow & ~queue_room & list_full;
   assign follow_write = follow & (c_trie | follow_park);
 
-  // Fill the queue from the FIFO head when the pipeline leaves the slot
-  assign fifo_pop = queue_room & ~follow_to_queue & fifo_head_valid;
-  assign queue_insert = follow_to_queue | fifo_pop;
-  assign queue_tag = follow_to_queue ? c_tag : fifo_head_tag;
-  assign queue_node = follow_to_queue ? c_word[CTX_NODE +: 24] : fifo_head_node;
+  // Fill the queue from the list when the pipeline leaves the slot
+  assign list_pop = queue_room & ~follow_to_queue & list_head_valid;
+  assign queue_insert = follow_to_queue | list_pop;
+  assign queue_tag = follow_to_queue ? c_tag : list_pick_tag;
+  assign queue_node = follow_to_queue ? c_word[CTX_NODE +: 24] : list_pick_node;
 
   // Admission fields
   logic         in_head_valid;
-  logic [171:0] in_head;
   logic         in_trie;
   logic [127:0] admit_key;
   logic [63:0]  admit_context;
@@ -444,32 +497,70 @@ module vsch_vault
     assign port_parked[p] = port_parked_q[p] != 9'd0;
   end
 
-  // Share the free SRAM cycles between replay and admission. Replays stand five
-  // cycles apart, because the candidate is two cycles old and a granted replay
-  // clears its parked bit two cycles after the read.
-  logic       slot_free;
+  // Share the SRAM cycles. A node read takes both SRAMs, except that a first node
+  // leaves the context SRAM free. Then the write buffer drains when it holds two
+  // words, else replays read, else a lone word drains. Admission writes its key
+  // in a free key SRAM cycle, and a context word through the write buffer.
+  logic       replay_phase_q;
+  logic       node_context_read;
+  logic       key_free;
+  logic       context_free;
+  logic       replay_slot;
+  logic       list_replay_room;
   logic       replay_want;
-  logic       admit_want;
-  logic       admit_turn_q;
+  logic       renew_want;
+  logic       admit_ready;
+  logic       admit_to_list;
+  logic       admit_context_write;
+  logic       admit_write_free;
+  logic       replay_parked_phase;
+  logic       result_valid_q;
+  logic       result_replayed_q;
   logic [2:0] replay_wait_q;
+  logic [1:0] renew_wait_q;
 
-  assign slot_free = ~bist_mode & ~take_first & wb_empty;
+  assign node_context_read = take_first & ~rsp_first_node;
+  assign key_free = ~bist_mode & ~take_first;
+  assign context_free = ~bist_mode & ~node_context_read;
+  assign replay_slot = context_free & ~wb_several;
+
+  // Reserve the list entry of a replay when its read starts. A follow-on and a
+  // replay can enter the list in one cycle, so a replay needs room for both.
+  assign list_replay_room = replay_phase_q ? list_four_free : list_three_free;
+
+  // Replay parked results and follow-ons five cycles apart, because the candidate
+  // is two cycles old and a granted replay clears its parked bit two cycles after
+  // the read. Parked lookups clear their bit at the read and replay three apart.
   assign replay_want = replay_valid & (replay_wait_q == 3'd0) & ~b_valid & ~(c_valid & c_result)
-                     & (((follow_parked_q != 9'd0) & fifo_two_free) | (|(credit_avail & port_parked)));
-  assign admit_want = in_head_valid & ~adm_close & (follow_parked_q == 9'd0) & alloc_valid
-                    & ~fifo_full & ~follow_to_fifo;
-  assign replay_now = slot_free & replay_want & ~(admit_want & admit_turn_q);
-  assign alloc = slot_free & admit_want & ~replay_now;
-  assign wb_drain = ~bist_mode & ~take_first & wb_head_valid;
+                     & (((follow_parked_q != 9'd0) & list_replay_room) | (|(credit_avail & port_parked)));
+  assign renew_want = renew_valid & (renew_wait_q == 2'd0) & list_replay_room;
+
+  assign replay_now = replay_slot & key_free & replay_want;
+  assign renew_now = replay_slot & renew_want & ~replay_now;
+  assign wb_drain = context_free & wb_head_valid & (wb_several | ~(replay_now | renew_now));
+
+  // Admit into the list while four entries are free, else park the lookup. A
+  // context word waits for a cycle in which nothing else can enter the write
+  // buffer; a possible result park counts, to keep the grant off this path.
+  assign admit_ready = in_head_valid & ~adm_close & alloc_valid;
+  assign admit_to_list = list_four_free;
+  assign admit_context_write = ~in_trie | ~admit_to_list;
+  assign admit_write_free = wb_admit_room & ~follow_write & ~(result_valid_q & ~result_replayed_q)
+                          & ~replay_parked_phase;
+  assign alloc = admit_ready & key_free & ~replay_now & ~(admit_to_list & follow_to_list)
+               & (~admit_context_write | admit_write_free);
+  assign alloc_park = ~admit_to_list;
+  assign alloc_first = in_trie;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      admit_turn_q <= 1'b1;
       replay_wait_q <= 3'd0;
+      renew_wait_q <= 2'd0;
     end else begin
-      if (slot_free && replay_want && admit_want) admit_turn_q <= ~admit_turn_q;
       if (replay_now) replay_wait_q <= 3'd4;
       else if (replay_wait_q != 3'd0) replay_wait_q <= replay_wait_q - 3'd1;
+      if (renew_now) renew_wait_q <= 2'd2;
+      else if (renew_wait_q != 2'd0) renew_wait_q <= renew_wait_q - 2'd1;
     end
   end
 
@@ -489,17 +580,24 @@ module vsch_vault
       key_we = alloc;
       key_addr = take_first ? rsp_tag_q : (replay_now ? replay_tag : alloc_tag);
       key_wdata = admit_key;
-      ctx_ce = take_first | wb_drain | replay_now | alloc;
-      ctx_we = wb_drain | alloc;
-      ctx_addr = take_first ? rsp_tag_q : (wb_drain ? wb_head_tag : (replay_now ? replay_tag : alloc_tag));
-      ctx_wdata = wb_drain ? wb_head_data : admit_context;
+      ctx_ce = node_context_read | wb_drain | replay_now | renew_now;
+      ctx_we = wb_drain;
+      if (node_context_read) ctx_addr = rsp_tag_q;
+      else if (wb_drain) ctx_addr = wb_head_tag;
+      else if (replay_now) ctx_addr = replay_tag;
+      else ctx_addr = renew_tag;
+      ctx_wdata = wb_head_data;
     end
   end
 
-  // Read back a replayed tag
-  logic        replay_phase_q;
+  // Read back a replayed tag, from the write buffer if it holds the tag
+  logic        replay_renew_q;
+  logic        replay_first;
+  logic        replay_trie;
   logic        replay_result;
+  logic        replay_mark;
   logic        replay_offer;
+  logic        renew_push;
   logic [2:0]  replay_port;
   logic [15:0] replay_id;
   logic [63:0] replay_word;
@@ -509,58 +607,60 @@ module vsch_vault
     if (!rst_n) begin
       replay_phase_q <= 1'b0;
     end else begin
-      replay_phase_q <= replay_now;
+      replay_phase_q <= replay_now | renew_now;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (replay_now) replay_tag_q <= replay_tag;
+    if (replay_now) begin
+      replay_tag_q <= replay_tag;
+      replay_renew_q <= 1'b0;
+    end else if (renew_now) begin
+      replay_tag_q <= renew_tag;
+      replay_renew_q <= 1'b1;
+    end
   end
 
-  assign replay_result = ctx_rdata[ST_RESULT];
-  assign replay_port = ctx_rdata[CTX_PORT +: 3];
-  assign replay_follow = replay_phase_q & ~replay_result & ctx_rdata[CTX_FOLLOW] & ~fifo_full;
-  assign replay_offer = replay_phase_q & (replay_result | ~ctx_rdata[CTX_FOLLOW]) & credit_avail[replay_port];
+  assign replay_read = wb_replay_hit ? wb_replay_data : ctx_rdata;
+
+  // A tag that broke the order on its first node has no context word yet
+  assign replay_parked_phase = replay_phase_q & ~replay_renew_q;
+  assign replay_first = readback_first_node;
+  assign replay_trie = replay_first | replay_read[ST_TRIE];
+  assign replay_result = ~replay_first & replay_read[ST_RESULT];
+  assign replay_mark = ~replay_first & replay_read[CTX_FOLLOW];
+  assign replay_port = replay_first ? readback_port : replay_read[CTX_PORT +: 3];
+  assign replay_follow = replay_parked_phase & ~replay_result & replay_mark & ~list_full;
+  assign replay_offer = replay_parked_phase & (replay_result | ~replay_mark) & credit_avail[replay_port];
+  assign renew_push = replay_phase_q & replay_renew_q;
 
   // A tag parked without a result word broke the flit order
   always_comb begin
-    if (ctx_rdata[ST_TRIE]) replay_id = key_rdata[127:112];
-    else replay_id = ctx_rdata[CTX_BEST +: 16];
+    if (replay_trie) replay_id = key_rdata[127:112];
+    else replay_id = replay_read[CTX_BEST +: 16];
     replay_word = '0;
     replay_word[CTX_PORT +: 3] = replay_port;
     replay_word[ST_RESULT] = 1'b1;
     replay_word[RES_STATUS +: 2] = STATUS_ERROR;
     replay_word[RES_ID +: 16] = replay_id;
-    if (replay_result) replay_word = ctx_rdata;
+    if (replay_result) replay_word = replay_read;
   end
 
   // Clear the follow-on mark so that a later break is read as one
   always_comb begin
-    replay_context = ctx_rdata;
+    replay_context = replay_read;
     replay_context[CTX_FOLLOW] = 1'b0;
   end
 
   assign follow_tag = follow_park ? c_tag : replay_tag_q;
 
-  // Feed the pending FIFO
-  assign fifo_push = follow_to_fifo | replay_follow | alloc;
-
-  always_comb begin
-    if (follow_to_fifo) begin
-      fifo_push_tag = c_tag;
-      fifo_push_node = c_word[CTX_NODE +: 24];
-    end else if (replay_follow) begin
-      fifo_push_tag = replay_tag_q;
-      fifo_push_node = ctx_rdata[CTX_NODE +: 24];
-    end else begin
-      fifo_push_tag = alloc_tag;
-      fifo_push_node = in_head[IN_NODE +: 24];
-    end
-  end
+  // Feed the pending list: a follow-on or an admission, then a replay
+  assign list_push = follow_to_list | (alloc & admit_to_list);
+  assign list_push_tag = follow_to_list ? c_tag : alloc_tag;
+  assign list_push_node = follow_to_list ? c_word[CTX_NODE +: 24] : in_head[IN_NODE +: 24];
+  assign list_replay_push = replay_follow | renew_push;
 
   // Offer results for one cycle
-  logic        result_valid_q;
-  logic        result_replayed_q;
   logic        result_retired_q;
   logic [63:0] result_word_q;
   logic        result_load;
@@ -620,7 +720,7 @@ module vsch_vault
   end
 
   // Feed the write buffer
-  assign wb_enq = follow_write | result_park | replay_follow;
+  assign wb_enq = follow_write | result_park | replay_follow | (alloc & admit_context_write);
 
   always_comb begin
     if (follow_write) begin
@@ -630,9 +730,12 @@ module vsch_vault
     end else if (result_park) begin
       wb_enq_tag = result_tag_q;
       wb_enq_data = result_word_q;
-    end else begin
+    end else if (replay_follow) begin
       wb_enq_tag = replay_tag_q;
       wb_enq_data = replay_context;
+    end else begin
+      wb_enq_tag = alloc_tag;
+      wb_enq_data = admit_context;
     end
   end
 
@@ -646,7 +749,7 @@ module vsch_vault
       ev_stray <= stray;
       ev_order <= order_break;
       idle <= ~tags_busy & ~f0_valid_q & ~node_busy & ~result_valid_q & ~replay_phase_q
-            & wb_empty & queue_empty & ~fifo_head_valid & ~req_valid
+            & wb_empty & queue_empty & ~list_head_valid & ~req_valid
             & (follow_parked_q == 9'd0);
     end
   end
@@ -662,10 +765,20 @@ module vsch_vault
     follow && queue_room |-> queue_insert && queue_tag == c_tag);
 
   a_one_write : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-    $onehot0({follow_write, result_park, replay_follow}));
+    $onehot0({follow_write, result_park, replay_follow, alloc && admit_context_write}));
 
   a_one_push : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-    $onehot0({follow_to_fifo, replay_follow, alloc}));
+    $onehot0({follow_to_list, alloc && admit_to_list}));
+
+  a_one_replay_push : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+    $onehot0({replay_follow, renew_push}));
+
+  // The SRAMs serve one access a cycle
+  a_one_key_access : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+    !bist_mode |-> $onehot0({take_first, replay_now, alloc}));
+
+  a_one_context_access : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+    !bist_mode |-> $onehot0({node_context_read, wb_drain, replay_now, renew_now}));
 
   a_one_result : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     !(c_valid && c_result && replay_offer));

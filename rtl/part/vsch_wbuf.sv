@@ -14,7 +14,12 @@ module vsch_wbuf (
   input  logic [7:0]  look_tag,
   output logic        look_hit,
   output logic [63:0] look_data,
-  output logic        empty
+  input  logic [7:0]  replay_look_tag,
+  output logic        replay_look_hit,
+  output logic [63:0] replay_look_data,
+  output logic        empty,
+  output logic        several,
+  output logic        admit_room
 );
 
   localparam int ENTRIES = 4;
@@ -24,6 +29,7 @@ module vsch_wbuf (
   logic [63:0]        word_data [ENTRIES];
   logic [ENTRIES-1:0] same_tag;
   logic [ENTRIES-1:0] look_match;
+  logic [ENTRIES-1:0] replay_match;
   logic [ENTRIES-1:0] enq_hot;
   logic [ENTRIES-1:0] head_hot;
   logic               free_found;
@@ -35,6 +41,7 @@ module vsch_wbuf (
     for (int e = 0; e < ENTRIES; e++) begin
       same_tag[e] = valid_q[e] & (tag_data[e] == enq_tag);
       look_match[e] = valid_q[e] & (tag_data[e] == look_tag);
+      replay_match[e] = valid_q[e] & (tag_data[e] == replay_look_tag);
     end
   end
 
@@ -72,6 +79,19 @@ module vsch_wbuf (
   assign head_data = word_data[head_index];
   assign empty = ~head_valid;
 
+  // Count the entries
+  logic [2:0] count;
+
+  always_comb begin
+    count = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      count = count + 3'(valid_q[e]);
+    end
+  end
+
+  assign several = count >= 3'd2;
+  assign admit_room = count <= 3'd2;
+
   // Entry rewritten while it drains stays valid with its new word
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -102,20 +122,23 @@ module vsch_wbuf (
     assign word_data[e] = entry_word_q;
   end
 
-  // Bypass a read of a buffered tag
+  // Bypass a node read or a replay read of a buffered tag
   always_comb begin
     look_data = '0;
+    replay_look_data = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       look_data = look_data | ({64{look_match[e]}} & word_data[e]);
+      replay_look_data = replay_look_data | ({64{replay_match[e]}} & word_data[e]);
     end
   end
 
   assign look_hit = |look_match;
+  assign replay_look_hit = |replay_match;
 
   a_no_overflow : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     enq |-> (|same_tag) || free_found);
 
   a_one_per_tag : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-    $onehot0(look_match));
+    $onehot0(look_match) && $onehot0(replay_match));
 
 endmodule

@@ -108,6 +108,7 @@ module vsch_vault_unit_tb;
   int hold_pct = 0;
   int hold_left = 0;
   int latency_max = 40;
+  int bank_bias_pct = 0;
   bit link_on = 1'b0;
   bit quiet = 1'b0;
 
@@ -128,6 +129,15 @@ module vsch_vault_unit_tb;
   int           follow_parks = 0;
   int           result_parks = 0;
   int           bypasses = 0;
+  int           replay_bypasses = 0;
+  int           admit_parks = 0;
+  int           renews = 0;
+  int           first_reads = 0;
+  int           first_breaks = 0;
+  int           bank_passes = 0;
+  int           guard_takes = 0;
+  int           admit_wait = 0;
+  int           admit_wait_peak = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -138,6 +148,7 @@ module vsch_vault_unit_tb;
     int node;
     do begin
       node = int'($urandom) & 32'h00ff_ffff;
+      if ($urandom_range(99) < bank_bias_pct) node = node & 32'h00ff_fff0;
     end while (node_memory.exists(node));
     return node;
   endfunction
@@ -270,6 +281,100 @@ module vsch_vault_unit_tb;
     end
   endtask
 
+  // Reference of the queue's banks and of the pending list: a free queue entry
+  // takes the oldest pending entry whose bank had no queue entry at the start of
+  // the cycle, else the head, and the head once 16 younger entries passed it
+  logic [31:0] queue_reference [$];
+  logic [31:0] list_reference [$];
+  int          list_skips = 0;
+  int          skip_peak = 0;
+
+  function automatic logic [15:0] reference_banks();
+    logic [15:0] banks = '0;
+    foreach (queue_reference[i]) banks[queue_reference[i][3:0]] = 1'b1;
+    return banks;
+  endfunction
+
+  function automatic int reference_pick(input logic [15:0] banks);
+    if (list_skips >= 16) return 0;
+    foreach (list_reference[i]) begin
+      if (!banks[list_reference[i][3:0]]) return i;
+    end
+    return -1;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      queue_reference.delete();
+      list_reference.delete();
+      list_skips = 0;
+      admit_wait = 0;
+    end else begin
+      automatic logic [15:0] banks;
+      automatic int list_start = list_reference.size();
+
+      // Take out the entry that the scheduler selected in the cycle before
+      if (req_valid) begin
+        automatic int found = -1;
+        foreach (queue_reference[i]) begin
+          if (queue_reference[i] == {req_tag, req_node}) found = i;
+        end
+        if (found < 0) fail("issued entry was not queued");
+        else queue_reference.delete(found);
+      end
+      banks = reference_banks();
+      if ($countones(dut.u_pending.valid_q) != list_start) fail("list count differs");
+      if (dut.queued_banks !== banks) fail($sformatf("queued banks %h, expected %h", dut.queued_banks, banks));
+
+      // Check the entry that fills the queue
+      if (dut.list_pop) begin
+        automatic int pick = reference_pick(banks);
+        automatic int index = (pick < 0) ? 0 : pick;
+        if (list_skips >= 16 && list_reference.size() > 0) begin
+          foreach (list_reference[i]) begin
+            if (i > 0 && !banks[list_reference[i][3:0]] && banks[list_reference[0][3:0]]) begin
+              guard_takes++;
+              break;
+            end
+          end
+        end
+        if (list_reference.size() == 0) begin
+          fail("list pop from an empty reference");
+        end else begin
+          if ({dut.list_pick_tag, dut.list_pick_node} !== list_reference[index]) begin
+            fail($sformatf("list gave tag %0d node %h, expected tag %0d node %h (position %0d)",
+              dut.list_pick_tag, dut.list_pick_node, list_reference[index][31:24], list_reference[index][23:0], index));
+          end
+          if (index > 0) bank_passes++;
+          list_skips = (index > 0) ? list_skips + 1 : 0;
+          if (list_skips > skip_peak) skip_peak = list_skips;
+          list_reference.delete(index);
+        end
+      end
+
+      // Admit into the list while four entries are free, else park
+      if (dut.alloc) begin
+        if (dut.alloc_park !== (list_start > 12)) fail($sformatf("admission parked %0b with %0d list entries", dut.alloc_park, list_start));
+        if (!dut.alloc_park && !(dut.list_push && dut.list_push_tag == dut.alloc_tag)) fail("admitted lookup missed the list");
+        if (dut.alloc_park) admit_parks++;
+      end
+
+      // Append the pushes, the replay last
+      if (dut.list_push) list_reference.push_back({dut.list_push_tag, dut.list_push_node});
+      if (dut.list_replay_push) list_reference.push_back({dut.replay_tag_q, dut.replay_read[50:27]});
+      if (list_reference.size() > 16) fail("list reference overflow");
+      if (dut.queue_insert) queue_reference.push_back({dut.queue_tag, dut.queue_node});
+
+      // Note the first-node paths and how long admission waits with a free tag
+      if (dut.renew_now) renews++;
+      if (dut.take_first && dut.rsp_first_node) first_reads++;
+      if (dut.order_break && dut.f0_first_q) first_breaks++;
+      if (dut.in_head_valid && dut.alloc_valid && !adm_close && !dut.alloc) admit_wait++;
+      else admit_wait = 0;
+      if (admit_wait > admit_wait_peak) admit_wait_peak = admit_wait;
+    end
+  end
+
   // Drive the link, the lookups and the result credits
   int        port_credit [8];
   longint    port_return [8][$];
@@ -329,8 +434,11 @@ module vsch_vault_unit_tb;
         second_due = 0;
       end else begin
         automatic int pick = -1;
+        // Pick only nodes past their first inside a burst, because a first node
+        // leaves the context SRAM free for the buffer to drain
         foreach (responses[i]) begin
-          if (pick < 0 && responses[i].ready <= cycle && $urandom_range(3) != 0) pick = i;
+          if (pick < 0 && responses[i].ready <= cycle && $urandom_range(3) != 0
+              && (burst_left == 0 || !dut.u_tags.first_q[responses[i].tag])) pick = i;
         end
         // Start a burst as a node enters stage A, so that reads hold its write-back in
         // the buffer, and end it on a tag whose context waits there
@@ -351,6 +459,7 @@ module vsch_vault_unit_tb;
           hold_left = 12;
           pick = -1;
         end
+        if (burst_left > 0 && pick < 0) burst_left = 0;
         if (pick >= 0) begin
           automatic response_t response = responses[pick];
           automatic logic [255:0] word = node_memory[response.node];
@@ -448,6 +557,7 @@ module vsch_vault_unit_tb;
       if (dut.follow_park) follow_parks++;
       if (dut.result_park) result_parks++;
       if (dut.pair_ok && dut.wb_hit) bypasses++;
+      if (dut.replay_phase_q && dut.wb_replay_hit) replay_bypasses++;
     end
   end
 
@@ -495,8 +605,10 @@ module vsch_vault_unit_tb;
     quiet = 1;
     repeat (60) @(posedge clk);
     quiet = 0;
-    $display("  %0d results, %0d issues, strays %0d/%0d, order breaks %0d/%0d, parks %0d follow %0d result",
-      results_seen, issues_seen, strays_seen, strays_sent, breaks_seen, breaks_sent, follow_parks, result_parks);
+    $display("  %0d results, %0d issues, strays %0d/%0d, order breaks %0d/%0d, parks %0d follow %0d result %0d lookup",
+      results_seen, issues_seen, strays_seen, strays_sent, breaks_seen, breaks_sent, follow_parks, result_parks, admit_parks);
+    $display("  %0d parked lookups replayed, %0d first nodes from flops, %0d broken there, %0d list passes, %0d guard takes (most passes %0d), admission wait peak %0d",
+      renews, first_reads, first_breaks, bank_passes, guard_takes, skip_peak, admit_wait_peak);
   endtask
 
   // Write and read back the SRAMs through the BIST port
@@ -609,6 +721,20 @@ module vsch_vault_unit_tb;
     run_phase("bank time 1", 200, 40000);
     bank_time = 6'd28;
 
+    // Crowd bank 0 beyond its rate so that list heads wait on it while younger
+    // entries on the other banks pass
+    hash_pct = 0;
+    continue_pct = 85;
+    send_pct = 100;
+    bank_bias_pct = 20;
+    bank_time = 6'd63;
+    run_phase("one crowded bank", 400, 80000);
+    bank_bias_pct = 0;
+    bank_time = 6'd28;
+    hash_pct = 50;
+    continue_pct = 75;
+    send_pct = 70;
+
     bist_check();
     run_phase("after BIST", 100, 20000);
 
@@ -619,8 +745,15 @@ module vsch_vault_unit_tb;
     run_phase("after reset", 200, 40000);
     if (!idle) fail("not idle at the end");
 
-    $display("%0d reads took buffered context", bypasses);
+    $display("%0d node reads and %0d replay reads took buffered context", bypasses, replay_bypasses);
     if (bypasses == 0) fail("the write buffer bypass was never used");
+    if (replay_bypasses == 0) fail("no replay read took buffered context");
+    if (admit_parks == 0) fail("no lookup was parked at admission");
+    if (renews == 0) fail("no parked lookup was replayed");
+    if (first_reads == 0) fail("no first node took its context from flops");
+    if (first_breaks == 0) fail("no order break hit a first node");
+    if (bank_passes == 0) fail("the list never passed its head");
+    if (guard_takes == 0) fail("the head was never taken by the pass limit");
     $display("%0d errors", errors);
     if (errors == 0) $display("UNIT PASS");
     else $display("UNIT FAIL");
