@@ -16,6 +16,8 @@ module vsch_sched_unit_tb;
   logic [7:0]  ins_tag = '0;
   logic        room;
   logic        empty;
+  logic [15:0] queued_banks;
+  logic [15:0] model_banks;
   logic        req_valid;
   logic [23:0] req_node;
   logic [7:0]  req_tag;
@@ -34,6 +36,7 @@ module vsch_sched_unit_tb;
     .ins_tag    (ins_tag),
     .room       (room),
     .empty      (empty),
+    .queued_banks(queued_banks),
     .req_valid  (req_valid),
     .req_node   (req_node),
     .req_tag    (req_tag),
@@ -67,6 +70,9 @@ module vsch_sched_unit_tb;
       @(negedge clk);
       check(room == (queue_model.size() < DEPTH), $sformatf("room differs %0b %0d %b", room, queue_model.size(), dut.valid_q));
       check(queue_count == 6'(queue_model.size()), "count differs");
+      model_banks = '0;
+      foreach (queue_model[i]) model_banks[queue_model[i][3:0]] = 1'b1;
+      check(queued_banks == model_banks, $sformatf("queued banks %h, expected %h", queued_banks, model_banks));
       ins_valid = room && ($urandom_range(99) < insert_pct);
       ins_node = {20'($urandom), 4'($urandom_range(bank_span - 1))};
       ins_tag = 8'($urandom);
