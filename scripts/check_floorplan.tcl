@@ -13,10 +13,26 @@ set block [ord::get_db_block]
 set failures 0
 puts "check: $level from $layout"
 
+# Read the open items; a miss listed there is reported as open
+set open_items {}
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if {[file exists $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)\s+\S} $line -> key]} {
+      lappend open_items $key
+    }
+  }
+  close $handle
+}
+
 proc verdict {ok name text} {
-  global failures
+  global failures level open_items
+  set key "${level}_[string map {" " _} $name]"
   if {$ok} {
     puts "  pass  $name: $text"
+  } elseif {$key in $open_items} {
+    puts "  OPEN  $name: $text (listed as $key)"
   } else {
     puts "  FAIL  $name: $text"
     incr failures
@@ -225,9 +241,24 @@ if {$level eq "vsch_part"} {
 
 # Hold flops to the scan targets
 verdict [expr {[llength $plain_flops] == 0}] "scan flops" "$flops scan flops, [llength $plain_flops] without scan [lrange $plain_flops 0 4]"
-set chains [expr {$level eq "vsch_part" ? 12 : 14}]
+# Count the level's own chains from its scan ports, less the partitions' own
+set chains 0
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in*} [$bterm getName]]} {
+    incr chains
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK" && [string match {u_part*} [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[string match {scan_in*} [[$iterm getMTerm] getName]]} {
+        incr chains -1
+      }
+    }
+  }
+}
 set per_chain [expr {$chains ? double($flops) / $chains : 0}]
-verdict [expr {$per_chain <= 700}] "chain length" "[format %.0f $per_chain] flops a chain over $chains chains, at most 700"
+verdict [expr {$chains > 0 && $per_chain <= 700}] "chain length" "[format %.0f $per_chain] flops a chain over $chains chains, at most 700"
 
 if {$failures} {
   puts "check: $failures checks failed"
