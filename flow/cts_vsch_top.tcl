@@ -147,10 +147,16 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $tree_nets] nets for the tree builder"
 
-# Build the trees under the leaves. A partition pin counts with its own
+# Build the trees behind the clock gates first, then those under the leaves
+# and of the fabric clock, so that each leaf's tree is balanced against the
+# gated trees as built. In one pass the registers on a leaf came up to
+# 260 ps ahead of those behind gates. A partition pin counts with its own
 # insertion delay from the partition's timing view, so the builder reaches
 # it that much earlier than the stop's registers.
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers \
+set root_count [expr {$columns + 1}]
+clock_tree_synthesis -clk_nets [lrange $tree_nets $root_count end] -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew
+clock_tree_synthesis -clk_nets [lrange $tree_nets 0 [expr {$root_count - 1}]] -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 set_propagated_clock [all_clocks]
 
