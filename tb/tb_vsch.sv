@@ -638,6 +638,8 @@ module tb_vsch;
   //--------------------------------------------------------------------------
   // Directed cases
   //--------------------------------------------------------------------------
+  localparam bit [23:0] TWO_ROOT = 24'hB4_0000;
+  localparam bit [23:0] THREE_ROOT = 24'hB8_0000;
 
   task automatic check_reset_registers();
     reg_expect(REG_ID, ID_VALUE, '1, "ID");
@@ -1035,6 +1037,61 @@ module tb_vsch;
     end
   endtask
 
+  // A trie key of three nodes in vault 0 whose best match is set in its first node only
+  function automatic bit [127:0] three_node_key(int index);
+    bit [127:0] key;
+    bit [127:0] flit0;
+    bit [127:0] flit1;
+    bit [23:0]  node;
+    key = rnd128(0);
+    key[127:120] = 8'(index);
+    key[119:116] = 4'(index);
+    key[115:112] = 0;
+    node = THREE_ROOT + 24'({8'(index), 4'(index)});
+    for (int level = 0; level < 3; level++) begin
+      bit [23:0] child_base;
+      child_base = 24'h76_0000 + 24'(index * 256 + level * 64);
+      flit0 = 0;
+      flit0[0] = level == 0;
+      flit0[126:63] = level < 2 ? '1 : '0;
+      flit1 = rnd128(0);
+      flit1[23:0] = child_base;
+      flit1[47:24] = 24'(rnd_range(0, 0, 24'hFF_FF00));
+      node_write(0, node, flit0, flit1);
+      node = child_base + 24'(key[111 - 6 * level -: 6]);
+    end
+    return key;
+  endfunction
+
+  // Model case: new lookups parked while the pending list is nearly full, and replayed once each
+  task automatic directed_parked_replay();
+    longint start_count;
+    vault_credit_hold[0] = 1;
+    start_count = vault_issued[0];
+    for (int i = 0; i < 32; i++)
+      send(i % 4, leaf_key(0, i % 16, 64 + i), LEAF_ROOT, 4);
+    for (int n = 0; n < 200 && vault_issued[0] - start_count < 32; n++)
+      run(5);
+    run(20);
+    clear_logs();
+    vault_logging = 1;
+    for (int i = 0; i < 40; i++)
+      send(i % 4, leaf_key(0, i % 16, 100 + i), LEAF_ROOT, 4);
+    for (int i = 0; i < 3; i++)
+      send(4 + i, three_node_key(i), THREE_ROOT, 4);
+    run(80);
+    if (vault_issued[0] - start_count != 32)
+      fail("parked replay: a request issued with no credit left");
+    vault_credit_hold[0] = 0;
+    drain("parked replay");
+    vault_logging = 0;
+    if (request_log_time[0].size() != 49)
+      fail($sformatf("parked replay: %0d node requests for 40 leaves and three walks of three nodes, meant 49",
+                     request_log_time[0].size()));
+    reg_expect(part_reg(0, W_STATUS), 0, 32'hF, "parked replay: STATUS");
+    registers();
+  endtask
+
   // A port stops at its allowance for one vault; another port goes on
   task automatic directed_allowance();
     longint taken5;
@@ -1183,6 +1240,7 @@ module tb_vsch;
     directed_follow_on();
     directed_bank_time();
     directed_age_order();
+    directed_parked_replay();
     directed_allowance();
     directed_result_limit();
     directed_faults();
@@ -1490,7 +1548,6 @@ module tb_vsch;
   // Link cases from the protocol model: a core reset around a request, and around accesses with
   // a credit and a first flit on their way
   //--------------------------------------------------------------------------
-  localparam bit [23:0] TWO_ROOT = 24'hB4_0000;
 
   // Lower the core reset so that the edge ending cycle at is the first to see it, for the minimum length
   task automatic core_reset_at(input longint at);

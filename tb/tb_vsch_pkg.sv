@@ -818,15 +818,19 @@ package tb_vsch_pkg;
     static function void list_missing();
       int shown;
       shown = 0;
-      foreach (expected[p, id]) begin
-        Lookup lk;
-        lk = expected[p][id];
-        while (lk != null) begin
-          if (shown < 20)
-            $display("  no result yet: %s, accepted at cycle %0d", lk.text(), lk.accepted_at);
-          shown++;
-          lk = lk.next;
-        end
+      for (int p = 0; p < PORTS; p++) begin
+        int id;
+        if (expected[p].first(id))
+          do begin
+            Lookup lk;
+            lk = expected[p][id];
+            while (lk != null) begin
+              if (shown < 20)
+                $display("  no result yet: %s, accepted at cycle %0d", lk.text(), lk.accepted_at);
+              shown++;
+              lk = lk.next;
+            end
+          end while (expected[p].next(id));
       end
       if (shown > 20)
         $display("  and %0d more", shown - 20);
