@@ -109,8 +109,8 @@ Top ports
      - scan shift enable, test mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 184
-     - scan chains: 56 of the top's own, then 16 for each partition
+     - 216
+     - scan chains: 56 of the top's own, then 20 for each partition
 
 Vault v belongs to partition v / 2. The west vault of partition q is
 vault 2q and the east vault is 2q + 1.
@@ -597,7 +597,7 @@ its outputs there.
      - test controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 16
+     - 20
      - the partition's scan chains
    * - ``prq_valid``
      - in
