@@ -59,6 +59,7 @@
       "rtl/top/vsch_steer_stop.sv",
       "rtl/top/vsch_top.sv",
       "tb/tb_vsch_pkg.sv",
+      "tb/tb_vsch_ahb.sv",
       "tb/tb_vsch_port.sv",
       "tb/tb_vsch_vault.sv",
       "tb/tb_vsch.sv"
@@ -68,7 +69,18 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=faults +seed=2",
+      "+test=workload",
+      "+test=hash_rate",
+      "+test=virus",
+      "+test=reset_core",
+      "+test=reset_fab",
+      "+test=reset_both",
+      "+test=bist",
+      "+test=stall",
+      "+test=switch"
     ]
   },
   "spec": "doc/interface.rst",

@@ -71,6 +71,7 @@
     "top": "tb_vsch",
     "files": [
       "tb/tb_vsch_pkg.sv",
+      "tb/tb_vsch_ahb.sv",
       "tb/tb_vsch_port.sv",
       "tb/tb_vsch_vault.sv",
       "tb/tb_vsch.sv"
@@ -79,7 +80,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=faults +seed=2",
+      "+test=workload",
+      "+test=hash_rate",
+      "+test=virus",
+      "+test=reset_core",
+      "+test=reset_fab",
+      "+test=reset_both",
+      "+test=bist",
+      "+test=stall",
+      "+test=switch"
     ]
   },
   "spec": "doc/interface.rst",

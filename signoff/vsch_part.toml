@@ -74,3 +74,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+
+# Activity for power and IR comes from the power virus run
+[power]
+workload = "test=virus"

@@ -28,3 +28,7 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "vsch_part"
 lef = "build/flow/vsch_part/views/vsch_part.lef"
 lib = { slow = "build/flow/vsch_part/views/vsch_part_ss.lib", fast = "build/flow/vsch_part/views/vsch_part_ff.lib", typical = "build/flow/vsch_part/views/vsch_part_tt.lib" }
+
+# Activity for power and IR comes from the power virus run
+[power]
+workload = "test=virus"
