@@ -62,3 +62,6 @@ cd $(5) && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit
 endef
 comma := ,
 space := $(subst ,, )
+
+# Netlist simulation from a file list; the caller fills in {filelist} and {top}
+SIM_NETLIST := $(SIM) $(SIM_FLAGS) -nospecify --threads $(THREADS) -f {filelist} --top {top} --seed 1
