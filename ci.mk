@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-function ci-function-part ci-function-top ci-layout ci-early-part ci-early-top \
-  ci-layout-checks model
+  ci-layout-checks ci-route-part check-route-checks scan-shift-part x-reset-part check-scan-checks model
 
 # Run the function checks beside the layout flow
 ci:
@@ -20,10 +20,21 @@ ci-function-part:
 ci-function-top:
 	$(SIGNOFF) run signoff/vsch_top.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/ci_top_function
 
-# Take both levels through the flow, then hold the placed layouts to the
-# constraints and to the floorplan and scan targets
-ci-layout: place-part place-top
-	$(MAKE) ci-early-part ci-early-top ci-layout-checks
+# Take the partition through detailed routing and the top through
+# placement, then hold the layouts to the constraints and to the floorplan
+# and scan targets, and prove the partition's netlist equal to its RTL
+ci-layout: flow-part place-top
+	$(MAKE) ci-route-part ci-early-part ci-early-top ci-layout-checks equiv-part
+
+ci-route-part: $(BUILD)/vsch_part/9_final.spef check-route-checks
+	python3 scripts/check_route.py vsch_part $(BUILD)/vsch_part
+
+# The routed-flow check must fail on spoiled logs
+check-route-checks: $(BUILD)/vsch_part/9_final.spef
+	python3 tests/cases/bad_route.py $(BUILD)/vsch_part $(BUILD)/vsch_part/bad_route
+	if python3 scripts/check_route.py vsch_part $(BUILD)/vsch_part/bad_route > $(BUILD)/vsch_part/bad_route.log; \
+	  then echo "check-route-checks: the route check passed spoiled logs"; exit 1; fi
+	grep -E 'FAIL  vsch_part:slack:hold/func/FF: -4.2 ps' $(BUILD)/vsch_part/bad_route.log
 
 ci-early-part: $(BUILD)/vsch_part/5_place.odb
 	$(SIGNOFF) run signoff/vsch_part.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/vsch_part/5_place.def --out build/signoff/ci_part_early
@@ -31,9 +42,38 @@ ci-early-part: $(BUILD)/vsch_part/5_place.odb
 ci-early-top: $(BUILD)/vsch_top/5_place.odb
 	$(SIGNOFF) run signoff/vsch_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/vsch_top/5_place.def --out build/signoff/ci_top_early
 
-ci-layout-checks: check-floorplan-part check-floorplan-top check-vt-part check-vt-top check-checks
+ci-layout-checks: check-floorplan-part check-floorplan-top check-vt-part check-vt-top check-checks \
+  scan-shift-part x-reset-part check-scan-checks
 
 # Protocol models and the reference model, outside CI
 model:
 	python3 model/node_rate.py
 	sh model/murphi/check.sh
+
+# Shift through every chain of the stitched partition, and read the control
+# outputs after reset in four states
+SRAM_MODELS := $(foreach model,tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v,--model $(model))
+part_netlist := --netlist $(BUILD)/vsch_part/5_stitch.v
+
+scan-shift-part: $(BUILD)/vsch_part/5_stitch.odb
+	python3 scripts/scan_shift --top vsch_part $(part_netlist) --chains $(BUILD)/vsch_part/scan_chains.rpt \
+	  $(SRAM_MODELS) --out $(BUILD)/vsch_part/scan_shift --simulator "$(SIM_NETLIST)"
+
+x-reset-part: $(BUILD)/vsch_part/5_stitch.odb
+	python3 scripts/x_after_reset --top vsch_part $(part_netlist) $(SRAM_MODELS) \
+	  --out $(BUILD)/vsch_part/x_after_reset --simulator "$(SIM_NETLIST)"
+
+# Each scan and reset check must fail on a damaged netlist, for the reason given
+check-scan-checks: $(BUILD)/vsch_part/5_stitch.odb
+	python3 tests/cases/scan_damage.py $(BUILD)/vsch_part/5_stitch.v $(BUILD)/vsch_part/bad_swap.v --swap 0 1
+	if python3 scripts/scan_shift --top vsch_part --netlist $(BUILD)/vsch_part/bad_swap.v \
+	  --chains $(BUILD)/vsch_part/scan_chains.rpt $(SRAM_MODELS) --out $(BUILD)/vsch_part/bad_swap \
+	  --simulator "$(SIM_NETLIST)" > $(BUILD)/vsch_part/bad_swap.log 2>&1; \
+	  then echo "check-scan-checks: scan_shift passed swapped chains"; exit 1; fi
+	grep -E 'FAIL chain 0: .* carries scan_in\[1\]' $(BUILD)/vsch_part/bad_swap.log
+	python3 tests/cases/reset_damage.py $(BUILD)/vsch_part/5_stitch.v $(BUILD)/vsch_part/bad_reset.v \
+	  --output vl0_link_en
+	if python3 scripts/x_after_reset --top vsch_part --netlist $(BUILD)/vsch_part/bad_reset.v $(SRAM_MODELS) \
+	  --out $(BUILD)/vsch_part/bad_reset --simulator "$(SIM_NETLIST)" > $(BUILD)/vsch_part/bad_reset.log 2>&1; \
+	  then echo "check-scan-checks: x_after_reset passed a flop without reset"; exit 1; fi
+	grep -E 'FAIL unknown vl0_link_en' $(BUILD)/vsch_part/bad_reset.log

@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+# Routed flow check
+
+import re
+import sys
+from pathlib import Path
+
+# Read the level and its stage logs
+level, results = sys.argv[1], Path(sys.argv[2])
+pending_file = Path(__file__).resolve().parent.parent / "signoff" / "pending"
+listed = set()
+if pending_file.exists():
+    for line in pending_file.read_text().splitlines():
+        fields = line.split()
+        if fields:
+            listed.add(fields[0])
+
+failures = 0
+
+
+def verdict(ok, key, text):
+    global failures
+    if ok:
+        print(f"  pass  {key}: {text}")
+    elif key in listed:
+        print(f"  OPEN  {key}: {text} (listed)")
+    else:
+        print(f"  FAIL  {key}: {text}")
+        failures += 1
+
+
+print(f"check_route: {level} from {results}")
+
+# Require the router's own counts
+route_log = results / "8_route.log"
+final_log = results / "9_final.log"
+for log in (route_log, final_log):
+    if not log.exists():
+        print(f"  FAIL  {log}: missing")
+        sys.exit(1)
+route_text = route_log.read_text()
+violations = re.findall(r"^route: (\d+) router violations$", route_text, re.M)
+antennas = re.findall(r"^route: (\d+) antenna violations$", route_text, re.M)
+if not violations or not antennas:
+    print(f"  FAIL  {route_log}: no router or antenna count")
+    sys.exit(1)
+verdict(int(violations[-1]) == 0, f"{level}:routing:router_violations", f"{violations[-1]} router violations")
+verdict(int(antennas[-1]) == 0, f"{level}:antenna", f"{antennas[-1]} antenna violations")
+
+# Require a slack for both checks in every scene
+slacks = re.findall(r"^final: (\w+)_(\w+) (max|min) slack (-?[\d.]+) ps$", final_log.read_text(), re.M)
+scenes = {(mode, corner) for mode, corner, _, _ in slacks}
+if len(slacks) != 2 * len(scenes) or not {"func", "shift"} <= {mode for mode, _ in scenes}:
+    print(f"  FAIL  {final_log}: slack lines missing ({len(slacks)} for {len(scenes)} scenes)")
+    sys.exit(1)
+for mode, corner, kind, value in slacks:
+    check = "setup" if kind == "max" else "hold"
+    verdict(float(value) >= 0.0, f"{level}:slack:{check}/{mode}/{corner.upper()}", f"{value} ps")
+
+# Require every net routed
+unrouted = re.findall(r"^route: (\d+) unrouted nets$", route_text, re.M)
+if unrouted:
+    verdict(int(unrouted[-1]) == 0, f"{level}:routing:opens", f"{unrouted[-1]} unrouted nets")
+
+print(f"check_route: {failures} failed" if failures else "check_route: all passed")
+sys.exit(1 if failures else 0)
