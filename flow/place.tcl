@@ -27,6 +27,14 @@ repair_design
 if {$fenced} {
   puts "regions: [region_assign_new_cells $block] repair cells joined the region where they stand"
 }
+
+# Repair setup where the level asks for it, on paths that cross a stop pitch
+if {[info exists place_repair_setup] && $place_repair_setup} {
+  repair_timing -setup
+  if {$fenced} {
+    puts "regions: [region_assign_new_cells $block] setup repair cells joined the region where they stand"
+  }
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

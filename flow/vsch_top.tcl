@@ -52,6 +52,10 @@ set v8_cut_pitch 0.114
 # Placement. The band regions are near 55% full after repair, and the
 # strip keeps its fence for the link and scan buffers after placement.
 set place_density 0.65
+
+# Repair setup at placement, because the band's lane and ready paths span a
+# stop pitch and the placer alone leaves them about 250 ps short
+set place_repair_setup 1
 set kept_regions {link}
 
 # Clock tree. The trunk and the halving tree have one buffer every half
