@@ -9,8 +9,10 @@ requirement, moderate where it weakens a target or a measurement, and a
 limitation where the design keeps it. The bench is ``tb/tb_vsch.sv`` with
 its runs named by ``+test``, the protocol models are in ``model/murphi/``,
 the reference model is in ``model/``, and the records of flow runs are in
-``runs/``. A test or run marked "planned" does not exist yet, and you
-should read its row as the test that will cover the finding.
+``runs/``. Each row gives the run that covers the finding and its outcome.
+Bench outcomes are from the sign-off command's bench check of the top (run
+lead_top_fb), in which every run passes except ``+test=virus``. A miss is
+listed in ``signoff/pending`` with its figure.
 
 First review
 ------------
@@ -31,8 +33,8 @@ First review
      - serious
      - The whole key stays in the key store, the lookup ID in the context,
        and a bucket node is compared on all 128 bits.
-     - ``+test=directed`` (planned); a colliding pair in ``model/``
-       (planned)
+     - ``+test=directed`` passes (run lead_top_fb); the self-test of
+       ``model/lookup.py`` holds a key that differs in ``key[127:112]``
    * - DR-02
      - Parked follow-ons replayed through the context SRAM and one
        partition input shared by both vaults starved a vault for hundreds
@@ -40,8 +42,8 @@ First review
      - serious
      - A 16-entry pending FIFO per vault ahead of SRAM parking, and a
        separate input buffer per vault.
-     - ``model/node_rate.py`` at 12 and 28 entries; ``+test=workload``
-       (planned)
+     - Fixed by the revised vault engine (see below). ``+test=workload``
+       prints ``node_rate_pct`` 96.7 (run lead_top_fb)
    * - DR-03
      - Bank-disjoint work at a bank time of 28 issues 0.57 reads a cycle
        per vault against 0.5 supplied, so the virus's queues drain within
@@ -49,7 +51,8 @@ First review
      - serious
      - The vault model holds its credits, then returns one every two
        cycles; a lookup that ends on its node writes no context.
-     - ``+test=virus`` reports queue occupancy and flit duty (planned)
+     - ``+test=virus`` fails, open: flit duty 64 to 72% and results at
+       0.65 a cycle per port (run lead_top_fb)
    * - DR-04
      - Identical flits on every node leave the node-stage registers
        constant, and ports that send to their own partition leave every
@@ -57,7 +60,8 @@ First review
      - moderate
      - Even and odd nodes carry inverse patterns, and each port feeds
        another partition.
-     - ``+test=virus`` toggle counts per hierarchy (planned)
+     - ``+test=virus`` has both windows but fails (DR-03), so no toggle
+       count was taken
    * - DR-05
      - With ``lk0_res_ready`` low, port 0's results block the shared
        return lanes and result FIFOs, and every port goes not ready within
@@ -65,7 +69,7 @@ First review
      - moderate
      - A partition sends a result only against a credit for its port; a
        result without one parks by tag.
-     - ``+test=stall`` (planned)
+     - ``+test=stall`` passes (run lead_top_fb)
    * - DR-06
      - After a core reset alone the credit counter refills to 32 while the
        link still holds unstarted requests, and a pre-reset flit for a
@@ -73,8 +77,8 @@ First review
      - serious
      - The link controllers share ``core_rst_n``; the counter starts at 0
        and counts returned credits; stray flits are dropped.
-     - ``+test=core_reset`` (planned); link model in ``model/murphi/``
-       (planned)
+     - ``+test=reset_core`` passes (run lead_top_fb); ``link.m`` passes
+       (796,881 states)
    * - DR-07
      - A fabric reset alone left the bridge's toggles out of step, so the
        core repeated a held write; a core reset during a write landed it
@@ -82,15 +86,15 @@ First review
      - serious
      - A four-phase handshake; either reset clears both halves; ERROR and
        no transfer while either domain is in reset.
-     - ``+test=fab_reset``, ``+test=core_reset``, ``+test=both_resets``
-       (planned)
+     - ``+test=reset_fab``, ``+test=reset_core`` and ``+test=reset_both``
+       pass (run lead_top_fb)
    * - DR-08
      - BIST under traffic (2,560 cycles a macro) either fails good macros
        or lets live lookups read test patterns and return false results.
      - serious
      - A start closes admission, waits until the partition is idle, runs,
        then reopens it.
-     - ``+test=bist`` (planned)
+     - ``+test=bist`` passes (run lead_top_fb)
    * - DR-09
      - A duplicate or tag-corrupted flit for a free tag walks stale
        context and issues a follow-on, leaving two accesses outstanding on
@@ -99,7 +103,8 @@ First review
      - An outstanding map and a flit order check at capture; stray flits
        are dropped, counted and flagged; ``rsp_err`` ends the lookup with
        ERROR.
-     - ``+test=directed`` (planned); link model (planned)
+     - ``+test=directed`` and ``+test=faults`` pass (run lead_top_fb);
+       ``link.m`` passes
    * - DR-10
      - A descriptor rewritten word by word is mixed for about 27 cycles,
        so a lookup uses a new base with an old bucket count; after a core
@@ -107,22 +112,25 @@ First review
      - moderate
      - Shadow descriptors committed together, taken at ingress, and a
        global enable that resets to off.
-     - ``+test=descriptor``, ``+test=core_reset`` (planned)
+     - ``+test=switch`` and ``+test=reset_core`` pass (run lead_top_fb)
    * - DR-11
      - About 8,000 scan flops, 26,000 other cells and 4,213 um2 of SRAM
        fill a 13,700 um2 partition to 67% before the tree and repair.
      - serious
-     - The partition is sized from the trial synthesis with scan (about
-       15,300 um2 first), and area is recovered in the RTL first.
-     - trial synthesis record in ``runs/`` (planned);
-       ``scripts/check_floorplan.tcl`` on the placed partition
+     - The partition is sized from the trial synthesis with scan, and area
+       is recovered in the RTL before the outline grows.
+     - Open. The partition is sized from synthesis (runs part-01 and
+       part-03), but routing ended at 66.7% (run part-03), listed in
+       ``signoff/pending``. ``scripts/check_floorplan.tcl`` runs in CI
    * - DR-12
      - With each rail's bumps 100 um apart, a sheet model gives about 4%
        of top-level drop for a stock grid against a 1.7% share.
      - serious
      - The split is 2.0% top and 0.5% partition; dense M8 and M9 meshes
        fed at the bump pads.
-     - early top and partition IR runs in ``runs/`` (planned)
+     - Not run at either level. The top grid is built and its bump feed
+       points are generated (``signoff/vsch_top.bumps.toml``), but there
+       is no IR figure
    * - DR-13
      - A leaf that clocks the stop flops and the partition pin alike makes
        the partition's registers about 115 ps late at FF, and stop to
@@ -130,16 +138,21 @@ First review
      - serious
      - The top reaches each partition pin earlier by the partition's
        insertion delay from its timing view.
-     - top hold at FF with the partition views, flat timing at FF, in
-       ``runs/`` (planned)
+     - The top's tree follows the fix, each partition pin within about
+       14 ps at SS (run top-03). The tree is about 1.1 ns deep, and hold at
+       the lookup and link inputs and band overflow stop the top before
+       detailed routing (runs top-03, top-04). Flat timing was not run.
+       Open
    * - DR-14
      - The top's lane, ingress and result registers need more than 700
        flops a chain with 8 chains, and a partition more than 11 chains.
      - serious
-     - Chain counts follow the trial synthesis (12 per partition and 14 at
-       the top planned), and the strip is sized for their lines.
-     - ``scripts/check_floorplan.tcl``; chain report and shift simulation
-       of the stitched layout (planned)
+     - Chain counts follow the synthesized flop counts, and the strip is
+       sized for their lines.
+     - Fixed: 20 chains per partition (634 to 635 flops) and 56 at the top
+       (629 to 632), 216 scan ports. Stitching, the scan shift simulation
+       (20 of 20 partition chains pass) and the four-state check of control
+       outputs after reset (8 of 8) run in CI
    * - DR-15
      - One lane per direction and uniform destinations put a quarter of
        all lookups on the middle cut, so one-access hash lookups saturate
@@ -147,7 +160,8 @@ First review
      - limitation
      - None: a second lane needs about 470 more band wires (see below).
        The specification and the integration notes state the limit.
-     - ``+test=hash_uniform`` (planned)
+     - ``+test=hash_rate`` prints ``hash_node_rate_pct`` 30.6 (run
+       lead_top_fb), see R2-3
 
 Second review
 -------------
@@ -171,8 +185,9 @@ dispositions as the design stands now:
      - Fixed: ``vl<v>_link_en``, registered in the partition, is low during
        its reset and one cycle after, and the controller returns no credit
        while it is low.
-     - ``+test=core_reset`` with a vault model that returns credits from
-       the first cycle of ``link_en`` and checks the full count (planned)
+     - ``+test=reset_core`` passes, with a vault model that returns credits
+       from the first cycle of ``link_en`` and counts them after reset
+       (run lead_top_fb)
    * - R2-2
      - A port that keeps sending but never takes results parks one result
        per lookup, and after about 256 lookups per vault every tag is held
@@ -180,13 +195,13 @@ dispositions as the design stands now:
      - Fixed: each ingress counts its lookups in flight per vault and holds
        ready low at ``ALLOWANCE`` (eight ports times the allowance at most
        256).
-     - ``+test=stall`` (planned)
+     - ``+test=stall`` passes (run lead_top_fb)
    * - R2-3
      - Uniform one-access hash lookups need 1.8 lookups a cycle across the
        middle cut for 90%, but a lane carries one, so they reach about 50%
        of the node rate.
-     - Open, with the arithmetic below.
-     - ``+test=hash_uniform``, a listed miss while open (planned)
+     - Still open, with the arithmetic below.
+     - ``+test=hash_rate`` prints 30.6% (run lead_top_fb)
    * - R2-4
      - A link that interleaves the flits of two nodes (A0, B0, A1, B1), or
        loses one flit, leaves a lookup without a result, its tag held
@@ -194,8 +209,8 @@ dispositions as the design stands now:
      - Fixed: the link contract puts a node's flits in adjacent cycles; an
        order break ends the lookup with ERROR and retires its tag until its
        second flit or a reset, outside BIST's idle test.
-     - ``+test=directed`` with interleaved and lost flits, then BIST
-       (planned); link model (planned)
+     - ``+test=directed`` and ``+test=faults`` pass (run lead_top_fb);
+       ``link.m`` passes
    * - R2-5
      - A reset asserted asynchronously reaches synchronous-reset flops as
        data, so part of a unit clears a cycle before the rest (a result
@@ -203,17 +218,63 @@ dispositions as the design stands now:
        cannot show; the cleared flops could not be scanned.
      - Fixed: both edges of each reset pass a two-flop synchronizer of
        plain scan flops, and only its registered output is distributed.
-     - sign-off's crossing and timing checks on the reset tree;
-       ``+test=core_reset``, ``+test=both_resets`` (planned)
+     - the four-state check of control outputs after reset
+       (``scripts/x_after_reset``, 8 of 8) passes in CI;
+       ``+test=reset_core`` and ``+test=reset_both`` pass (run lead_top_fb)
    * - R2-6
      - With even nodes P then ~P and odd nodes ~P then P the link data
        runs P, ~P, ~P, P, so link inputs and capture registers switch in
        half the cycles and their IR maps read low; plain alternation
        leaves the node stages constant.
-     - Fixed: the virus has two windows, one with each stream, and each
-       window's activity is held to the IR limit before and after the ECO.
-     - ``+test=virus`` toggle rate per window; both windows' IR runs in
-       ``runs/`` (planned)
+     - Partly fixed: the virus has two windows, one with each stream, but
+       it fails (DR-03), so neither window gives activity for IR yet.
+     - ``+test=virus`` fails, open (run lead_top_fb)
+
+Revised vault engine
+--------------------
+
+The plan's rules missed the node rate in the cycle model (81.2 at 28
+entries and 67.7 at 12, ``model/node_rate.py``, 3 seeds of 20,000 cycles)
+and on the first RTL (82.2, ``+test=workload``). The vault engine was
+therefore changed: a queue entry is filled bank-aware from a 16-entry
+collapsing pending list, a vault admits a lookup whenever a tag is free and
+parks new lookups while the list is short, and the first-node context of a
+trie lookup is kept in per-tag flops. No review of this change is recorded
+here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan's rules
+     - revised engine
+     - run
+   * - node rate in the cycle model, 28 / 12 entries
+     - 81.2 / 67.7
+     - 93.2 / 86.6 (90.5 to 92.6 at 28 entries over 60,000 cycles)
+     - ``node_rate.py --variant revised``
+   * - node rate on the bench, 28 entries
+     - 82.2
+     - 96.7 to 98.0
+     - lead_top_fb and scratch runs at seeds 1 and 2
+   * - node rate on the bench, 12 entries
+     -
+     - 87.8
+     - scratch build, seed 1
+   * - partition cells (synthesized), flops
+     - 36,288, 9,801
+     - 58,013, 12,697
+     - part-03, revised partition flow
+   * - partition width, block length, aspect
+     - 161.9 um, about 1,345 um
+     - 204.9 um, about 1,690 um, about 11.6 : 1
+     - part-03, top-01, top floorplan
+
+The outline now misses the specification's aspect of about 8 : 1, which
+stays open. Area recovery in the RTL is the next work. The revised
+pipeline model holds every safety property at two sizes (7.7 and 7.6
+million states), but its deadlock check runs past the five-minute limit,
+so freedom from deadlock is not shown and stays open.
 
 Lane arithmetic for DR-15 and R2-3
 ----------------------------------

@@ -11,9 +11,11 @@ formats and registers are defined in *Rize-VSCH interface*.
 Outline and pins
 ----------------
 
-The outline is about 1,209 x 146 um (aspect about 8.3 : 1, estimate). It
-is fixed at RTL freeze from the trial synthesis, and *Rize-VSCH
-specification*, section Outline, carries the frozen figure.
+With the revised vault engine the outline is about 1,688 x 145.8 um
+(aspect about 11.6 : 1, top floorplan on the revised partition), against
+the specification's about 8 : 1. This is open, and area recovery in the
+RTL may shorten it before it is fixed at RTL freeze. *Rize-VSCH
+specification*, section Outline, carries the figure.
 
 ===========  ========================================  ======  ===========
 edge         pins                                      layer   count
@@ -22,7 +24,7 @@ north        ``lk<p>_*``, port p above partition p,     M5      1,824
              in port order from west to east
 south        ``vl<v>_*``, vaults 2q and 2q + 1 below    M5      2,784
              partition q
-west         ``ahb_*``, ``core_clk``, ``fab_clk``,      M4      339
+west         ``ahb_*``, ``core_clk``, ``fab_clk``,      M4      551
              ``core_rst_n``, ``fab_rst_n``,
              ``scan_en``, ``test_mode``, ``scan_in``,
              ``scan_out``
@@ -73,13 +75,13 @@ Program the block in this order:
 #. Write ``BANK_TIME`` if the vaults need another value than 28. It
    reaches every vault engine.
 #. Write ``RESULT_LIMIT``. The limits of the eight partitions for one port
-   must add up to 16 or less. The top's register writes the same fields to
+   must add up to 16 or less, and so must one partition's limits over the
+   eight ports. The top's register writes the same fields to
    every partition, so keep each field at 2 (the reset value) for traffic
    spread over all partitions. Unequal limits go into each partition's own
    copy (partition register 10).
-#. Write ``ALLOWANCE``. When all eight ports can send to one vault, eight
-   times the allowance must stay at 256 or below (reset value 32). A
-   larger value is allowed only when fewer ports share a vault.
+#. Write ``ALLOWANCE`` if needed. When a port may stop taking results,
+   keep ``8 * (ALLOWANCE.count + 2)`` at 256 or below (reset value 30).
 #. Write the table descriptors (``DESC<d>_BASE``, ``DESC<d>_BUCKETS``,
    ``DESC<d>_SEED``), then write 1 to ``COMMIT``.
 #. Write 1 to ``CTRL.enable``.
@@ -112,8 +114,10 @@ destinations spread evenly over the partitions, the middle of the block
 carries a quarter of all lookups in each direction, so the block takes at
 most about four lookups a cycle. Lookups of two or more node reads (trie
 walks, hash chains) reach the full node rate. Hash lookups that end on
-their first node reach only about 50% of it. The specification's target
-is 90% of the node rate at 28 queue entries with uniform trie lookups.
+their first node reach only about 50% of it, and 30.6% in the
+testbench (run lead_top_fb). The specification's target is 90% of the node
+rate at 28 queue entries with uniform trie lookups, and the testbench's
+workload gives 96.7% (run lead_top_fb).
 
 A port that holds ``lk<p>_res_ready`` low stops only its own results. The
 port stops taking requests for a vault once its lookups in flight to that
@@ -150,7 +154,13 @@ views only,
 so timing inside the block carries 10% derate on them and figures that
 rest on them are estimates.
 
-Scan uses 110 chains (``scan_in`` and ``scan_out``) of at most 700 flops
-at 100 MHz, with ``scan_en`` high in shift and ``test_mode`` high through
-test. The chain count follows the trial synthesis and may change before
-RTL freeze.
+Scan uses 216 chains (``scan_in`` and ``scan_out``, 56 of the top's own,
+then 20 for each partition) of 629 to 635 flops at 100 MHz, with
+``scan_en`` high in shift and ``test_mode`` high through test. The chain
+count follows the synthesized flops and may change before RTL freeze.
+
+The block is not signed off. The partition has been routed, and the top
+stops before detailed routing (runs top-03 and top-04), so the top's GDS,
+SPEF, Liberty and LEF views do not exist yet. IR drop has not been run at
+either level, and the power virus fails (see *Rize-VSCH specification*,
+section Verification).

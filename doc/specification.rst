@@ -264,7 +264,7 @@ west end       in the band, above          AHB-Lite slave, bridge, register
 Port ``lk<p>`` lies above partition p, and the two links of partition p
 lie below it. The sizes are fixed at RTL freeze from the trial synthesis
 with scan. The trial synthesis gives the cell and flop counts of each
-level that replace the estimates below (to be added with the run). When
+level that replace the estimates below. When
 you re-derive a size, keep the arithmetic of this section and change only
 its inputs.
 
@@ -307,8 +307,14 @@ area       1,209 x 146                             176,514 um2
 The row ends keep 2.16 um from the core edge, and the core keeps 1.08 um
 from the die edge. Channels may be 4 to 10 um wide. They carry the top's
 vertical wires between band and strip, and power straps. The outline at
-RTL freeze, from the trial synthesis, replaces these figures (to be added
-with the run).
+RTL freeze replaces these figures. The revised vault engine synthesizes
+to 58,013 cells and 12,697 flops per partition, with 9,226 um2 of cells
+with scan and 4,213 um2 of macros. At 62% that is a core of 202.8 x
+106.9 um and a die of 204.9 x 109.1 um, so the outline grows to about
+8 x 204.9 + 7 x 6.05 + 6.5 = 1,688 um by 145.8 um (top floorplan on the
+revised partition). Its aspect of about 11.6 : 1 misses the about 8 : 1
+of this specification and stays open. Area recovery in the RTL is the next
+work.
 
 Inside a partition the west vault mirrors the east one. The key SRAM
 stands at the partition's outer edge with its pin edge (M4) facing
@@ -356,11 +362,14 @@ total                                                             655
 would give 1,085 wires, more than the band has tracks, and would need a
 band of about 50 um at 60%.
 
-The strip carries the scan lines of the whole block to the west edge: 24
-for each partition and 2 for each of the top's chains. With the 110 chains
-of `Scan`_ that is 220 lines at the west end, against 404 tracks of M2, M4
-and M6 in the 6.48 um strip (54%). The strip has no logic apart from link
-buffers, so its M2 is free for these slow lines.
+The strip carries the scan lines of the whole block to the west edge: 40
+for each partition and 2 for each of the top's chains. With the 216 chains
+of `Scan`_ that is 432 lines at the west end, against 404 tracks of M2, M4
+and M6 in the 6.48 um strip (107%), so the strip cannot carry every line
+at the west end and some must run in the band. This has not been routed
+yet. The west edge then holds 113 + 4 + 2 + 432 = 551 pins on 146 um, one
+every 5.5 tracks of M4, and the pin table below still shows the planned
+220 scan pins.
 
 Pins
 ~~~~
@@ -403,6 +412,13 @@ the corners. Without this offset the review's estimate (*Design review*,
 DR-13) has the partition's registers about 115 ps late at FF and about
 520 boundary endpoints per partition missing hold. The partition's
 insertion delay is given in `Partition clock tree`_.
+
+As built (runs top-03 and top-04), each partition pin plus its latency
+lies within about 14 ps of its column's registers at SS, and about 25 ps
+late on the partition side at FF. The top's tree is about 1.1 ns deep at
+SS, so the 5% derates cost the port paths their hold margin. Hold at the
+lookup and link inputs (-139.2 ps at SS, run top-04) and band overflow
+(1,188 gcell edges) stop the top before detailed routing.
 
 Port registers of either level sit at one mean arrival, because the port
 budgets count from it. ``fab_clk`` serves only the AHB-Lite slave and the
@@ -481,7 +497,10 @@ holds about 24 columns by 3 rows, 72 bumps or 36 per rail (estimate,
 depending on where the chip's bump grid falls). SRAM power for IR analysis
 is 3.0 mW per 256x128 and 2.0 mW per 256x64, 10 mW per partition and
 80 mW for the block. The logic's share comes from the virus run on the
-final netlist (to be added with the run).
+final netlist. IR drop has not been run at either level: the top grid is
+built and its bump feed points are generated (41 VDD and 40 VSS pads for
+the 1,345 um outline, ``signoff/vsch_top.bumps.toml``), but the virus run
+fails, so there is no activity and no IR figure.
 
 Straps over the node-logic channels and along the clock trunk are spaced
 so that more can be added there by ECO, because the scheduler and node
@@ -497,18 +516,19 @@ flops, and all chains of the block are within 10% of each other. A
 partition's chains stay in the partition, so the chain length of each
 level is its flop count over its chain count.
 
-=========  ================  ======  ===============
-level      flops (estimate)  chains  flops a chain
-=========  ================  ======  ===============
-partition  8,000             12      667
-top        8,600             14      614
-block      72,600            110     614 to 667
-=========  ================  ======  ===============
+=========  ======  ======  ===============  ==============================
+level      flops   chains  flops a chain    source
+=========  ======  ======  ===============  ==============================
+partition  12,697  20      634 to 635       revised partition, stitched
+top        35,226  56      629 to 632       runs top-03, top-04
+block              216     629 to 635
+=========  ======  ======  ===============  ==============================
 
-The spread is (667 - 614) / 667 = 7.9%, inside the 10%. The counts hold
-while a partition has at most 8,400 flops (12 x 700) and the top between
-8,404 (14 x 0.9 x 667) and 9,800 flops. ``scan_in`` and ``scan_out`` are
-then 110 bits wide, 220 scan pins in all.
+The hand sums below gave 8,000 and 8,600 flops, so the chain counts follow
+the synthesized flops instead. ``scan_in`` and ``scan_out`` are 216 bits
+wide, 432 scan pins in all. The scan shift simulation passes all 20
+chains of the partition, and the four-state check passes all 8 control
+outputs after reset (both in CI, on the stitched partition).
 
 A count of the top's registers unit by unit is well above the 8,600 of the
 hand sum:
@@ -531,10 +551,7 @@ total                                                                      about
 
 At 24,200 flops the top needs 36 chains of about 673, and the block 132
 chains and 264 scan pins. The strip then carries 264 lines (65% of its
-tracks) and the west edge 383 pins. The trial synthesis decides between
-the two estimates, and the chain counts and scan port widths follow it by
-the rule above. The stitched chain lengths are given here with the first
-stitched layout (to be added with the run).
+tracks) and the west edge 383 pins. The synthesized top (35,226 flops) confirmed this count.
 
 A chain crosses from one clock to the other only through a lockup latch.
 The fabric domain has too few flops for a chain of balanced length, so its
@@ -614,11 +631,9 @@ The core reset's 20 ns covers two synchronizer stages, eight tree stages
 and three partition stages (13 x 0.952 = 12.4 ns), one more core period
 for an assertion that just misses an edge (13.3 ns), and three fabric
 periods (6.0 ns) for the fabric half of the bridge to see it, 19.3 ns in
-all. The fabric reset's 8 ns covers two fabric stages (4.0 ns) and three
-core periods (2.9 ns), 6.9 ns. An 8 ns pulse is sampled low by at least
-three ``fab_clk`` edges, so the synchronized reset lasts at least two
-fabric periods, longer than the three core periods in which the core half
-of the bridge sees it.
+all. The fabric reset's 10 ns covers one fabric period for an assertion
+just after an edge (2.0 ns), two fabric stages (4.0 ns) and three core
+periods (2.9 ns), 8.9 ns.
 
 Each vault's ``vl<v>_link_en`` is low during the partition's reset and for
 one cycle after, and the memory-link controllers return no credit while it
@@ -655,8 +670,14 @@ uniform destinations, and the result lanes have the same limit. This limit
 stands in the design. *Design review* gives the arithmetic of the band
 wires that a doubled middle lane would need.
 
-The reference model gives ``node_rate_pct`` at 28 and 12 entries, and the
-workload run of the testbench at 28 entries (to be added with the runs).
+The plan's rules gave 81.2 at 28 entries and 67.7 at 12 in the cycle
+model. The revised vault engine (bank-aware fill from the pending list,
+admission by free tag with parking, first-node context in flops) gives
+93.2 and 86.6 there (3 seeds, 20,000 cycles), and 90.5 to 92.6 at 28
+entries over 60,000 cycles. The testbench's workload run gives 96.7 (run
+lead_top_fb), and 87.8 at 12 entries (seed 1, a scratch build). One-access
+hash lookups give ``hash_node_rate_pct`` 30.6 (run lead_top_fb), which
+stays open.
 
 Verification
 ------------
@@ -665,9 +686,13 @@ The reference model (``model/``) holds the lookup semantics and a cycle
 model of a vault engine with the rules above, and prints
 ``node_rate_pct`` at 12 and 28 entries. The vault link protocol and the
 response pipeline's context read, write-back, pending FIFO, parking and
-result credits are model-checked in ``model/murphi/``. What the protocol
-models found, what their writer decided and what each model leaves out are
-given here once the models have run (to be added with the runs).
+result credits are model-checked in ``model/murphi/``. The link model passes (796,881 states). The
+pipeline model of the revised engine holds every safety property at two
+sizes (7.7 and 7.6 million states), but its deadlock check runs past the
+five-minute limit, so freedom from deadlock is not shown and stays open.
+*Rize-VSCH models* gives what the models found, the rules that follow, the
+writer's decisions and what each model leaves out. Each finding is a
+directed case of the testbench.
 
 The testbench ``tb/tb_vsch.sv`` is self-checking at the top level. It has
 a vault model per link (16 banks, programmed bank time, 80-cycle latency
@@ -675,24 +700,31 @@ with jitter, 32 credits returned as accesses start, one flit a cycle,
 nodes out of order) that builds real hash and trie tables, and it checks
 every result against the lookup semantics.
 
-=========================  ========================================================
-run                        content
-=========================  ========================================================
-``+test=directed``         protocol cases, each protocol model counterexample, the
-                           hash key compare, stray, duplicate, interleaved and
-                           error flits
-``+test=random``           mixed hash and trie traffic with random stalls
-``+test=workload``         uniform trie lookups; prints ``FIGURE node_rate_pct``
-``+test=hash_uniform``     one-access hash lookups to uniform destinations; prints
-                           the node rate
-``+test=virus``            the power virus, both windows
-``+test=core_reset``       core reset alone at its minimum length, in mid-traffic,
-                           from a random start state, with an access in the first
-                           cycle after
-``+test=fab_reset``        fabric reset alone likewise, in each cycle of a bridge
-                           transfer
-``+test=both_resets``      both resets together likewise
-``+test=bist``             BIST started under traffic
-``+test=stall``            one port holds its result ready low
-``+test=descriptor``       a table switched under traffic
-=========================  ========================================================
+==========================  ============================================  ========
+run                         content                                       outcome
+==========================  ============================================  ========
+``+test=directed``          protocol cases, the protocol models'          pass
+                            counterexamples, the hash key compare,
+                            stray, duplicate, interleaved and error
+                            flits
+``+test=random +seed=1``    mixed hash and trie traffic with stalls       pass
+``+test=faults +seed=2``    the same with flit faults                     pass
+``+test=workload``          uniform trie lookups, ``node_rate_pct``       96.7
+``+test=hash_rate``         one-access hash lookups, uniform              30.6
+                            destinations, ``hash_node_rate_pct``
+``+test=virus``             the power virus, both windows                 fail
+``+test=reset_core``        core reset alone at its minimum length, in    pass
+                            mid-traffic, with an access just after
+``+test=reset_fab``         fabric reset alone, in each cycle of a        pass
+                            bridge transfer
+``+test=reset_both``        both resets together                          pass
+``+test=bist``              BIST started under traffic                    pass
+``+test=stall``             one port holds its result ready low           pass
+``+test=switch``            a table switched under traffic                pass
+==========================  ============================================  ========
+
+The outcomes are from the sign-off command's bench check of the top (run
+lead_top_fb). The virus run fails, open: results reach each port at 0.65
+a cycle and the flit duty is 64 to 72%, because the result-credit round
+trip is longer than 15 credits cover. The twelve runs take 57 s together,
+against the command's budget of 40 s.
