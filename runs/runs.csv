@@ -8,3 +8,4 @@ top-02,placement,-249.6,-169833.9,13.5,,,161499,"band regions per stop, west end
 top-03,global route,-457.2,-533386.9,-63.4,2644,,166488,"own clock tree (trunk, halving tree, columns evened within 26 ps, partition pins offset by their 220 ps latency); 23425 hold buffers at the repair limit; overflow on M2/M4/M6 in the band; all-scene WNS -1168.3 ps at scan_out[8] in shift mode; stopped before detailed route"
 top-04,global route,-191.8,-47954.9,-115.9,1188,,165040,"gated clock trees built before the leaves: column spread 28 to 37 ps (141 to 204 before); functional setup met after the tree, hold open at lookup and link inputs (-139.2 ps SS, -86 ps FF); all-scene WNS -1165.0 ps at scan_out[8] in shift mode; stopped before detailed route"
 top-05,placement,40.8,0.0,19.1,,,200471,"revised partition views (20 chains, 204.9 um wide); setup repair at placement; die 1688.3 x 145.8 um, aspect 11.6:1; 91493 synthesized cells, 35226 flops; band regions about 47% full"
+part-05,signoff,20.4,0.0,16.3,0,0,14875,"revised vault engine (bench 96.7%), 20 chains; SIGNOFF FAIL: layout, timing, DRC, LVS, equivalence pass, virus run open with gatesim, power, IR, mutants; 58009 synthesized cells, 12697 flops, 68559 placed; die 204.9 x 109.1 um; utilization 66.4%"
