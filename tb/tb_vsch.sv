@@ -1146,17 +1146,21 @@ module tb_vsch;
 
   // Flit faults from the vault, one of each kind
   task automatic directed_faults();
-    bit [127:0] picks [11];
-    inject_t    kinds [11];
-    int         position [11];
+    bit [127:0] picks [13];
+    inject_t    kinds [13];
+    int         position [13];
+    int         only_vault [13];
     int         got;
     int         used_node [bit [23:0]];
     bit [31:0]  status;
 
     kinds = '{INJECT_DUP_NODE, INJECT_DUP_FIRST, INJECT_DUP_SECOND, INJECT_FLIP_TAG, INJECT_DROP_FIRST, INJECT_DROP_SECOND,
-              INJECT_ERR_FIRST, INJECT_ERR_SECOND, INJECT_INTERLEAVE, INJECT_INTERLEAVE, INJECT_DROP_FIRST};
+              INJECT_ERR_FIRST, INJECT_ERR_SECOND, INJECT_INTERLEAVE, INJECT_INTERLEAVE, INJECT_DROP_FIRST,
+              INJECT_DUP_FIRST, INJECT_DUP_SECOND};
     // node on the path that takes the fault: 0 first, 1 middle
-    position = '{0, 0, 0, 0, 0, 0, 1, 1, 0, 0, 1};
+    position = '{0, 0, 0, 0, 0, 0, 1, 1, 0, 0, 1, 0, 0};
+    // the last two put a stray flit on each vault of partition 0, so that all four of its STATUS bits are set
+    only_vault = '{-1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, 0, 1};
     got = 0;
     begin
       int interleave_vault;
@@ -1169,7 +1173,7 @@ module tb_vsch;
         int        vault;
         int        accesses;
         bit        ok;
-        if (got == 11)
+        if (got == 13)
           break;
         reference(table_desc[3], hash_keys[3][i], 0, 0, 0, s, value, vault, accesses);
         ok = 0;
@@ -1183,6 +1187,8 @@ module tb_vsch;
             ok = 0;
         // the late copy of a whole node needs a vault where no tag is taken again meanwhile
         if (vault == quiet_vault)
+          ok = 0;
+        if (only_vault[got] >= 0 && vault != only_vault[got])
           ok = 0;
         if (ok) begin
           bit [23:0] node;
@@ -1200,7 +1206,7 @@ module tb_vsch;
         end
       end
     end
-    if (got < 11)
+    if (got < 13)
       fail($sformatf("bench: only %0d keys found for the fault cases", got));
 
     for (int i = 0; i < got; i++) begin
@@ -1219,7 +1225,23 @@ module tb_vsch;
       if (expect_bits == 0 && q != 0)
         continue;
       reg_expect(part_reg(q, W_STATUS), 32'(expect_bits), 32'hF, $sformatf("partition %0d STATUS after faults", q));
-      reg_write(part_reg(q, W_STATUS), 32'hF);
+      if (q == 0) begin
+        // clear bit by bit: a 1 clears its bit, a 0 keeps it, and a write to another word clears nothing
+        if (expect_bits != 4'hF)
+          fail($sformatf("bench: partition 0 STATUS meant to hold all four bits, expects %01h", expect_bits));
+        reg_write(part_reg(0, W_STATUS), 32'h0);
+        reg_expect(part_reg(0, W_STATUS), 32'hF, 32'hF, "partition 0 STATUS after writing 0");
+        reg_write(part_reg(0, W_BIST_CTRL), 32'hE);
+        reg_write(part_reg(0, W_BANK_TIME), 32'd28);
+        reg_expect(part_reg(0, W_STATUS), 32'hF, 32'hF, "partition 0 STATUS after writes to other words");
+        reg_expect(part_reg(0, W_BIST_STATUS), 0, 32'hF7, "partition 0 BIST_STATUS after a BIST_CTRL write of 0 to bit 0");
+        reg_write(part_reg(0, W_STATUS), 32'h5);
+        reg_expect(part_reg(0, W_STATUS), 32'hA, 32'hF, "partition 0 STATUS after writing 5");
+        reg_write(part_reg(0, W_STATUS), 32'h2);
+        reg_expect(part_reg(0, W_STATUS), 32'h8, 32'hF, "partition 0 STATUS after writing 2");
+        reg_write(part_reg(0, W_STATUS), 32'hFFFF_FFF8);
+      end else
+        reg_write(part_reg(q, W_STATUS), 32'hF);
       reg_expect(part_reg(q, W_STATUS), 0, 32'hF, $sformatf("partition %0d STATUS after clearing", q));
     end
     registers();
@@ -1712,9 +1734,39 @@ module tb_vsch;
   //--------------------------------------------------------------------------
   // Memory BIST under traffic
   //--------------------------------------------------------------------------
+  // Poll partition q until BIST is done, and check what it reports on the way
+  task automatic bist_wait(input int q, input string where, input longint limit);
+    bit [31:0] status;
+    longint    started;
+    longint    issued_west;
+    longint    issued_east;
+    bit        running;
+    started = core_cycle;
+    running = 0;
+    forever begin
+      reg_read(part_reg(q, W_BIST_STATUS), status);
+      if (status[2] || core_cycle - started > limit)
+        break;
+      if (status[1:0] == 2'b11 || status[1:0] == 2'b00)
+        fail($sformatf("%s: partition %0d BIST status %02h, neither waiting nor running alone", where, q, status[7:0]));
+      if (status[1] && running && (vault_issued[2 * q] != issued_west || vault_issued[2 * q + 1] != issued_east))
+        fail($sformatf("%s: partition %0d issued node requests while running", where, q));
+      running = status[1];
+      issued_west = vault_issued[2 * q];
+      issued_east = vault_issued[2 * q + 1];
+      run(200);
+    end
+    if (!status[2])
+      fail($sformatf("%s: partition %0d BIST not done after %0d cycles", where, q, core_cycle - started));
+    else if (status[1:0] != 0 || status[7:4] != 0)
+      fail($sformatf("%s: partition %0d done with status %02h", where, q, status[7:0]));
+    $display("cycle %0d: %s, BIST of partition %0d done in %0d cycles", core_cycle, where, q, core_cycle - started);
+  endtask
+
   task automatic test_bist();
     bit     done [8];
     bit     running [8];
+    bit     probed;
     longint issued [VAULTS];
     int     remaining;
     longint started;
@@ -1737,6 +1789,7 @@ module tb_vsch;
     // a second start while busy is ignored
     reg_write(part_reg(0, W_BIST_CTRL), 1);
     registers();
+    probed = 0;
     remaining = 8;
     while (remaining > 0 && core_cycle - started < 60000) begin
       run(400);
@@ -1755,6 +1808,17 @@ module tb_vsch;
           // nothing goes to the links while the memories are under test
           if (running[q] && (vault_issued[2 * q] != issued[2 * q] || vault_issued[2 * q + 1] != issued[2 * q + 1]))
             fail($sformatf("BIST: partition %0d issued node requests while running", q));
+          if (status[0])
+            fail($sformatf("BIST: partition %0d waiting and running at once, status %02h", q, status[7:0]));
+
+          // a start while running is ignored: the test goes on and does not wait again
+          if (q == 0 && !probed) begin
+            reg_write(part_reg(0, W_BIST_CTRL), 1);
+            reg_read(part_reg(0, W_BIST_STATUS), status);
+            if (status[0] || status[2:1] == 0)
+              fail($sformatf("BIST: partition 0 status %02h after a start while running", status[7:0]));
+            probed = 1;
+          end
           running[q] = 1;
           issued[2 * q] = vault_issued[2 * q];
           issued[2 * q + 1] = vault_issued[2 * q + 1];
@@ -1764,8 +1828,24 @@ module tb_vsch;
     end
     if (remaining > 0)
       fail($sformatf("BIST: %0d partitions not done after %0d cycles", remaining, core_cycle - started));
+    if (!probed)
+      fail("BIST: partition 0 was never seen running");
+
     run(300);
     drain("after BIST");
+
+    // start partition 0 a second time when idle: done clears, and lookups sent meanwhile wait for the end
+    begin
+      bit [31:0] status;
+      reg_write(part_reg(0, W_BIST_CTRL), 1);
+      reg_read(part_reg(0, W_BIST_STATUS), status);
+      if (status[2] || status[1:0] == 2'b00 || status[1:0] == 2'b11 || status[7:4] != 0)
+        fail($sformatf("BIST: partition 0 status %02h after a second start", status[7:0]));
+    end
+    for (int i = 0; i < 4; i++)
+      send(i, leaf_key(i % 2, i, 250 + i), LEAF_ROOT, 4);
+    bist_wait(0, "second BIST", 4000);
+    drain("after the second BIST");
     check_counters("after BIST");
   endtask
 
