@@ -1,32 +1,38 @@
 #!/usr/bin/env python3
 """Supply bump feed points of the top for the IR check."""
 
+import math
 import re
 import sys
 
-# Bumps stand on a 50 um grid from 25 um inside the die's south-west corner,
-# VDD and VSS alternating along rows and columns. Each pad covers 16 um, and
+# Bumps stand on a 50 um grid, VDD and VSS alternating along rows and
+# columns, with VDD at the south-west corner. The grid is centred on the die
+# and holds as many pads as fit wholly inside it. Each pad covers 16 um, and
 # the mesh is fed on every M9 strap of the pad's net under it.
 PITCH = 50.0
-FIRST = 25.0
 PAD = 16.0
 LAYER = "M9"
+NETS = ("VDD", "VSS")
+WIRE = re.compile(r"(?:ROUTED|NEW) (\S+) (\d+) (?:\+ SHAPE \S+ )?\( (-?\d+) (-?\d+) (?:-?\d+ )?\) "
+                  r"\( (\*|-?\d+) (\*|-?\d+) (?:-?\d+ )?\)")
 
 
-def read_straps(def_file):
-    """Return the die size and the M9 straps of each supply net, in um."""
-    units = 1000.0
+def read_layout(def_file):
+    """Return the die's corners and the vertical M9 straps of each supply net, in um."""
+    units = None
     die = None
-    straps = {"VDD": [], "VSS": []}
+    straps = {net: [] for net in NETS}
     net = None
     in_special = False
     with open(def_file) as stream:
-        for line in stream:
+        for number, line in enumerate(stream, start=1):
             if line.startswith("UNITS DISTANCE MICRONS"):
                 units = float(line.split()[3])
             elif line.startswith("DIEAREA"):
                 numbers = [float(value) for value in re.findall(r"-?\d+", line)]
-                die = (numbers[2] / units, numbers[3] / units)
+                if len(numbers) != 4 or units is None:
+                    sys.exit(f"bumps: {def_file}:{number}: cannot read the die area: {line.strip()}")
+                die = tuple(value / units for value in numbers)
             elif line.startswith("SPECIALNETS"):
                 in_special = True
             elif line.startswith("END SPECIALNETS"):
@@ -35,58 +41,74 @@ def read_straps(def_file):
                 start = re.match(r"\s*- (\S+)", line)
                 if start:
                     net = start.group(1)
-                wire = re.search(r"(?:ROUTED|NEW) (\S+) (\d+) .*?\( (\d+) (\d+) \) \( (\S+) (\S+) \)", line)
-                if wire and wire.group(1) == LAYER and net in straps:
-                    width = float(wire.group(2)) / units
-                    x = float(wire.group(3)) / units
-                    y_low = float(wire.group(4)) / units
-                    y_high = y_low if wire.group(6) == "*" else float(wire.group(6)) / units
-                    straps[net].append((x, width, min(y_low, y_high), max(y_low, y_high)))
+                if net not in straps or f" {LAYER} " not in line:
+                    continue
+                wire = WIRE.search(line)
+                if not wire or wire.group(1) != LAYER:
+                    sys.exit(f"bumps: {def_file}:{number}: cannot read the {LAYER} wire: {line.strip()}")
+                width = float(wire.group(2)) / units
+                x, y_low = float(wire.group(3)) / units, float(wire.group(4)) / units
+                x_end = x if wire.group(5) == "*" else float(wire.group(5)) / units
+                y_high = y_low if wire.group(6) == "*" else float(wire.group(6)) / units
+                if x_end != x:
+                    sys.exit(f"bumps: {def_file}:{number}: {LAYER} wire of {net} is not vertical: {line.strip()}")
+                straps[net].append((x, width, min(y_low, y_high), max(y_low, y_high)))
     if die is None:
         sys.exit(f"bumps: no DIEAREA in {def_file}")
     return die, straps
 
 
+def centred(low, high):
+    """Pad centres on the bump pitch, centred between low and high."""
+    count = math.floor((high - low - PAD) / PITCH) + 1
+    if count < 1:
+        sys.exit(f"bumps: no {PAD:.0f} um pad fits between {low} and {high} um")
+    first = low + (high - low - (count - 1) * PITCH) / 2
+    return [first + index * PITCH for index in range(count)]
+
+
 def main():
     if len(sys.argv) != 3:
-        sys.exit("usage: bump_sources.py ROUTED.def OUT.toml")
-    die, straps = read_straps(sys.argv[1])
+        sys.exit("usage: bump_sources.py LAYOUT.def OUT.toml")
+    layout, target = sys.argv[1], sys.argv[2]
+    print(f"bumps: reading {layout}", flush=True)
+    die, straps = read_layout(layout)
     for net, found in straps.items():
         if not found:
-            sys.exit(f"bumps: no {LAYER} straps of {net}")
+            sys.exit(f"bumps: no {LAYER} straps of {net} in {layout}")
+        print(f"bumps: {net} has {len(found)} {LAYER} straps", flush=True)
+    columns = centred(die[0], die[2])
+    rows = centred(die[1], die[3])
+    print(f"bumps: die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, {len(columns)} columns from"
+          f" x {columns[0]:.3f} and {len(rows)} rows from y {rows[0]:.3f}", flush=True)
 
-    sources = {"VDD": [], "VSS": []}
-    bumps = {"VDD": 0, "VSS": 0}
-    row = 0
-    y = FIRST
-    while y < die[1]:
-        column = 0
-        x = FIRST
-        while x < die[0]:
-            net = "VDD" if (row + column) % 2 == 0 else "VSS"
+    # Feed each pad on the straps of its net under it
+    sources = {net: [] for net in NETS}
+    pads = {net: 0 for net in NETS}
+    for row, y in enumerate(rows):
+        for column, x in enumerate(columns):
+            net = NETS[(row + column) % 2]
             fed = 0
             for strap_x, width, y_low, y_high in straps[net]:
                 if abs(strap_x - x) <= PAD / 2 and y_low <= y <= y_high:
                     sources[net].append((strap_x, y))
                     fed += 1
             if fed == 0:
-                sys.exit(f"bumps: the {net} pad at ({x}, {y}) lies on no {LAYER} strap")
-            bumps[net] += 1
-            column += 1
-            x += PITCH
-        row += 1
-        y += PITCH
+                sys.exit(f"bumps: the {net} pad at ({x:.3f}, {y:.3f}) lies on no {LAYER} strap")
+            pads[net] += 1
 
-    with open(sys.argv[2], "w") as out:
-        out.write("# Supply bump feed points of the top, written by scripts/bump_sources.py\n")
-        out.write(f"# from the layout's M9 straps: {bumps['VDD']} VDD and {bumps['VSS']} VSS pads on a "
-                  f"{PITCH:.0f} um grid, each fed on the {LAYER} straps under its {PAD:.0f} um pad\n")
+    with open(target, "w") as out:
+        out.write("# Supply bump feed points of the top, generated by scripts/bump_sources.py; do not edit\n")
+        out.write(f"# command: python3 scripts/bump_sources.py {layout} {target}\n")
+        out.write(f"# die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um: {pads['VDD']} VDD and {pads['VSS']} VSS"
+                  f" pads on a {PITCH:.0f} um grid centred on the die, each fed on the {LAYER} straps under its"
+                  f" {PAD:.0f} um pad\n")
         out.write("[power]\n")
-        for net in ("VDD", "VSS"):
+        for net in NETS:
             points = ", ".join(f'["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in sources[net])
             out.write(f"sources.{net} = [{points}]\n")
-    print(f"bumps: {bumps['VDD']} VDD and {bumps['VSS']} VSS pads, "
-          f"{len(sources['VDD'])} and {len(sources['VSS'])} feed points")
+    print(f"bumps: wrote {target}: {pads['VDD']} VDD and {pads['VSS']} VSS pads, "
+          f"{len(sources['VDD'])} and {len(sources['VSS'])} feed points", flush=True)
 
 
 if __name__ == "__main__":
