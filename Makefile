@@ -250,6 +250,17 @@ equiv-part: $(BUILD)/vsch_part/1_synth.v
 equiv-top: $(BUILD)/vsch_top/1_synth.v
 	$(call equivalence,vsch_top,$(abspath $(TOP_RTL)),vsch_part,$(realpath $<),$(realpath $(BUILD))/vsch_top/equiv,core_clk fab_clk,$(realpath $(BUILD))/vsch_top/synth/stages)
 
+# Equivalence of each level's routed netlist with its RTL, on a copy
+# without filler and tap cells and without the stitched scan outputs
+.PHONY: equiv-part-final equiv-top-final
+equiv-part-final: $(BUILD)/vsch_part/9_final.spef
+	python3 scripts/netlist_for_proof.py $(BUILD)/vsch_part/9_final.v $(BUILD)/vsch_part/proof_net.v --top vsch_part --drop-port scan_out
+	$(call equivalence,vsch_part,$(abspath $(PART_RTL)),,$(realpath $(BUILD))/vsch_part/proof_net.v,$(realpath $(BUILD))/vsch_part/equiv_final,core_clk,$(realpath $(BUILD))/vsch_part/synth/stages,scan_out)
+
+equiv-top-final: $(BUILD)/vsch_top/9_final.spef
+	python3 scripts/netlist_for_proof.py $(BUILD)/vsch_top/9_final.v $(BUILD)/vsch_top/proof_net.v --top vsch_top --drop-port scan_out
+	$(call equivalence,vsch_top,$(abspath $(TOP_RTL)),vsch_part,$(realpath $(BUILD))/vsch_top/proof_net.v,$(realpath $(BUILD))/vsch_top/equiv_final,core_clk fab_clk,$(realpath $(BUILD))/vsch_top/synth/stages,scan_out)
+
 # Floorplan, scan and Vt checks on the placed layouts
 OPENROAD ?= openroad
 .PHONY: check-floorplan-part check-floorplan-top check-vt-part check-vt-top check-checks

@@ -22,9 +22,9 @@ ci-function-top:
 
 # Take the partition through detailed routing and the top through
 # placement, then hold the layouts to the constraints and to the floorplan
-# and scan targets, and prove the partition's netlist equal to its RTL
+# and scan targets, and prove the partition's routed netlist equal to its RTL
 ci-layout: flow-part place-top
-	$(MAKE) ci-route-part ci-early-part ci-early-top ci-layout-checks equiv-part
+	$(MAKE) ci-route-part ci-early-part ci-early-top ci-layout-checks equiv-part-final
 
 ci-route-part: $(BUILD)/vsch_part/9_final.spef check-route-checks
 	python3 scripts/check_route.py vsch_part $(BUILD)/vsch_part
@@ -35,6 +35,7 @@ check-route-checks: $(BUILD)/vsch_part/9_final.spef
 	if python3 scripts/check_route.py vsch_part $(BUILD)/vsch_part/bad_route > $(BUILD)/vsch_part/bad_route.log; \
 	  then echo "check-route-checks: the route check passed spoiled logs"; exit 1; fi
 	grep -E 'FAIL  vsch_part:slack:hold/func/FF: -4.2 ps' $(BUILD)/vsch_part/bad_route.log
+	grep -E 'FAIL  vsch_part:routing:opens: 2 unrouted nets' $(BUILD)/vsch_part/bad_route.log
 
 ci-early-part: $(BUILD)/vsch_part/5_place.odb
 	$(SIGNOFF) run signoff/vsch_part.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/vsch_part/5_place.def --out build/signoff/ci_part_early

@@ -28,6 +28,19 @@ set antennas [check_antennas -report_file $results/8_route_antenna.rpt]
 puts "route: $antennas antenna violations"
 check_wiring
 
+# Count signal nets with two or more pins and no wire
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins >= 2 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "route: $unrouted unrouted nets"
+
 # Save the layout before extraction, which drops the router's patches
 write_db $results/8_route.odb
 write_def $results/8_route.def

@@ -59,8 +59,10 @@ for mode, corner, kind, value in slacks:
 
 # Require every net routed
 unrouted = re.findall(r"^route: (\d+) unrouted nets$", route_text, re.M)
-if unrouted:
-    verdict(int(unrouted[-1]) == 0, f"{level}:routing:opens", f"{unrouted[-1]} unrouted nets")
+if not unrouted:
+    print(f"  FAIL  {route_log}: no unrouted net count")
+    sys.exit(1)
+verdict(int(unrouted[-1]) == 0, f"{level}:routing:opens", f"{unrouted[-1]} unrouted nets")
 
 print(f"check_route: {failures} failed" if failures else "check_route: all passed")
 sys.exit(1 if failures else 0)
