@@ -8,9 +8,11 @@ import sys
 # Bumps stand on a 50 um grid, VDD and VSS alternating along rows and
 # columns, with VDD at the south-west corner. The grid is centred on the die
 # and holds as many pads as fit wholly inside it. Each pad covers 16 um, and
-# the mesh is fed on every M9 strap of the pad's net under it.
+# the mesh is fed on every M9 strap of the pad's net under it, at the middle
+# of each 4 um of the strap's run under the pad.
 PITCH = 50.0
 PAD = 16.0
+FEED_STEP = 4.0
 LAYER = "M9"
 NETS = ("VDD", "VSS")
 WIRE = re.compile(r"(?:ROUTED|NEW) (\S+) (\d+) (?:\+ SHAPE \S+ )?\( (-?\d+) (-?\d+) (?:-?\d+ )?\) "
@@ -90,9 +92,13 @@ def main():
             net = NETS[(row + column) % 2]
             fed = 0
             for strap_x, width, y_low, y_high in straps[net]:
-                if abs(strap_x - x) <= PAD / 2 and y_low <= y <= y_high:
-                    sources[net].append((strap_x, y))
-                    fed += 1
+                if abs(strap_x - x) > PAD / 2:
+                    continue
+                for step in range(round(PAD / FEED_STEP)):
+                    feed_y = y - PAD / 2 + (step + 0.5) * FEED_STEP
+                    if y_low <= feed_y <= y_high:
+                        sources[net].append((strap_x, feed_y))
+                        fed += 1
             if fed == 0:
                 sys.exit(f"bumps: the {net} pad at ({x:.3f}, {y:.3f}) lies on no {LAYER} strap")
             pads[net] += 1
@@ -102,7 +108,7 @@ def main():
         out.write(f"# command: python3 scripts/bump_sources.py {layout} {target}\n")
         out.write(f"# die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um: {pads['VDD']} VDD and {pads['VSS']} VSS"
                   f" pads on a {PITCH:.0f} um grid centred on the die, each fed on the {LAYER} straps under its"
-                  f" {PAD:.0f} um pad\n")
+                  f" {PAD:.0f} um pad every {FEED_STEP:.0f} um\n")
         out.write("[power]\n")
         for net in NETS:
             points = ", ".join(f'["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in sources[net])
