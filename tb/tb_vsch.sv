@@ -58,8 +58,8 @@ module tb_vsch;
 
   logic         scan_en;
   logic         test_mode;
-  logic [183:0] scan_in;
-  logic [183:0] scan_out;
+  logic [215:0] scan_in;
+  logic [215:0] scan_out;
 
   assign ahb_hready = ahb_hreadyout;
   assign scan_en = 0;
@@ -1382,58 +1382,125 @@ module tb_vsch;
     end
   endtask
 
+  // Result evidence at the ports: toggled bits and results of each node polarity
+  longint    result_toggles [PORTS];
+  longint    polarity_results [PORTS][2];
+  bit [47:0] result_seen [PORTS];
+
+  always @(posedge core_clk)
+    if (gen_mode == GEN_VIRUS)
+      for (int p = 0; p < PORTS; p++)
+        if (lk_res_valid[p] === 1'b1 && lk_res_ready[p]) begin
+          result_toggles[p] += $countones(lk_res_data[p] ^ result_seen[p]);
+          result_seen[p] = lk_res_data[p];
+          if (lk_res_data[p][29:0] == ~virus_pattern[29:0])
+            polarity_results[p][0]++;
+          else if (lk_res_data[p][29:0] == virus_pattern[29:0])
+            polarity_results[p][1]++;
+        end
+
   task automatic virus_window(input int number, input int length);
     longint flits [VAULTS];
+    longint toggles [VAULTS];
     longint results [PORTS];
+    longint bits [PORTS];
+    longint polarity [PORTS][2];
     int     occupancy [VAULTS];
     longint started;
     string  line;
     $display("FIGURE virus_window%0d_start_ns %0d", number, longint'($realtime));
     started = core_cycle;
-    for (int v = 0; v < VAULTS; v++)
+    for (int v = 0; v < VAULTS; v++) begin
       flits[v] = vault_flits[v];
-    for (int p = 0; p < PORTS; p++)
+      toggles[v] = vault_toggles[v];
+    end
+    for (int p = 0; p < PORTS; p++) begin
       results[p] = port_results[p];
+      bits[p] = result_toggles[p];
+      polarity[p] = polarity_results[p];
+    end
     run(length / 3);
     read_occupancy(occupancy);
     while (core_cycle - started < length)
       @(posedge core_clk);
     $display("FIGURE virus_window%0d_end_ns %0d", number, longint'($realtime));
+
+    // a flit on every cycle; the queue entries are reported, since the bank-aware fill keeps
+    // fewer entries than the queue depth when every bank already has one
     line = "";
     for (int v = 0; v < VAULTS; v++) begin
       real duty;
       duty = 100.0 * real'(vault_flits[v] - flits[v]) / real'(length);
       line = {line, $sformatf(" %0d:%0d/%0.1f%%", v, occupancy[v], duty)};
-      // a flit on every cycle; the queue entries are reported, since the bank-aware fill keeps
-      // fewer entries than the queue depth when every bank already has one
       if (vault_flits[v] - flits[v] < longint'(length))
         fail($sformatf("virus window %0d: vault %0d sent %0d flits in %0d cycles", number, v, vault_flits[v] - flits[v], length));
     end
     $display("virus window %0d, vault:queue entries/flit duty:%s", number, line);
     line = "";
-    for (int p = 0; p < PORTS; p++)
-      line = {line, $sformatf(" %0.2f", real'(port_results[p] - results[p]) / real'(length))};
-    $display("virus window %0d, results per cycle on each port:%s", number, line);
+    for (int v = 0; v < VAULTS; v++)
+      line = {line, $sformatf(" %0.1f", real'(vault_toggles[v] - toggles[v]) / real'(length))};
+    $display("virus window %0d, link data bits toggled per cycle on each vault:%s", number, line);
+
+    // each partition returns one result a cycle to the port that feeds it
+    line = "";
+    for (int p = 0; p < PORTS; p++) begin
+      longint got;
+      got = port_results[p] - results[p];
+      line = {line, $sformatf(" %0d:%0.2f/%0.1f/%0d+%0d", p, real'(got) / real'(length),
+                              got > 0 ? real'(result_toggles[p] - bits[p]) / real'(got) : 0.0,
+                              polarity_results[p][0] - polarity[p][0], polarity_results[p][1] - polarity[p][1])};
+      if (got < longint'(length) - 2)
+        fail($sformatf("virus window %0d: port %0d took %0d results in %0d cycles", number, p, got, length));
+      // window 2 alternates the node polarity, so results carry both values through the node stages
+      if (polarity_results[p][0] == polarity[p][0] || (number == 2) != (polarity_results[p][1] > polarity[p][1]))
+        fail($sformatf("virus window %0d: port %0d results of polarity P %0d, of polarity ~P %0d", number, p,
+                       polarity_results[p][0] - polarity[p][0], polarity_results[p][1] - polarity[p][1]));
+    end
+    $display("virus window %0d, port:results per cycle/result bits toggled per result/results of P+~P nodes:%s", number, line);
   endtask
 
   task automatic test_virus();
-    int occupancy [VAULTS];
+    int    occupancy [VAULTS];
+    int    ring [8];
+    int    length;
+    string map;
     string line;
     build_tables();
-    power_on();
-    program_tables(8'h04);
+    build_virus_table();
 
-    // one port feeds each vault pair, so its partition takes the whole allowance and all result credits
-    reg_write(REG_ALLOWANCE, 200);
+    // port to partition mapping
+    if (!$value$plusargs("virus_map=%s", map))
+      map = "next";
+    if (!$value$plusargs("virus_cycles=%d", length))
+      length = 1000;
+    ring = '{0, 2, 4, 6, 7, 5, 3, 1};
+    for (int i = 0; i < 8; i++)
+      case (map)
+        "next": virus_partition[i] = (i + 1) % 8;
+        "pairs": virus_partition[i] = i ^ 1;
+        "ring": virus_partition[ring[i]] = ring[(i + 1) % 8];
+        default: fail($sformatf("unknown virus mapping %s", map));
+      endcase
+    line = "";
+    for (int p = 0; p < PORTS; p++)
+      line = {line, $sformatf(" %0d", virus_partition[p])};
+    $display("virus: mapping %s, partition of each port:%s", map, line);
+
+    power_on();
+    program_tables(8'(1 << virus_type) | 8'(1 << virus_split_type));
+
+    // one port feeds each partition, so it takes the whole allowance and the partition's result credits
+    reg_write(REG_ALLOWANCE, 256);
     for (int q = 0; q < 8; q++) begin
       bit [31:0] limit;
       limit = 0;
-      limit[4 * ((q + 7) % 8) +: 4] = 4'd15;
+      for (int p = 0; p < PORTS; p++)
+        if (virus_partition[p] == q)
+          limit[4 * p +: 4] = 4'd15;
       reg_write(part_reg(q, W_RESULT_LIMIT), limit);
     end
     registers();
     jitter = 0;
-    data_mode = DATA_VIRUS_PLAIN;
     credit_mode = CREDIT_HOLD;
     enable(1);
     traffic(GEN_VIRUS, 100);
@@ -1448,12 +1515,24 @@ module tb_vsch;
     credit_mode = CREDIT_PACED;
     run(300);
     progress("virus streaming");
-    virus_window(1, 1000);
-    data_mode = DATA_VIRUS_SPLIT;
-    virus_window(2, 1000);
+    virus_window(1, length);
+
+    // switch to the split table, and start the window once every port has a result of it
+    virus_split = 1;
+    for (int n = 0; n < 100; n++) begin
+      bit all;
+      all = 1;
+      for (int p = 0; p < PORTS; p++)
+        if (polarity_results[p][1] == 0)
+          all = 0;
+      if (all)
+        break;
+      run(20);
+    end
+    progress("virus split table in use");
+    virus_window(2, length);
     progress("virus windows done");
     credit_mode = CREDIT_ON_START;
-    data_mode = DATA_TABLE;
     drain("virus");
     check_counters("virus");
   endtask

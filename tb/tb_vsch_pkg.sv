@@ -37,8 +37,7 @@ package tb_vsch_pkg;
     GEN_SWITCH
   } gen_t;
 
-  // vault data and credit behaviour
-  typedef enum int {DATA_TABLE, DATA_VIRUS_PLAIN, DATA_VIRUS_SPLIT} data_mode_t;
+  // vault credit behaviour
   typedef enum int {CREDIT_ON_START, CREDIT_HOLD, CREDIT_PACED} credit_mode_t;
 
   typedef struct packed {
@@ -94,7 +93,6 @@ package tb_vsch_pkg;
   int          jitter = 16;
   int          link_idle_pct;
   bit          random_pick;
-  data_mode_t  data_mode = DATA_TABLE;
   credit_mode_t credit_mode = CREDIT_ON_START;
   bit          vault_credit_hold [VAULTS];
   int          fault_pct;
@@ -290,6 +288,7 @@ package tb_vsch_pkg;
   // vault state
   longint    vault_issued [VAULTS];
   longint    vault_flits [VAULTS];
+  longint    vault_toggles [VAULTS];
   bit        vault_logging;
   longint    request_log_time [VAULTS][$];
   bit [23:0] request_log_node [VAULTS][$];
@@ -322,7 +321,11 @@ package tb_vsch_pkg;
   bit [23:0]  deep_root = 24'h90_0000;
   bit [23:0]  shallow_root = 24'hA0_0000;
   bit [127:0] hash_keys [8][$];
-  bit [127:0] virus_keys [256];
+  bit [127:0] virus_keys [2][256];
+  bit [127:0] virus_pattern = {32{4'h5}};
+  int         virus_partition [PORTS];
+  bit         virus_split;
+  int         virus_split_type = 3;
   bit [127:0] hash_one_keys [$];
   int         hash_one_type = 1;
   int         workload_type = 4;
@@ -407,6 +410,11 @@ package tb_vsch_pkg;
   // Build the tables that every run shares
   function automatic void build_tables();
     routines::build_tables();
+  endfunction
+
+  // Hash tables of the power virus, one plain and one split by node parity
+  function automatic void build_virus_table();
+    routines::build_virus_table();
   endfunction
 
   // A trie key whose first node is a leaf in the given vault and bank
@@ -868,15 +876,17 @@ package tb_vsch_pkg;
           return make_lookup(port, key, rnd(stream), 8'(hash_one_type), stream);
         end
         GEN_VIRUS: begin
-          // port p feeds partition p + 1, alternating its vaults and stepping the bank
+          // feed the port's partition, alternating its vaults and stepping the bank
           int partition;
           int step;
           bit [7:0] bucket;
-          partition = (port + 1) % 8;
+          partition = virus_partition[port];
           step = virus_step[port];
           virus_step[port]++;
           bucket = {4'(step >> 1), 3'(partition), 1'(step)};
-          return make_lookup(port, virus_keys[bucket], 0, 8'(virus_type), stream);
+          if (virus_split)
+            return make_lookup(port, virus_keys[bucket[4]][bucket], 0, 8'(virus_split_type), stream);
+          return make_lookup(port, virus_keys[0][bucket], 0, 8'(virus_type), stream);
         end
         GEN_DEFAULT: begin
           kind = rnd_range(stream, 0, 7);
@@ -1040,18 +1050,6 @@ package tb_vsch_pkg;
         hash_insert(switch_desc, hash_keys[3][i], value ^ 30'h2AAA_AAAA, 1, 0);
       end
 
-      // one key for each bucket of the virus table
-      for (int found = 0; found < 256;) begin
-        bit [127:0] key;
-        bit [31:0]  bucket;
-        key = rnd128(0);
-        bucket = bucket_of(table_desc[2], key);
-        if (virus_keys[bucket[7:0]] == 0) begin
-          virus_keys[bucket[7:0]] = key;
-          found++;
-        end
-      end
-
       shape.external_pct = 80;
       shape.internal_pct = 10;
       trie_shape[workload_root] = shape;
@@ -1066,6 +1064,56 @@ package tb_vsch_pkg;
       workload_type = 4;
       hash_one_type = 1;
       virus_type = 2;
+    endfunction
+
+    static function void build_virus_table();
+      descriptor_t split;
+      split = table_desc[2];
+      split.base = table_desc[2].base + 24'h10;
+      table_desc[virus_split_type] = split;
+
+      // find a key of P and one of ~P for every bucket, varying the low 16 bits
+      for (int polarity = 0; polarity < 2; polarity++) begin
+        bit [255:0] taken;
+        int         found;
+        taken = 0;
+        found = 0;
+        for (int low = 0; low < 65536 && found < 256; low++) begin
+          bit [127:0] key;
+          bit [7:0]   bucket;
+          key = polarity == 0 ? virus_pattern : ~virus_pattern;
+          key[15:0] = 16'(low);
+          bucket = 8'(bucket_of(table_desc[2], key));
+          if (!taken[bucket]) begin
+            taken[bucket] = 1;
+            virus_keys[polarity][bucket] = key;
+            found++;
+          end
+        end
+        if (found < 256)
+          fail($sformatf("bench: only %0d virus keys of polarity %0d", found, polarity));
+      end
+
+      // The plain table holds P then ~P in every node; the split table puts ~P first in odd nodes.
+      // Flit 1 keeps its entry valid bit set and its next-bucket bit clear.
+      for (int bucket = 0; bucket < 256; bucket++) begin
+        int         vault;
+        bit [23:0]  node;
+        bit         odd;
+        bit [127:0] flit1;
+        vault = bucket % 16;
+        node = table_desc[2].base + 24'(bucket / 16);
+        flit1 = ~virus_pattern;
+        flit1[57] = 1;
+        flit1[56] = 0;
+        node_write(vault, node, virus_keys[0][bucket], flit1);
+        node = split.base + 24'(bucket / 16);
+        odd = node[0];
+        flit1 = odd ? virus_pattern : ~virus_pattern;
+        flit1[57] = 1;
+        flit1[56] = 0;
+        node_write(vault, node, virus_keys[odd][bucket], flit1);
+      end
     endfunction
 
     static function bit [127:0] leaf_key(int vault, int bank, int index);

@@ -22,7 +22,6 @@ module tb_vsch_vault
 );
 
   localparam int WHEEL = 512;
-  localparam bit [127:0] PATTERN = {32{4'h5}};
 
   typedef struct {
     bit [23:0] node;
@@ -63,7 +62,7 @@ module tb_vsch_vault
   int        credits_held;
   bit        credit_drive;
   longint    paced_at;
-  int        virus_sequence;
+  bit [127:0] data_sent;
   int        free_pending [$];
 
   assign req_credit = credit_drive && link_en && rst_n;
@@ -98,25 +97,9 @@ module tb_vsch_vault
 
   function automatic void node_flits(access_t a, output bit [127:0] flit0, output bit [127:0] flit1);
     bit [255:0] data;
-    case (data_mode)
-      DATA_TABLE: begin
-        data = node_read(VAULT, a.node);
-        flit0 = data[127:0];
-        flit1 = data[255:128];
-      end
-      DATA_VIRUS_PLAIN: begin
-        flit0 = PATTERN;
-        flit1 = ~PATTERN;
-      end
-      default: begin
-        flit0 = virus_sequence[0] ? ~PATTERN : PATTERN;
-        flit1 = ~flit0;
-        virus_sequence++;
-      end
-    endcase
-    // The next-bucket bit stays clear so that every virus lookup ends on its node
-    if (data_mode != DATA_TABLE)
-      flit1[56] = 0;
+    data = node_read(VAULT, a.node);
+    flit0 = data[127:0];
+    flit1 = data[255:128];
   endfunction
 
   function automatic void push_flit(bit valid, bit last, bit [7:0] tag, bit [127:0] data, bit err, int frees, bit [23:0] node);
@@ -397,6 +380,8 @@ module tb_vsch_vault
         rsp_err <= f.err;
         if (f.valid)
           vault_flits[VAULT]++;
+        vault_toggles[VAULT] += $countones(f.data ^ data_sent);
+        data_sent = f.data;
         if (f.valid && f.frees >= 0)
           free_pending.push_back(f.frees);
         if (vault_logging && f.valid && !f.last) begin
