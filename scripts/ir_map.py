@@ -101,10 +101,18 @@ def main():
     parser.add_argument("--pixels", type=int, default=3, help="pixels a square")
     parser.add_argument("--png", type=Path, help="picture to write")
     parser.add_argument("--hot", type=int, default=0, help="list this many worst squares of each rail")
+    parser.add_argument("--hot-file", type=Path, help="write the squares over --hot-mv to this file, for the ECO")
+    parser.add_argument("--hot-mv", type=float, help="drop in mV above which a square is a hot spot")
+    parser.add_argument("--map-only", action="store_true",
+                        help="report a drop over the share without failing, to find the hot spots before an ECO")
     args = parser.parse_args()
 
     share = SHARES[args.level]
+    if (args.hot_file is None) != (args.hot_mv is None):
+        parser.error("--hot-file and --hot-mv go together")
     failures = []
+    unread = []
+    hot_squares = []
     maps = []
     worst_drop = 0.0
     print(f"ir_map: {args.level} estimate from {args.run}, share {share}% at the virus power", flush=True)
@@ -114,7 +122,7 @@ def main():
             pins = read_rail(path, nominal)
         except (OSError, ValueError) as error:
             print(f"ir_map: FAIL {error}", flush=True)
-            failures.append(rail)
+            unread.append(rail)
             continue
         x, y, drop, instance = max(pins, key=lambda pin: pin[2])
         percent = 100 * drop / RAILS["VDD"]
@@ -130,16 +138,33 @@ def main():
         for (column, row), value in sorted(worst.items(), key=lambda item: -item[1])[:args.hot]:
             print(f"ir_map: {rail} hot square ({column * args.bin:.0f}, {row * args.bin:.0f})"
                   f" {1000 * value:.2f} mV", flush=True)
+        if args.hot_mv is not None:
+            hot_squares += [(rail, column * args.bin, row * args.bin, (column + 1) * args.bin, (row + 1) * args.bin,
+                             1000 * value) for (column, row), value in sorted(worst.items())
+                            if 1000 * value > args.hot_mv]
 
     if args.png and maps:
         scale = share / 100 * RAILS["VDD"]
         draw(args.png, maps, args.bin, scale, args.pixels)
         print(f"ir_map: wrote {args.png}, VDD above VSS, red at {1000 * scale:.1f} mV, white above", flush=True)
 
-    if failures:
+    if args.hot_file:
+        with open(args.hot_file, "w") as out:
+            out.write("# rail x_low y_low x_high y_high drop_mv\n")
+            for square in hot_squares:
+                out.write("{} {:.3f} {:.3f} {:.3f} {:.3f} {:.3f}\n".format(*square))
+        print(f"ir_map: wrote {len(hot_squares)} squares over {args.hot_mv} mV to {args.hot_file}", flush=True)
+
+    if unread:
+        print(f"ir_map: FAIL, cannot read {' '.join(unread)}", flush=True)
+        sys.exit(1)
+    if failures and args.map_only:
+        print(f"ir_map: over the share on {' '.join(failures)}, not judged (map only)", flush=True)
+    elif failures:
         print(f"ir_map: FAIL on {' '.join(failures)}", flush=True)
         sys.exit(1)
-    print("ir_map: both rails within the share", flush=True)
+    else:
+        print("ir_map: both rails within the share", flush=True)
 
 
 if __name__ == "__main__":
