@@ -78,7 +78,7 @@
       "+test=reset_core",
       "+test=reset_fab",
       "+test=reset_both",
-      "+test=bist",
+      "+test=bist +sram_fault=0008421F:1000:2000",
       "+test=stall",
       "+test=switch"
     ]

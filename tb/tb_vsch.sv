@@ -1092,6 +1092,38 @@ module tb_vsch;
     registers();
   endtask
 
+  // Context reads of tags whose write-back still waits in the write buffer. One-access hash lookups
+  // keep the context SRAM of vault 0 busy with their admission writes and node reads, while the link
+  // answers at once and sends the newest node first, so a walk's next node can come back before its
+  // written-back context has left the buffer.
+  task automatic directed_write_buffer();
+    int sent;
+    latency = 0;
+    jitter = 0;
+    newest_first = 1;
+    for (int i = 0; i < 12; i++) begin
+      bit [127:0] key;
+      key = rnd128(0);
+      key[115:112] = 0;
+      send(i % PORTS, key, deep_root, 4);
+    end
+    sent = 0;
+    while (sent < 120) begin
+      bit [127:0] key;
+      bit [31:0]  bucket;
+      key = rnd128(0);
+      bucket = bucket_of(table_desc[1], key);
+      if (bucket[3:0] == 0) begin
+        send(sent % PORTS, key, 0, 1);
+        sent++;
+      end
+    end
+    drain("write buffer bypass");
+    newest_first = 0;
+    latency = 80;
+    jitter = 16;
+  endtask
+
   // A port stops at its allowance for one vault; another port goes on
   task automatic directed_allowance();
     longint taken5;
@@ -1141,6 +1173,39 @@ module tb_vsch;
     drain("result limit");
     reg_write(REG_RESULT_LIMIT, 32'h2222_2222);
     reg_expect(part_reg(4, W_RESULT_LIMIT), 32'h2222_2222, '1, "partition 4 RESULT_LIMIT restored");
+    registers();
+  endtask
+
+  // A parked result leaves when its own port's credit returns, though a parked result of a lower port
+  // that has no credit comes first in the parked map
+  task automatic directed_parked_order();
+    longint results0;
+    longint results1;
+    longint released;
+    reg_write(part_reg(0, W_RESULT_LIMIT), 32'h2222_2211);
+    registers();
+    port_stall[0] = 1;
+    port_stall[1] = 1;
+    results0 = port_results[0];
+    results1 = port_results[1];
+    for (int i = 0; i < 3; i++)
+      send(0, leaf_key(i % 2, i, 212 + i), LEAF_ROOT, 4);
+    run(20);
+    for (int i = 0; i < 3; i++)
+      send(1, leaf_key(i % 2, 4 + i, 216 + i), LEAF_ROOT, 4);
+    run(200);
+    port_stall[1] = 0;
+    released = core_cycle;
+    while (port_results[1] - results1 < 3 && core_cycle - released < 300)
+      run(10);
+    if (port_results[1] - results1 != 3 || port_results[0] != results0)
+      fail($sformatf("parked order: port 1 got %0d of 3 results in %0d cycles beside stalled port 0, port 0 got %0d",
+                     port_results[1] - results1, core_cycle - released, port_results[0] - results0));
+    else
+      $display("parked order: port 1 got its 3 results %0d cycles after its ready rose, port 0 stalled", core_cycle - released);
+    port_stall[0] = 0;
+    drain("parked order");
+    reg_write(part_reg(0, W_RESULT_LIMIT), 32'h2222_2222);
     registers();
   endtask
 
@@ -1263,8 +1328,10 @@ module tb_vsch;
     directed_bank_time();
     directed_age_order();
     directed_parked_replay();
+    directed_write_buffer();
     directed_allowance();
     directed_result_limit();
+    directed_parked_order();
     directed_faults();
     check_counters("directed end");
     reg_expect(part_reg(0, W_OCCUPANCY), 0, 32'h0000_3F3F, "partition 0 OCCUPANCY when idle");
@@ -1323,15 +1390,49 @@ module tb_vsch;
         port_ready_pct[p] = 100;
       check_counters($sformatf("random phase %0d", phase));
     end
+    if (faults)
+      reset_clears_status();
+  endtask
+
+  // A core reset alone clears the sticky bits and counters that the faults left set
+  task automatic reset_clears_status();
+    bit [3:0] sticky [8];
+    int       set;
+    set = 0;
+    for (int q = 0; q < 8; q++) begin
+      sticky[q] = {expect_order[2 * q + 1] > 0, expect_order[2 * q] > 0, expect_stray[2 * q + 1] > 0, expect_stray[2 * q] > 0};
+      if (sticky[q] != 0)
+        set++;
+      reg_expect(part_reg(q, W_STATUS), 32'(sticky[q]), 32'hF, $sformatf("partition %0d STATUS before the reset", q));
+    end
+    registers();
+    if (sticky[0] == 0)
+      fail("bench: no sticky bit set in partition 0 before the reset");
+    @(posedge core_clk);
+    #(core_period * 0.25);
+    core_rst_n = 0;
+    #(CORE_RESET_NS);
+    core_rst_n = 1;
+    restart_after_core_reset();
+    for (int q = 0; q < 8; q++)
+      reg_expect(part_reg(q, W_STATUS), 0, 32'hF, $sformatf("partition %0d STATUS after a core reset", q));
+    for (int w = W_BIST_STATUS; w <= W_ORDER; w++)
+      reg_expect(part_reg(0, w), 0, '1, $sformatf("partition 0 word %0d after a core reset", w));
+    registers();
+    $display("cycle %0d: a core reset cleared the sticky bits of %0d partitions and the counters of partition 0", core_cycle, set);
   endtask
 
   //--------------------------------------------------------------------------
   // Throughput
   //--------------------------------------------------------------------------
+  localparam int RATE_WINDOW = 20000;
+
   task automatic measure_rate(input string figure, input int warm, input int window);
     longint issued;
     longint accepted;
     longint started;
+    longint part_issued;
+    longint part_started;
     real    rate;
     run(warm);
     progress("warm");
@@ -1340,9 +1441,20 @@ module tb_vsch;
     for (int p = 0; p < PORTS; p++)
       accepted -= port_accepted[p];
     started = core_cycle;
+    part_issued = issued;
+    part_started = started;
     for (int chunk = 0; chunk < window / 500; chunk++) begin
       run(500);
-      progress("window");
+      if (chunk % 10 == 9)
+        progress("window");
+
+      // long runs also report the rate of each stretch of 20,000 cycles
+      if (core_cycle - part_started >= RATE_WINDOW) begin
+        $display("%s over cycles %0d to %0d: %0.1f", figure, part_started, core_cycle,
+                 100.0 * real'(total_issued() - part_issued) / (8.0 * real'(core_cycle - part_started)));
+        part_issued = total_issued();
+        part_started = core_cycle;
+      end
     end
     issued = total_issued() - issued;
     for (int p = 0; p < PORTS; p++)
@@ -1354,9 +1466,12 @@ module tb_vsch;
   endtask
 
   task automatic test_workload();
+    int length;
+    if (!$value$plusargs("workload_cycles=%d", length))
+      length = 1500;
     start_up(8'h10);
     traffic(GEN_WORKLOAD, 100);
-    measure_rate("node_rate_pct", 600, 1500);
+    measure_rate("node_rate_pct", 600, length);
     drain("workload");
     check_counters("workload");
     $display("FIGURE cycles %0d", core_cycle);
@@ -1459,6 +1574,9 @@ module tb_vsch;
     $display("virus window %0d, port:results per cycle/result bits toggled per result/results of P+~P nodes:%s", number, line);
   endtask
 
+  // queue entries, and the pending list entries that a lookup may join while four are free
+  localparam int HOLD_ALLOWANCE = 28 + 13;
+
   task automatic test_virus();
     int    occupancy [VAULTS];
     int    ring [8];
@@ -1489,8 +1607,9 @@ module tb_vsch;
     power_on();
     program_tables(8'(1 << virus_type) | 8'(1 << virus_split_type));
 
-    // one port feeds each partition, so it takes the whole allowance and the partition's result credits
-    reg_write(REG_ALLOWANCE, 256);
+    // One port feeds each partition, so it takes the partition's result credits. While the credits are
+    // held the allowance stops at what the queue and the pending list take without parking.
+    reg_write(REG_ALLOWANCE, HOLD_ALLOWANCE);
     for (int q = 0; q < 8; q++) begin
       bit [31:0] limit;
       limit = 0;
@@ -1513,6 +1632,8 @@ module tb_vsch;
       line = {line, $sformatf(" %0d", occupancy[v])};
     $display("virus: queue entries with credits held:%s", line);
     credit_mode = CREDIT_PACED;
+    reg_write(REG_ALLOWANCE, 256);
+    registers();
     run(300);
     progress("virus streaming");
     virus_window(1, length);
@@ -1811,10 +1932,53 @@ module tb_vsch;
   endtask
 
   //--------------------------------------------------------------------------
-  // Memory BIST under traffic
+  // Memory BIST from idle with stuck cells, then under traffic
   //--------------------------------------------------------------------------
+  // March C- makes two accesses per word in four of its six elements, one in the other two
+  localparam int BIST_CYCLES = 2560;
+
+  // Start BIST in every partition right after reset. With +sram_fault=MASKS:FROM:TO the SRAM models
+  // read one cell stuck from FROM to TO ns in the macros that MASKS selects, and each partition must
+  // report exactly those macros as failing.
+  task automatic bist_from_idle();
+    string     text;
+    bit [31:0] masks;
+    int        from_ns;
+    int        to_ns;
+    real       first_ns;
+    real       last_ns;
+    bit [31:0] status;
+    masks = 0;
+    from_ns = 0;
+    to_ns = 0;
+    if ($value$plusargs("sram_fault=%s", text) && $sscanf(text, "%h:%d:%d", masks, from_ns, to_ns) != 3)
+      fail($sformatf("bench: +sram_fault=%s is not MASKS:FROM:TO", text));
+    first_ns = $realtime;
+    for (int q = 0; q < 8; q++) begin
+      reg_write(part_reg(q, W_BIST_CTRL), 1);
+      registers();
+    end
+    last_ns = $realtime;
+    $display("cycle %0d: BIST started from idle in every partition between %0.1f and %0.1f ns, stuck cells %08h from %0d to %0d ns",
+             core_cycle, first_ns, last_ns, masks, from_ns, to_ns);
+
+    // the stuck cells must act inside every partition's test and end before any lookup
+    if (masks != 0 && (real'(from_ns) < last_ns + 10.0 * core_period ||
+                       real'(to_ns) > first_ns + real'(BIST_CYCLES) * core_period))
+      fail($sformatf("bench: stuck cells from %0d to %0d ns lie outside the BIST run of %0.1f to %0.1f ns",
+                     from_ns, to_ns, last_ns, first_ns + real'(BIST_CYCLES) * core_period));
+    run(BIST_CYCLES - 200);
+    bist_wait(0, "BIST from idle", 1000, masks[3:0]);
+    for (int q = 1; q < 8; q++) begin
+      reg_read(part_reg(q, W_BIST_STATUS), status);
+      if (status[7:0] != {masks[4 * q +: 4], 4'b0100})
+        fail($sformatf("BIST from idle: partition %0d status %02h, meant %02h", q, status[7:0], {masks[4 * q +: 4], 4'b0100}));
+    end
+    progress("BIST from idle");
+  endtask
+
   // Poll partition q until BIST is done, and check what it reports on the way
-  task automatic bist_wait(input int q, input string where, input longint limit);
+  task automatic bist_wait(input int q, input string where, input longint limit, input bit [3:0] failing);
     bit [31:0] status;
     longint    started;
     longint    issued_west;
@@ -1833,13 +1997,13 @@ module tb_vsch;
       running = status[1];
       issued_west = vault_issued[2 * q];
       issued_east = vault_issued[2 * q + 1];
-      run(200);
+      run(100);
     end
     if (!status[2])
       fail($sformatf("%s: partition %0d BIST not done after %0d cycles", where, q, core_cycle - started));
-    else if (status[1:0] != 0 || status[7:4] != 0)
-      fail($sformatf("%s: partition %0d done with status %02h", where, q, status[7:0]));
-    $display("cycle %0d: %s, BIST of partition %0d done in %0d cycles", core_cycle, where, q, core_cycle - started);
+    else if (status[1:0] != 0 || status[7:4] != failing)
+      fail($sformatf("%s: partition %0d done with status %02h, meant fail bits %01h", where, q, status[7:0], failing));
+    $display("cycle %0d: %s, BIST of partition %0d done, status %02h", core_cycle, where, q, status[7:0]);
   endtask
 
   task automatic test_bist();
@@ -1849,10 +2013,16 @@ module tb_vsch;
     longint issued [VAULTS];
     int     remaining;
     longint started;
-    start_up(8'hFF);
+    build_tables();
+    power_on();
+    bist_from_idle();
+    program_tables(8'hFF);
+    enable(1);
     quiet_limit = 40000;
     traffic(GEN_RANDOM, 50);
     run(200);
+
+    // a new start clears done and the fail bits, and lookups sent meanwhile wait for the end
     for (int q = 0; q < 8; q++)
       reg_write(part_reg(q, W_BIST_CTRL), 1);
     registers();
@@ -1860,7 +2030,7 @@ module tb_vsch;
     for (int q = 0; q < 8; q++) begin
       bit [31:0] status;
       reg_read(part_reg(q, W_BIST_STATUS), status);
-      if (status[1:0] == 0 || status[2])
+      if (status[1:0] == 0 || status[2] || status[7:4] != 0)
         fail($sformatf("BIST: partition %0d status %02h just after the start", q, status[7:0]));
       done[q] = 0;
       running[q] = 0;
@@ -1909,22 +2079,7 @@ module tb_vsch;
       fail($sformatf("BIST: %0d partitions not done after %0d cycles", remaining, core_cycle - started));
     if (!probed)
       fail("BIST: partition 0 was never seen running");
-
-    run(300);
     drain("after BIST");
-
-    // start partition 0 a second time when idle: done clears, and lookups sent meanwhile wait for the end
-    begin
-      bit [31:0] status;
-      reg_write(part_reg(0, W_BIST_CTRL), 1);
-      reg_read(part_reg(0, W_BIST_STATUS), status);
-      if (status[2] || status[1:0] == 2'b00 || status[1:0] == 2'b11 || status[7:4] != 0)
-        fail($sformatf("BIST: partition 0 status %02h after a second start", status[7:0]));
-    end
-    for (int i = 0; i < 4; i++)
-      send(i, leaf_key(i % 2, i, 250 + i), LEAF_ROOT, 4);
-    bist_wait(0, "second BIST", 4000);
-    drain("after the second BIST");
     check_counters("after BIST");
   endtask
 

@@ -93,6 +93,7 @@ package tb_vsch_pkg;
   int          jitter = 16;
   int          link_idle_pct;
   bit          random_pick;
+  bit          newest_first;
   credit_mode_t credit_mode = CREDIT_ON_START;
   bit          vault_credit_hold [VAULTS];
   int          fault_pct;

@@ -155,6 +155,8 @@ module tb_vsch_vault
       return;
     end
     pick = random_pick ? int'(rnd(stream) % 32'(ready.size() < 4 ? ready.size() : 4)) : 0;
+    if (newest_first)
+      pick = ready.size() - 1;
     a = ready[pick];
     kind = a.kind == NODE ? inject_of(VAULT, a.node) : INJECT_NONE;
 
