@@ -80,6 +80,7 @@ set link_out [get_ports {vl*_req_valid vl*_req_node* vl*_req_tag* vl*_link_en}]
 set bus_in [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
 set bus_out [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 set test_in [get_ports {scan_en test_mode scan_in*}]
+set test_in_scan [get_ports scan_in*]
 set test_out [get_ports scan_out*]
 
 # Budgets outside the block; every port takes 2.0 ns in shift mode
@@ -88,11 +89,13 @@ if {$mode eq "func"} {
   set link_delay 475
   set bus_delay 800
   set test_delay 476
+  set test_fabric_delay 1000
 } else {
   set lookup_delay 2000
   set link_delay 2000
   set bus_delay 2000
   set test_delay 2000
+  set test_fabric_delay 2000
 }
 
 # Count port delays from the mean clock arrival at the registers
@@ -123,14 +126,25 @@ set_input_delay {*}$core_outside -max $test_delay $test_in
 set_input_delay {*}$core_outside -min 0 $test_in
 set_output_delay {*}$core_outside -max $test_delay $test_out
 set_output_delay {*}$core_outside -min 0 $test_out
+set_output_delay {*}$fabric_outside -max $test_fabric_delay $test_out -add_delay
+set_output_delay {*}$fabric_outside -min 0 $test_out -add_delay
+
+# Scan outputs by the clock of the chain's last flop
+# A chain that crosses into the fabric domain through its lockup latch ends
+# on a fab_clk flop, and the tester strobes each scan_out in step with the
+# flop that drives it. Every scan_out therefore carries a budget on both
+# clocks, and the pairing of a flop on one clock with the budget on the other
+# is cut here, so that the crossing bounds do not apply to the port.
+set_false_path -from [get_clocks fab_clk] -through $test_out -to [get_clocks core_clk]
+set_false_path -from [get_clocks core_clk] -through $test_out -to [get_clocks fab_clk]
 
 # Scan chains in functional mode
 # With scan_en held at 0 every scan flop takes its data input, so a value on
 # scan_in reaches no register, and scan_out only copies the last flop of its
-# chain, which nothing outside reads. The flops' scan input checks and the
-# partitions' timing views do not depend on scan_en, and a chain runs up to
-# 1.3 mm along the strip, so these paths are timed in shift mode alone.
+# chain, which nothing outside reads in this mode. A chain ends up to 1.6 mm
+# from its west edge pin, so setup on these ports is timed in shift mode
+# alone. Hold stays checked in both modes.
 if {$mode eq "func"} {
-  set_false_path -from [get_ports scan_in*]
-  set_false_path -to [get_ports scan_out*]
+  set_false_path -setup -from $test_in_scan
+  set_false_path -setup -to $test_out
 }
