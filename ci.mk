@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-function ci-function-part ci-function-top ci-layout ci-early-part ci-early-top \
-  ci-layout-checks ci-route-part check-route-checks scan-shift-part x-reset-part check-scan-checks model
+  ci-layout-checks ci-route-part check-route-checks scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks model
 
 # Run the function checks beside the layout flow
 ci:
@@ -44,7 +44,7 @@ ci-early-top: $(BUILD)/vsch_top/5_place.odb
 	$(SIGNOFF) run signoff/vsch_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/vsch_top/5_place.def --out build/signoff/ci_top_early
 
 ci-layout-checks: check-floorplan-part check-floorplan-top check-vt-part check-vt-top check-checks \
-  scan-shift-part x-reset-part check-scan-checks
+  scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks
 
 # Protocol models and the reference model, outside CI
 model:
@@ -63,6 +63,17 @@ scan-shift-part: $(BUILD)/vsch_part/5_stitch.odb
 x-reset-part: $(BUILD)/vsch_part/5_stitch.odb
 	python3 scripts/x_after_reset --top vsch_part $(part_netlist) $(SRAM_MODELS) \
 	  --out $(BUILD)/vsch_part/x_after_reset --simulator "$(SIM_NETLIST)"
+
+# The same through the top's stitched netlist and the routed partitions
+top_netlists := --netlist $(BUILD)/vsch_top/5_stitch.v --netlist $(BUILD)/vsch_part/9_final.v
+
+scan-shift-top: $(BUILD)/vsch_top/5_stitch.odb $(BUILD)/vsch_part/9_final.spef
+	python3 scripts/scan_shift --top vsch_top $(top_netlists) --chains $(BUILD)/vsch_top/scan_chains.rpt \
+	  --chains $(BUILD)/vsch_part/scan_chains.rpt $(SRAM_MODELS) --out $(BUILD)/vsch_top/scan_shift --simulator "$(SIM_NETLIST)"
+
+x-reset-top: $(BUILD)/vsch_top/5_stitch.odb $(BUILD)/vsch_part/9_final.spef
+	python3 scripts/x_after_reset --top vsch_top $(top_netlists) $(SRAM_MODELS) \
+	  --out $(BUILD)/vsch_top/x_after_reset --simulator "$(SIM_NETLIST)"
 
 # Each scan and reset check must fail on a damaged netlist, for the reason given
 check-scan-checks: $(BUILD)/vsch_part/5_stitch.odb
