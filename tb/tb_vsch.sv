@@ -532,10 +532,20 @@ module tb_vsch;
       port_generating[p] = 0;
   endtask
 
-  task automatic drain(input string where, input int limit = 20000);
+  // The directed cases judge the block's own timing and outcomes, which the link latency does not
+  // enter, so they take a shorter one; a walk still comes back to its bank after the bank time.
+  localparam int DIRECTED_LATENCY = 24;
+
+  // Link latency for the last lookups of a traffic run, whose deepest walks would otherwise wait 80
+  // cycles a node after the traffic has stopped
+  localparam int TAIL_LATENCY = 16;
+
+  task automatic drain(input string where, input int limit = 20000, input bit quick_tail = 0);
     longint start;
     registers();
     stop_traffic();
+    if (quick_tail)
+      latency = TAIL_LATENCY;
     start = core_cycle;
     while (total_in_flight() > 0 && core_cycle - start < limit)
       run(10);
@@ -1120,7 +1130,7 @@ module tb_vsch;
     end
     drain("write buffer bypass");
     newest_first = 0;
-    latency = 80;
+    latency = DIRECTED_LATENCY;
     jitter = 16;
   endtask
 
@@ -1315,6 +1325,7 @@ module tb_vsch;
   endtask
 
   task automatic test_directed();
+    latency = DIRECTED_LATENCY;
     build_tables();
     power_on();
     check_reset_registers();
@@ -1385,7 +1396,7 @@ module tb_vsch;
         run(500);
         progress($sformatf("random phase %0d", phase));
       end
-      drain($sformatf("random phase %0d", phase));
+      drain($sformatf("random phase %0d", phase), 20000, 1);
       for (int p = 0; p < PORTS; p++)
         port_ready_pct[p] = 100;
       check_counters($sformatf("random phase %0d", phase));
@@ -1472,7 +1483,7 @@ module tb_vsch;
     start_up(8'h10);
     traffic(GEN_WORKLOAD, 100);
     measure_rate("node_rate_pct", 600, length);
-    drain("workload");
+    drain("workload", 20000, 1);
     check_counters("workload");
     $display("FIGURE cycles %0d", core_cycle);
   endtask
@@ -1481,7 +1492,7 @@ module tb_vsch;
     start_up(8'h02);
     traffic(GEN_HASH_ONE, 100);
     measure_rate("hash_node_rate_pct", 600, 1500);
-    drain("one-access hash");
+    drain("one-access hash", 20000, 1);
     check_counters("one-access hash");
   endtask
 
@@ -1730,7 +1741,7 @@ module tb_vsch;
     join
     if (!second_at_once)
       access(1, desc_reg(5, 2), w2, 3'd2, 0, second_data, second);
-    run(core ? 50 : 10);
+    run(core ? 20 : 10);
 
     // outcome of the interrupted transfer
     base5 = core ? 32'hFFFF_FFFF : seed5_model;
@@ -1823,7 +1834,6 @@ module tb_vsch;
 
   task automatic after_link_reset(input string name, input int step, input bit [127:0] next_key);
     int before_next;
-    run(30);
     trie_descriptor();
     restart_after_core_reset();
     before_next = 0;
@@ -1925,7 +1935,7 @@ module tb_vsch;
     run(40);
     reg_expect(desc_reg(5, 2), seed5_model, '1, "DESC5_SEED at the end");
     reg_expect(desc_reg(6, 2), seed6_model, '1, "DESC6_SEED at the end");
-    drain("resets");
+    drain("resets", 20000, 1);
     check_counters("resets");
     if (core && !fab)
       link_cases();
@@ -2038,10 +2048,14 @@ module tb_vsch;
     // a second start while busy is ignored
     reg_write(part_reg(0, W_BIST_CTRL), 1);
     registers();
+
+    // The lookups already admitted finish at a shorter link latency, so that the partitions leave
+    // waiting sooner
+    latency = TAIL_LATENCY;
     probed = 0;
     remaining = 8;
     while (remaining > 0 && core_cycle - started < 60000) begin
-      run(400);
+      run(250);
       for (int q = 0; q < 8; q++) begin
         bit [31:0] status;
         if (done[q])
@@ -2079,7 +2093,7 @@ module tb_vsch;
       fail($sformatf("BIST: %0d partitions not done after %0d cycles", remaining, core_cycle - started));
     if (!probed)
       fail("BIST: partition 0 was never seen running");
-    drain("after BIST");
+    drain("after BIST", 20000, 1);
     check_counters("after BIST");
   endtask
 
@@ -2138,7 +2152,7 @@ module tb_vsch;
     if (rate_during < 0.9 * rate_before)
       fail($sformatf("stall: ports 1 to 7 fell from %0.3f to %0.3f results per cycle while port 0 was stalled",
                      rate_before, rate_during));
-    drain("stall");
+    drain("stall", 20000, 1);
     check_counters("stall");
   endtask
 
@@ -2175,7 +2189,7 @@ module tb_vsch;
       run(250);
       progress($sformatf("descriptor 3 switched, round %0d", round));
     end
-    drain("descriptor switch");
+    drain("descriptor switch", 20000, 1);
     check_counters("descriptor switch");
   endtask
 
