@@ -1599,7 +1599,7 @@ module tb_vsch;
 
     // port to partition mapping
     if (!$value$plusargs("virus_map=%s", map))
-      map = "next";
+      map = "ring";
     if (!$value$plusargs("virus_cycles=%d", length))
       length = 1000;
     ring = '{0, 2, 4, 6, 7, 5, 3, 1};
