@@ -1134,6 +1134,68 @@ module tb_vsch;
     jitter = 16;
   endtask
 
+  // A free queue entry takes the oldest pending request whose bank has no queue entry. With credits
+  // held, each vault of partition 0 gets a full queue on seven banks, then seven pending requests on
+  // those banks and one on a free bank. The first issue frees one entry, which must take the request
+  // on the free bank, so that it issues before any bank is issued a second time.
+  task automatic directed_fill_order();
+    int     fillers [7];
+    longint start_count [2];
+    fillers = '{2, 4, 6, 8, 10, 12, 14};
+    for (int v = 0; v < 2; v++) begin
+      vault_credit_hold[v] = 1;
+      start_count[v] = vault_issued[v];
+      for (int i = 0; i < 32; i++)
+        send((i + 4 * v) % PORTS, leaf_key(v, i % 16, 8 + i), LEAF_ROOT, 4);
+    end
+    for (int n = 0; n < 200 && (vault_issued[0] - start_count[0] < 32 || vault_issued[1] - start_count[1] < 32); n++)
+      run(5);
+    run(20);
+    for (int v = 0; v < 2; v++)
+      for (int i = 0; i < 28; i++)
+        send((i + v) % PORTS, leaf_key(v, fillers[i % 7], 40 + i), LEAF_ROOT, 4);
+    run(100);
+    for (int v = 0; v < 2; v++)
+      for (int i = 0; i < 7; i++)
+        send((2 * i + v) % PORTS, leaf_key(v, fillers[i], 70 + i), LEAF_ROOT, 4);
+    run(40);
+    for (int v = 0; v < 2; v++)
+      send(v, leaf_key(v, 9, 80), LEAF_ROOT, 4);
+    run(40);
+    clear_logs();
+    vault_logging = 1;
+    for (int v = 0; v < 2; v++) begin
+      if (vault_issued[v] - start_count[v] != 32)
+        fail($sformatf("fill order: vault %0d issued %0d requests on the 32 credits it had", v, vault_issued[v] - start_count[v]));
+      vault_credit_hold[v] = 0;
+    end
+    drain("fill order");
+    vault_logging = 0;
+    for (int v = 0; v < 2; v++) begin
+      longint free_at;
+      longint repeat_at;
+      bit     seen [16];
+      free_at = -1;
+      repeat_at = -1;
+      seen = '{default: 0};
+      for (int r = 0; r < request_log_time[v].size(); r++) begin
+        int bank;
+        bank = int'(request_log_node[v][r][3:0]);
+        if (bank == 9 && free_at < 0)
+          free_at = request_log_time[v][r];
+        if (bank != 9 && seen[bank] && repeat_at < 0)
+          repeat_at = request_log_time[v][r];
+        seen[bank] = 1;
+      end
+      if (free_at < 0 || repeat_at < 0 || free_at > repeat_at)
+        fail($sformatf("fill order: vault %0d issued the request on the free bank at cycle %0d, a bank's second request at %0d",
+                       v, free_at, repeat_at));
+      else
+        $display("fill order: vault %0d issued the request on the free bank at cycle %0d, the first second request at %0d",
+                 v, free_at, repeat_at);
+    end
+  endtask
+
   // A port stops at its allowance for one vault; another port goes on
   task automatic directed_allowance();
     longint taken5;
@@ -1234,8 +1296,9 @@ module tb_vsch;
               INJECT_DUP_FIRST, INJECT_DUP_SECOND};
     // node on the path that takes the fault: 0 first, 1 middle
     position = '{0, 0, 0, 0, 0, 0, 1, 1, 0, 0, 1, 0, 0};
-    // the last two put a stray flit on each vault of partition 0, so that all four of its STATUS bits are set
-    only_vault = '{-1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, 0, 1};
+    // Put the faults on partition 0, west and east, except the late whole node, which needs a vault
+    // of its own; the interleaved pair goes to the east vault
+    only_vault = '{2, 0, 1, 1, 0, 0, 0, 1, 1, 1, 0, 0, 1};
     got = 0;
     begin
       int interleave_vault;
@@ -1339,6 +1402,7 @@ module tb_vsch;
     directed_bank_time();
     directed_age_order();
     directed_parked_replay();
+    directed_fill_order();
     directed_write_buffer();
     directed_allowance();
     directed_result_limit();
@@ -1832,9 +1896,10 @@ module tb_vsch;
     previous[4] = active[4];
   endtask
 
-  task automatic after_link_reset(input string name, input int step, input bit [127:0] next_key);
+  task automatic after_link_reset(input string name, input int step, input bit [127:0] next_key, input bit trie);
     int before_next;
-    trie_descriptor();
+    if (trie)
+      trie_descriptor();
     restart_after_core_reset();
     before_next = 0;
     for (int i = 0; i < request_log_time[0].size(); i++)
@@ -1842,7 +1907,10 @@ module tb_vsch;
         before_next++;
     if (before_next != 0)
       fail($sformatf("%s %0d: %0d requests of lookups from before the reset reached the link after it", name, step, before_next));
-    send(0, next_key, LEAF_ROOT, 4);
+    if (trie)
+      send(0, next_key, LEAF_ROOT, 4);
+    else
+      send(0, next_key, 0, 0);
     drain($sformatf("%s %0d", name, step));
     reg_expect(part_reg(0, W_STATUS), 0, 32'hF, $sformatf("%s %0d: STATUS", name, step));
     reg_expect(part_reg(0, W_ISSUED_W), 1, '1, $sformatf("%s %0d: ISSUED_W after the reset", name, step));
@@ -1850,6 +1918,7 @@ module tb_vsch;
   endtask
 
   task automatic link_cases();
+    bit [127:0]  single;
     trie_shape_t shape;
     longint      base;
     longint      delay;
@@ -1863,23 +1932,31 @@ module tb_vsch;
     latency = 10;
     jitter = 0;
     vault_logging = 1;
-    trie_descriptor();
+
+    // Descriptor 0 keeps its reset value, which a core reset restores, so these lookups need no
+    // commit after the reset. Every key of vault 0 reads node 0 there, which gets an entry that
+    // ends the lookup in one access.
+    do
+      single = rnd128(0);
+    while (bucket_of(reset_descriptor(), single) % 16 != 0);
+    node_write(0, 24'h0, single, hash_entry(30'h0AB_CDEF, 0, 0, 1, 0));
 
     // request on its way when the reset starts, R cycles before it reaches the link
     clear_logs();
     case_start(base);
-    send(0, leaf_key(0, 3, 200), LEAF_ROOT, 4);
+    send(0, single, 0, 0);
     drain("request latency");
     delay = request_log_time[0][0] - base;
     for (int r = 0; r <= 15; r++) begin
       clear_logs();
       case_start(base);
-      send(0, leaf_key(0, r, 201 + r), LEAF_ROOT, 4);
+      send(0, single, 0, 0);
       core_reset_at(base + delay - r);
-      after_link_reset("request at reset", r, leaf_key(0, (r + 7) % 16, 220 + r));
+      after_link_reset("request at reset", r, single, 0);
     end
 
     // two accesses started, a credit and a first flit on their way, the reset S cycles before that flit
+    trie_descriptor();
     clear_logs();
     case_start(base);
     send(0, two_node_key(1, 240), TWO_ROOT, 4);
@@ -1894,7 +1971,7 @@ module tb_vsch;
       send(0, two_node_key(3 + s % 8, 242 + 2 * s), TWO_ROOT, 4);
       send(0, two_node_key(4 + s % 8, 243 + 2 * s), TWO_ROOT, 4);
       core_reset_at(base + second_at + 2 - s);
-      after_link_reset("accesses at reset", s, leaf_key(0, (s + 9) % 16, 120 + s));
+      after_link_reset("accesses at reset", s, leaf_key(0, (s + 9) % 16, 120 + s), 1);
     end
     vault_logging = 0;
     latency = 80;
@@ -1947,9 +2024,10 @@ module tb_vsch;
   // March C- makes two accesses per word in four of its six elements, one in the other two
   localparam int BIST_CYCLES = 2560;
 
-  // Start BIST in every partition right after reset. With +sram_fault=MASKS:FROM:TO the SRAM models
-  // read one cell stuck from FROM to TO ns in the macros that MASKS selects, and each partition must
-  // report exactly those macros as failing.
+  // Start BIST in every partition right after reset, then program the tables and start the traffic,
+  // which waits for the end. With +sram_fault=MASKS:FROM:TO the SRAM models read one cell stuck from
+  // FROM to TO ns in the macros that MASKS selects, and each partition must report exactly those
+  // macros as failing.
   task automatic bist_from_idle();
     string     text;
     bit [31:0] masks;
@@ -1977,7 +2055,11 @@ module tb_vsch;
                        real'(to_ns) > first_ns + real'(BIST_CYCLES) * core_period))
       fail($sformatf("bench: stuck cells from %0d to %0d ns lie outside the BIST run of %0.1f to %0.1f ns",
                      from_ns, to_ns, last_ns, first_ns + real'(BIST_CYCLES) * core_period));
-    run(BIST_CYCLES - 200);
+    program_tables(8'hFF);
+    enable(1);
+    traffic(GEN_RANDOM, 50);
+    while ($realtime < first_ns + real'(BIST_CYCLES - 200) * core_period)
+      run(10);
     bist_wait(0, "BIST from idle", 1000, masks[3:0]);
     for (int q = 1; q < 8; q++) begin
       reg_read(part_reg(q, W_BIST_STATUS), status);
@@ -2025,11 +2107,8 @@ module tb_vsch;
     longint started;
     build_tables();
     power_on();
-    bist_from_idle();
-    program_tables(8'hFF);
-    enable(1);
     quiet_limit = 40000;
-    traffic(GEN_RANDOM, 50);
+    bist_from_idle();
     run(200);
 
     // a new start clears done and the fail bits, and lookups sent meanwhile wait for the end
