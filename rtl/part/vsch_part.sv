@@ -62,6 +62,8 @@ module vsch_part #(
   logic [47:0]  res_data_east;
   logic         res_grant_east;
   logic [7:0]   credit_avail;
+  logic [7:0]   assured_west;
+  logic [7:0]   assured_east;
   logic [5:0]   bank_time;
   logic [31:0]  result_limit;
   logic         adm_close;
@@ -140,6 +142,7 @@ module vsch_part #(
     .res_data     (res_data_west),
     .res_grant    (res_grant_west),
     .credit_avail (credit_avail),
+    .res_assured  (assured_west),
     .bank_time    (bank_time),
     .adm_close    (adm_close),
     .idle         (idle_west),
@@ -181,6 +184,7 @@ module vsch_part #(
     .res_data     (res_data_east),
     .res_grant    (res_grant_east),
     .credit_avail (credit_avail),
+    .res_assured  (assured_east),
     .bank_time    (bank_time),
     .adm_close    (adm_close),
     .idle         (idle_east),
@@ -214,6 +218,8 @@ module vsch_part #(
     .res_data_east  (res_data_east),
     .res_grant_east (res_grant_east),
     .credit_avail   (credit_avail),
+    .assured_west   (assured_west),
+    .assured_east   (assured_east),
     .prs_credit     (prs_credit),
     .prs_valid      (prs_valid),
     .prs_data       (prs_data)

@@ -15,6 +15,8 @@ module vsch_result_merge (
   input  logic [47:0] res_data_east,
   output logic        res_grant_east,
   output logic [7:0]  credit_avail,
+  output logic [7:0]  assured_west,
+  output logic [7:0]  assured_east,
   input  logic [7:0]  prs_credit,
   output logic        prs_valid,
   output logic [54:0] prs_data
@@ -23,9 +25,13 @@ module vsch_result_merge (
   logic [7:0]  credit_return;
   logic [3:0]  in_flight [8];
   logic [3:0]  flight_base [8];
-  logic [3:0]  below_limit [8];
+  logic [4:0]  below_limit [8];
   logic [1:0]  grants [8];
   logic [3:0]  flight_next [8];
+  logic [7:0]  one_kept;
+  logic [7:0]  two_kept;
+  logic [7:0]  one_returned;
+  logic [7:0]  two_returned;
   logic [7:0]  credit_one;
   logic [7:0]  credit_two;
   logic        priority_east;
@@ -75,13 +81,14 @@ module vsch_result_merge (
   end
 
   // Take back returned credits and compare with the limits ahead of the grants,
-  // so that the late grants only select among ready comparisons. A return for a
-  // port with nothing in flight is ignored.
+  // so that the late grants only select among ready comparisons. Entry k holds
+  // the test for k - 1 more results in flight. A return for a port with nothing
+  // in flight is ignored.
   always_comb begin
     for (int port = 0; port < 8; port++) begin
       flight_base[port] = in_flight[port] - 4'(credit_return[port] && in_flight[port] != 4'd0);
-      for (int step = 0; step < 4; step++) begin
-        below_limit[port][step] = {1'b0, flight_base[port]} + 5'(step) < {1'b0, result_limit[4 * port +: 4]};
+      for (int step = 0; step < 5; step++) begin
+        below_limit[port][step] = {1'b0, flight_base[port]} + 5'(step) < {1'b0, result_limit[4 * port +: 4]} + 5'd1;
       end
     end
   end
@@ -94,22 +101,41 @@ module vsch_result_merge (
     end
   end
 
-  // Register the counts and credit flags
+  // Register the counts, and the credit flags both without and with a return
+  // in the next cycle, so that a returned credit counts in the cycle after it
+  // reaches the pin
   always_ff @(posedge core_clk) begin
     for (int port = 0; port < 8; port++) begin
       if (!rst_n) begin
-        in_flight[port]  <= '0;
-        credit_one[port] <= 1'b0;
-        credit_two[port] <= 1'b0;
+        in_flight[port]    <= '0;
+        one_kept[port]     <= 1'b0;
+        two_kept[port]     <= 1'b0;
+        one_returned[port] <= 1'b0;
+        two_returned[port] <= 1'b0;
       end else begin
-        in_flight[port]  <= flight_next[port];
-        credit_one[port] <= below_limit[port][grants[port]];
-        credit_two[port] <= below_limit[port][grants[port] + 2'd1];
+        in_flight[port] <= flight_next[port];
+        one_kept[port]  <= below_limit[port][3'(grants[port]) + 3'd1];
+        two_kept[port]  <= below_limit[port][3'(grants[port]) + 3'd2];
+        if (flight_base[port] == 4'd0 && grants[port] == 2'd0) begin
+          one_returned[port] <= below_limit[port][3'(grants[port]) + 3'd1];
+          two_returned[port] <= below_limit[port][3'(grants[port]) + 3'd2];
+        end else begin
+          one_returned[port] <= below_limit[port][grants[port]];
+          two_returned[port] <= below_limit[port][3'(grants[port]) + 3'd1];
+        end
       end
     end
   end
 
+  assign credit_one   = (credit_return & one_returned) | (~credit_return & one_kept);
+  assign credit_two   = (credit_return & two_returned) | (~credit_return & two_kept);
   assign credit_avail = credit_one;
+
+  // Tell each vault which ports are sure to grant its offer: two credits are
+  // left and the vault would win a conflict with the held result. A vault
+  // that would have to park an offer keeps the write buffer free for it.
+  assign assured_west = credit_two & {8{~(hold_valid & priority_east)}};
+  assign assured_east = credit_two & {8{~(hold_valid & ~priority_east)}};
 
   // Order the results: held first, then west, then east
   assign entry_west  = {1'b0, res_port_west, res_data_west};

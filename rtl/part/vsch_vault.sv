@@ -31,6 +31,7 @@ module vsch_vault
   output logic [47:0]  res_data,
   input  logic         res_grant,
   input  logic [7:0]   credit_avail,
+  input  logic [7:0]   res_assured,
 
   // Control and status
   input  logic [5:0]   bank_time,
@@ -541,12 +542,13 @@ module vsch_vault
 
   // Admit into the list while four entries are free, else park the lookup. A
   // context word waits for a cycle in which nothing else can enter the write
-  // buffer; a possible result park counts, to keep the grant off this path.
+  // buffer. An offered result counts unless the merge has assured its grant,
+  // which keeps the grant itself off this path.
   assign admit_ready = in_head_valid & ~adm_close & alloc_valid;
   assign admit_to_list = list_four_free;
   assign admit_context_write = ~in_trie | ~admit_to_list;
-  assign admit_write_free = wb_admit_room & ~follow_write & ~(result_valid_q & ~result_replayed_q)
-                          & ~replay_parked_phase;
+  assign admit_write_free = wb_admit_room & ~follow_write & ~replay_parked_phase
+                          & ~(result_valid_q & ~result_replayed_q & ~res_assured[result_port]);
   assign alloc = admit_ready & key_free & ~replay_now & ~(admit_to_list & follow_to_list)
                & (~admit_context_write | admit_write_free);
   assign alloc_park = ~admit_to_list;
