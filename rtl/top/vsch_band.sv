@@ -65,6 +65,7 @@ module vsch_band (
   logic [7:0]   release_valid;
   logic [3:0]   release_vault [8];
   logic [23:0]  release_part;
+  logic [7:0]   release_local;
 
   // Fold each seed into its CRC term before the load bus enters the band
   vsch_desc_prepare u_desc_prepare (
@@ -327,6 +328,7 @@ module vsch_band (
       .core_clk      (core_clk),
       .rst_n         (stop_rst_n[stop]),
       .cg_test       (cg_test),
+      .stop_index    (3'(stop)),
       .in_valid      (port_valid),
       .in_ready      (port_ready),
       .in_data       (port_data),
@@ -334,7 +336,8 @@ module vsch_band (
       .res_ready     (lk_res_ready[stop]),
       .res_data      (lk_res_data[stop*48 +: 48]),
       .release_valid (release_valid[stop]),
-      .release_vault (release_vault[stop])
+      .release_vault (release_vault[stop]),
+      .release_local (release_local[stop])
     );
 
     assign release_part[stop*3 +: 3] = release_vault[stop][3:1];
@@ -346,6 +349,7 @@ module vsch_band (
     .stop_rst_n    (stop_rst_n),
     .release_valid (release_valid),
     .release_part  (release_part),
+    .release_local (release_local),
     .prs_credit    (prs_credit)
   );
 
