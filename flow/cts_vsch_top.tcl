@@ -52,10 +52,13 @@ proc column_of {x} {
   return [expr {$columns - 1}]
 }
 
+# Collect the nets of the trunk and the halving tree as they are built
+set trunk_nets {}
+
 # Chain clock buffers from a net to a point, evenly spaced along the band,
 # and return the net that the last one drives
 proc clock_chain {net x_from x_to name} {
-  global db block clock_tree_buffer clock_segment tree_y units
+  global db block clock_tree_buffer clock_segment tree_y units trunk_nets
   set master [$db findMaster $clock_tree_buffer]
   set length [expr {abs($x_to - $x_from) / double($units)}]
   set count [expr {max(1, round($length / $clock_segment))}]
@@ -69,6 +72,7 @@ proc clock_chain {net x_from x_to name} {
     set width [[$buffer getMaster] getWidth]
     $buffer setLocation [expr {$x - $width / 2}] $tree_y
     $buffer setPlacementStatus PLACED
+    lappend trunk_nets $output
     set net $output
   }
   return $net
@@ -88,7 +92,12 @@ puts "cts: [llength $sinks] sinks on core_clk"
 # the channel between the two middle partitions
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set middle [expr {([lindex $column_centre [expr {$columns / 2 - 1}]] + [lindex $column_centre [expr {$columns / 2}]]) / 2}]
-set root_net [clock_chain $clock_net [$pin_box xMax] $middle clock_trunk]
+
+# Buffer the clock right inside its pin. Without this the port's driver took
+# the first trunk segment alone, 380 ps at SS in run top-06.
+set entry_x [expr {max([$pin_box xMax], [$core xMin]) + 2 * $units}]
+set entry_net [clock_chain $clock_net $entry_x $entry_x clock_entry]
+set root_net [clock_chain $entry_net $entry_x $middle clock_trunk]
 
 # Split the band in halves down to one leaf above each partition column,
 # with the same buffers and wire on every branch
@@ -111,6 +120,28 @@ proc clock_split {net x first last name} {
   }
 }
 clock_split $root_net $middle 0 [expr {$columns - 1}] clock_tree
+
+# Keep the trunk and the halving tree as built, on M6 and M7, where no
+# repair step may resize, move or take out their buffers. With a BUFx12
+# every 84 um on M4 the tree took 0.56 ps/um at SS, and a BUFx24 every
+# 150 um on M6 takes 0.41. Wider wires gave no gain in the flow, because
+# its estimates count their capacitance but not their lower resistance.
+# The leaf nets and their drivers are left free, because the tree builder
+# completes them and delay buffers even out the columns there.
+set leaf_names [lmap q [lsort -integer [array names leaf_net]] {$leaf_net($q) getName}]
+set trunk_buffers {}
+foreach net $trunk_nets {
+  set name [$net getName]
+  if {$name in $leaf_names} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend trunk_buffers [[$iterm getInst] getName]
+    }
+  }
+  set_net_routing -layers $clock_trunk_layers [get_nets $name]
+}
+set_dont_touch [get_cells $trunk_buffers]
+puts "cts: [llength $trunk_buffers] trunk and tree buffers, [expr {[llength $trunk_nets] - [llength $leaf_names]}] nets on [join $clock_trunk_layers]"
 
 # Hang each sink on the leaf of its column: the partition's clock pin, the
 # stop's registers and clock gates, and the west end's core registers on
@@ -155,10 +186,20 @@ puts "cts: [llength $tree_nets] nets for the tree builder"
 # it that much earlier than the stop's registers.
 set root_count [expr {$columns + 1}]
 clock_tree_synthesis -clk_nets [lrange $tree_nets $root_count end] -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr $clock_ndr
 clock_tree_synthesis -clk_nets [lrange $tree_nets 0 [expr {$root_count - 1}]] -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr $clock_ndr
 set_propagated_clock [all_clocks]
+
+# Report where the trunk and the halving tree reach each leaf
+foreach q [lsort -integer [array names leaf_net]] {
+  foreach iterm [$leaf_net($q) getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      puts "cts: leaf $q driver output at [format %.1f [get_property $pin arrival_max_rise]] ps"
+    }
+  }
+}
 
 # Legalize the tree's cells
 detailed_placement
@@ -212,7 +253,7 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "cts: round $round column $q registers [format %.1f [lindex $arrivals $q]] ps, early by [format %.1f $early] ps"
     set count [expr {int(round($early / $leaf_step_estimate))}]
     for {set k 0} {$k < $count} {incr k} {
-      insert_buffer -buffer_cell $clock_tree_buffer -net [$leaf_net($q) getName] \
+      insert_buffer -buffer_cell $leaf_delay_buffer -net [$leaf_net($q) getName] \
         -location [list [expr {[lindex $column_centre $q] / double($units)}] [expr {$tree_y / double($units)}]] \
         -buffer_name clock_leaf_delay_$q -net_name clock_leaf_delay_$q
       incr added

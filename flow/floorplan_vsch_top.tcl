@@ -30,12 +30,17 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $::env(FLOW_TRACKS_TCL)
 
-# Place the partitions in one row above the south strip
+# Place the partitions in one row above the south strip. Each one starts on
+# a pitch of the pin layer's tracks, because the partition's pins lie on its
+# own tracks of that layer and the router finds no way into a pin between
+# the top's tracks.
 set row_y [expr {$core_margin + $strip_rows * $row_height}]
+set track_pitch [expr {[[[ord::get_db_tech] findLayer $north_layer] getPitch] / 1000.0}]
 set partition_x {}
 foreach entry $partitions {
   lassign $entry number inst
   set x [expr {$core_margin + $end_margin + $number * ($partition_width + $partition_channel)}]
+  set x [expr {round($x / $track_pitch) * $track_pitch}]
   place_macro -macro_name [$inst getName] -location [list $x $row_y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
   lappend partition_x $x
@@ -74,10 +79,22 @@ proc port_names {patterns} {
   }
   lsort -dictionary $names
 }
+# Spread each port's lookup pins evenly, in name order, over the middle of
+# its partition's width
+set die_top [expr {$core_height + 2 * $core_margin}]
 foreach entry $partitions x $partition_x {
   set number [lindex $entry 0]
-  set_io_pin_constraint -pin_names [port_names lk${number}_*] \
-    -region top:[format %.3f $x]-[format %.3f [expr {$x + $partition_width}]]
+  lassign $lookup_pin_span low high
+  set names [port_names lk${number}_*]
+  set first [expr {$x + $low * $partition_width}]
+  set pitch [expr {($high - $low) * $partition_width / [llength $names]}]
+  set k 0
+  foreach name $names {
+    set pin_x [expr {$first + ($k + 0.5) * $pitch}]
+    place_pin -pin_name $name -layer $north_layer -location [list $pin_x $die_top] -force_to_die_boundary
+    incr k
+  }
+  puts "pins: [llength $names] lookup pins of port $number from [format %.1f $first] um, [format %.3f $pitch] um apart"
 }
 set band_bottom [expr {$row_y + $partition_height + $macro_halo}]
 set band_top [expr {$core_margin + $core_height}]

@@ -18,7 +18,12 @@ set row_min_width 14.0
 # hold repair come on top.
 set region_max_utilization 0.65
 
-# Pins: lookup ports above their partition, links below, the rest on the west edge
+# Pins: lookup ports above their partition, links below, the rest on the west edge.
+# A port's lookup pins take the middle half of its partition's width, over
+# the partition's steering pins, where its ingress is placed; spread over
+# the whole width they ended up to 90 um from the ingress, and their wires
+# crowded the band above partition 1 in run top-06.
+set lookup_pin_span {0.25 0.75}
 set north_layer M5
 set south_layer M5
 set west_layers {M4 M6}
@@ -58,16 +63,38 @@ set place_density 0.65
 set place_repair_setup 1
 set kept_regions {link}
 
-# Clock tree. The trunk and the halving tree have one buffer every half
-# column pitch; the tree builder completes each column below its leaf.
-set clock_tree_buffer BUFx12_ASAP7_75t_L
-set clock_segment 84.0
+# Clock tree. The trunk and the halving tree have a strong buffer every
+# 150 um on M6 and M7, and the tree builder completes each column below its
+# leaf. SLVT serves the few trunk buffers, where the slow corner's stage delay
+# counts most.
+set clock_tree_buffer BUFx24_ASAP7_75t_SL
+set clock_segment 150.0
+set clock_trunk_layers M6-M7
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_max_skew 40
 set clock_max_slew 70
+# The builder would give every net above the registers double spacing here,
+# where the band's M6 has no tracks to spare.
+set clock_ndr none
 set pin_delay_buffer BUFx4_ASAP7_75t_L
+set leaf_delay_buffer BUFx12_ASAP7_75t_L
 set leaf_step_estimate 30.0
+
+# Keep the trunk and the halving tree on their layers at every stage after
+# the tree. The database keeps no layer range for a net, so the nets driven
+# by the tree's fixed buffers get it again each time a stage reads it.
+if {[llength [info commands set_net_routing]] && ![catch {ord::get_db_block} trunk_block] && $trunk_block ne "NULL"} {
+  set trunk_nets {}
+  foreach inst [$trunk_block getInsts] {
+    if {[$inst isDoNotTouch] && [string match clock_* [$inst getName]]} {
+      lappend trunk_nets [[$inst findITerm Y] getNet]
+    }
+  }
+  if {[llength $trunk_nets]} {
+    set_net_routing -layers $clock_trunk_layers [get_nets [lmap net $trunk_nets {$net getName}]]
+  }
+}
 
 # Timing repair, with the partition's margin on hold
 set hold_margin 10
