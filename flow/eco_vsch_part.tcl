@@ -37,7 +37,7 @@ proc overlaps {first second} {
   expr {$a_low < $c_high && $c_low < $a_high && $b_low < $d_high && $d_low < $b_high}
 }
 
-# Keep the hot squares clear of the SRAMs and their halo
+# Keep the new straps clear of the SRAMs and their halo
 set halo [expr {round($macro_halo * $units)}]
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -151,15 +151,6 @@ set added {}
 set new_shapes {}
 foreach square $runs {
   lassign $square square_x_low square_y_low square_x_high square_y_high
-  set clear 1
-  foreach macro $macro_boxes {
-    if {[overlaps $square $macro]} {
-      set clear 0
-    }
-  }
-  if {!$clear} {
-    continue
-  }
   foreach net_name {VDD VSS} {
     set columns [lsort -integer -index 0 [lmap rect [dict get $straps $net_name] {
       lassign $rect x_low y_low x_high y_high
@@ -194,8 +185,13 @@ foreach square $runs {
       }
       set strap [list [expr {$middle - $width / 2}] $low [expr {$middle - $width / 2 + $width}] $high]
 
-      # Leave out a strap that would touch another special shape
+      # Leave out a strap that would touch an SRAM's halo or another special shape
       set blocked 0
+      foreach macro $macro_boxes {
+        if {[overlaps $strap $macro]} {
+          set blocked 1
+        }
+      }
       foreach item $special_boxes {
         lassign $item owner layer rect
         if {$layer eq "M5" && [overlaps [list [expr {[lindex $strap 0] - 72}] $low [expr {[lindex $strap 2] + 72}] $high] $rect]} {
