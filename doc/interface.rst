@@ -362,6 +362,14 @@ taken from the port's result buffer at the top). A result without a
 credit is parked in the context SRAM under its tag and sent when a credit
 returns. Parked results do not stop admission.
 
+While port p takes a result in every cycle, a credit is back in partition
+q 5 + 2d cycles after the partition sent the result, where d = |p - q| is
+the distance in stops, and one cycle later for a result that waited behind
+the other vault's. For one result per cycle to port p, partition q
+therefore needs ``RESULT_LIMIT.port<p>`` of at least 6 + 2d (8 at one
+stop, 10 at two). No field is large enough beyond four stops, so a port
+fed at that rate must take its results from partitions within four stops.
+
 Table descriptors
 -----------------
 
