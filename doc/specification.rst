@@ -574,28 +574,54 @@ one every two cycles. Successive lookups of a vault step through its 16
 banks, so with a bank time of 28 cycles the scheduler always finds a free
 bank.
 
+Admission takes the write cycle of both SRAMs, so the virus must never park
+a result. A result that the merge refuses is parked through the write
+buffer, so a vault holds back admission in the cycle of an offer whose
+grant the merge cannot assure (fewer than two credits left for its port,
+or a conflict with the held result that the vault would lose). With the
+credits below, every offer is assured.
+
 Port p sends all its lookups to one partition, chosen so that every hop of
 every lane carries exactly one lookup stream in each direction and no pair
-is more than two hops apart:
+is more than two stops apart. This is the ring 0, 2, 4, 6, 7, 5, 3, 1
+folded onto the band, and each port sends to the next partition of the
+ring:
 
 =========  ==  ==  ==  ==  ==  ==  ==  ==
 port       0   1   2   3   4   5   6   7
 partition  2   0   4   1   6   3   7   5
 =========  ==  ==  ==  ==  ==  ==  ==  ==
 
-A result credit comes back about 7 + 2d cycles after a partition grants a
-result for a port d hops away (estimate: the partition's output register
-and its two credit registers, the stop, the result buffer and the band's
-credit pipeline). One result a cycle needs that many credits, 9 at one hop
-and 11 at two. The limits of one port add up to 16, so with every other
-partition's field at 1 the feeding partition could hold only 9. The virus
-therefore gives the feeding partition 15 (the largest field) for its port
-and the other seven partitions 0, which is safe because they receive no
-lookups from that port. It writes each partition's own ``RESULT_LIMIT`` copy. The wrap-around
-pair of a plain shift to the next partition would need about 21 credits,
-which no setting gives, and this is why the mapping above folds the ring.
-Because each vault is fed by one port, the virus sets ``ALLOWANCE`` to
-256.
+A result credit is back in the partition 5 + 2d cycles after it sent a
+result to a port d stops away, and one cycle later for a result that
+waited in the merge behind the other vault's. The loop has one register
+at each of these stages: the partition's output, the stop's input, d lane
+hops, the port's output (loaded straight from the lane while the port's
+buffer is empty), the release, d credit hops along the band (the last one
+drives the partition's credit pin), and the partition's credit input,
+whose credit counts in the same cycle. The figures were measured with a
+probe of the loop on the virus run (scratch build): 7.5 cycles on average
+at one stop, 9.5 at two and 19.2 at seven.
+
+The limits of one port add up to 16, so the virus gives the feeding
+partition 15 (the largest field) for its port and the other seven
+partitions 0, which is safe because they receive no lookups from that
+port. It writes each partition's own ``RESULT_LIMIT`` copy. At two stops a
+result needs at most 10 credits, which leaves 5 spare, so every offer is
+assured. A plain shift to the next partition sends partition 0's results
+seven stops to port 7, where 20 credits would be needed. Partition 0 then
+parks results, its vaults stream in 65 to 78% of the cycles and port 7
+takes 0.74 results a cycle (``+virus_map=next``, scratch build), which is
+why the mapping folds the ring. Pairs of neighbours (port p to partition
+p xor 1) also pass, but they leave every other cut of the band idle.
+
+While the credits are held, the virus sets ``ALLOWANCE`` to 41, the queue's
+28 entries and the 13 pending list entries that a lookup may join while
+four are free, so no lookup is parked. It raises ``ALLOWANCE`` to 256 when
+the credits start. A vault admits at most one lookup every two cycles,
+which is also its issue rate, so a queue that lost entries while the
+stream starts would not refill, and the held fill must be complete when
+the credits start.
 
 ======  ==========================================  ============================
 window  link data                                   toggles
@@ -616,6 +642,11 @@ window is taken separately from the final netlist, and both are held to
 the IR limit before and after the ECO. The run reports each vault's queue
 occupancy (at least 27 at 28 entries), its flit duty (100%) and the parked
 results (none).
+
+With the folded ring, every vault streamed a flit in every cycle of both
+windows, every queue held 27 or 28 entries, every port took 1.00 results a
+cycle, and no lookup or result was parked (testbench virus run on a
+scratch build, windows of 1,000 and of 10,000 cycles).
 
 Resets
 ------
