@@ -230,6 +230,54 @@ dispositions as the design stands now:
        it fails (DR-03), so neither window gives activity for IR yet.
      - ``+test=virus`` fails, open (run lead_top_fb)
 
+Power virus findings
+--------------------
+
+The virus run on the testbench showed two further faults. The round trips
+were measured with a probe of the result-credit loop on a scratch build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V-1
+     - The plan's mapping (port p to partition (p + 1) mod 8) sends
+       partition 0's results seven stops to port 7. A credit came back
+       8 + 2d cycles after its result left the partition (10.5 cycles on
+       average at one stop, 22.2 at seven), against the 15 credits of one
+       ``RESULT_LIMIT`` field, so partition 0 parked results.
+     - serious
+     - The loop is cut to 5 + 2d cycles: the port's output register loads
+       straight from the lane while the port's buffer is empty, each credit
+       stage on the band decodes whether the credit ends at its stop and
+       drives that partition's pin, and the merge keeps its credit flags
+       for a return and for none, so a credit counts in the cycle after it
+       reaches the pin. The virus takes the folded ring of the
+       specification, at most two stops (10 credits of 15).
+     - ``+test=virus`` (folded ring) passes on a scratch build: a flit in
+       every cycle of both windows, 27 or 28 queue entries, 1.00 results a
+       cycle on every port. With the plan's mapping port 7 still takes
+       0.74 a cycle and partition 0's vaults stream in 65 to 78% of the
+       cycles (``+virus_map=next``, scratch build). No sign-off run
+       has taken the fix yet
+   * - V-2
+     - Every result that a vault offered to the merge held back admission
+       in its cycle, in case the result was refused and parked. In the
+       virus that is the only write cycle of the SRAMs, so admission
+       starved: every vault streamed in 64 to 66% of the cycles and each
+       port took 0.65 results a cycle, at one stop as at two.
+     - serious
+     - The merge tells each vault which ports are sure to grant its offer
+       (two credits left, and no conflict that the vault would lose), and
+       only an offer without that assurance holds back admission.
+     - ``+test=virus`` as for V-1; the other eleven bench runs pass on the
+       same build, ``node_rate_pct`` 96.0 against 96.7 before the change
+
 Revised vault engine
 --------------------
 
