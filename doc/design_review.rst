@@ -278,6 +278,98 @@ were measured with a probe of the result-credit loop on a scratch build.
      - ``+test=virus`` as for V-1; the other eleven bench runs pass on the
        same build, ``node_rate_pct`` 96.0 against 96.7 before the change
 
+Third review
+------------
+
+The revised vault engine (below) changed the architecture, so it was
+reviewed again from the requirements, the plan and this project's
+specification, interface and models, without the RTL or the testbench.
+The reviewer worked cases by hand and on copies of the cycle model. The
+dispositions below compare each case with the RTL as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R3-1
+     - *Rize-VSCH models* says that a parked map replays its lowest tag
+       first. With lookups parked at 28 entries, a low tag that is freed
+       and parked again always goes ahead, so tag 200 waited 20,357 cycles
+       in the cycle model. Lookups parked during the virus's credit hold
+       never replay while every SRAM cycle is busy.
+     - serious
+     - The RTL replays each parked map from a round-robin pointer that
+       moves past the last tag taken, which bounded the wait at 4,557
+       cycles in the reviewer's model at an unchanged rate. The models
+       document now states that rule. The virus holds ``ALLOWANCE`` at 41
+       during the credit hold, so it parks nothing.
+     - ``+test=virus`` parks no lookup and no result (checked every 250
+       cycles on a scratch build); no bench run measures the longest
+       parked wait, open
+   * - R3-2
+     - A parked result for a port that has no credit, ahead of one for a
+       port that has, holds the second back for as long as the first
+       port stalls. Over 120,000 cycles of a stalled port 0 the cycle
+       model fell from 93 to 29%.
+     - serious
+     - The RTL's replay candidate moves round the parked map whether or
+       not its port has a credit, and replays only while some parked
+       result's port holds one, so no result waits behind another port's.
+     - ``+test=directed`` case with parked results of two ports;
+       ``+test=stall`` (2,000 cycles). A stall of 50,000 cycles or more is
+       not run, open
+   * - R3-3
+     - The cycle model's 90% at 28 entries is an average that includes the
+       first 20,000 cycles. Later 20,000-cycle windows read 87.0 to 90.2
+       for seed 1 and 88.4 to 92.0 for seed 2, as parked lookups build up.
+     - moderate
+     - None yet. The bench's workload run gives 96.0 on the RTL, but it is
+       short, and a steady-state measurement over 100,000 cycles is not
+       made.
+     - open
+   * - R3-4
+     - At 146 um tall and about 8 : 1, a partition is about 140 um wide and
+       holds about 4,900 um2 of cells at 62%. The revised partition has
+       about 9,230 um2, of which its flops take 4,628 um2, so trimming the
+       RTL cannot reach the aspect while the revised engine's storage
+       stays.
+     - serious
+     - None in this design: the outline stays open in the pending list with
+       this figure. Reaching about 8 : 1 needs an area budget by unit
+       (per-tag flop arrays in macros, fewer pipeline registers or a
+       smaller ``QUEUE_DEPTH``) and another review.
+     - the floorplan log of each partition run; ``vsch_top_outline`` in the
+       pending list
+   * - R3-5
+     - If the first-node bit had no reset, a core reset between a trie
+       admission and its first flit would leave it set, and a later hash
+       lookup on that tag would be walked as a trie node.
+     - moderate
+     - The RTL clears every first-node bit in reset and writes the bit at
+       every admission (1 for a trie lookup, 0 for a hash lookup).
+     - ``+test=reset_core`` passes; no directed case puts a reset between
+       a trie admission and its first flit, open
+   * - R3-6
+     - BIST waits until no result is parked, so a port that never takes
+       its results keeps a partition closed, and the steering lane through
+       its stop stops other ports too. Nothing cancels the wait but a core
+       reset.
+     - limitation
+     - None: BIST is started only while every port takes its results, as
+       the interface now states.
+     - not tested
+
+The reviewer found no fault in the scheduler loop (about 620 ps against
+952 ps, 680 ps at 40 entries), the six-cycle follow-on bound with the
+first-node context in flops, the SRAM cycles per node (0.96 of the context
+SRAM at 93%), ``QUEUE_DEPTH`` 12 and 40, and the stray, error, descriptor
+and fabric reset cases.
+
 Revised vault engine
 --------------------
 
@@ -287,8 +379,8 @@ and on the first RTL (82.2, ``+test=workload``). The vault engine was
 therefore changed: a queue entry is filled bank-aware from a 16-entry
 collapsing pending list, a vault admits a lookup whenever a tag is free and
 parks new lookups while the list is short, and the first-node context of a
-trie lookup is kept in per-tag flops. No review of this change is recorded
-here.
+trie lookup is kept in per-tag flops. The third review above worked cases
+through this change.
 
 .. list-table::
    :header-rows: 1

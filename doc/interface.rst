@@ -544,6 +544,11 @@ four SRAMs. It then sets ``done``, the four fail bits, and reopens
 admission. The SRAM contents are lost, which is harmless because no tag
 is in use. A start while ``waiting`` or ``running`` is ignored.
 
+Start BIST only while every port takes its results. A port that holds
+``lk<p>_res_ready`` low keeps a parked result in the partition, so
+``waiting`` never ends, and the steering lane through the partition's stop
+stops the other ports' lookups too. Only a core reset ends the wait.
+
 Resets
 ------
 

@@ -312,9 +312,12 @@ silent:
 - The list room for admission, a follow-on and a replay counts the replay
   on its way to the list and the entries pushed earlier in the cycle.
 - Parked results replay before parked follow-ons, and those before parked
-  new lookups. Within a map the lowest tag goes first.
-- The first-node bit is set at every trie admission, parked or not, and
-  cleared in stage 5 of the node that it serves, whatever its outcome.
+  new lookups. Within a map the tags go round from the one after the last
+  tag taken, so that no parked tag waits behind freed and parked-again
+  lower tags. A parked result whose port has no credit is passed over.
+- The first-node bit is written at every admission, parked or not (1 for
+  a trie lookup, 0 for a hash lookup), cleared in stage 5 of the node that
+  it serves, whatever its outcome, and cleared by the core reset.
 
 Two rules of *Rize-VSCH interface* (Scheduling) are incomplete as written,
 though neither is shown unsafe at these sizes. A vault admits "whenever it
