@@ -1102,30 +1102,34 @@ module tb_vsch;
     registers();
   endtask
 
-  // Context reads of tags whose write-back still waits in the write buffer. One-access hash lookups
-  // keep the context SRAM of vault 0 busy with their admission writes and node reads, while the link
-  // answers at once and sends the newest node first, so a walk's next node can come back before its
-  // written-back context has left the buffer.
+  // Context reads of tags whose write-back still waits in the write buffer, in every vault at once.
+  // One-access hash lookups keep each context SRAM busy with their admission writes and node reads,
+  // while the link answers at once and sends the newest node first, so a walk's next node can come
+  // back before its written-back context has left the buffer.
   task automatic directed_write_buffer();
-    int sent;
+    int sent [VAULTS];
+    int total;
     latency = 0;
     jitter = 0;
     newest_first = 1;
-    for (int i = 0; i < 12; i++) begin
+    // six walks a vault, twelve in the vaults of partition 0
+    for (int i = 0; i < 7 * VAULTS; i++) begin
       bit [127:0] key;
       key = rnd128(0);
-      key[115:112] = 0;
+      key[115:112] = i < 6 * VAULTS ? 4'(i % VAULTS) : 4'(i % 2);
       send(i % PORTS, key, deep_root, 4);
     end
-    sent = 0;
-    while (sent < 120) begin
+    sent = '{default: 0};
+    total = 0;
+    while (total < 48 * VAULTS) begin
       bit [127:0] key;
       bit [31:0]  bucket;
       key = rnd128(0);
       bucket = bucket_of(table_desc[1], key);
-      if (bucket[3:0] == 0) begin
-        send(sent % PORTS, key, 0, 1);
-        sent++;
+      if (sent[bucket[3:0]] < 48) begin
+        send(total % PORTS, key, 0, 1);
+        sent[bucket[3:0]]++;
+        total++;
       end
     end
     drain("write buffer bypass");
@@ -1196,27 +1200,44 @@ module tb_vsch;
     end
   endtask
 
-  // A port stops at its allowance for one vault; another port goes on
+  // Every port stops at its allowance for one vault; another port goes on
   task automatic directed_allowance();
-    longint taken5;
+    longint taken [PORTS];
     longint results4;
     reg_write(REG_ALLOWANCE, 2);
     registers();
-    port_stall[5] = 1;
-    taken5 = port_accepted[5];
+    for (int p = 0; p < PORTS; p++) begin
+      port_stall[p] = p != 4;
+      taken[p] = port_accepted[p];
+    end
     results4 = port_results[4];
-    for (int i = 0; i < 6; i++)
-      send(5, leaf_key(9, i, 160 + i), LEAF_ROOT, 4);
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 6; i++)
+        if (p != 4)
+          send(p, leaf_key(9, (p + i) % 16, 128 + 6 * p + i), LEAF_ROOT, 4);
     for (int i = 0; i < 4; i++)
       send(4, leaf_key(9, 8 + i, 176 + i), LEAF_ROOT, 4);
     run(250);
+
     // two lookups in flight, one more in the ingress register and one in the port register
-    if (port_accepted[5] - taken5 != 4)
-      fail($sformatf("allowance 2: port 5 took %0d lookups for one vault with its results held, meant 4",
-                     port_accepted[5] - taken5));
+    for (int p = 0; p < PORTS; p++)
+      if (p != 4 && port_accepted[p] - taken[p] != 4)
+        fail($sformatf("allowance 2: port %0d took %0d lookups for one vault with its results held, meant 4",
+                       p, port_accepted[p] - taken[p]));
     if (port_results[4] - results4 != 4)
-      fail($sformatf("allowance 2: port 4 got %0d of 4 results beside the stalled port", port_results[4] - results4));
-    port_stall[5] = 0;
+      fail($sformatf("allowance 2: port 4 got %0d of 4 results beside the stalled ports", port_results[4] - results4));
+
+    // then port 4 alone
+    port_stall[4] = 1;
+    taken[4] = port_accepted[4];
+    for (int i = 0; i < 6; i++)
+      send(4, leaf_key(9, i, 184 + i), LEAF_ROOT, 4);
+    run(100);
+    if (port_accepted[4] - taken[4] != 4)
+      fail($sformatf("allowance 2: port 4 took %0d lookups for one vault with its results held, meant 4",
+                     port_accepted[4] - taken[4]));
+    for (int p = 0; p < PORTS; p++)
+      port_stall[p] = 0;
     drain("allowance");
     reg_write(REG_ALLOWANCE, 30);
     registers();
@@ -1700,7 +1721,7 @@ module tb_vsch;
     traffic(GEN_VIRUS, 100);
 
     // fill the queues on held credits, then pace the credits
-    run(400);
+    run(200);
     read_occupancy(occupancy);
     line = "";
     for (int v = 0; v < VAULTS; v++)
@@ -1709,7 +1730,7 @@ module tb_vsch;
     credit_mode = CREDIT_PACED;
     reg_write(REG_ALLOWANCE, 256);
     registers();
-    run(300);
+    run(200);
     progress("virus streaming");
     virus_window(1, length);
 
@@ -2066,6 +2087,14 @@ module tb_vsch;
       if (status[7:0] != {masks[4 * q +: 4], 4'b0100})
         fail($sformatf("BIST from idle: partition %0d status %02h, meant %02h", q, status[7:0], {masks[4 * q +: 4], 4'b0100}));
     end
+
+    // no other word reads BIST_STATUS, now that it is not zero
+    for (int q = 0; q < 8; q++) begin
+      reg_expect(part_reg(q, W_STATUS), 0, '1, $sformatf("partition %0d STATUS beside BIST_STATUS", q));
+      reg_expect(part_reg(q, W_BANK_TIME), 28, '1, $sformatf("partition %0d BANK_TIME beside BIST_STATUS", q));
+      reg_expect(part_reg(q, W_RESULT_LIMIT), 32'h2222_2222, '1, $sformatf("partition %0d RESULT_LIMIT beside BIST_STATUS", q));
+    end
+    registers();
     progress("BIST from idle");
   endtask
 
