@@ -184,6 +184,37 @@ doc/images/vsch_part_congestion.png: $(BUILD)/vsch_part/6_cts.def flow/image.tcl
 	  || { tail -20 $(BUILD)/vsch_part/congestion_image.log; exit 1; }
 	convert $@ -colors 64 PNG8:$@
 
+# Hot-spot ECO on the frozen routed partition: the IR estimate finds the hot
+# squares, the ECO adds straps and spreads clock buffers there, and the
+# estimate runs again on the result
+ECO := build/flow/vsch_part_eco
+ir_env = IR_LEVEL=vsch_part FLOW_TYPICAL_LIBS="$(FLOW_TYPICAL_LIBS)"
+
+.PHONY: eco-part
+eco-part: $(ECO)/vsch_part.gds
+
+$(ECO)/10_eco.odb: $(BUILD)/vsch_part/9_final.spef flow/eco_vsch_part.tcl scripts/ir_estimate.tcl scripts/ir_map.py
+	@mkdir -p $(ECO)
+	$(ir_env) IR_DB=$(BUILD)/vsch_part/8_route.odb IR_SPEF=$(BUILD)/vsch_part/9_final.spef IR_OUT=$(ECO)/ir_before \
+	  $(call layout_stage,scripts/ir_estimate.tcl,$(ECO)/ir_before.log)
+	python3 scripts/ir_map.py $(ECO)/ir_before --level vsch_part --bin 5.4 --hot 6 --png $(ECO)/ir_before.png \
+	  --map-only --hot-file $(ECO)/hot_squares.txt --hot-mv 2.8
+	$(part_env) ECO_RESULTS=$(ECO) ECO_HOT_SQUARES=$(ECO)/hot_squares.txt \
+	  $(call layout_stage,flow/eco_vsch_part.tcl,$(ECO)/10_eco.log)
+	@grep -E '^eco:' $(ECO)/10_eco.log
+	$(ir_env) IR_DB=$(ECO)/10_eco.odb IR_SPEF=$(ECO)/10_eco.spef IR_OUT=$(ECO)/ir_after \
+	  $(call layout_stage,scripts/ir_estimate.tcl,$(ECO)/ir_after.log)
+	python3 scripts/ir_map.py $(ECO)/ir_after --level vsch_part --bin 5.4 --hot 6 --png $(ECO)/ir_after.png
+
+$(ECO)/vsch_part.gds: $(ECO)/10_eco.odb flow/stream_gds.py
+	$(LAYOUT_PYTHON) flow/stream_gds.py tech=$(PLATFORM_DIR)/KLayout/asap7.lyt def=$(ECO)/10_eco.def out=$@ \
+	  gds="$(KIT_GDS)" lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" black_boxes='^fakeram' > $(ECO)/gds.log 2>&1 \
+	  || { tail -20 $(ECO)/gds.log; exit 1; }
+	@grep '^gds:' $(ECO)/gds.log
+
+signoff-part-eco: $(ECO)/vsch_part.gds
+	signoff run -j $(THREADS) signoff/vsch_part_eco.toml --out build/signoff/vsch_part_eco
+
 # Sign-off of the routed partition
 signoff-part: $(BUILD)/vsch_part/vsch_part.gds $(BUILD)/vsch_part/9_final.spef
 	signoff run -j $(THREADS) signoff/vsch_part.toml --out build/signoff/vsch_part_full
@@ -222,7 +253,7 @@ $(BUILD)/vsch_top/vsch_top.gds: $(BUILD)/vsch_top/gds.inputs
 
 # Supply bump feed points for the top's IR check, from its M9 mesh
 .PHONY: bumps-top
-bumps-top: $(BUILD)/vsch_top/8_route.def scripts/bump_sources.py
+bumps-top: $(BUILD)/vsch_top/5_place.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py $< signoff/vsch_top.bumps.toml
 
 # Picture of the routed top

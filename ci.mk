@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-function ci-function-part ci-function-top ci-layout ci-early-part ci-early-top \
-  ci-layout-checks ci-route-part check-route-checks scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks model
+  ci-layout-checks ci-route-part check-route-checks scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks check-ir-checks model
 
 # Run the function checks beside the layout flow
 ci:
@@ -44,7 +44,19 @@ ci-early-top: $(BUILD)/vsch_top/5_place.odb
 	$(SIGNOFF) run signoff/vsch_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/vsch_top/5_place.def --out build/signoff/ci_top_early
 
 ci-layout-checks: check-floorplan-part check-floorplan-top check-vt-part check-vt-top check-checks \
-  scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks
+  scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks check-ir-checks
+
+# The bump and IR estimate scripts must fail on a pad off every strap, a
+# drop over the share and an unreadable voltage
+check-ir-checks:
+	@mkdir -p $(BUILD)/checks
+	if python3 scripts/bump_sources.py tests/cases/ir_bumps_off_strap.def $(BUILD)/checks/bumps.toml \
+	  > $(BUILD)/checks/bumps.log 2>&1; then echo "check-ir-checks: bump_sources passed a pad off every strap"; exit 1; fi
+	grep -E 'lies on no M9 strap' $(BUILD)/checks/bumps.log
+	if python3 scripts/ir_map.py tests/cases/ir_estimate_bad --level vsch_part > $(BUILD)/checks/ir_map.log 2>&1; \
+	  then echo "check-ir-checks: ir_map passed a spoiled estimate"; exit 1; fi
+	grep -E 'OVER the share' $(BUILD)/checks/ir_map.log
+	grep -E 'FAIL, cannot read VSS' $(BUILD)/checks/ir_map.log
 
 # Protocol models and the reference model, outside CI
 model:
