@@ -51,8 +51,8 @@ First review
      - serious
      - The vault model holds its credits, then returns one every two
        cycles; a lookup that ends on its node writes no context.
-     - ``+test=virus`` fails, open: flit duty 64 to 72% and results at
-       0.65 a cycle per port (run lead_top_fb)
+     - ``+test=virus`` passes: 27 or 28 queue entries and a flit in every
+       cycle on every vault (run part-06), after the fixes of V-1 and V-2
    * - DR-04
      - Identical flits on every node leave the node-stage registers
        constant, and ports that send to their own partition leave every
@@ -60,8 +60,10 @@ First review
      - moderate
      - Even and odd nodes carry inverse patterns, and each port feeds
        another partition.
-     - ``+test=virus`` has both windows but fails (DR-03), so no toggle
-       count was taken
+     - ``+test=virus`` passes and prints the link data bits toggled per
+       cycle (120 in the first window, 64 in the second) and the result
+       bits toggled per result (run part-06); no per-hierarchy toggle
+       count of the lane buffers is taken
    * - DR-05
      - With ``lk0_res_ready`` low, port 0's results block the shared
        return lanes and result FIFOs, and every port goes not ready within
@@ -226,9 +228,9 @@ dispositions as the design stands now:
        runs P, ~P, ~P, P, so link inputs and capture registers switch in
        half the cycles and their IR maps read low; plain alternation
        leaves the node stages constant.
-     - Partly fixed: the virus has two windows, one with each stream, but
-       it fails (DR-03), so neither window gives activity for IR yet.
-     - ``+test=virus`` fails, open (run lead_top_fb)
+     - Fixed: the virus has two windows, one with each stream.
+     - ``+test=virus`` passes (run part-06); the sign-off command's IR
+       check of the partition takes its activity from it
 
 Power virus findings
 --------------------

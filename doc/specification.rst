@@ -497,10 +497,15 @@ holds about 24 columns by 3 rows, 72 bumps or 36 per rail (estimate,
 depending on where the chip's bump grid falls). SRAM power for IR analysis
 is 3.0 mW per 256x128 and 2.0 mW per 256x64, 10 mW per partition and
 80 mW for the block. The logic's share comes from the virus run on the
-final netlist. IR drop has not been run at either level: the top grid is
-built and its bump feed points are generated (41 VDD and 40 VSS pads for
-the 1,345 um outline, ``signoff/vsch_top.bumps.toml``), but the virus run
-fails, so there is no activity and no IR figure.
+final netlist. The bump feed points (51 VDD and 51 VSS pads over the
+1,689 um outline) are generated from the placed top into
+``signoff/vsch_top.bumps.toml``. The sign-off command's IR check has not
+been run on the top, which is not routed. The project's own estimate
+(``scripts/ir_estimate.tcl`` at an activity of 0.5 on every data net,
+all clock gates open, typical corner) gives 0.460% (VDD) and 0.498% (VSS)
+in the routed partition and 1.52% and 1.70% in the placed top, so
+2.34% and 2.38% together at 1.2 times the power, against 3%. These are
+estimates, not the virus's activity.
 
 Straps over the node-logic channels and along the clock trunk are spaced
 so that more can be added there by ECO, because the scheduler and node
@@ -740,10 +745,10 @@ run                         content                                       outcom
                             flits
 ``+test=random +seed=1``    mixed hash and trie traffic with stalls       pass
 ``+test=faults +seed=2``    the same with flit faults                     pass
-``+test=workload``          uniform trie lookups, ``node_rate_pct``       96.7
-``+test=hash_rate``         one-access hash lookups, uniform              30.6
+``+test=workload``          uniform trie lookups, ``node_rate_pct``       96.0
+``+test=hash_rate``         one-access hash lookups, uniform              31.7
                             destinations, ``hash_node_rate_pct``
-``+test=virus``             the power virus, both windows                 fail
+``+test=virus``             the power virus, both windows                 pass
 ``+test=reset_core``        core reset alone at its minimum length, in    pass
                             mid-traffic, with an access just after
 ``+test=reset_fab``         fabric reset alone, in each cycle of a        pass
@@ -754,8 +759,9 @@ run                         content                                       outcom
 ``+test=switch``            a table switched under traffic                pass
 ==========================  ============================================  ========
 
-The outcomes are from the sign-off command's bench check of the top (run
-lead_top_fb). The virus run fails, open: results reach each port at 0.65
-a cycle and the flit duty is 64 to 72%, because the result-credit round
-trip is longer than 15 credits cover. The twelve runs take 57 s together,
-against the command's budget of 40 s.
+The outcomes are from the sign-off command's bench check of the partition
+(run part-06, which runs the whole bench with the partitions as RTL). In
+the virus run every vault streams a flit in every cycle of both windows,
+its queue holds 27 or 28 entries, and every port takes 1.00 results a
+cycle. The twelve runs take 46 s together, against the command's budget
+of 40 s.
