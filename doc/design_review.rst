@@ -96,7 +96,7 @@ First review
      - serious
      - A start closes admission, waits until the partition is idle, runs,
        then reopens it.
-     - ``+test=bist`` passes (run lead_top_fb)
+     - ``+test=bist`` (with ``+sram_fault``) passes (run part-06)
    * - DR-09
      - A duplicate or tag-corrupted flit for a free tag walks stale
        context and issues a follow-on, leaving two accesses outstanding on

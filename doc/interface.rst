@@ -363,7 +363,7 @@ credit is parked in the context SRAM under its tag and sent when a credit
 returns. Parked results do not stop admission.
 
 While port p takes a result in every cycle, a credit is back in partition
-q 5 + 2d cycles after the partition sent the result, where d = |p - q| is
+q 5 + 2d cycles after the partition sent the result, where d (``|p - q|``) is
 the distance in stops, and one cycle later for a result that waited behind
 the other vault's. For one result per cycle to port p, partition q
 therefore needs ``RESULT_LIMIT.port<p>`` of at least 6 + 2d (8 at one

@@ -436,8 +436,8 @@ refill in the cycle of the issue (``refill``), deeper input and write
 buffers (``input_depth``, ``write_buffer``, ``admit_writes``) and an
 allowance of 16 or 64.
 
-Results
-~~~~~~~
+Reference model results
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Each row is one ``--variant`` run of ``node_rate.py``, over 3 seeds.
 

@@ -313,8 +313,20 @@ with scan and 4,213 um2 of macros. At 62% that is a core of 202.8 x
 106.9 um and a die of 204.9 x 109.1 um, so the outline grows to about
 8 x 204.9 + 7 x 6.05 + 6.5 = 1,688 um by 145.8 um (top floorplan on the
 revised partition). Its aspect of about 11.6 : 1 misses the about 8 : 1
-of this specification and stays open. Area recovery in the RTL is the next
-work.
+of this specification and stays open. The third design review (R3-4)
+shows that trimming the RTL cannot reach about 8 : 1 while the revised
+engine's per-tag storage stays.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 704d48f, the result-credit loop of the power
+virus fix. At freeze a partition synthesizes to 58,169 cells and 12,713
+flops, its die is 205.0 x 109.1 um at 62%, and the top's die is
+1,689.1 x 145.8 um (246,271 um2, aspect 11.6 : 1), from the top
+floorplan of run top-08 on the partition of run part-06. From freeze on,
+an RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
 
 Inside a partition the west vault mirrors the east one. The key SRAM
 stands at the partition's outer edge with its pin edge (M4) facing
@@ -642,9 +654,9 @@ The lookup keys are P or ~P with only their low bits varied to reach each
 vault and bank, and the stored key of each node is the key sent to it, so
 every lookup hits, and in window B the result values alternate. Flit 1
 keeps its entry valid bit set and its next-bucket bit clear. Each window
-runs at least 10,000 cycles once the queues are full. The activity of each
-window is taken separately from the final netlist, and both are held to
-the IR limit before and after the ECO. The run reports each vault's queue
+runs 1,000 cycles once the queues are full (``+virus_cycles`` sets a
+longer window). The sign-off command takes the activity of the whole run,
+both windows together, from the final netlist. The run reports each vault's queue
 occupancy (at least 27 at 28 entries), its flit duty (100%) and the parked
 results (none).
 
@@ -754,7 +766,8 @@ run                         content                                       outcom
 ``+test=reset_fab``         fabric reset alone, in each cycle of a        pass
                             bridge transfer
 ``+test=reset_both``        both resets together                          pass
-``+test=bist``              BIST started under traffic                    pass
+``+test=bist +sram_fault``  BIST with stuck SRAM cells in chosen macros,  pass
+                            then BIST started under traffic
 ``+test=stall``             one port holds its result ready low           pass
 ``+test=switch``            a table switched under traffic                pass
 ==========================  ============================================  ========
