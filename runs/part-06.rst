@@ -37,6 +37,12 @@ activity simulation of the virus on the final netlists and in mutants.
    * - power, IR (VDD / VSS at the virus power)
      - could not run
      - pass, 0.15% / 0.20% against the 0.5% share
+   * - sign-off setup / hold (ns)
+     - +0.0204 / +0.0163
+     - +0.0315 / +0.0157
+   * - power at the virus, sign-off (mW)
+     - could not run
+     - 40.6
    * - electrical
      - pass
      - fails: 21 pins over the slew limit
@@ -58,6 +64,12 @@ repair, and it was not made in this session. The miss is listed.
 
 Not checked
 -----------
+
+With the pending rows of checks that now pass removed, the only failing
+check is electrical, which is listed. The run's figures are recorded in
+``runs/signoff.csv``. Two mutants survive of 30 (26 caught, the bars are
+met): an inverted credit comparison in the result merge when two credits
+return, and a stuck node of a tag find-first.
 
 The partition's hot-spot ECO (``make eco-part``) ran on this database
 (16 M5 straps, 39 clock buffers moved, 0 router violations, flow setup
