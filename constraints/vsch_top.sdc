@@ -129,15 +129,6 @@ set_output_delay {*}$core_outside -min 0 $test_out
 set_output_delay {*}$fabric_outside -max $test_fabric_delay $test_out -add_delay
 set_output_delay {*}$fabric_outside -min 0 $test_out -add_delay
 
-# Scan outputs by the clock of the chain's last flop
-# A chain that crosses into the fabric domain through its lockup latch ends
-# on a fab_clk flop, and the tester strobes each scan_out in step with the
-# flop that drives it. Every scan_out therefore carries a budget on both
-# clocks, and the pairing of a flop on one clock with the budget on the other
-# is cut here, so that the crossing bounds do not apply to the port.
-set_false_path -from [get_clocks fab_clk] -through $test_out -to [get_clocks core_clk]
-set_false_path -from [get_clocks core_clk] -through $test_out -to [get_clocks fab_clk]
-
 # Scan chains in functional mode
 # With scan_en held at 0 every scan flop takes its data input, so a value on
 # scan_in reaches no register, and scan_out only copies the last flop of its
