@@ -21,7 +21,24 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup
+if {[info exists hold_cells]} {
+  unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_cells]} {
+  set_dont_use $hold_cells
+}
+
+# Repair slew on the test nets with their case analysis lifted. Both modes
+# hold scan_en and test_mode constant, so repair_design passes their trees
+# by, while sign-off still limits the slew on them (run part-06).
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+set_mode func
+repair_design
+read_mode_constraints
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $results/7_grt_congestion.rpt
