@@ -1200,11 +1200,14 @@ module tb_vsch;
     end
   endtask
 
-  // Every port stops at its allowance for one vault; another port goes on
+  // Every port stops at its allowance for one vault, and another port goes on. An allowance lowered
+  // below the lookups in flight holds the port until its count falls below the new value, so results
+  // let out one at a time bring in no new lookup before that.
   task automatic directed_allowance();
     longint taken [PORTS];
+    longint results [PORTS];
     longint results4;
-    reg_write(REG_ALLOWANCE, 2);
+    reg_write(REG_ALLOWANCE, 6);
     registers();
     for (int p = 0; p < PORTS; p++) begin
       port_stall[p] = p != 4;
@@ -1212,32 +1215,61 @@ module tb_vsch;
     end
     results4 = port_results[4];
     for (int p = 0; p < PORTS; p++)
-      for (int i = 0; i < 6; i++)
+      for (int i = 0; i < 12; i++)
         if (p != 4)
-          send(p, leaf_key(9, (p + i) % 16, 128 + 6 * p + i), LEAF_ROOT, 4);
+          send(p, leaf_key(9, (p + i) % 16, 100 + 12 * p + i), LEAF_ROOT, 4);
     for (int i = 0; i < 4; i++)
-      send(4, leaf_key(9, 8 + i, 176 + i), LEAF_ROOT, 4);
+      send(4, leaf_key(9, 8 + i, 196 + i), LEAF_ROOT, 4);
     run(250);
 
-    // two lookups in flight, one more in the ingress register and one in the port register
+    // six lookups in flight, one more in the ingress register and one in the port register
     for (int p = 0; p < PORTS; p++)
-      if (p != 4 && port_accepted[p] - taken[p] != 4)
-        fail($sformatf("allowance 2: port %0d took %0d lookups for one vault with its results held, meant 4",
+      if (p != 4 && port_accepted[p] - taken[p] != 8)
+        fail($sformatf("allowance 6: port %0d took %0d lookups for one vault with its results held, meant 8",
                        p, port_accepted[p] - taken[p]));
     if (port_results[4] - results4 != 4)
-      fail($sformatf("allowance 2: port 4 got %0d of 4 results beside the stalled ports", port_results[4] - results4));
+      fail($sformatf("allowance 6: port 4 got %0d of 4 results beside the stalled ports", port_results[4] - results4));
 
     // then port 4 alone
     port_stall[4] = 1;
     taken[4] = port_accepted[4];
-    for (int i = 0; i < 6; i++)
-      send(4, leaf_key(9, i, 184 + i), LEAF_ROOT, 4);
+    for (int i = 0; i < 12; i++)
+      send(4, leaf_key(9, i, 200 + i), LEAF_ROOT, 4);
     run(100);
-    if (port_accepted[4] - taken[4] != 4)
-      fail($sformatf("allowance 2: port 4 took %0d lookups for one vault with its results held, meant 4",
+    if (port_accepted[4] - taken[4] != 8)
+      fail($sformatf("allowance 6: port 4 took %0d lookups for one vault with its results held, meant 8",
                      port_accepted[4] - taken[4]));
+
+    // lower it to 2 and let the results out one at a time: the fifth brings the count below 2
+    reg_write(REG_ALLOWANCE, 2);
+    registers();
     for (int p = 0; p < PORTS; p++)
+      results[p] = port_results[p];
+    for (int k = 1; k <= 6; k++) begin
+      bit all;
+      for (int p = 0; p < PORTS; p++)
+        port_release[p] = 1;
+      for (int n = 0; n < 40; n++) begin
+        all = 1;
+        for (int p = 0; p < PORTS; p++)
+          if (port_results[p] - results[p] < k)
+            all = 0;
+        if (all)
+          break;
+        run(5);
+      end
+      run(30);
+      for (int p = 0; p < PORTS; p++)
+        if (port_results[p] - results[p] != k)
+          fail($sformatf("allowance 2: port %0d delivered %0d results, %0d let out", p, port_results[p] - results[p], k));
+        else if (port_accepted[p] - taken[p] != 8 + (k > 4 ? k - 4 : 0))
+          fail($sformatf("allowance 2: port %0d took %0d lookups after %0d of 6 results in flight were delivered, meant %0d",
+                         p, port_accepted[p] - taken[p], k, 8 + (k > 4 ? k - 4 : 0)));
+    end
+    for (int p = 0; p < PORTS; p++) begin
       port_stall[p] = 0;
+      port_release[p] = 0;
+    end
     drain("allowance");
     reg_write(REG_ALLOWANCE, 30);
     registers();

@@ -273,6 +273,7 @@ package tb_vsch_pkg;
   bit        port_presenting [PORTS];
   int        port_ready_pct [PORTS] = '{default: 100};
   bit        port_stall [PORTS];
+  int        port_release [PORTS];
   longint    port_accepted [PORTS];
   longint    port_results [PORTS];
   longint    port_last_result [PORTS];

@@ -113,6 +113,8 @@ module tb_vsch_port
     held = 0;
     if (outputs_known && res_valid === 1'b1 && res_ready) begin
       take_result(res_data);
+      if (port_stall[PORT] && port_release[PORT] > 0)
+        port_release[PORT]--;
     end else if (outputs_known && res_valid === 1'b1) begin
       held = 1;
       held_data = res_data;
@@ -150,7 +152,7 @@ module tb_vsch_port
     if (current != null)
       next_data = {current.key, current.root, current.kind, current.id};
     req_data <= next_data;
-    res_ready <= !port_stall[PORT] && (port_ready_pct[PORT] >= 100 || chance(stream, port_ready_pct[PORT]));
+    res_ready <= (!port_stall[PORT] || port_release[PORT] > 0) && (port_ready_pct[PORT] >= 100 || chance(stream, port_ready_pct[PORT]));
   end
 
 endmodule
