@@ -548,7 +548,7 @@ module tb_vsch;
       latency = TAIL_LATENCY;
     start = core_cycle;
     while (total_in_flight() > 0 && core_cycle - start < limit)
-      run(10);
+      run(1);
     if (total_in_flight() > 0) begin
       fail($sformatf("%s: %0d lookups still owed after %0d cycles", where, total_in_flight(), limit));
       list_missing();
@@ -1825,7 +1825,7 @@ module tb_vsch;
     real       rise_ns;
     w1 = rnd(0);
     w2 = rnd(0);
-    run(rnd_range(0, 30, 60));
+    run(rnd_range(0, 10, 30));
     busy = 1;
     second = LOST;
     second_at_once = 0;
@@ -2120,13 +2120,6 @@ module tb_vsch;
         fail($sformatf("BIST from idle: partition %0d status %02h, meant %02h", q, status[7:0], {masks[4 * q +: 4], 4'b0100}));
     end
 
-    // no other word reads BIST_STATUS, now that it is not zero
-    for (int q = 0; q < 8; q++) begin
-      reg_expect(part_reg(q, W_STATUS), 0, '1, $sformatf("partition %0d STATUS beside BIST_STATUS", q));
-      reg_expect(part_reg(q, W_BANK_TIME), 28, '1, $sformatf("partition %0d BANK_TIME beside BIST_STATUS", q));
-      reg_expect(part_reg(q, W_RESULT_LIMIT), 32'h2222_2222, '1, $sformatf("partition %0d RESULT_LIMIT beside BIST_STATUS", q));
-    end
-    registers();
     progress("BIST from idle");
   endtask
 
@@ -2192,10 +2185,18 @@ module tb_vsch;
     // The lookups already admitted finish at a shorter link latency, so that the partitions leave
     // waiting sooner
     latency = TAIL_LATENCY;
+
+    // no other word reads BIST_STATUS, now that it is not zero; read while the partitions wait
+    for (int q = 0; q < 8; q++) begin
+      reg_expect(part_reg(q, W_STATUS), 0, '1, $sformatf("partition %0d STATUS beside BIST_STATUS", q));
+      reg_expect(part_reg(q, W_BANK_TIME), 28, '1, $sformatf("partition %0d BANK_TIME beside BIST_STATUS", q));
+      reg_expect(part_reg(q, W_RESULT_LIMIT), 32'h2222_2222, '1, $sformatf("partition %0d RESULT_LIMIT beside BIST_STATUS", q));
+    end
+    registers();
     probed = 0;
     remaining = 8;
     while (remaining > 0 && core_cycle - started < 60000) begin
-      run(250);
+      run(100);
       for (int q = 0; q < 8; q++) begin
         bit [31:0] status;
         if (done[q])
