@@ -1598,10 +1598,13 @@ module tb_vsch;
     if (!$value$plusargs("workload_cycles=%d", length))
       length = 1500;
     start_up(8'h10);
+    wait_tracking = 1;
     traffic(GEN_WORKLOAD, 100);
     measure_rate("node_rate_pct", 600, length);
     drain("workload", 20000, 1);
     check_counters("workload");
+    $display("FIGURE first_request_wait_max %0d", first_wait_max);
+    $display("FIGURE follow_on_wait_max %0d", follow_wait_max);
     $display("FIGURE cycles %0d", core_cycle);
   endtask
 
@@ -1970,6 +1973,42 @@ module tb_vsch;
     registers();
   endtask
 
+  // R3-5: a core reset after a trie lookup took its tag and before its first flit. The hash lookup that
+  // takes that tag after the reset must be walked as a hash node, and ends on node 0 with a hit.
+  task automatic first_node_reset(input bit [127:0] single);
+    bit [7:0] trie_tag;
+    bit       reused;
+    latency = 60;
+    clear_logs();
+    send(0, leaf_key(0, 6, 250), LEAF_ROOT, 4);
+    for (int n = 0; n < 100 && request_log_tag[0].size() == 0; n++)
+      run(1);
+    if (request_log_tag[0].size() == 0) begin
+      fail("first-node reset: the trie lookup sent no request");
+      return;
+    end
+    trie_tag = request_log_tag[0][0];
+    core_reset_at(core_cycle + 2);
+    if (first_log_time[0].size() != 0)
+      fail("bench: first-node reset: the first flit arrived before the reset");
+    restart_after_core_reset();
+    latency = 10;
+    reused = 0;
+    for (int i = 0; i < 4 && !reused; i++) begin
+      clear_logs();
+      send(0, single, 0, 0);
+      drain($sformatf("first-node reset, hash lookup %0d", i));
+      if (request_log_tag[0].size() == 1 && request_log_tag[0][0] == trie_tag)
+        reused = 1;
+    end
+    if (!reused)
+      fail($sformatf("first-node reset: no hash lookup after the reset took tag %0d of the trie lookup", trie_tag));
+    else
+      $display("cycle %0d: first-node reset: a hash lookup took tag %0d of the trie lookup cut off by the reset", core_cycle, trie_tag);
+    reg_expect(part_reg(0, W_STATUS), 0, 32'hF, "first-node reset: STATUS");
+    registers();
+  endtask
+
   task automatic link_cases();
     bit [127:0]  single;
     trie_shape_t shape;
@@ -2026,6 +2065,7 @@ module tb_vsch;
       core_reset_at(base + second_at + 2 - s);
       after_link_reset("accesses at reset", s, leaf_key(0, (s + 9) % 16, 120 + s), 1);
     end
+    first_node_reset(single);
     vault_logging = 0;
     latency = 80;
     jitter = 16;

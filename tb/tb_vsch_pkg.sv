@@ -299,6 +299,15 @@ package tb_vsch_pkg;
   bit [7:0]  first_log_tag [VAULTS][$];
   bit [23:0] first_log_node [VAULTS][$];
 
+  // Waits for a node request: from a lookup's acceptance to its first request, and from a node's
+  // second flit to the lookup's next request. A request is taken as a first one while a lookup
+  // accepted for that node is still waiting, and is matched to the earliest such lookup.
+  bit        wait_tracking;
+  longint    first_waiting [VAULTS][bit [23:0]][$];
+  longint    second_flit_at [VAULTS][256];
+  longint    first_wait_max;
+  longint    follow_wait_max;
+
   function automatic int total_in_flight();
     return routines::total_in_flight();
   endfunction
@@ -815,6 +824,11 @@ package tb_vsch_pkg;
     static function int drop_lookups();
       int n;
       n = 0;
+      for (int v = 0; v < VAULTS; v++) begin
+        first_waiting[v].delete();
+        for (int t = 0; t < 256; t++)
+          second_flit_at[v][t] = -1;
+      end
       for (int p = 0; p < PORTS; p++) begin
         n += port_in_flight[p];
         expected[p].delete();

@@ -127,6 +127,12 @@ module tb_vsch_port
         fail($sformatf("port %0d: request taken while the core is in reset or disabled", PORT));
       current.accepted_at = now;
       settle(current);
+      if (wait_tracking) begin
+        int        vault;
+        bit [23:0] node;
+        first_node(active[current.kind[2:0]], current.key, current.root, vault, node);
+        first_waiting[vault][node].push_back(core_cycle);
+      end
       if (expected[PORT].exists(int'(current.id)))
         current.next = expected[PORT][int'(current.id)];
       else

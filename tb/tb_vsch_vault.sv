@@ -317,6 +317,20 @@ module tb_vsch_vault
         requested_at[req_tag] = now;
         node_of[req_tag] = req_node;
         waiting.push_back('{req_node, req_tag, NODE, now});
+        if (wait_tracking) begin
+          longint waited;
+          if (first_waiting[VAULT].exists(req_node)) begin
+            waited = core_cycle - first_waiting[VAULT][req_node].pop_front();
+            if (first_waiting[VAULT][req_node].size() == 0)
+              first_waiting[VAULT].delete(req_node);
+            if (waited > first_wait_max)
+              first_wait_max = waited;
+          end else if (second_flit_at[VAULT][req_tag] >= 0) begin
+            waited = core_cycle - second_flit_at[VAULT][req_tag];
+            if (waited > follow_wait_max)
+              follow_wait_max = waited;
+          end
+        end
         if (waiting.size() > 32)
           fail($sformatf("vault %0d: more than 32 requests waiting", VAULT));
         if (vault_logging) begin
@@ -386,6 +400,8 @@ module tb_vsch_vault
         data_sent = f.data;
         if (f.valid && f.frees >= 0)
           free_pending.push_back(f.frees);
+        if (f.valid && f.last)
+          second_flit_at[VAULT][f.tag] = core_cycle + 1;
         if (vault_logging && f.valid && !f.last) begin
           first_log_time[VAULT].push_back(now + 1);
           first_log_tag[VAULT].push_back(f.tag);
