@@ -55,21 +55,23 @@ set_load 5 [all_outputs]
 # Clock crossings
 # fab_clk and core_clk have no phase relation. Every path between them ends in
 # a two-flop synchronizer or in a bundle that a synchronized request or
-# acknowledge qualifies, so setup is bounded by the receiving clock's
-# functional period without clock latency and hold is not checked. In shift
-# mode the chains change domain only through a lockup latch, which gives half
-# a shift cycle of hold, so the same bounds stand.
-set_max_delay 952 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
-set_max_delay 2000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+# acknowledge qualifies, so setup is bounded by the receiving clock's period
+# in the mode without clock latency and hold is not checked. In shift mode
+# the chains change domain only through a lockup latch, which gives half a
+# shift cycle of hold. The bound is the shift period there, because a scan
+# output or input counts its 2.0 ns for the tester against either clock, and
+# a 2.0 ns bound left a chain that ends 1.6 mm from its pin no time at all.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay $fabric_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 
 # Asynchronous resets
 # Each reset enters its own two-flop synchronizer, so it is bounded by one
 # period of that clock without clock latency and has no hold check.
-set_max_delay 952 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay 2000 -ignore_clock_latency -from [get_ports fab_rst_n]
+set_max_delay $fabric_period -ignore_clock_latency -from [get_ports fab_rst_n]
 set_false_path -hold -from [get_ports fab_rst_n]
 
 # Port groups

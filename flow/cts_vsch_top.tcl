@@ -124,11 +124,17 @@ clock_split $root_net $middle 0 [expr {$columns - 1}] clock_tree
 # Keep the trunk and the halving tree as built, on M6 and M7, where no
 # repair step may resize, move or take out their buffers. With a BUFx12
 # every 84 um on M4 the tree took 0.56 ps/um at SS, and a BUFx24 every
-# 150 um on M6 takes 0.41. Wider wires gave no gain in the flow, because
-# its estimates count their capacitance but not their lower resistance.
-# The leaf nets and their drivers are left free, because the tree builder
-# completes them and delay buffers even out the columns there.
+# 150 um on M6 takes 0.41. The leaf nets and their drivers are left free,
+# because the tree builder completes them and delay buffers even out the
+# columns there.
 set leaf_names [lmap q [lsort -integer [array names leaf_net]] {$leaf_net($q) getName}]
+
+# Route them at five times the minimum width, the next width that M6 and M7
+# allow, at twice the spacing. The flow's estimates count the wider wire's
+# capacitance but not its lower resistance, so the gain shows only once the
+# routed top is extracted. Every input port pays about a tenth of the
+# latency in hold delay (see the hold cells in the settings).
+create_ndr -name clock_trunk -width $clock_trunk_width -spacing $clock_trunk_spacing
 set trunk_buffers {}
 foreach net $trunk_nets {
   set name [$net getName]
@@ -139,6 +145,7 @@ foreach net $trunk_nets {
     }
   }
   set_net_routing -layers $clock_trunk_layers [get_nets $name]
+  assign_ndr -ndr clock_trunk -net $name
 }
 set_dont_touch [get_cells $trunk_buffers]
 puts "cts: [llength $trunk_buffers] trunk and tree buffers, [expr {[llength $trunk_nets] - [llength $leaf_names]}] nets on [join $clock_trunk_layers]"
@@ -316,7 +323,13 @@ report_worst_slack -min -digits 1
 # Repair limits, setup and hold at both corners and in both modes
 repair_design
 repair_timing -setup
+if {[info exists hold_cells]} {
+  unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_cells]} {
+  set_dont_use $hold_cells
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -276,6 +276,47 @@ proc domain_rank {a b} {
   return [string compare $edge_a $edge_b]
 }
 
+# Group flops by the net on their clock pin and, on an ungated net, by the
+# hardened block column that they stand over, west to east. The top's tree
+# gives each gate and each column a subtree of its own, and a chain that
+# hops between subtrees takes hold cells on most hops in shift mode (about
+# 7,500 at the top in run top-07).
+if {![info exists scan_order_by_clock]} {
+  set scan_order_by_clock 0
+}
+set column_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]]} {
+    lappend column_edges [[$inst getBBox] xMax]
+  }
+}
+set column_edges [lsort -integer $column_edges]
+
+proc clock_groups {flops} {
+  global column_edges
+  array set groups {}
+  foreach flop $flops {
+    set inst [lindex $flop 0]
+    set net [input_net $inst CLK]
+    set key [$net getName]
+    if {[llength [$net getBTerms]]} {
+      set column 0
+      foreach edge $column_edges {
+        if {[lindex $flop 1] < $edge} break
+        incr column
+      }
+      append key " $column"
+    }
+    lappend groups($key) $flop
+  }
+  set ranked {}
+  foreach key [array names groups] {
+    set xs [lmap flop $groups($key) {lindex $flop 1}]
+    lappend ranked [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] $key]
+  }
+  return [lmap entry [lsort -real -index 0 $ranked] {set groups([lindex $entry 1])}]
+}
+
 # Cut the flops into strips of equal count from west to east
 set flops [lsort -integer -index 1 [lsort -integer -index 2 $flops]]
 set base_length [expr {$flop_count / $chain_count}]
@@ -287,13 +328,21 @@ for {set k 0} {$k < $chain_count} {incr k} {
   set strip [lrange $flops $start [expr {$start + $length - 1}]]
   incr start $length
 
-  # Loop through each domain of the strip in turn
+  # Loop through each domain of the strip in turn, and inside a domain
+  # through each clock group where the level groups them
   set order {}
   foreach domain [lsort -command domain_rank [lsort -unique [lmap flop $strip {lindex $flop 3}]]] {
-    lappend order {*}[loop_order [lmap flop $strip {
+    set members [lmap flop $strip {
       if {[lindex $flop 3] ne $domain} continue
       set flop
-    }]]
+    }]
+    if {!$scan_order_by_clock} {
+      lappend order {*}[loop_order $members]
+      continue
+    }
+    foreach group [clock_groups $members] {
+      lappend order {*}[loop_order $group]
+    }
   }
 
   # Move a synchronizer first stage off the end of the chain

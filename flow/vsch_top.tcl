@@ -70,6 +70,8 @@ set kept_regions {link}
 set clock_tree_buffer BUFx24_ASAP7_75t_SL
 set clock_segment 150.0
 set clock_trunk_layers M6-M7
+set clock_trunk_width {M6:0.16 M7:0.16}
+set clock_trunk_spacing {M6:0.064 M7:0.064}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_max_skew 40
@@ -96,8 +98,16 @@ if {[llength [info commands set_net_routing]] && ![catch {ord::get_db_block} tru
   }
 }
 
-# Timing repair, with the partition's margin on hold
-set hold_margin 10
+# Timing repair. Hold repair alone may use the kit's delay cells, which
+# give about 75 ps at SS for the area of a BUFx4 (30 ps). Every input port
+# needs about a tenth of the clock latency in hold delay, because its
+# budget counts from a reference register whose early arrival has no
+# common path with the capturing register's late one (run top-08).
+set hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Scan: order each chain by clock group, so that most hops stay on one subtree
+set scan_order_by_clock 1
 
 # Global route: capacity taken off each layer
 set layer_adjustments {}
