@@ -311,8 +311,10 @@ dispositions below compare each case with the RTL as it stands.
        document now states that rule. The virus holds ``ALLOWANCE`` at 41
        during the credit hold, so it parks nothing.
      - ``+test=virus`` parks no lookup and no result (checked every 250
-       cycles on a scratch build); no bench run measures the longest
-       parked wait, open
+       cycles on a scratch build). The workload run over 100,000 cycles
+       (seed 1) measures a follow-on that waited 54,412 cycles in mid
+       traffic, against the 4,557 of the reviewer's model, so the bound
+       does not hold in the RTL; open
    * - R3-2
      - A parked result for a port that has no credit, ahead of one for a
        port that has, holds the second back for as long as the first
@@ -330,10 +332,10 @@ dispositions below compare each case with the RTL as it stands.
        first 20,000 cycles. Later 20,000-cycle windows read 87.0 to 90.2
        for seed 1 and 88.4 to 92.0 for seed 2, as parked lookups build up.
      - moderate
-     - None yet. The bench's workload run gives 96.0 on the RTL, but it is
-       short, and a steady-state measurement over 100,000 cycles is not
-       made.
-     - open
+     - None needed at 28 entries. The bench's workload run over 100,000
+       cycles (seed 1) gives 96.5, 93.6, 91.8, 94.5 and 94.0 in its
+       20,000-cycle windows, 94.1 overall.
+     - ``+test=workload +workload_cycles=100000``, run outside CI
    * - R3-4
      - At 146 um tall and about 8 : 1, a partition is about 140 um wide and
        holds about 4,900 um2 of cells at 62%. The revised partition has
@@ -354,8 +356,9 @@ dispositions below compare each case with the RTL as it stands.
      - moderate
      - The RTL clears every first-node bit in reset and writes the bit at
        every admission (1 for a trie lookup, 0 for a hash lookup).
-     - ``+test=reset_core`` passes; no directed case puts a reset between
-       a trie admission and its first flit, open
+     - ``+test=reset_core``, with a directed case that resets between a
+       trie admission and its first flit and then reuses the tag for a
+       hash lookup (seen to fail on a copy without the reset)
    * - R3-6
      - BIST waits until no result is parked, so a port that never takes
        its results keeps a partition closed, and the steering lane through

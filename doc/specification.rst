@@ -776,5 +776,15 @@ The outcomes are from the sign-off command's bench check of the partition
 (run part-06, which runs the whole bench with the partitions as RTL). In
 the virus run every vault streams a flit in every cycle of both windows,
 its queue holds 27 or 28 entries, and every port takes 1.00 results a
-cycle. The twelve runs take 46 s together, against the command's budget
-of 40 s.
+cycle. The twelve runs take 41.6 s together in the top's bench check of
+run bench3_top_1, against the command's budget of 40 s.
+
+The workload run also prints two waits, as upper bounds on how long a
+lookup stays parked, because the bench cannot see parking itself:
+``first_request_wait_max`` (admission to the first node request) and
+``follow_on_wait_max`` (a node's last flit to the next node request). The
+twelve-run workload reads 1,319 and 2,484 cycles. Run for 100,000 cycles
+(``+workload_cycles=100000``, seed 1), the node rate reads 96.5, 93.6,
+91.8, 94.5 and 94.0 in its 20,000-cycle windows, but 2,667 follow-ons
+wait over 5,000 cycles and the longest waits 54,412 cycles (vault 6,
+tag 149). The design review lists this as open (R3-1).
