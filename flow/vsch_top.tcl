@@ -5,7 +5,7 @@ set partition_master vsch_part
 set partition_count 8
 set partition_channel 6.048
 set strip_rows 24
-set band_rows 104
+set band_rows 128
 set end_margin 2.16
 set core_margin 1.08
 set site_width 0.054
