@@ -1,6 +1,7 @@
 # Rize-VSCH build
 
 BUILD := build/flow
+ECO := $(BUILD)/vsch_part_eco
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -90,7 +91,7 @@ vsch_top_cts_inputs := $(call top_late_inputs,5_stitch,cts_vsch_top)
 vsch_top_grt_inputs := $(call top_late_inputs,6_cts,global_route)
 vsch_top_route_inputs := $(call top_late_inputs,7_grt,detail_route)
 vsch_top_final_inputs := $(call top_late_inputs,8_route,final)
-vsch_top_gds_inputs := $(BUILD)/vsch_top/8_route.def $(BUILD)/vsch_part/vsch_part.gds flow/stream_gds.py flow/platform.mk
+vsch_top_gds_inputs := $(BUILD)/vsch_top/8_route.def $(ECO)/vsch_part.gds flow/stream_gds.py flow/platform.mk
 
 # Write a stage's input digest, touching it only when the digest changes
 LEVELS := vsch_part vsch_top
@@ -187,7 +188,6 @@ doc/images/vsch_part_congestion.png: $(BUILD)/vsch_part/6_cts.def flow/image.tcl
 # Hot-spot ECO on the frozen routed partition: the IR estimate finds the hot
 # squares, the ECO adds straps and spreads clock buffers there, and the
 # estimate runs again on the result
-ECO := build/flow/vsch_part_eco
 ir_env = IR_LEVEL=vsch_part FLOW_TYPICAL_LIBS="$(FLOW_TYPICAL_LIBS)"
 
 .PHONY: eco-part
@@ -211,6 +211,21 @@ $(ECO)/vsch_part.gds: $(ECO)/10_eco.odb flow/stream_gds.py
 	  gds="$(KIT_GDS)" lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" black_boxes='^fakeram' > $(ECO)/gds.log 2>&1 \
 	  || { tail -20 $(ECO)/gds.log; exit 1; }
 	@grep '^gds:' $(ECO)/gds.log
+
+# Views of the partition after the ECO, for the top's sign-off, each corner
+# in a session of its own
+ECO_VIEWS := $(foreach view,vsch_part.lef vsch_part_ss.lib vsch_part_ff.lib vsch_part_tt.lib,$(ECO)/views/$(view))
+.PHONY: views-part-eco
+views-part-eco: $(ECO_VIEWS)
+
+$(ECO_VIEWS) &: $(ECO)/10_eco.odb flow/views.tcl constraints/vsch_part.sdc
+	@mkdir -p $(ECO)/views
+	$(call layout_env,vsch_part) FLOW_RESULTS=$(ECO) FLOW_VIEW_STAGE=10_eco FLOW_NO_DRIVERS=1 FLOW_VIEW_CORNER=ss \
+	  $(call layout_stage,flow/views.tcl,$(ECO)/views/views_ss.log)
+	$(call layout_env,vsch_part) FLOW_RESULTS=$(ECO) FLOW_VIEW_STAGE=10_eco FLOW_NO_DRIVERS=1 FLOW_VIEW_CORNER=ff \
+	  FLOW_LIBS="$(FLOW_FAST_LIBS)" $(call layout_stage,flow/views.tcl,$(ECO)/views/views_ff.log)
+	$(call layout_env,vsch_part) FLOW_RESULTS=$(ECO) FLOW_VIEW_STAGE=10_eco FLOW_NO_DRIVERS=1 FLOW_VIEW_CORNER=tt \
+	  FLOW_LIBS="$(FLOW_TYPICAL_LIBS)" $(call layout_stage,flow/views.tcl,$(ECO)/views/views_tt.log)
 
 signoff-part-eco: $(ECO)/vsch_part.gds
 	signoff run -j $(THREADS) signoff/vsch_part_eco.toml --out build/signoff/vsch_part_eco
@@ -244,10 +259,11 @@ $(BUILD)/vsch_top/9_final.spef: $(BUILD)/vsch_top/final.inputs
 	$(top_env) $(call layout_stage,flow/final.tcl,$(BUILD)/vsch_top/9_final.log)
 	@grep -E '^(final:|worst slack|tns)' $(BUILD)/vsch_top/9_final.log
 
-# Merge the cells' and the partition's layouts into the routed top
+# Merge the cells' layouts and the partition's, after its hot-spot ECO, into
+# the routed top
 $(BUILD)/vsch_top/vsch_top.gds: $(BUILD)/vsch_top/gds.inputs
 	$(LAYOUT_PYTHON) flow/stream_gds.py tech=$(PLATFORM_DIR)/KLayout/asap7.lyt def=$(BUILD)/vsch_top/8_route.def out=$@ \
-	  gds="$(KIT_GDS) $(BUILD)/vsch_part/vsch_part.gds" lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(BUILD)/vsch_part/views/vsch_part.lef" \
+	  gds="$(KIT_GDS) $(ECO)/vsch_part.gds" lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(BUILD)/vsch_part/views/vsch_part.lef" \
 	  black_boxes='^fakeram' > $(BUILD)/vsch_top/gds.log 2>&1 || { tail -20 $(BUILD)/vsch_top/gds.log; exit 1; }
 	@grep '^gds:' $(BUILD)/vsch_top/gds.log
 
