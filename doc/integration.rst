@@ -11,11 +11,9 @@ formats and registers are defined in *Rize-VSCH interface*.
 Outline and pins
 ----------------
 
-With the revised vault engine the outline is about 1,688 x 145.8 um
-(aspect about 11.6 : 1, top floorplan on the revised partition), against
-the specification's about 8 : 1. This is open, and area recovery in the
-RTL may shorten it before it is fixed at RTL freeze. *Rize-VSCH
-specification*, section Outline, carries the figure.
+The outline is 1,701.1 x 152.3 um (aspect 11.2 : 1, run top-11), against
+the specification's about 8 : 1, which stays open. *Rize-VSCH
+specification*, section RTL freeze, carries the figure and its history.
 
 ===========  ========================================  ======  ===========
 edge         pins                                      layer   count

@@ -250,7 +250,7 @@ holds the band, the partition row and the south strip.
 =============  ==========================  ===================================
 region         size (estimate)             content
 =============  ==========================  ===================================
-band           28 um (104 rows)            lookup pins, ingress, stops, result
+band           34.6 um (128 rows)          lookup pins, ingress, stops, result
                                            buffers, register and descriptor
                                            buses, the west end
 partition row  eight of 145 x 109 um,      vault engines
@@ -327,6 +327,13 @@ flops, its die is 205.0 x 109.1 um at 62%, and the top's die is
 floorplan of run top-08 on the partition of run part-06. From freeze on,
 an RTL change needs a reason from a report, a review or a failing test,
 named in its commit.
+
+The top's floorplan changed after freeze without an RTL change. Global
+routing of run top-09 overflowed across the band, so the band has 128 rows
+(34.6 um) in place of 104 (run top-10), and the row ends keep 8.1 um in
+place of 2.16 um for the scan lines that rise to the west edge (run
+top-11). The die is now 1,701.1 x 152.3 um (259,040 um2, aspect
+11.2 : 1).
 
 Inside a partition the west vault mirrors the east one. The key SRAM
 stands at the partition's outer edge with its pin edge (M4) facing

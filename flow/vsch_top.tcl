@@ -6,7 +6,10 @@ set partition_count 8
 set partition_channel 6.048
 set strip_rows 24
 set band_rows 128
-set end_margin 2.16
+# The west end keeps 8.1 um free beside partition 0 for the scan lines that
+# rise from the strip to their pins; with 2.16 um the router stopped at 24
+# shorts there (run top-10)
+set end_margin 8.1
 set core_margin 1.08
 set site_width 0.054
 set row_height 0.27
