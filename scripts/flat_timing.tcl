@@ -77,13 +77,16 @@ foreach mode $modes {
   }
 
   # Check that every output port with a timed driver ends a constrained
-  # path, because a port delay that the timer loses drops its paths from
-  # every figure here
+  # path, setup or hold, because a port delay that the timer loses drops
+  # its paths from every figure here. A scan output ends only hold paths
+  # in functional mode.
   foreach scene $scenes {
     set ends [dict create]
-    foreach path [find_timing_paths -to [all_outputs] -scenes $scene -path_delay max -group_path_count 1000000 \
-      -endpoint_path_count 1] {
-      dict set ends [get_full_name [get_property $path endpoint]] 1
+    foreach side {max min} {
+      foreach path [find_timing_paths -to [all_outputs] -scenes $scene -path_delay $side -group_path_count 1000000 \
+        -endpoint_path_count 1] {
+        dict set ends [get_full_name [get_property $path endpoint]] 1
+      }
     }
     set loose {}
     foreach port [all_outputs] {
