@@ -267,6 +267,15 @@ $(BUILD)/vsch_top/vsch_top.gds: $(BUILD)/vsch_top/gds.inputs
 	  black_boxes='^fakeram' > $(BUILD)/vsch_top/gds.log 2>&1 || { tail -20 $(BUILD)/vsch_top/gds.log; exit 1; }
 	@grep '^gds:' $(BUILD)/vsch_top/gds.log
 
+# Flat timing across the hierarchy: the routed top over the partition after
+# its ECO, each level with its own parasitics, both modes at both corners
+.PHONY: flat-timing
+flat-timing: $(BUILD)/vsch_top/9_final.spef $(ECO)/10_eco.odb
+	@mkdir -p build/timing
+	FLAT_PART_NETLIST=$(ECO)/10_eco.v FLAT_PART_SPEF=$(ECO)/10_eco.spef FLAT_REPORTS=build/timing/flat \
+	  $(call layout_stage,scripts/flat_timing.tcl,build/timing/flat.log)
+	@grep '^flat:' build/timing/flat.log
+
 # Supply bump feed points for the top's IR check, from its M9 mesh
 .PHONY: bumps-top
 bumps-top: $(BUILD)/vsch_top/5_place.def scripts/bump_sources.py

@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-function ci-function-part ci-function-top ci-layout ci-early-part ci-early-top \
-  ci-layout-checks ci-route-part check-route-checks scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks check-ir-checks model
+  ci-layout-checks ci-route-part ci-route-top check-route-checks scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks check-ir-checks model
 
 # Run the function checks beside the layout flow
 ci:
@@ -20,14 +20,17 @@ ci-function-part:
 ci-function-top:
 	$(SIGNOFF) run signoff/vsch_top.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/ci_top_function
 
-# Take the partition through detailed routing and the top through
-# placement, then hold the layouts to the constraints and to the floorplan
-# and scan targets, and prove the partition's routed netlist equal to its RTL
-ci-layout: flow-part place-top
-	$(MAKE) ci-route-part ci-early-part ci-early-top ci-layout-checks equiv-part-final
+# Take both levels through detailed routing, then hold the layouts to the
+# constraints and to the floorplan and scan targets, and prove each level's
+# routed netlist equal to its RTL
+ci-layout: flow-part flow-top
+	$(MAKE) ci-route-part ci-route-top ci-early-part ci-early-top ci-layout-checks equiv-part-final equiv-top-final
 
 ci-route-part: $(BUILD)/vsch_part/9_final.spef check-route-checks
 	python3 scripts/check_route.py vsch_part $(BUILD)/vsch_part
+
+ci-route-top: $(BUILD)/vsch_top/9_final.spef
+	python3 scripts/check_route.py vsch_top $(BUILD)/vsch_top
 
 # The routed-flow check must fail on spoiled logs
 check-route-checks: $(BUILD)/vsch_part/9_final.spef

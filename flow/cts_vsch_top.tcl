@@ -7,6 +7,21 @@ set block [ord::get_db_block]
 set units [$block getDefUnits]
 source $::env(FLOW_PNR_SETTINGS)
 
+# Rename nets that share their name with an instance, because a Verilog
+# netlist can't hold both (the scan_en tree's nets, in run top-11)
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new_name ${name}_net
+  while {[$block findNet $new_name] ne "NULL"} {
+    append new_name _
+  }
+  $net rename $new_name
+  incr renamed
+}
+puts "cts: $renamed nets renamed apart from instances of the same name"
+
 # Release the strip's fence, so that repair can put link hold buffers there
 foreach region [$block getRegions] {
   foreach group [$region getGroups] {

@@ -17,11 +17,12 @@ foreach scene {func_ss func_ff shift_ss shift_ff} {
   report_checks -path_delay min -scenes $scene -group_path_count 5 -fields {slew cap fanout} >> $report
   report_checks -path_delay max -scenes $scene -format slack_only >> $report
   report_checks -path_delay min -scenes $scene -format slack_only >> $report
+  # Take the worst slack over every path group. The first path that
+  # find_timing_paths returns belongs to the first group only, which on the
+  # top is the crossing bounds (+288.8 ps where the clock's paths missed).
   foreach side {max min} {
-    set path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1]
-    if {[llength $path]} {
-      puts "final: $scene $side slack [format %.1f [get_property [lindex $path 0] slack]] ps"
-    }
+    set worst [sta::worst_slack_scene [sta::find_scene $scene] $side]
+    puts "final: $scene $side slack [format %.1f [expr {$worst * 1e12}]] ps"
   }
 }
 report_worst_slack -max -digits 1

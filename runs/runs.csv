@@ -15,3 +15,5 @@ top-08,detailed route (stopped),-86.4,-74418.8,-30.6,633,32687,203722,"trunk BUF
 part-06,signoff,31.5,0.0,15.7,0,0,14331,"virus fix (credit loop 5 + 2d, assured offers), M5 pairs every 2.7 um; SIGNOFF FAIL only on electrical (21 scan_en tree pins over the 0.32 ns slew limit, listed) once rows of passing checks are removed; bench with virus, coverage, mutants, gatesim, power 40.6 mW, IR 0.15/0.20% pass; 58169 synthesized cells, 12713 flops; die 205.0 x 109.1 um"
 top-09,global route,-71.0,-62570.6,-42.6,544,,202781,"frozen RTL synthesized again; scan chains ordered by clock group (scan-input hold cells about 100, from about 7500); hold repair may use HB*xp67 (16368 hold cells, 12800 of them delay cells); 0.16 um rule on the trunk; crossing bounds at the mode's period (the 2.0 ns bound had left scan outputs no time, -1438 ps); overflow 1262 first, 544 after repair, horizontal in the band; lookup inputs miss setup at SS where FF hold cells took it; stopped before detailed route"
 top-10,detailed route (stopped),-70.6,-18710.2,1.6,33,24,202677,"band 128 rows, die 1689.1 x 152.3 um; stop regions 38% after placement; hold met after the tree; 18257 hold cells at global route; setup misses at the result counters behind lk*_res_ready (port not registered at the first flop); router from 33780 to 24-26 violations, all scan-net shorts at the west edge where about 180 scan pins stand beside partition 0; stopped after 55 min"
+part-07,signoff (ECO),31.9,0.0,14.0,0,0,14331,"scan_en slew repaired at global route (4 buffers); hot-spot ECO: 16 M5 straps, 36 cells moved, 625 nets rerouted; SIGNOFF PASS of the ECO configuration (29 checks); IR 0.20% at the virus power; 40.6 mW"
+top-11,routed,-16.4,-183.0,0.8,0,0,202326,"8.1 um row ends; first routed top (0 router, antenna and unrouted); die 1701.1 x 152.3 um; mean clock arrival 996.8 ps SS, 708.6 FF; flat timing: func_ss setup -14.7 ps, func_ff hold -8.4 ps (1619 link inputs), shift_ff hold -18.8 ps; sign-off could not read the netlist (net named as an instance)"
