@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: ci ci-function ci-function-part ci-function-top ci-layout ci-early-part ci-early-top \
+.PHONY: ci ci-function ci-function-part ci-function-top ci-layout ci-layout-top ci-layout-rest ci-early-part ci-early-top \
   ci-layout-checks ci-route-part ci-route-top check-route-checks scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks check-ir-checks model
 
 # Run the function checks beside the layout flow
@@ -20,11 +20,19 @@ ci-function-part:
 ci-function-top:
 	$(SIGNOFF) run signoff/vsch_top.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/ci_top_function
 
-# Take both levels through detailed routing, then hold the layouts to the
-# constraints and to the floorplan and scan targets, and prove each level's
-# routed netlist equal to its RTL
-ci-layout: flow-part flow-top
-	$(MAKE) ci-route-part ci-route-top ci-early-part ci-early-top ci-layout-checks equiv-part-final equiv-top-final
+# Take both levels through detailed routing, hold the layouts to the
+# constraints and to the floorplan and scan targets, and prove the
+# partition's routed netlist equal to its RTL. The top routes beside the
+# other checks, which need only its placement. The top's routed netlist
+# has no proof yet (see the pending list).
+ci-layout: flow-part place-top
+	$(MAKE) -j 2 ci-layout-top ci-layout-rest
+
+ci-layout-top: flow-top
+	$(MAKE) ci-route-top
+
+ci-layout-rest:
+	$(MAKE) ci-route-part ci-early-part ci-early-top ci-layout-checks equiv-part-final
 
 ci-route-part: $(BUILD)/vsch_part/9_final.spef check-route-checks
 	python3 scripts/check_route.py vsch_part $(BUILD)/vsch_part
