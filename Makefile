@@ -288,6 +288,15 @@ doc/images/vsch_top.png: $(BUILD)/vsch_top/8_route.def flow/image.tcl flow/vsch_
 	  QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=1000 IMAGE_HEAT_MAP="Placement Density" \
 	  $(OPENROAD) -no_splash -exit flow/image.tcl > $(BUILD)/vsch_top/image.log 2>&1 || { tail -20 $(BUILD)/vsch_top/image.log; exit 1; }
 
+# Congestion of the top's global route, from the database after the tree
+doc/images/vsch_top_congestion.png: $(BUILD)/vsch_top/6_cts.def flow/image.tcl flow/vsch_top.tcl
+	@mkdir -p $(@D)
+	FLOW_LEVEL=vsch_top IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(BUILD)/vsch_part/views/vsch_part.lef" \
+	  QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=1000 IMAGE_CONGESTION=1 \
+	  $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/image.tcl > $(BUILD)/vsch_top/congestion_image.log 2>&1 \
+	  || { tail -20 $(BUILD)/vsch_top/congestion_image.log; exit 1; }
+	convert $@ -colors 64 PNG8:$@
+
 $(PART_VIEWS) &: $(BUILD)/vsch_part/views.inputs
 	@mkdir -p $(BUILD)/vsch_part/views
 	$(call layout_env,vsch_part) FLOW_NO_DRIVERS=1 FLOW_VIEW_CORNER=ss \

@@ -385,6 +385,13 @@ switch a few cycles apart, because the load reaches the ports in turn.
 Registers
 ---------
 
+The block takes a 4 KB window of the fabric's address map. The slave
+decodes ``ahb_haddr[11:0]`` and relies on the fabric's decoder to assert
+``ahb_hsel`` only inside the window, so ``ahb_haddr[31:12]`` are not read.
+It takes every transfer at any protection level and as a single transfer,
+so ``ahb_hprot``, ``ahb_hburst`` and ``ahb_htrans[0]`` are not read either
+(``ahb_htrans[1]`` marks an active transfer).
+
 The AHB-Lite slave takes 32-bit single transfers (``hsize`` = 2). It
 answers OKAY for a read or write of a defined address, and ERROR for an
 undefined address, for a transfer of another size, and for any transfer

@@ -17,3 +17,4 @@ top-09,global route,-71.0,-62570.6,-42.6,544,,202781,"frozen RTL synthesized aga
 top-10,detailed route (stopped),-70.6,-18710.2,1.6,33,24,202677,"band 128 rows, die 1689.1 x 152.3 um; stop regions 38% after placement; hold met after the tree; 18257 hold cells at global route; setup misses at the result counters behind lk*_res_ready (port not registered at the first flop); router from 33780 to 24-26 violations, all scan-net shorts at the west edge where about 180 scan pins stand beside partition 0; stopped after 55 min"
 part-07,signoff (ECO),31.9,0.0,14.0,0,0,14331,"scan_en slew repaired at global route (4 buffers); hot-spot ECO: 16 M5 straps, 36 cells moved, 625 nets rerouted; SIGNOFF PASS of the ECO configuration (29 checks); IR 0.20% at the virus power; 40.6 mW"
 top-11,routed,-16.4,-183.0,0.8,0,0,202326,"8.1 um row ends; first routed top (0 router, antenna and unrouted); die 1701.1 x 152.3 um; mean clock arrival 996.8 ps SS, 708.6 FF; flat timing: func_ss setup -14.7 ps, func_ff hold -8.4 ps (1619 link inputs), shift_ff hold -18.8 ps; sign-off could not read the netlist (net named as an instance)"
+top-12,routed,-16.4,-183.0,0.8,0,0,202326,top-11 again from the tree with nets renamed apart from instances (figures unchanged); 14742 hold cells; GDS with the partition after its ECO; partial sign-off run vsch_top_t2
