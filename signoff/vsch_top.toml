@@ -43,12 +43,12 @@ reason = "type[7:3] of a lookup request are ignored: type[2:0] selects one of ei
 
 # Clock-domain crossings of the register bridge and the resets
 # The search found the raw resets reaching registers of the register block
-# and bridge, which they reach only through each reset synchronizer's test
+# and bridge and the reset tree, which they reach only through each reset synchronizer's test
 # bypass; test_mode holds that bypass off in functional mode
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "fab_rst_n"]
-to = ["u_ctrl.u_regs.*", "u_ctrl.u_bridge.*", "u_ctrl.u_bus.*", "u_ctrl.u_ahb.*"]
+to = ["u_ctrl.u_regs.*", "u_ctrl.u_bridge.*", "u_ctrl.u_bus.*", "u_ctrl.u_ahb.*", "u_ctrl.u_reset.tree_q*"]
 modes = ["func"]
 reason = "each reset synchronizer passes its raw input only in test mode (rst_n_out = test_mode ? rst_n_in : stable); with test_mode at 0 both edges of each reset pass two flops of the receiving clock first"
 
