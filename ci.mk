@@ -25,7 +25,7 @@ ci-function-top:
 # partition's routed netlist equal to its RTL. The top routes beside the
 # other checks, which need only its placement. The top's routed netlist
 # has no proof yet (see the pending list).
-ci-layout: flow-part place-top
+ci-layout: flow-part place-top eco-part views-part-eco
 	$(MAKE) -j 2 ci-layout-top ci-layout-rest
 
 ci-layout-top: flow-top
