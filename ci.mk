@@ -25,10 +25,18 @@ ci-function-top:
 # partition's routed netlist equal to its RTL. The top routes beside the
 # other checks, which need only its placement. The top's routed netlist
 # has no proof yet (see the pending list).
-ci-layout: flow-part place-top eco-part views-part-eco
+# The router and the repair steps repeat exactly only at a fixed thread
+# count, so each stage runs at the count of the recorded runs (part-07,
+# top-12)
+ci-layout:
+	$(MAKE) THREADS=6 flow-part $(BUILD)/vsch_top/1_synth.v
+	$(MAKE) THREADS=4 eco-part
+	$(MAKE) THREADS=2 views-part-eco
+	$(MAKE) THREADS=8 place-top
 	$(MAKE) -j 2 ci-layout-top ci-layout-rest
 
-ci-layout-top: flow-top
+ci-layout-top:
+	$(MAKE) THREADS=8 flow-top
 	$(MAKE) ci-route-top
 
 ci-layout-rest:
