@@ -51,6 +51,7 @@ vsch_top_t3 to vsch_top_t5)::
     PASS  design       14 of 14 items passed
     PASS  placement    4 of 4 items passed
     PASS  lvs          7 of 7 items passed
+    PASS  grid         7 of 7 items passed
     PASS  structure    7 of 7 items passed      (vsch_top_t3)
     PASS  crossings    8 of 8 items passed      (vsch_top_t5)
 
@@ -59,6 +60,11 @@ inputs, unlisted) and crossings (849 crossings unlisted). The raw resets
 reach the register block and the reset tree only through each reset
 synchronizer's test bypass, so that entry is of the scheme that the
 command takes on its reason alone, and is not verified by it.
+
+The timing checks of run vsch_top_t2 (corners, parasitics, slack, clocks,
+electrical, sdc, constrained, exceptions), routing, macros and levels had
+not ended when the session stopped, after about 95 minutes on 8 cores, so
+they have no result here.
 
 Bench and mutants of the top passed in run bench3_top_1 (26 of 30
 mutants). Gate-level simulation, power, IR drop with the virus activity,
