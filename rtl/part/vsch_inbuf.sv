@@ -59,7 +59,17 @@ module vsch_inbuf (
   assign head_valid = count_q != 2'd0;
   assign head_data = slot_data[read_q];
 
-  a_pop_valid : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // Check from the first reset on, since rst_n is random at power-up until the reset tree delivers one
+  bit reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
+  a_pop_valid : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     pop |-> head_valid);
+`endif
 
 endmodule

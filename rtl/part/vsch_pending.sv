@@ -138,16 +138,26 @@ module vsch_pending (
   assign three_free = ~valid_q[ENTRIES-3];
   assign four_free = ~valid_q[ENTRIES-4];
 
-  a_no_overflow : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // Check from the first reset on, since rst_n is random at power-up until the reset tree delivers one
+  bit reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
+  a_no_overflow : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     $countones(valid_q) - 32'(pop) + 32'(push) + 32'(replay_push) <= ENTRIES);
 
-  a_push_placed : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_push_placed : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     $countones(push_hot) == 32'(push) && $countones(replay_hot) == 32'(replay_push));
 
-  a_no_underflow : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_no_underflow : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     pop |-> head_valid);
 
-  a_packed : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_packed : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (valid_q & (valid_q + 16'd1)) == '0);
+`endif
 
 endmodule

@@ -254,15 +254,7 @@ module vsch_sched #(
 
   assign queue_count = count_q;
 
-  // Selected bank reads busy in the next cycle
-  a_bank_marked : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-    issue && timer_load_q != 6'd0 |=> (busy & $past(issue_bank)) == $past(issue_bank));
-
-  // A ready entry with a credit issues in the same cycle
-  a_no_bubble : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-    (|ready) && credit_q != 8'd0 |-> issue && $onehot(select));
-
-  // The bank vector holds exactly the banks of the valid entries
+  // Collect the banks of the valid entries for the check
   logic [15:0] present_banks;
 
   always_comb begin
@@ -274,11 +266,30 @@ module vsch_sched #(
     end
   end
 
-  a_queued_banks : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // Check from the first reset on, since rst_n is random at power-up until the reset tree delivers one
+  bit reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
+  // Selected bank reads busy in the next cycle
+  a_bank_marked : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    issue && timer_load_q != 6'd0 |=> (busy & $past(issue_bank)) == $past(issue_bank));
+
+  // A ready entry with a credit issues in the same cycle
+  a_no_bubble : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    (|ready) && credit_q != 8'd0 |-> issue && $onehot(select));
+
+  // The bank vector holds exactly the banks of the valid entries
+  a_queued_banks : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     queued_banks == present_banks);
 
   // An inserted entry can be selected in the next cycle
-  a_insert_valid : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_insert_valid : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     insert |=> (valid_q & $past(insert_hot)) != '0);
+`endif
 
 endmodule

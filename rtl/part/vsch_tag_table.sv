@@ -309,21 +309,31 @@ module vsch_tag_table (
     end
   end
 
-  a_alloc_free : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // Check from the first reset on, since rst_n is random at power-up until the reset tree delivers one
+  bit reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
+  a_alloc_free : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     alloc |-> alloc_valid && (free_q & alloc_hot) != '0);
 
   // A replay reads a tag that is still parked
-  a_replay_parked : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_replay_parked : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     replay_take |-> replay_valid && parked_q[replay_tag]);
 
-  a_renew_parked : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_renew_parked : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     renew_take |-> renew_valid && parked_new_q[renew_tag] && !parked_q[renew_tag]);
 
-  a_issue_once : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_issue_once : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     issue |-> (outstanding_q & issue_hot) == '0);
 
   // A node that ends its first node belongs to a tag in use
-  a_done_in_use : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_done_in_use : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     node_done |-> (free_q & done_hot) == '0);
+`endif
 
 endmodule

@@ -758,37 +758,47 @@ module vsch_vault
 
   assign ev_issue = req_valid;
 
+`ifndef SYNTHESIS
+  // Check from the first reset on, since rst_n is random at power-up until the reset tree delivers one
+  bit reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
   // A follow-on leaves stage 2 five cycles after its first flit reached the port
-  a_follow_latency : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_follow_latency : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     follow |-> $past(rsp_valid, 5) && !$past(rsp_last, 5) && $past(rsp_tag, 5) == c_tag);
 
   // With queue room the follow-on is inserted at once, and selectable in cycle 6
-  a_follow_inserted : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_follow_inserted : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     follow && queue_room |-> queue_insert && queue_tag == c_tag);
 
-  a_one_write : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_one_write : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     $onehot0({follow_write, result_park, replay_follow, alloc && admit_context_write}));
 
-  a_one_push : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_one_push : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     $onehot0({follow_to_list, alloc && admit_to_list}));
 
-  a_one_replay_push : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_one_replay_push : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     $onehot0({replay_follow, renew_push}));
 
   // The SRAMs serve one access a cycle
-  a_one_key_access : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_one_key_access : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !bist_mode |-> $onehot0({take_first, replay_now, alloc}));
 
-  a_one_context_access : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_one_context_access : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !bist_mode |-> $onehot0({node_context_read, wb_drain, replay_now, renew_now}));
 
-  a_one_result : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_one_result : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(c_valid && c_result && replay_offer));
 
-  a_flit0_held : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_flit0_held : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     pair_ok |=> !$changed(f0_data_q));
 
-  a_one_follow_tag : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_one_follow_tag : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(follow_park && replay_follow));
+`endif
 
 endmodule

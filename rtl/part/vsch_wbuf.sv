@@ -135,10 +135,20 @@ module vsch_wbuf (
   assign look_hit = |look_match;
   assign replay_look_hit = |replay_match;
 
-  a_no_overflow : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // Check from the first reset on, since rst_n is random at power-up until the reset tree delivers one
+  bit reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
+  a_no_overflow : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     enq |-> (|same_tag) || free_found);
 
-  a_one_per_tag : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  a_one_per_tag : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     $onehot0(look_match) && $onehot0(replay_match));
+`endif
 
 endmodule
