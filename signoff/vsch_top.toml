@@ -56,7 +56,7 @@ reason = "each reset synchronizer passes its raw input only in test mode (rst_n_
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and leaves reset through a two-flop synchronizer in each clock that it resets"
+reason = "each reset passes both its edges through a two-flop synchronizer in each clock that it resets, and the core reset then through the pipelined tree to the partitions"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -81,6 +81,13 @@ from = ["scan_in"]
 to = ["u_part*.scan_in"]
 modes = ["func"]
 reason = "scan inputs, cut for setup in functional mode: with scan_en held at 0 every scan flop takes its data input, so a scan input reaches no register in this mode"
+
+# Scan, which the synthesized netlist and the RTL lack
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan, and the chains are stitched after placement with a lockup latch where a chain passes from core_clk to fab_clk"
 
 # SRAMs inside the partitions
 [[macro]]
