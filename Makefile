@@ -267,6 +267,62 @@ $(BUILD)/vsch_top/vsch_top.gds: $(BUILD)/vsch_top/gds.inputs
 	  black_boxes='^fakeram' > $(BUILD)/vsch_top/gds.log 2>&1 || { tail -20 $(BUILD)/vsch_top/gds.log; exit 1; }
 	@grep '^gds:' $(BUILD)/vsch_top/gds.log
 
+# Top timing ECO on the routed database. Its timing reads OpenRCX's
+# extraction of the DEF, which sign-off uses too, and the partition's views
+# after its hot-spot ECO, which sign-off reads.
+TOP_ECO := $(BUILD)/vsch_top_eco
+
+# The kit's clock gates pass their clock only under a condition on ENA and
+# SE, which can leave their registers untimed where a constant holds it.
+# Sign-off times the gates without it, and so does the ECO, from run-time
+# copies of the libraries.
+GATED_LIB_DIR := $(BUILD)/lib
+gated_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(GATED_LIB_DIR)/$(notdir $(lib)),$(lib)))
+GATED_LIBS := $(filter $(GATED_LIB_DIR)/%,$(call gated_libs,$(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS)))
+$(GATED_LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+	@test $$(grep -c 'when : "(ENA) + (!ENA' $@) -eq 0
+
+top_eco_env = $(top_env) FLOW_BLOCK_LIBS=$(ECO)/views/vsch_part_ss.lib FLOW_BLOCK_FAST_LIBS=$(ECO)/views/vsch_part_ff.lib \
+  FLOW_SLOW_LIBS="$(call gated_libs,$(FLOW_SLOW_LIBS))" FLOW_FAST_LIBS="$(call gated_libs,$(FLOW_FAST_LIBS))"
+rcx_extract = $(top_env) EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) \
+  $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/extract_rcx.tcl > $(2:.spef=.log) 2>&1 || { tail -20 $(2:.spef=.log); exit 1; }
+
+.PHONY: eco-top
+eco-top: $(TOP_ECO)/vsch_top.gds $(TOP_ECO)/11_final_func_ss.rpt
+
+$(TOP_ECO)/8_route_rcx.spef: $(BUILD)/vsch_top/8_route.def flow/extract_rcx.tcl
+	@mkdir -p $(@D)
+	$(call rcx_extract,$<,$@)
+
+# Two rounds, the second on the extraction of the first's routing
+top_eco_inputs := flow/eco_vsch_top.tcl flow/eco_route.tcl flow/read_scenes.tcl flow/vsch_top.tcl $(ECO_VIEWS) $(GATED_LIBS)
+$(TOP_ECO)/10_eco.odb: $(TOP_ECO)/8_route_rcx.spef $(BUILD)/vsch_top/8_route.odb $(top_eco_inputs)
+	$(top_eco_env) ECO_RESULTS=$(TOP_ECO) ECO_SPEF=$< ECO_FROM=8_route ECO_TO=10_eco \
+	  $(call layout_stage,flow/eco_vsch_top.tcl,$(TOP_ECO)/10_eco.log)
+	@grep -E '^eco:' $(TOP_ECO)/10_eco.log
+$(TOP_ECO)/11_eco.odb: $(TOP_ECO)/10_eco_rcx.spef $(TOP_ECO)/10_eco.odb $(top_eco_inputs)
+	$(top_eco_env) FLOW_RESULTS=$(TOP_ECO) ECO_RESULTS=$(TOP_ECO) ECO_SPEF=$< ECO_FROM=10_eco ECO_TO=11_eco \
+	  $(call layout_stage,flow/eco_vsch_top.tcl,$(TOP_ECO)/11_eco.log)
+	@grep -E '^eco:' $(TOP_ECO)/11_eco.log
+$(TOP_ECO)/%_eco.def $(TOP_ECO)/%_eco.v: $(TOP_ECO)/%_eco.odb
+	@test -f $@
+
+$(TOP_ECO)/%_eco_rcx.spef: $(TOP_ECO)/%_eco.def flow/extract_rcx.tcl
+	$(call rcx_extract,$<,$@)
+
+$(TOP_ECO)/11_final_func_ss.rpt: $(TOP_ECO)/11_eco_rcx.spef flow/final.tcl $(GATED_LIBS)
+	$(top_eco_env) FLOW_RESULTS=$(TOP_ECO) FLOW_SPEF=$< FLOW_FINAL_STAGE="11_eco 11_final" \
+	  $(call layout_stage,flow/final.tcl,$(TOP_ECO)/11_final.log)
+	@grep -E '^(final:|worst slack|tns)' $(TOP_ECO)/11_final.log
+
+$(TOP_ECO)/vsch_top.gds: $(TOP_ECO)/11_eco.def flow/stream_gds.py $(ECO)/vsch_part.gds
+	$(LAYOUT_PYTHON) flow/stream_gds.py tech=$(PLATFORM_DIR)/KLayout/asap7.lyt def=$< out=$@ \
+	  gds="$(KIT_GDS) $(ECO)/vsch_part.gds" lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(BUILD)/vsch_part/views/vsch_part.lef" \
+	  black_boxes='^fakeram' > $(TOP_ECO)/gds.log 2>&1 || { tail -20 $(TOP_ECO)/gds.log; exit 1; }
+	@grep '^gds:' $(TOP_ECO)/gds.log
+
 # Flat timing across the hierarchy: the routed top over the partition after
 # its ECO, each level with its own parasitics, both modes at both corners
 .PHONY: flat-timing

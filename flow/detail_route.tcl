@@ -3,6 +3,7 @@
 set from_stage 7_grt
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] read_scenes.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 set block [ord::get_db_block]
 
 # Route on the guides of the global route
@@ -28,18 +29,7 @@ set antennas [check_antennas -report_file $results/8_route_antenna.rpt]
 puts "route: $antennas antenna violations"
 check_wiring
 
-# Count signal nets with two or more pins and no wire
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-  if {$pins >= 2 && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-puts "route: $unrouted unrouted nets"
+puts "route: [count_unrouted $block] unrouted nets"
 
 # Save the layout before extraction, which drops the router's patches
 write_db $results/8_route.odb

@@ -3,6 +3,7 @@
 set from_stage 8_route
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] read_scenes.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set eco $::env(ECO_RESULTS)
@@ -95,18 +96,7 @@ foreach square $squares {
     lappend moved $inst
   }
 }
-set held {}
-foreach inst [$block getInsts] {
-  if {$inst ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_only $block [dict create {*}[concat {*}[lmap inst $moved {list [$inst getName] $inst}]]]
 puts "eco: [llength $moved] clock buffers moved apart"
 
 # Collect the M5 straps of each supply net and the special shapes of both
@@ -301,20 +291,9 @@ foreach inst $moved {
     }
   }
 }
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [llength $touched] nets to route again"
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc $eco/10_eco_drc.rpt -verbose 1
-puts "eco: [detailed_route_num_drvs] router violations"
+route_again $touched $eco/10_eco_drc.rpt
 
-# Fill the rows again and check the grid and the wiring
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
+# Check the grid and the wiring
 check_power_grid -net VDD
 check_power_grid -net VSS
 check_wiring

@@ -1,18 +1,25 @@
 # Final timing on extracted parasitics
 
 set from_stage 8_route
+set final_name 9_final
+if {[info exists ::env(FLOW_FINAL_STAGE)]} {
+  lassign $::env(FLOW_FINAL_STAGE) from_stage final_name
+}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] read_scenes.tcl]
 
-# Extract the routed wires; the kit has one set of rules for every corner
-set_extraction_rules_file $::env(FLOW_RCX_RULES)
-extract_parasitics
-write_spef $results/9_final.spef
-read_spef $results/9_final.spef
+# Extract the routed wires, unless the stage brings its parasitics; the kit
+# has one set of rules for every corner
+if {![info exists ::env(FLOW_SPEF)]} {
+  set_extraction_rules_file $::env(FLOW_RCX_RULES)
+  extract_parasitics
+  write_spef $results/$final_name.spef
+  read_spef $results/$final_name.spef
+}
 
 # Report each mode at each corner
 foreach scene {func_ss func_ff shift_ss shift_ff} {
-  set report $results/9_final_$scene.rpt
+  set report $results/${final_name}_$scene.rpt
   report_checks -path_delay max -scenes $scene -group_path_count 5 -fields {slew cap fanout} > $report
   report_checks -path_delay min -scenes $scene -group_path_count 5 -fields {slew cap fanout} >> $report
   report_checks -path_delay max -scenes $scene -format slack_only >> $report
@@ -40,4 +47,4 @@ foreach scene {func_ss func_ff} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-write_verilog $results/9_final.v
+write_verilog $results/$final_name.v

@@ -20,6 +20,12 @@ foreach lib $fast_libs {
   read_liberty -corner func_ff $lib
 }
 
+# Parasitics given to the stage go in before the constraints, so that the
+# port budgets' reference register is chosen on them
+if {[info exists ::env(FLOW_SPEF)]} {
+  read_spef $::env(FLOW_SPEF)
+}
+
 # Read each mode's constraints; the shift scenes reuse the corners' libraries
 proc read_mode_constraints {} {
   foreach mode {func shift} {
