@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-function ci-function-part ci-function-top ci-layout ci-layout-top ci-layout-rest ci-early-part ci-early-top \
-  ci-layout-checks ci-route-part ci-route-top check-route-checks scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks check-ir-checks model
+  ci-layout-checks ci-route-part ci-route-top ci-route-top-eco check-route-checks scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks check-ir-checks model
 
 # Run the function checks beside the layout flow
 ci:
@@ -23,11 +23,11 @@ ci-function-top:
 # Take both levels through detailed routing, hold the layouts to the
 # constraints and to the floorplan and scan targets, and prove the
 # partition's routed netlist equal to its RTL. The top routes beside the
-# other checks, which need only its placement. The top's routed netlist
-# has no proof yet (see the pending list).
+# other checks, which need only its placement, and then takes its timing
+# ECO. The top's routed netlist has no proof yet (see the pending list).
 # The router and the repair steps repeat exactly only at a fixed thread
 # count, so each stage runs at the count of the recorded runs (part-07,
-# top-12)
+# top-12, and the top's timing ECO of run top-13 on 4)
 ci-layout:
 	$(MAKE) THREADS=6 flow-part $(BUILD)/vsch_top/1_synth.v
 	$(MAKE) THREADS=4 eco-part
@@ -38,6 +38,8 @@ ci-layout:
 ci-layout-top:
 	$(MAKE) THREADS=8 flow-top
 	$(MAKE) ci-route-top
+	$(MAKE) THREADS=4 eco-top
+	$(MAKE) ci-route-top-eco
 
 ci-layout-rest:
 	$(MAKE) ci-route-part ci-early-part ci-early-top ci-layout-checks equiv-part-final
@@ -47,6 +49,16 @@ ci-route-part: $(BUILD)/vsch_part/9_final.spef check-route-checks
 
 ci-route-top: $(BUILD)/vsch_top/9_final.spef
 	python3 scripts/check_route.py vsch_top $(BUILD)/vsch_top
+
+# The top after its timing ECO, timed on OpenRCX's extraction; the check
+# must fail on the ECO's logs spoiled too
+ci-route-top-eco: $(TOP_ECO)/11_final_func_ss.rpt
+	python3 tests/cases/bad_route.py $(TOP_ECO) $(TOP_ECO)/bad_route 11_eco.log 11_final.log
+	if python3 scripts/check_route.py vsch_top $(TOP_ECO)/bad_route 11_eco.log 11_final.log > $(TOP_ECO)/bad_route.log; \
+	  then echo "ci-route-top-eco: the route check passed spoiled logs"; exit 1; fi
+	grep -E 'FAIL  vsch_top:routing:router_violations: 3 router violations' $(TOP_ECO)/bad_route.log
+	grep -E 'FAIL  vsch_top:routing:opens: 2 unrouted nets' $(TOP_ECO)/bad_route.log
+	python3 scripts/check_route.py vsch_top $(TOP_ECO) 11_eco.log 11_final.log
 
 # The routed-flow check must fail on spoiled logs
 check-route-checks: $(BUILD)/vsch_part/9_final.spef

@@ -5,8 +5,10 @@ import re
 import sys
 from pathlib import Path
 
-# Read the level and its stage logs
+# Read the level and its stage logs: the routing stage's (detailed route or
+# ECO) and the final report's
 level, results = sys.argv[1], Path(sys.argv[2])
+route_name, final_name = (sys.argv[3], sys.argv[4]) if len(sys.argv) > 4 else ("8_route.log", "9_final.log")
 pending_file = Path(__file__).resolve().parent.parent / "signoff" / "pending"
 listed = set()
 if pending_file.exists():
@@ -32,15 +34,15 @@ def verdict(ok, key, text):
 print(f"check_route: {level} from {results}")
 
 # Require the router's own counts
-route_log = results / "8_route.log"
-final_log = results / "9_final.log"
+route_log = results / route_name
+final_log = results / final_name
 for log in (route_log, final_log):
     if not log.exists():
         print(f"  FAIL  {log}: missing")
         sys.exit(1)
 route_text = route_log.read_text()
-violations = re.findall(r"^route: (\d+) router violations$", route_text, re.M)
-antennas = re.findall(r"^route: (\d+) antenna violations$", route_text, re.M)
+violations = re.findall(r"^(?:route|eco): (\d+) router violations(?: after fill)?$", route_text, re.M)
+antennas = re.findall(r"^(?:route|eco): (\d+) antenna violations$", route_text, re.M)
 if not violations or not antennas:
     print(f"  FAIL  {route_log}: no router or antenna count")
     sys.exit(1)
@@ -58,7 +60,7 @@ for mode, corner, kind, value in slacks:
     verdict(float(value) >= 0.0, f"{level}:slack:{check}/{mode}/{corner.upper()}", f"{value} ps")
 
 # Require every net routed
-unrouted = re.findall(r"^route: (\d+) unrouted nets$", route_text, re.M)
+unrouted = re.findall(r"^(?:route|eco): (\d+) unrouted nets$", route_text, re.M)
 if not unrouted:
     print(f"  FAIL  {route_log}: no unrouted net count")
     sys.exit(1)
