@@ -9,7 +9,7 @@ include flow/platform.mk
 include tools/tools.mk
 
 .PHONY: all synth-part floorplan-part scan-part pdn-part place-part views-part \
-  stitch-part cts-part grt-part route-part final-part gds-part image-part signoff-part \
+  stitch-part cts-part grt-part route-part final-part gds-part image-part signoff-part signoff-top \
   synth-top floorplan-top scan-top pdn-top place-top stitch-top cts-top grt-top route-top final-top gds-top \
   image-top flow-part flow-top FORCE
 .DELETE_ON_ERROR:
@@ -234,6 +234,10 @@ signoff-part-eco: $(ECO)/vsch_part.gds
 signoff-part: $(BUILD)/vsch_part/vsch_part.gds $(BUILD)/vsch_part/9_final.spef
 	signoff run -j $(THREADS) signoff/vsch_part.toml --out build/signoff/vsch_part_full
 
+# Sign-off of the routed top after its timing ECO
+signoff-top: $(TOP_ECO)/vsch_top.gds $(TOP_ECO)/11_final_func_ss.rpt
+	signoff run -j $(THREADS) signoff/vsch_top.toml --out build/signoff/vsch_top_full
+
 # Top: stitch the own chains, build the tree, route, and time the result
 top_env = $(call layout_env,vsch_top) FLOW_RCX_RULES=$(RCX_RULES)
 
@@ -290,6 +294,7 @@ rcx_extract = $(top_env) EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) \
   $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/extract_rcx.tcl > $(2:.spef=.log) 2>&1 || { tail -20 $(2:.spef=.log); exit 1; }
 
 .PHONY: eco-top
+.SECONDARY: $(TOP_ECO)/10_eco.def $(TOP_ECO)/10_eco.v $(TOP_ECO)/11_eco.v
 eco-top: $(TOP_ECO)/vsch_top.gds $(TOP_ECO)/11_final_func_ss.rpt
 
 $(TOP_ECO)/8_route_rcx.spef: $(BUILD)/vsch_top/8_route.def flow/extract_rcx.tcl

@@ -266,15 +266,18 @@ puts "eco: $antennas antenna violations"
 check_wiring
 puts "eco: [count_unrouted $block] unrouted nets"
 
-# Count the threshold swaps
+# Count the cells that kept their width but changed master; the fill laid
+# again takes the names of the fill removed, so it is left out
 set swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName] && ![dict exists $changed $name]} {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne $master && ![dict exists $changed $name] \
+    && ![string match FILLER* $master]} {
     incr swaps
   }
 }
-puts "eco: $swaps cells swapped to another threshold voltage"
+puts "eco: $swaps cells of the same width swapped"
 report_scenes estimated
 report_design_area
 

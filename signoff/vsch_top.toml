@@ -14,10 +14,11 @@ sdc = ["constraints/vsch_top.sdc"]
 name = "shift"
 sdc = ["constraints/vsch_top.sdc"]
 
+# The routed top after its timing ECO
 [files]
 synth = "build/flow/vsch_top/1_synth.v"
-def = "build/flow/vsch_top/8_route.def"
-gds = "build/flow/vsch_top/vsch_top.gds"
+def = "build/flow/vsch_top_eco/11_eco.def"
+gds = "build/flow/vsch_top_eco/vsch_top.gds"
 
 # Structure: the scan stitch's lockup latch, and inputs that the
 # interface leaves unread
