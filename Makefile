@@ -290,7 +290,7 @@ $(GATED_LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
 
 top_eco_env = $(top_env) FLOW_BLOCK_LIBS=$(ECO)/views/vsch_part_ss.lib FLOW_BLOCK_FAST_LIBS=$(ECO)/views/vsch_part_ff.lib \
   FLOW_SLOW_LIBS="$(call gated_libs,$(FLOW_SLOW_LIBS))" FLOW_FAST_LIBS="$(call gated_libs,$(FLOW_FAST_LIBS))"
-rcx_extract = $(top_env) EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) \
+rcx_extract = $(call layout_env,$(or $(3),vsch_top)) FLOW_RCX_RULES=$(RCX_RULES) EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) \
   $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/extract_rcx.tcl > $(2:.spef=.log) 2>&1 || { tail -20 $(2:.spef=.log); exit 1; }
 
 .PHONY: eco-top
@@ -328,12 +328,18 @@ $(TOP_ECO)/vsch_top.gds: $(TOP_ECO)/11_eco.def flow/stream_gds.py $(ECO)/vsch_pa
 	  black_boxes='^fakeram' > $(TOP_ECO)/gds.log 2>&1 || { tail -20 $(TOP_ECO)/gds.log; exit 1; }
 	@grep '^gds:' $(TOP_ECO)/gds.log
 
-# Flat timing across the hierarchy: the routed top over the partition after
-# its ECO, each level with its own parasitics, both modes at both corners
+# Flat timing across the hierarchy: the routed top after its timing ECO over
+# the partition after its hot-spot ECO, each level with its own OpenRCX
+# extraction, both modes at both corners
 .PHONY: flat-timing
-flat-timing: $(BUILD)/vsch_top/9_final.spef $(ECO)/10_eco.odb
+# The partition after its ECO, extracted as the top is
+$(ECO)/10_eco_rcx.spef: $(ECO)/10_eco.odb flow/extract_rcx.tcl
+	$(call rcx_extract,$(ECO)/10_eco.def,$@,vsch_part)
+
+flat-timing: $(TOP_ECO)/11_eco_rcx.spef $(ECO)/10_eco_rcx.spef
 	@mkdir -p build/timing
-	FLAT_PART_NETLIST=$(ECO)/10_eco.v FLAT_PART_SPEF=$(ECO)/10_eco.spef FLAT_REPORTS=build/timing/flat \
+	FLAT_TOP_NETLIST=$(TOP_ECO)/11_eco.v FLAT_TOP_SPEF=$(TOP_ECO)/11_eco_rcx.spef \
+	  FLAT_PART_NETLIST=$(ECO)/10_eco.v FLAT_PART_SPEF=$(ECO)/10_eco_rcx.spef FLAT_REPORTS=build/timing/flat \
 	  $(call layout_stage,scripts/flat_timing.tcl,build/timing/flat.log)
 	@grep '^flat:' build/timing/flat.log
 

@@ -286,7 +286,7 @@ Third review
 The revised vault engine (below) changed the architecture, so it was
 reviewed again from the requirements, the plan and this project's
 specification, interface and models, without the RTL or the testbench.
-The reviewer worked cases by hand and on copies of the cycle model. The
+The review worked cases by hand and on copies of the cycle model. The
 dispositions below compare each case with the RTL as it stands.
 
 .. list-table::
@@ -307,14 +307,25 @@ dispositions below compare each case with the RTL as it stands.
      - serious
      - The RTL replays each parked map from a round-robin pointer that
        moves past the last tag taken, which bounded the wait at 4,557
-       cycles in the reviewer's model at an unchanged rate. The models
+       cycles in the review's copy of the cycle model at an unchanged rate. The models
        document now states that rule. The virus holds ``ALLOWANCE`` at 41
        during the credit hold, so it parks nothing.
      - ``+test=virus`` parks no lookup and no result (checked every 250
        cycles on a scratch build). The workload run over 100,000 cycles
        (seed 1) measures a follow-on that waited 54,412 cycles in mid
-       traffic, against the 4,557 of the reviewer's model, so the bound
-       does not hold in the RTL; open
+       traffic, against the 4,557 of the review's model, so the bound
+       does not hold in the RTL; open. A replay of the parked map could
+       start on a parked result's credit while the pending list was
+       full; a parked follow-on read then stayed parked, and the pointer
+       passed it for a whole round (tag 149 of vault 6 was read three
+       times with the list full before it was served). Branch
+       ``parked-wait`` parks an overflow follow-on in the parked-lookup
+       map, whose replay needs neither the list nor the key SRAM, and
+       fails the workload where ``follow_on_wait_max`` passes 4,557: the
+       100,000-cycle run then reads 3,015 cycles at most, none over
+       5,000, at 96.2% node rate. It is not merged, because the layouts
+       of this pass are built from the frozen RTL; the models document
+       and the replay order that it states change with it
    * - R3-2
      - A parked result for a port that has no credit, ahead of one for a
        port that has, holds the second back for as long as the first
@@ -369,7 +380,7 @@ dispositions below compare each case with the RTL as it stands.
        the interface now states.
      - not tested
 
-The reviewer found no fault in the scheduler loop (about 620 ps against
+The review found no fault in the scheduler loop (about 620 ps against
 952 ps, 680 ps at 40 entries), the six-cycle follow-on bound with the
 first-node context in flops, the SRAM cycles per node (0.96 of the context
 SRAM at 93%), ``QUEUE_DEPTH`` 12 and 40, and the stray, error, descriptor
@@ -420,6 +431,51 @@ stays open. Area recovery in the RTL is the next work. The revised
 pipeline model holds every safety property at two sizes (7.7 and 7.6
 million states), but its deadlock check runs past the five-minute limit,
 so freedom from deadlock is not shown and stays open.
+
+Findings of the top's sign-off run
+----------------------------------
+
+The first whole sign-off run of the routed top (run top-13) showed two
+faults that the flow's own checks had passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S-1
+     - Gate-level runs of the top, with the partitions as RTL, stop at
+       time 0 on partition assertions, from random and all-ones start
+       states. The core reset passes two synchronizer flops and eight
+       tree stages without reset, so at power-up a partition sees an
+       unknown reset level for up to about 13 cycles, as the interface
+       states.
+     - moderate
+     - The partition assertions check from the first reset that their
+       module sees. A random 0 at power-up also counts as that reset, so
+       a one-cycle false reset could start the checks before the top is
+       reset; no run showed it, and requiring 14 cycles low would close
+       it. Open.
+     - sign-off gatesim of the top, 24 of 24 (run asrt_top_1); the RTL
+       bench from zeros, three seeds and all-ones, 60 of 60
+   * - S-2
+     - The link inputs into the partitions need about 66 ps of delay at
+       FF for hold and may take at most about 160 ps at SS for setup.
+       Their budget counts from the mean-arrival register, whose clock
+       path shares no credited part with the partition pin's, and each
+       partition pin carries about 87 ps of hold from the partition's
+       own tree. For some inputs of ``u_part1`` the window is narrower
+       than any buffer chain of the kit can meet.
+     - serious
+     - The timing ECO takes the setup side (threshold and delay-cell
+       swaps, fast delay cells for hold). What is left needs the inputs'
+       first flops nearer the partition pins' clock, or delay on the
+       inputs inside the partition. Open.
+     - sign-off slack of the top (runs vsch_top_full and vsch_top_eco)
 
 Lane arithmetic for DR-15 and R2-3
 ----------------------------------

@@ -489,6 +489,25 @@ the top. Hold repair at the fast corner inserts most of the partition's
 delay buffers, on the inputs of the SRAMs and on the input ports, whose
 minimum delay is zero.
 
+Timing after routing
+~~~~~~~~~~~~~~~~~~~~
+
+The router's own extraction gives clock stages up to 15% faster than
+OpenRCX, which sign-off uses: on the routed top the mean register clock
+arrival read 56 ps earlier at FF and 60 ps earlier at SS (run top-13).
+The top's timing ECO therefore works on OpenRCX's extraction of the routed
+DEF, with the clock gates' arcs timed without their ENA and SE condition,
+as sign-off times them.
+
+The link inputs into the partitions have a narrow window. Their budget
+counts from the mean-arrival register, whose clock path shares no credited
+part with the partition pin's, and each pin carries about 87 ps of hold
+from the partition's tree. An input needs about 66 ps of delay at FF and
+may take about 160 ps at SS. An RVT buffer gives about 2.4 ps at SS for
+each picosecond at FF (with the 5% derates) and an SLVT delay cell about
+1.8, so the ECO builds these paths from SLVT delay cells; where the pin's
+window is narrower still, only the partition can widen it.
+
 Power grid and IR drop
 ----------------------
 
