@@ -9,6 +9,7 @@ from pathlib import Path
 # ECO) and the final report's
 level, results = sys.argv[1], Path(sys.argv[2])
 route_name, final_name = (sys.argv[3], sys.argv[4]) if len(sys.argv) > 4 else ("8_route.log", "9_final.log")
+modes = set(sys.argv[5].split(",")) if len(sys.argv) > 5 else {"func", "shift"}
 pending_file = Path(__file__).resolve().parent.parent / "signoff" / "pending"
 listed = set()
 if pending_file.exists():
@@ -57,7 +58,11 @@ if len(slacks) != 2 * len(scenes) or not {"func", "shift"} <= {mode for mode, _ 
     sys.exit(1)
 for mode, corner, kind, value in slacks:
     check = "setup" if kind == "max" else "hold"
-    verdict(float(value) >= 0.0, f"{level}:slack:{check}/{mode}/{corner.upper()}", f"{value} ps")
+    key = f"{level}:slack:{check}/{mode}/{corner.upper()}"
+    if mode not in modes:
+        print(f"  skip  {key}: {value} ps, mode {mode} not judged here (sign-off judges it)")
+        continue
+    verdict(float(value) >= 0.0, key, f"{value} ps")
 
 # Require every net routed
 unrouted = re.findall(r"^(?:route|eco): (\d+) unrouted nets$", route_text, re.M)
