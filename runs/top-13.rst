@@ -83,3 +83,23 @@ hold left is on link inputs into ``u_part1``, ``u_part6`` and others,
 where the setup slack at SS is smaller than 1.1 times the hold that is
 missing at FF, so that no delay in the path can serve both (design review
 S-2), and on some ``lk<p>_res_data`` outputs.
+
+Flat timing
+-----------
+
+``make flat-timing`` now reads the top after its ECO and the partition
+after its hot-spot ECO, each on OpenRCX's extraction (5 minutes to read,
+2 threads):
+
+==========  ========  =========  ======================================
+scene       check     worst ps   where
+==========  ========  =========  ======================================
+func_ss     setup     -5.1       12 link outputs out of the partitions
+func_ss     hold      +7.3
+func_ff     setup     +192.9
+func_ff     hold      -14.0      1,631 link inputs into the partitions
+shift_ss    setup     +4,797.2
+shift_ss    hold      +25.9
+shift_ff    setup     +4,965.7
+shift_ff    hold      -1.7       50 port inputs into the partitions
+==========  ========  =========  ======================================
