@@ -103,3 +103,31 @@ shift_ss    hold      +25.9
 shift_ff    setup     +4,965.7
 shift_ff    hold      -1.7       50 port inputs into the partitions
 ==========  ========  =========  ======================================
+
+Sign-off of the top after the ECO
+---------------------------------
+
+Run vsch_top_eco2 took the timing, gate-level and RTL checks of the top
+after its ECO, and run vsch_top_eco the equivalence check (stopped after
+it, since two sign-off runs at once left under 3 GB free)::
+
+    PASS  equiv        6 of 6 items passed        (vsch_top_eco)
+    PASS  rtl          7 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
+    FAIL  electrical   3 of 13 items passed
+          slew/func/SS: 57 pins over; worst load_slew268337/A 0.5527 ns (at most 0.32)
+          capacitance/func/SS: 1 pins over; worst load_slew268336/Y 23.37 fF (at most 23.04)
+    PASS  parasitics   3 of 3 items passed
+    FAIL  slack        33 of 36 items passed
+          hold/func/FF: -0.008549 ns, vl13_rsp_data[78] to u_part6/vl1_rsp_data[78]; 682 of 74873 endpoints miss
+          hold/shift/FF: -0.008549 ns, the same
+          setup/func/SS: -0.005443 ns, lk1_res_ready to u_band.g_stop[1].u_result_buffer.u_queue.count[3]/D; 61 endpoints miss
+    PASS  corners      11 of 11 items passed
+
+The flow's report on OpenRCX's extraction read -7.9 ps and -8.5 ps, so
+it stands within 2.5 ps of sign-off. The swaps were chosen on slack
+alone: a buffer that became a weak delay cell, or a cell in another
+flavor, now drives its load too slowly. The next ECO round checks each
+variant against the slew and capacitance limits, or ends with a
+repair_design step, and builds the link-input chains afresh from SLVT
+delay cells where one swap at a time cannot reach them.
