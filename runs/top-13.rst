@@ -131,3 +131,15 @@ flavor, now drives its load too slowly. The next ECO round checks each
 variant against the slew and capacitance limits, or ends with a
 repair_design step, and builds the link-input chains afresh from SLVT
 delay cells where one swap at a time cannot reach them.
+
+Assertions after freeze
+-----------------------
+
+Gate-level simulation of the top stopped at time 0 in every run of
+vsch_top_full: partition assertions fired on the random start state, before
+the synchronous reset tree had brought a reset to the partitions (design
+review S-1). Commit 845d914 makes them check from the first reset that
+their module sees; the partition synthesized from the changed RTL is byte
+for byte the netlist of run part-06 (``make BUILD=... 1_synth.v`` compared
+with ``cmp``), so no layout changes. The top's gate-level check then
+passed 24 of 24 (runs asrt_top_1 and vsch_top_eco2).
