@@ -475,7 +475,7 @@ faults that the flow's own checks had passed.
        swaps, fast delay cells for hold). What is left needs the inputs'
        first flops nearer the partition pins' clock, or delay on the
        inputs inside the partition. Open.
-     - sign-off slack of the top (runs vsch_top_full and vsch_top_eco)
+     - sign-off slack of the top (runs vsch_top_full and vsch_top_eco2)
 
 Lane arithmetic for DR-15 and R2-3
 ----------------------------------
