@@ -40,6 +40,14 @@ proc read_mode_constraints {} {
   set_mode func
 }
 read_mode_constraints
+
+# read_spef annotates only the scenes that exist, so the shift scenes, made
+# with the constraints, get the parasitics once more; without them they
+# timed wires as unloaded (shift-mode hold read -42.6 ps where sign-off
+# passed, run top-13)
+if {[info exists ::env(FLOW_SPEF)]} {
+  read_spef $::env(FLOW_SPEF)
+}
 source $::env(FLOW_RC_TCL)
 set_dont_use $::env(FLOW_DONT_USE)
 
