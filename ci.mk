@@ -50,18 +50,15 @@ ci-route-part: $(BUILD)/vsch_part/9_final.spef check-route-checks
 ci-route-top: $(BUILD)/vsch_top/9_final.spef
 	python3 scripts/check_route.py vsch_top $(BUILD)/vsch_top
 
-# The top after its timing ECO, timed on OpenRCX's extraction; the check
-# must fail on the ECO's logs spoiled too. Its shift scenes are not judged:
-# in the flow's session they time with the fast corner's delays at both
-# corners (shift_ss hold read -42.6 ps where sign-off's shift SS check
-# passes, run top-13), a fault of the session not yet found.
+# The top after its timing ECO, timed on OpenRCX's extraction in both
+# modes; the check must fail on the ECO's logs spoiled too
 ci-route-top-eco: $(TOP_ECO)/11_final_func_ss.rpt
 	python3 tests/cases/bad_route.py $(TOP_ECO) $(TOP_ECO)/bad_route 11_eco.log 11_final.log
 	if python3 scripts/check_route.py vsch_top $(TOP_ECO)/bad_route 11_eco.log 11_final.log > $(TOP_ECO)/bad_route.log; \
 	  then echo "ci-route-top-eco: the route check passed spoiled logs"; exit 1; fi
 	grep -E 'FAIL  vsch_top:routing:router_violations: 3 router violations' $(TOP_ECO)/bad_route.log
 	grep -E 'FAIL  vsch_top:routing:opens: 2 unrouted nets' $(TOP_ECO)/bad_route.log
-	python3 scripts/check_route.py vsch_top $(TOP_ECO) 11_eco.log 11_final.log func
+	python3 scripts/check_route.py vsch_top $(TOP_ECO) 11_eco.log 11_final.log
 
 # The routed-flow check must fail on spoiled logs
 check-route-checks: $(BUILD)/vsch_part/9_final.spef

@@ -177,6 +177,13 @@ proc settle {end_pin} {
     replace_cell [lindex [dict get $cells $name] 0] $variant
   }
   set kept [expr {[balance [get_property $end_pin slack_max] [get_property $end_pin slack_min]] > $before + 0.2}]
+  # A weaker variant, such as a delay cell in a buffer's place, must not
+  # break a slew or capacitance limit that held before (run top-13 broke 57)
+  if {$kept && ([sta::max_slew_violation_count] > $::eco_slew_count \
+    || [sta::max_capacitance_violation_count] > $::eco_cap_count)} {
+    set kept 0
+    incr ::eco_limit_refusals
+  }
   foreach change $undo {
     lassign $change inst master pin late early
     if {[get_property $pin slack_max] < min($eco_swap_floor, $late) || [get_property $pin slack_min] < min($eco_swap_floor, $early)} {
@@ -211,9 +218,17 @@ proc settle_all {label} {
   foreach end_path $ends {
     incr settled [settle [get_property $end_path endpoint]]
   }
-  puts "eco: $label, $settled of [llength $ends] ends settled, $trials trials in [expr {[clock seconds] - $started}] s, [dict size $refitted] cells refitted"
+  puts "eco: $label, $settled of [llength $ends] ends settled, $trials trials in [expr {[clock seconds] - $started}] s, [dict size $refitted] cells refitted, $::eco_limit_refusals refused for a slew or capacitance limit"
   report_scenes $label
 }
+# Slew and capacitance limits broken before any change; a swap may add none
+proc count_limits {label} {
+  set ::eco_slew_count [sta::max_slew_violation_count]
+  set ::eco_cap_count [sta::max_capacitance_violation_count]
+  puts "eco: $label, $::eco_slew_count pins over their slew limit, $::eco_cap_count over their capacitance limit"
+}
+count_limits start
+set eco_limit_refusals 0
 set refitted [dict create]
 set trials 0
 set started [clock seconds]
@@ -229,7 +244,9 @@ set eco_hold_cells [string map {_ASAP7_75t_R _ASAP7_75t_SL} $hold_cells]
 unset_dont_use $eco_hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $eco_hold_cells
+count_limits "after hold repair"
 settle_all "swaps after hold repair"
+count_limits "after the swaps"
 
 # Legalize the new and resized cells only
 set changed [dict create]
