@@ -18,7 +18,7 @@ vsch_part,setup_slack_ns,0.03149
 vsch_part,synth_cells,58165
 vsch_part,timed_endpoints,52270
 vsch_part,wire_length_um,479687
-vsch_part_eco,bench_cycles,4497
+vsch_part_eco,bench_cycles,4499
 vsch_part_eco,bench_first_request_wait_max,1319
 vsch_part_eco,bench_follow_on_wait_max,2484
 vsch_part_eco,bench_hash_node_rate_pct,31.7
