@@ -144,12 +144,24 @@ clock_split $root_net $middle 0 [expr {$columns - 1}] clock_tree
 # columns there.
 set leaf_names [lmap q [lsort -integer [array names leaf_net]] {$leaf_net($q) getName}]
 
-# Route them at five times the minimum width, the next width that M6 and M7
-# allow, at twice the spacing. The flow's estimates count the wider wire's
-# capacitance but not its lower resistance, so the gain shows only once the
-# routed top is extracted. Every input port pays about a tenth of the
-# latency in hold delay (see the hold cells in the settings).
+# Route them as a rule of their own, on the trunk's layers.
 create_ndr -name clock_trunk -width $clock_trunk_width -spacing $clock_trunk_spacing
+# create_ndr only warns on a value that it can't read and then keeps the
+# layer's minimum, as it did with the five-fold width meant for runs top-01
+# to top-13. Stop unless each width and spacing stands in the rule.
+set trunk_ndr [$block findNonDefaultRule clock_trunk]
+foreach {values getter} [list $clock_trunk_width getWidth $clock_trunk_spacing getSpacing] {
+  foreach {layer value} $values {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if {$tech_layer eq "NULL"} {
+      error "clock_trunk: no layer $layer"
+    }
+    set rule [$trunk_ndr getLayerRule $tech_layer]
+    if {$rule eq "NULL" || [$rule $getter] != [ord::microns_to_dbu $value]} {
+      error "clock_trunk: $layer $getter is not $value um"
+    }
+  }
+}
 set trunk_buffers {}
 foreach net $trunk_nets {
   set name [$net getName]

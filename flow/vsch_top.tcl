@@ -73,8 +73,13 @@ set kept_regions {link}
 set clock_tree_buffer BUFx24_ASAP7_75t_SL
 set clock_segment 150.0
 set clock_trunk_layers M6-M7
-set clock_trunk_width {M6:0.16 M7:0.16}
-set clock_trunk_spacing {M6:0.064 M7:0.064}
+# The trunk keeps the layers' minimum width. At five times that width (run
+# top-14) the router still narrowed part of each stage to the minimum, a
+# stage took the same 60 to 65 ps at SS, and the wider wire's capacitance in
+# the estimates drew 4,265 hold buffers at global route that left setup
+# 79 ps short after routing.
+set clock_trunk_width {M6 0.032 M7 0.032}
+set clock_trunk_spacing {M6 0 M7 0}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_max_skew 40
