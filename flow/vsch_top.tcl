@@ -74,10 +74,10 @@ set clock_tree_buffer BUFx24_ASAP7_75t_SL
 set clock_segment 150.0
 set clock_trunk_layers M6-M7
 # The trunk keeps the layers' minimum width. At five times that width (run
-# top-14) the router still narrowed part of each stage to the minimum, a
-# stage took the same 60 to 65 ps at SS, and the wider wire's capacitance in
-# the estimates drew 4,265 hold buffers at global route that left setup
-# 79 ps short after routing.
+# top-14) the router narrowed part of each stage to the minimum, OpenRCX
+# gave the wider wire no lower resistance, a stage still took 60 to 65 ps
+# at SS, and the routed top missed setup by 79.4 ps on OpenRCX's extraction
+# (18.6 ps at the minimum width).
 set clock_trunk_width {M6 0.032 M7 0.032}
 set clock_trunk_spacing {M6 0 M7 0}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
