@@ -63,8 +63,9 @@ module tb_vsch;
 
   assign ahb_hready = ahb_hreadyout;
   assign scan_en = 0;
-  assign test_mode = 0;
   assign scan_in = '0;
+
+  initial test_mode = 0;
 
   initial begin
     core_period = 0.952;
@@ -1200,6 +1201,196 @@ module tb_vsch;
     end
   endtask
 
+  // Wait until a vault has issued a number of requests, or for a limit of cycles
+  task automatic wait_issued(input int v, input longint count, input int limit);
+    for (int n = 0; n < limit && vault_issued[v] < count; n++)
+      run(1);
+  endtask
+
+  // The pick from the pending list passes over a request whose bank is queued, also deep in the list
+  // and also when that bank's one queued request lies in a later queue entry. With credits held, the
+  // east vault of partition 2 gets 28 queue entries and 12 pending requests on bank 2, then one on
+  // bank 7 in list entry 12. The west vault gets bank 15 in queue entries 0 and 12, bank 11 in entry 2
+  // and bank 2 elsewhere, with two pending requests on bank 2. Credits are then let out one at a time,
+  // so that every issue frees one entry while the other queued banks stay busy on a bank time of 63.
+  // The east vault must issue the bank 7 request right after its first issue. The west vault issues
+  // banks 15 and 2, then gets pending requests on bank 15 and bank 7, and must issue the bank 7 one
+  // right after bank 11: bank 15 still has queue entry 12, so its pending request may not take the
+  // entry that bank 11 frees.
+  task automatic directed_fill_deep();
+    localparam int WEST = 4;
+    localparam int EAST = 5;
+    int     west_banks [28];
+    int     expect_west [4];
+    longint start_west;
+    longint start_east;
+    longint first_at;
+
+    // use up the credits that the vaults hold, with the links keeping their returns
+    reg_write(REG_ALLOWANCE, 48);
+    registers();
+    for (int v = WEST; v <= EAST; v++) begin
+      vault_credit_hold[v] = 1;
+      for (int i = 0; i < 32; i++)
+        send(2, leaf_key(v, i % 16, 100 + i), LEAF_ROOT, 4);
+    end
+    drain("deep fill: stored credits used");
+
+    // fill the queues and lists on held credits, on a bank time that outlasts the checks
+    set_bank_time(63);
+    registers();
+    west_banks = '{default: 2};
+    west_banks[0] = 15;
+    west_banks[2] = 11;
+    west_banks[12] = 15;
+    for (int i = 0; i < 28; i++) begin
+      send(2, leaf_key(WEST, west_banks[i], 140 + i), LEAF_ROOT, 4);
+      send(2, leaf_key(EAST, 2, 140 + i), LEAF_ROOT, 4);
+    end
+    for (int i = 0; i < 12; i++) begin
+      if (i < 2)
+        send(2, leaf_key(WEST, 2, 170 + i), LEAF_ROOT, 4);
+      send(2, leaf_key(EAST, 2, 170 + i), LEAF_ROOT, 4);
+    end
+    send(2, leaf_key(EAST, 7, 200), LEAF_ROOT, 4);
+    run(200);
+    reg_expect(part_reg(2, W_OCCUPANCY), 32'h1C1C, 32'h3F3F, "deep fill: partition 2 OCCUPANCY with credits held");
+    registers();
+
+    // two credits to the west vault, one to the east vault, then one more to the east vault
+    clear_logs();
+    vault_logging = 1;
+    start_west = vault_issued[WEST];
+    start_east = vault_issued[EAST];
+    vault_credit_grant[WEST] = 2;
+    vault_credit_grant[EAST] = 1;
+    wait_issued(EAST, start_east + 1, 20);
+    vault_credit_grant[EAST] = 1;
+    wait_issued(WEST, start_west + 2, 20);
+    first_at = core_cycle;
+
+    // pending requests on bank 15 and bank 7 reach the west list, then two credits one at a time
+    send(2, leaf_key(WEST, 15, 210), LEAF_ROOT, 4);
+    send(2, leaf_key(WEST, 7, 211), LEAF_ROOT, 4);
+    run(30);
+    vault_credit_grant[WEST] = 1;
+    wait_issued(WEST, start_west + 3, 20);
+    run(4);
+    vault_credit_grant[WEST] = 1;
+    run(12);
+    vault_logging = 0;
+    $display("deep fill: west vault credits out by cycle %0d, %0d cycles after its second issue", core_cycle, core_cycle - first_at);
+
+    // the request on the free bank goes next in both vaults
+    if (request_log_node[EAST].size() != 2 || request_log_node[EAST][1][3:0] != 4'd7)
+      fail($sformatf("deep fill: east vault issued %0d requests on two credits, the second to bank %0d, meant bank 7 from list entry 12",
+                     request_log_node[EAST].size(), request_log_node[EAST].size() > 1 ? int'(request_log_node[EAST][1][3:0]) : -1));
+    expect_west = '{15, 2, 11, 7};
+    if (request_log_node[WEST].size() != 4)
+      fail($sformatf("deep fill: west vault issued %0d requests on four credits", request_log_node[WEST].size()));
+    else
+      for (int r = 0; r < 4; r++)
+        if (request_log_node[WEST][r][3:0] != 4'(expect_west[r]))
+          fail($sformatf("deep fill: west vault request %0d went to bank %0d, meant bank %0d", r,
+                         request_log_node[WEST][r][3:0], expect_west[r]));
+    if (request_log_node[WEST].size() == 4 && request_log_node[EAST].size() == 2)
+      $display("deep fill: east banks %0d %0d, west banks %0d %0d %0d %0d", request_log_node[EAST][0][3:0],
+               request_log_node[EAST][1][3:0], request_log_node[WEST][0][3:0], request_log_node[WEST][1][3:0],
+               request_log_node[WEST][2][3:0], request_log_node[WEST][3][3:0]);
+
+    // drain on a short bank time, and restore it once the vaults are idle
+    set_bank_time(2);
+    registers();
+    vault_credit_hold[WEST] = 0;
+    vault_credit_hold[EAST] = 0;
+    drain("deep fill");
+    set_bank_time(28);
+    reg_write(REG_ALLOWANCE, 30);
+    registers();
+  endtask
+
+  // Admission takes the lowest free tag, and a parked result leaves from anywhere in its parked map.
+  // In the east vault of partition 3, 152 lookups of port 3 hold tags 0 to 151 on a link latency that
+  // outlasts the case. The next three lookups take tags 152 (port 0, whose result limit is 0 here, so
+  // its result parks), 153 and 154. Once 153 and 154 are free again, tag 152 is the one parked tag,
+  // and it must reach port 0 as soon as the partition gets result credits for that port.
+  task automatic directed_tag_map();
+    localparam int VAULT = 7;
+    longint start_count;
+    longint results [PORTS];
+    longint raised_at;
+    int     ports [3];
+    bit     seen [256];
+    int     wrong;
+    reg_write(REG_ALLOWANCE, 160);
+    reg_write(part_reg(3, W_RESULT_LIMIT), 32'h2222_8220);
+    registers();
+    start_count = vault_issued[VAULT];
+    clear_logs();
+    vault_logging = 1;
+
+    // hold tags 0 to 151
+    latency = 480;
+    for (int i = 0; i < 152; i++)
+      send(3, leaf_key(VAULT, i % 16, 16 + i / 16), LEAF_ROOT, 4);
+    wait_issued(VAULT, start_count + 152, 600);
+    latency = DIRECTED_LATENCY;
+
+    // take tags 152, 153 and 154, one lookup at a time
+    ports = '{0, 3, 6};
+    for (int p = 0; p < PORTS; p++)
+      results[p] = port_results[p];
+    for (int k = 0; k < 3; k++) begin
+      send(ports[k], leaf_key(VAULT, 4 + k, 60 + k), LEAF_ROOT, 4);
+      wait_issued(VAULT, start_count + 153 + k, 100);
+    end
+    vault_logging = 0;
+    if (request_log_tag[VAULT].size() != 155)
+      fail($sformatf("tag map: %0d requests for 155 lookups", request_log_tag[VAULT].size()));
+    else begin
+      seen = '{default: 0};
+      wrong = 0;
+      for (int r = 0; r < 152; r++) begin
+        if (request_log_tag[VAULT][r] >= 152 || seen[request_log_tag[VAULT][r]])
+          wrong++;
+        seen[request_log_tag[VAULT][r]] = 1;
+      end
+      if (wrong > 0)
+        fail($sformatf("tag map: the first 152 lookups took %0d tags outside 0 to 151 or twice", wrong));
+      for (int k = 0; k < 3; k++)
+        if (request_log_tag[VAULT][152 + k] != 8'(152 + k))
+          fail($sformatf("tag map: the lookup of port %0d took tag %0d, the lowest free tag was %0d", ports[k],
+                         request_log_tag[VAULT][152 + k], 152 + k));
+      $display("tag map: the last three lookups took tags %0d, %0d and %0d", request_log_tag[VAULT][152],
+               request_log_tag[VAULT][153], request_log_tag[VAULT][154]);
+    end
+
+    // tags 153 and 154 come free with their results, tag 152 stays parked
+    for (int n = 0; n < 150 && (port_results[3] == results[3] || port_results[6] == results[6]); n++)
+      run(1);
+    run(20);
+    if (port_results[3] - results[3] != 1 || port_results[6] - results[6] != 1 || port_results[0] != results[0])
+      fail($sformatf("tag map: ports 0, 3 and 6 got %0d, %0d and %0d results, meant 0, 1 and 1", port_results[0] - results[0],
+                     port_results[3] - results[3], port_results[6] - results[6]));
+
+    // credits for port 0 release the parked tag
+    raised_at = core_cycle;
+    reg_write(part_reg(3, W_RESULT_LIMIT), 32'h2222_8222);
+    registers();
+    for (int n = 0; n < 150 && port_results[0] == results[0]; n++)
+      run(1);
+    if (port_results[0] == results[0])
+      fail($sformatf("tag map: the parked result of tag 152 did not reach port 0 within %0d cycles of the write that gave its credits",
+                     core_cycle - raised_at));
+    else
+      $display("tag map: the parked result of tag 152 reached port 0 %0d cycles after the write that gave its credits began",
+               core_cycle - raised_at);
+    drain("tag map");
+    reg_write(part_reg(3, W_RESULT_LIMIT), 32'h2222_2222);
+    reg_write(REG_ALLOWANCE, 30);
+    registers();
+  endtask
+
   // Every port stops at its allowance for one vault, and another port goes on. An allowance lowered
   // below the lookups in flight holds the port until its count falls below the new value, so results
   // let out one at a time bring in no new lookup before that.
@@ -1448,6 +1639,7 @@ module tb_vsch;
     check_register_access();
     program_tables(8'hFF);
     check_enable_gate();
+    directed_tag_map();
     directed_key_width();
     directed_formats();
     directed_last_stride();
@@ -1456,6 +1648,7 @@ module tb_vsch;
     directed_age_order();
     directed_parked_replay();
     directed_fill_order();
+    directed_fill_deep();
     directed_write_buffer();
     directed_allowance();
     directed_result_limit();
@@ -2150,6 +2343,7 @@ module tb_vsch;
                      from_ns, to_ns, last_ns, first_ns + real'(BIST_CYCLES) * core_period));
     program_tables(8'hFF);
     enable(1);
+    test_mode_edge();
     traffic(GEN_RANDOM, 50);
     while ($realtime < first_ns + real'(BIST_CYCLES - 200) * core_period)
       run(10);
@@ -2159,8 +2353,88 @@ module tb_vsch;
       if (status[7:0] != {masks[4 * q +: 4], 4'b0100})
         fail($sformatf("BIST from idle: partition %0d status %02h, meant %02h", q, status[7:0], {masks[4 * q +: 4], 4'b0100}));
     end
+    test_mode_check();
 
     progress("BIST from idle");
+  endtask
+
+  // With test_mode high every clock gate is held open, so a vault's input buffer loads whatever lies
+  // at the partition's port. While BIST keeps admission closed, a lookup for the east vault of
+  // partition 1 and then one for its west vault wait in the input buffers, and test_mode is high for
+  // one clock edge. The east buffer then holds the west lookup's fields, so when BIST ends the east
+  // link must request the west lookup's node. The two lookups share their id, key bits and node
+  // contents, so their results are alike either way. The descriptor shadows load the register write
+  // data in that edge too, so every descriptor word is written again.
+  bit [23:0] gate_nodes [2];
+
+  task automatic test_mode_edge();
+    Lookup       east;
+    Lookup       west;
+    trie_shape_t shape;
+    bit [127:0]  key;
+    bit [1:0]    status;
+    bit [29:0]   value;
+    int          vault;
+    int          accesses;
+
+    // one key in both vaults, with one leaf node content
+    shape.external_pct = 0;
+    shape.internal_pct = 10;
+    trie_shape[LEAF_ROOT] = shape;
+    key = leaf_key(2, 9, 31);
+    reference(table_desc[4], key, LEAF_ROOT, 1, 0, status, value, vault, accesses);
+    gate_nodes[1] = LEAF_ROOT + 24'(key[127:116]);
+    key[127:112] = {8'd30, 4'd4, 4'd3};
+    gate_nodes[0] = LEAF_ROOT + 24'(key[127:116]);
+    node_memory[3][gate_nodes[0]] = node_memory[2][gate_nodes[1]];
+    node_memory[3][gate_nodes[1]] = node_memory[2][gate_nodes[1]];
+    east = make_lookup(1, key, LEAF_ROOT, 4, 0);
+    key[127:112] = {8'd31, 4'd9, 4'd2};
+    west = make_lookup(1, key, LEAF_ROOT, 4, 0);
+    west.id = east.id;
+
+    // both wait in partition 1 while its BIST runs
+    clear_logs();
+    vault_logging = 1;
+    port_queue[1].push_back(east);
+    port_queue[1].push_back(west);
+    run(40);
+    if (vault_issued[2] != 0 || vault_issued[3] != 0)
+      fail("test mode: partition 1 issued a request while its BIST runs");
+
+    // open every clock gate for one edge
+    @(negedge core_clk);
+    #(core_period * 0.1);
+    test_mode = 1;
+    @(negedge core_clk);
+    #(core_period * 0.1);
+    test_mode = 0;
+
+    // write every descriptor word again and commit
+    for (int d = 0; d < 8; d++) begin
+      reg_write(desc_reg(d, 0), {active[d].trie, 7'b0, active[d].base});
+      reg_write(desc_reg(d, 1), {27'b0, active[d].log2_buckets});
+      reg_write(desc_reg(d, 2), active[d].seed);
+    end
+    commit();
+    registers();
+    run(COMMIT_CYCLES);
+    progress("test mode edge");
+  endtask
+
+  // The first requests of partition 1 after its BIST
+  task automatic test_mode_check();
+    vault_logging = 0;
+    if (request_log_node[3].size() == 0 || request_log_node[3][0] != gate_nodes[1])
+      fail($sformatf("test mode: east vault 3 requested node %06h first, meant the west lookup's node %06h (its own is %06h)",
+                     request_log_node[3].size() > 0 ? request_log_node[3][0] : 24'h0, gate_nodes[1], gate_nodes[0]));
+    if (request_log_node[2].size() == 0 || request_log_node[2][0] != gate_nodes[1])
+      fail($sformatf("test mode: west vault 2 requested node %06h first, meant %06h",
+                     request_log_node[2].size() > 0 ? request_log_node[2][0] : 24'h0, gate_nodes[1]));
+    $display("cycle %0d: test mode: vault 3 requested node %06h first, vault 2 node %06h", core_cycle,
+             request_log_node[3].size() > 0 ? request_log_node[3][0] : 24'h0,
+             request_log_node[2].size() > 0 ? request_log_node[2][0] : 24'h0);
+    clear_logs();
   endtask
 
   // Poll partition q until BIST is done, and check what it reports on the way
@@ -2173,12 +2447,18 @@ module tb_vsch;
     started = core_cycle;
     running = 0;
     forever begin
+      longint before_west;
+      longint before_east;
+
+      // The status is sampled during the read, so compare the counts from before it
+      before_west = vault_issued[2 * q];
+      before_east = vault_issued[2 * q + 1];
       reg_read(part_reg(q, W_BIST_STATUS), status);
       if (status[2] || core_cycle - started > limit)
         break;
       if (status[1:0] == 2'b11 || status[1:0] == 2'b00)
         fail($sformatf("%s: partition %0d BIST status %02h, neither waiting nor running alone", where, q, status[7:0]));
-      if (status[1] && running && (vault_issued[2 * q] != issued_west || vault_issued[2 * q + 1] != issued_east))
+      if (status[1] && running && (before_west != issued_west || before_east != issued_east))
         fail($sformatf("%s: partition %0d issued node requests while running", where, q));
       running = status[1];
       issued_west = vault_issued[2 * q];
@@ -2239,8 +2519,14 @@ module tb_vsch;
       run(100);
       for (int q = 0; q < 8; q++) begin
         bit [31:0] status;
+        longint    issued_before [2];
         if (done[q])
           continue;
+
+        // The status is sampled during the read, so a BIST that ends within the read can let
+        // requests out before it returns; compare the counts from before the read
+        issued_before[0] = vault_issued[2 * q];
+        issued_before[1] = vault_issued[2 * q + 1];
         reg_read(part_reg(q, W_BIST_STATUS), status);
         if (status[2]) begin
           if (status[1:0] != 0 || status[7:4] != 0)
@@ -2250,7 +2536,7 @@ module tb_vsch;
           remaining--;
         end else if (status[1]) begin
           // nothing goes to the links while the memories are under test
-          if (running[q] && (vault_issued[2 * q] != issued[2 * q] || vault_issued[2 * q + 1] != issued[2 * q + 1]))
+          if (running[q] && (issued_before[0] != issued[2 * q] || issued_before[1] != issued[2 * q + 1]))
             fail($sformatf("BIST: partition %0d issued node requests while running", q));
           if (status[0])
             fail($sformatf("BIST: partition %0d waiting and running at once, status %02h", q, status[7:0]));

@@ -96,6 +96,7 @@ package tb_vsch_pkg;
   bit          newest_first;
   credit_mode_t credit_mode = CREDIT_ON_START;
   bit          vault_credit_hold [VAULTS];
+  int          vault_credit_grant [VAULTS];
   int          fault_pct;
   bit [23:0]   last_path [$];
   bit          core_reset_seen;

@@ -415,8 +415,12 @@ module tb_vsch_vault
 
       // return credits
       // A credit waits at the pin for link_en, so one can land in its first cycle
+      // A held link still lets out the credits that the bench grants, one a cycle
       credit_drive <= 0;
-      if (credits_owed > 0 && !vault_credit_hold[VAULT]) begin
+      if (credits_owed > 0 && vault_credit_hold[VAULT] && vault_credit_grant[VAULT] > 0 && link_en === 1'b1) begin
+        credit_drive <= 1;
+        vault_credit_grant[VAULT]--;
+      end else if (credits_owed > 0 && !vault_credit_hold[VAULT]) begin
         case (credit_mode)
           CREDIT_ON_START: credit_drive <= 1;
           CREDIT_PACED: begin
