@@ -154,7 +154,7 @@ request counts from before each read with those after the last one.
 Sign-off run mut_1
 ------------------
 
-The command's own check of the branch (``--only design,bench,coverage,mutants``,
+The command checked the new bench (``--only design,bench,coverage,mutants``,
 3 cores, 21 minutes) drew the same mutants as run vsch_part_eco::
 
     PASS  design       14 of 14 items passed, 10 s
