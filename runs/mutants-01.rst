@@ -155,7 +155,7 @@ Sign-off run mut_1
 ------------------
 
 The command checked the new bench (``--only design,bench,coverage,mutants``,
-3 cores, 21 minutes) drew the same mutants as run vsch_part_eco::
+3 cores, 21 minutes) and drew the same mutants as run vsch_part_eco::
 
     PASS  design       14 of 14 items passed, 10 s
     PASS  bench        15 of 15 items passed, 509 s
