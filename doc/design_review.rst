@@ -463,19 +463,29 @@ faults that the flow's own checks had passed.
      - sign-off gatesim of the top, 24 of 24 (run asrt_top_1); the RTL
        bench from zeros, three seeds and all-ones, 60 of 60
    * - S-2
-     - The link inputs into the partitions need about 66 ps of delay at
-       FF for hold and may take at most about 160 ps at SS for setup.
-       Their budget counts from the mean-arrival register, whose clock
-       path shares no credited part with the partition pin's, and each
-       partition pin carries about 87 ps of hold from the partition's
-       own tree. For some inputs of ``u_part1`` the window is narrower
-       than any buffer chain of the kit can meet.
+     - The vault response inputs (``vl*_rsp_*``) reach the partition
+       pins through link buffers only, and their budget counts from the
+       mean-arrival register. That register's clock path and the
+       partition pin's share no credited part, so the 5% derates act on
+       both whole paths. At FF the reference register's 757 ps is taken
+       as 719 ps and the pin's 650 ps as 682 ps, which leaves the pin
+       37 ps ahead instead of 107; the view asks 84 ps of hold there
+       (run vsch_top_eco2, ``vl13_rsp_data[78]`` into ``u_part6``). A
+       register-to-register path on the same tree gets 110 ps of
+       reconvergence credit at SS. The tree's depth so costs each such
+       input about 70 ps at FF and 100 ps at SS, and for some inputs the
+       window left between setup at SS and hold at FF is narrower than
+       any delay path of the kit meets.
      - serious
-     - The timing ECO takes the setup side (threshold and delay-cell
-       swaps, fast delay cells for hold). What is left needs the inputs'
-       first flops nearer the partition pins' clock, or delay on the
-       inputs inside the partition. Open.
-     - sign-off slack of the top (runs vsch_top_full and vsch_top_eco2)
+     - The timing ECO takes what the window allows (threshold and
+       delay-cell swaps, fast delay cells for hold). Moving the
+       partition's first flops or adding delay inside the partition
+       shifts the window but does not widen it; only a shallower top
+       tree does. The trunk from the west entry to a leaf takes about
+       800 ps at SS in 17 stages; five times its width did not shorten
+       a stage (run top-14). Open.
+     - sign-off slack of the top (runs vsch_top_full, vsch_top_eco2 and
+       vsch_top_s5)
 
 Lane arithmetic for DR-15 and R2-3
 ----------------------------------

@@ -499,14 +499,16 @@ The top's timing ECO therefore works on OpenRCX's extraction of the routed
 DEF, with the clock gates' arcs timed without their ENA and SE condition,
 as sign-off times them.
 
-The link inputs into the partitions have a narrow window. Their budget
-counts from the mean-arrival register, whose clock path shares no credited
-part with the partition pin's, and each pin carries about 87 ps of hold
-from the partition's tree. An input needs about 66 ps of delay at FF and
-may take about 160 ps at SS. An RVT buffer gives about 2.4 ps at SS for
-each picosecond at FF (with the 5% derates) and an SLVT delay cell about
-1.8, so the ECO builds these paths from SLVT delay cells; where the pin's
-window is narrower still, only the partition can widen it.
+The vault response inputs have a narrow window. They reach the partition
+pins through link buffers only, and their budget counts from the
+mean-arrival register, whose clock path shares no credited part with the
+pin's. The 5% derates then act on both whole paths of the tree, which
+costs about 70 ps of hold at FF and 100 ps of setup at SS (*Design
+review*, S-2). An input needs about 66 ps of delay at FF and may take
+about 160 ps at SS. An RVT buffer gives about 2.4 ps at SS for each
+picosecond at FF and an SLVT delay cell about 1.8, so the ECO builds these
+paths from SLVT delay cells. Where the window is narrower still, only a
+shallower top tree widens it.
 
 Power grid and IR drop
 ----------------------
