@@ -18,3 +18,4 @@ top-10,detailed route (stopped),-70.6,-18710.2,1.6,33,24,202677,"band 128 rows, 
 part-07,signoff (ECO),31.9,0.0,14.0,0,0,14331,"scan_en slew repaired at global route (4 buffers); hot-spot ECO: 16 M5 straps, 36 cells moved, 625 nets rerouted; SIGNOFF PASS of the ECO configuration (29 checks); IR 0.20% at the virus power; 40.6 mW"
 top-11,routed,-16.4,-183.0,0.8,0,0,202326,"8.1 um row ends; first routed top (0 router, antenna and unrouted); die 1701.1 x 152.3 um; mean clock arrival 996.8 ps SS, 708.6 FF; flat timing: func_ss setup -14.7 ps, func_ff hold -8.4 ps (1619 link inputs), shift_ff hold -18.8 ps; sign-off could not read the netlist (net named as an instance)"
 top-12,routed,-16.4,-183.0,0.8,0,0,202326,top-11 again from the tree with nets renamed apart from instances (figures unchanged); 14742 hold cells; GDS with the partition after its ECO; partial sign-off run vsch_top_t2
+top-14,signoff (ECO),-8.1,,-7.3,0,0,202406,"top after its ECO with the slew and capacitance guard: sign-off of every check but the SDC audit (runs vsch_top_s5, vsch_top_s5b, vsch_top_ir): setup -8.1 ps on 157 ends, hold -7.3 ps on 539 vault response inputs, electrical clean, IR 1.78% VDD and 1.66% VSS at the virus power; trial with the clock trunk at 0.16 um: setup -79.4 ps after routing on OpenRCX, not kept"
