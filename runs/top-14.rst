@@ -134,8 +134,12 @@ Run vsch_top_ir (2 cores, 61 minutes)::
     VDD  total power 0.370 W, worst drop 12.4 mV, 1.78 %
     VSS  worst drop 11.6 mV, 1.66 %
 
-Run vsch_top_s5b (routing and levels) had not ended when this record was
-written; its checks of the routing strips were still running.
+Run vsch_top_s5b (6 cores, 48 minutes)::
+
+    PASS  routing      6 of 6 items passed, 2866 s
+          note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: wire_length_um=2.5071e+06
 
 The ECO's guard worked: no slew or capacitance limit is broken (worst slew
 slack +51 ps at SS), and the two pending rows were removed. Against the
