@@ -43,7 +43,10 @@ endef
 EQUIV := eqcheck
 EQUIV_WALL := 3600
 
-# $(call equivalence,TOP,FILES,BLACKBOXES,NETLIST,FOLDER,CLOCKS,STAGES,REMOVED_PORTS)
+# $(call equivalence,TOP,FILES,BLACKBOXES,NETLIST,FOLDER,CLOCKS,STAGES,REMOVED_PORTS,RESETS)
+# Named resets are held low for 24 core cycles, longer than the core
+# reset's minimum of 20 ns; without them the checker found no relation
+# between the top's registers and ended with no answer.
 define equivalence
 rm -rf $(5) && mkdir -p $(5)/in
 $(SYNTH) ref --top $(1) $(foreach lib,$(SLOW_LIBS) $(SRAM_LIBS),--lib $(lib)) $(foreach box,$(3),--blackbox $(box)) \
@@ -56,6 +59,7 @@ printf '%s\n' \
   "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(SRAM_LIBS),'$(lib)'))]" \
   "mode: replace" "golden_x: free" "coarse_cells: true" \
   "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(6),'$(clock)'))]" "control_rule: off" \
+  $(if $(9),"reset: {$(subst @, ,$(subst $(space),$(comma) ,$(foreach reset,$(9),$(reset):@0)))}" "reset_cycles: 24") \
   "constants: {scan_en: 0}" "hints: ['in/stages']" "budget_wall_s: $(EQUIV_WALL)" "threads: $(THREADS)" \
   "report_json: report.json" "log_file: check.log" > $(5)/job.yaml
 cd $(5) && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
