@@ -391,7 +391,13 @@ equiv-part-final: $(BUILD)/vsch_part/9_final.spef
 
 equiv-top-final: $(BUILD)/vsch_top/9_final.spef
 	python3 scripts/netlist_for_proof.py $(BUILD)/vsch_top/9_final.v $(BUILD)/vsch_top/proof_net.v --top vsch_top --drop-port scan_out
-	$(call equivalence,vsch_top,$(abspath $(TOP_RTL)),vsch_part,$(realpath $(BUILD))/vsch_top/proof_net.v,$(realpath $(BUILD))/vsch_top/equiv_final,core_clk fab_clk,$(realpath $(BUILD))/vsch_top/synth/stages,scan_out)
+	$(call equivalence,vsch_top,$(abspath $(TOP_RTL)),vsch_part,$(realpath $(BUILD))/vsch_top/proof_net.v,$(realpath $(BUILD))/vsch_top/equiv_final,core_clk fab_clk,$(realpath $(BUILD))/vsch_top/synth/stages,scan_out,core_rst_n fab_rst_n)
+
+# The same for the top after its timing ECO
+.PHONY: equiv-top-eco
+equiv-top-eco: $(TOP_ECO)/11_final_func_ss.rpt
+	python3 scripts/netlist_for_proof.py $(TOP_ECO)/11_final.v $(TOP_ECO)/proof_net.v --top vsch_top --drop-port scan_out
+	$(call equivalence,vsch_top,$(abspath $(TOP_RTL)),vsch_part,$(realpath $(TOP_ECO))/proof_net.v,$(realpath $(TOP_ECO))/equiv,core_clk fab_clk,$(realpath $(BUILD))/vsch_top/synth/stages,scan_out,core_rst_n fab_rst_n)
 
 # Floorplan, scan and Vt checks on the placed layouts
 OPENROAD ?= openroad

@@ -24,7 +24,7 @@ ci-function-top:
 # constraints and to the floorplan and scan targets, and prove the
 # partition's routed netlist equal to its RTL. The top routes beside the
 # other checks, which need only its placement, and then takes its timing
-# ECO. The top's routed netlist has no proof yet (see the pending list).
+# ECO, whose netlist is proved equal to the top's RTL.
 # The router and the repair steps repeat exactly only at a fixed thread
 # count, so each stage runs at the count of the recorded runs (part-07,
 # top-12, and the top's timing ECO of run top-13 on 4)
@@ -40,6 +40,7 @@ ci-layout-top:
 	$(MAKE) ci-route-top
 	$(MAKE) THREADS=4 eco-top
 	$(MAKE) ci-route-top-eco
+	$(MAKE) THREADS=4 equiv-top-eco
 
 ci-layout-rest:
 	$(MAKE) ci-route-part ci-early-part ci-early-top ci-layout-checks equiv-part-final
