@@ -330,18 +330,23 @@ $(TOP_ECO)/vsch_top.gds: $(TOP_ECO)/11_eco.def flow/stream_gds.py $(ECO)/vsch_pa
 
 # Flat timing across the hierarchy: the routed top after its timing ECO over
 # the partition after its hot-spot ECO, each level with its own OpenRCX
-# extraction, both modes at both corners
-.PHONY: flat-timing
+# extraction. Each mode and corner takes a session of its own, as in
+# sign-off, so that the port budgets count from that corner's mean arrival.
+FLAT_SCENES := func_ss func_ff shift_ss shift_ff
+.PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_SCENES))
 # The partition after its ECO, extracted as the top is
 $(ECO)/10_eco_rcx.spef: $(ECO)/10_eco.odb flow/extract_rcx.tcl
 	$(call rcx_extract,$(ECO)/10_eco.def,$@,vsch_part)
 
-flat-timing: $(TOP_ECO)/11_eco_rcx.spef $(ECO)/10_eco_rcx.spef
+flat-timing: $(addprefix flat-timing-,$(FLAT_SCENES))
+
+$(addprefix flat-timing-,$(FLAT_SCENES)): flat-timing-%: $(TOP_ECO)/11_eco_rcx.spef $(ECO)/10_eco_rcx.spef
 	@mkdir -p build/timing
 	FLAT_TOP_NETLIST=$(TOP_ECO)/11_eco.v FLAT_TOP_SPEF=$(TOP_ECO)/11_eco_rcx.spef \
-	  FLAT_PART_NETLIST=$(ECO)/10_eco.v FLAT_PART_SPEF=$(ECO)/10_eco_rcx.spef FLAT_REPORTS=build/timing/flat \
-	  $(call layout_stage,scripts/flat_timing.tcl,build/timing/flat.log)
-	@grep '^flat:' build/timing/flat.log
+	  FLAT_PART_NETLIST=$(ECO)/10_eco.v FLAT_PART_SPEF=$(ECO)/10_eco_rcx.spef FLAT_REPORTS=build/timing/flat_$* \
+	  FLAT_MODES=$(word 1,$(subst _, ,$*)) FLAT_CORNERS=$(word 2,$(subst _, ,$*)) \
+	  $(call layout_stage,scripts/flat_timing.tcl,build/timing/flat_$*.log)
+	@grep '^flat:' build/timing/flat_$*.log
 
 # Supply bump feed points for the top's IR check, from its M9 mesh
 .PHONY: bumps-top

@@ -101,35 +101,51 @@ if {$mode eq "func"} {
 }
 
 # Count port delays from the mean clock arrival at the registers
+# With one corner loaded, the mean is taken as a number: an input adds it to
+# its budget and an output subtracts it, so the outside register's edge sits
+# at the mean. Counting from a reference register instead adds that
+# register's whole clock path, derated early and late, to every port path
+# (about 70 ps of hold at FF on the vault response inputs). A session with
+# both corners has no single mean and counts from the register nearest it,
+# which is pessimistic. Before the tree both count from the clock edge.
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set fabric_outside [at_mean_arrival fab_clk]
+if {[info commands ::sta::scenes] ne "" && [llength [sta::scenes]] == 1} {
+  set core_outside [list -clock core_clk]
+  set fabric_outside [list -clock fab_clk]
+  set core_mean [mean_clock_arrival core_clk]
+  set fabric_mean [mean_clock_arrival fab_clk]
+} else {
+  set core_outside [at_mean_arrival core_clk]
+  set fabric_outside [at_mean_arrival fab_clk]
+  set core_mean 0
+  set fabric_mean 0
+}
 
 # Lookup ports
-set_input_delay {*}$core_outside -max $lookup_delay $lookup_in
-set_input_delay {*}$core_outside -min 0 $lookup_in
-set_output_delay {*}$core_outside -max $lookup_delay $lookup_out
-set_output_delay {*}$core_outside -min 0 $lookup_out
+set_input_delay {*}$core_outside -max [expr {$lookup_delay + $core_mean}] $lookup_in
+set_input_delay {*}$core_outside -min [expr {0 + $core_mean}] $lookup_in
+set_output_delay {*}$core_outside -max [expr {$lookup_delay - $core_mean}] $lookup_out
+set_output_delay {*}$core_outside -min [expr {0 - $core_mean}] $lookup_out
 
 # Vault links
-set_input_delay {*}$core_outside -max $link_delay $link_in
-set_input_delay {*}$core_outside -min 0 $link_in
-set_output_delay {*}$core_outside -max $link_delay $link_out
-set_output_delay {*}$core_outside -min 0 $link_out
+set_input_delay {*}$core_outside -max [expr {$link_delay + $core_mean}] $link_in
+set_input_delay {*}$core_outside -min [expr {0 + $core_mean}] $link_in
+set_output_delay {*}$core_outside -max [expr {$link_delay - $core_mean}] $link_out
+set_output_delay {*}$core_outside -min [expr {0 - $core_mean}] $link_out
 
 # AHB-Lite
-set_input_delay {*}$fabric_outside -max $bus_delay $bus_in
-set_input_delay {*}$fabric_outside -min 0 $bus_in
-set_output_delay {*}$fabric_outside -max $bus_delay $bus_out
-set_output_delay {*}$fabric_outside -min 0 $bus_out
+set_input_delay {*}$fabric_outside -max [expr {$bus_delay + $fabric_mean}] $bus_in
+set_input_delay {*}$fabric_outside -min [expr {0 + $fabric_mean}] $bus_in
+set_output_delay {*}$fabric_outside -max [expr {$bus_delay - $fabric_mean}] $bus_out
+set_output_delay {*}$fabric_outside -min [expr {0 - $fabric_mean}] $bus_out
 
 # Test ports
-set_input_delay {*}$core_outside -max $test_delay $test_in
-set_input_delay {*}$core_outside -min 0 $test_in
-set_output_delay {*}$core_outside -max $test_delay $test_out
-set_output_delay {*}$core_outside -min 0 $test_out
-set_output_delay {*}$fabric_outside -max $test_fabric_delay $test_out -add_delay
-set_output_delay {*}$fabric_outside -min 0 $test_out -add_delay
+set_input_delay {*}$core_outside -max [expr {$test_delay + $core_mean}] $test_in
+set_input_delay {*}$core_outside -min [expr {0 + $core_mean}] $test_in
+set_output_delay {*}$core_outside -max [expr {$test_delay - $core_mean}] $test_out
+set_output_delay {*}$core_outside -min [expr {0 - $core_mean}] $test_out
+set_output_delay {*}$fabric_outside -max [expr {$test_fabric_delay - $fabric_mean}] $test_out -add_delay
+set_output_delay {*}$fabric_outside -min [expr {0 - $fabric_mean}] $test_out -add_delay
 
 # Scan chains in functional mode
 # With scan_en held at 0 every scan flop takes its data input, so a value on

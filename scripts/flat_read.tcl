@@ -42,8 +42,8 @@ set top_spef [setting FLAT_TOP_SPEF build/flow/vsch_top/9_final.spef]
 set part_spef [setting FLAT_PART_SPEF build/flow/vsch_part/9_final.spef]
 set sdc [setting FLAT_SDC constraints/vsch_top.sdc]
 set reports [setting FLAT_REPORTS build/timing/flat]
-set corners {ss ff}
-set modes {func shift}
+set corners [setting FLAT_CORNERS {ss ff}]
+set modes [setting FLAT_MODES {func shift}]
 set spef(top,ss) [setting FLAT_TOP_SPEF_SS $top_spef]
 set spef(top,ff) [setting FLAT_TOP_SPEF_FF $top_spef]
 set spef(part,ss) [setting FLAT_PART_SPEF_SS $part_spef]
@@ -73,10 +73,11 @@ file mkdir $reports
 
 # Read the libraries of each corner
 set start [clock seconds]
-define_corners func_ss func_ff
+set first_mode [lindex $modes 0]
+define_corners {*}[lmap corner $corners {string cat ${first_mode}_$corner}]
 foreach corner $corners {
   foreach lib $libs($corner) {
-    read_liberty -corner func_$corner $lib
+    read_liberty -corner ${first_mode}_$corner $lib
   }
 }
 note "libraries read for [join $corners {, }]"
@@ -122,34 +123,10 @@ proc finite {value} {
   expr {[string is double -strict $value] && abs($value) < 1e20}
 }
 
-# Read one mode: its constraints, its scenes, each level's parasitics into
-# every scene (the partition's once for each instance), and check that every
-# driver with a load has parasitics. The modes are read one after the other,
-# each timed before the next is read, because reading the shift constraints
-# ahead of timing the functional scenes left the scan ports of those scenes
-# unconstrained. The flat design holds the partitions' SRAMs, whose
-# typical-only views take the same 10% derate as in the partition's own
-# constraints.
-proc read_mode {mode} {
-  global corners libs partitions spef sdc start
-  set_mode $mode
-  set ::env(SIGNOFF_MODE) $mode
-  set ::clock_tree_built 1
-  if {[catch {read_sdc $sdc} message]} {
-    fail "$sdc in mode $mode: $message"
-    finish
-  }
-  set_propagated_clock [all_clocks]
-  set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
-  set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
-  set scenes [lmap corner $corners {string cat ${mode}_$corner}]
-  if {$mode ne "func"} {
-    foreach corner $corners {
-      define_scene ${mode}_$corner -mode $mode -liberty $libs($corner)
-    }
-  }
-  note "constraints of mode $mode read ([expr {[clock seconds] - $start}] s)"
-
+# Read each level's parasitics into the scenes, the partition's once for
+# each instance
+proc read_parasitics {scenes} {
+  global corners partitions spef start
   foreach scene $scenes corner $corners {
     if {[catch {read_spef -corner $scene $spef(top,$corner)} message]} {
       fail "$spef(top,$corner) in $scene: $message"
@@ -161,6 +138,42 @@ proc read_mode {mode} {
     }
     note "parasitics read into $scene ([expr {[clock seconds] - $start}] s)"
   }
+}
+
+# Read one mode: its constraints, its scenes, each level's parasitics into
+# every scene (the partition's once for each instance), and check that every
+# driver with a load has parasitics. The modes are read one after the other,
+# each timed before the next is read, because reading the shift constraints
+# ahead of timing the functional scenes left the scan ports of those scenes
+# unconstrained. The flat design holds the partitions' SRAMs, whose
+# typical-only views take the same 10% derate as in the partition's own
+# constraints. The first mode's scenes exist from the start, so their
+# parasitics go in ahead of the constraints, which then take the mean clock
+# arrival on the routed wires. A later mode's scenes are made after its
+# constraints.
+proc read_mode {mode} {
+  global corners libs sdc start first_mode
+  set scenes [lmap corner $corners {string cat ${mode}_$corner}]
+  if {$mode eq $first_mode} {
+    read_parasitics $scenes
+  }
+  set_mode $mode
+  set ::env(SIGNOFF_MODE) $mode
+  set ::clock_tree_built 1
+  if {[catch {read_sdc $sdc} message]} {
+    fail "$sdc in mode $mode: $message"
+    finish
+  }
+  set_propagated_clock [all_clocks]
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+  if {$mode ne $first_mode} {
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty $libs($corner)
+    }
+    read_parasitics $scenes
+  }
+  note "constraints of mode $mode read ([expr {[clock seconds] - $start}] s)"
 
   # Tie cells, drivers without a load and drivers of constant nets are
   # left out, because they time nothing
