@@ -477,15 +477,16 @@ faults that the flow's own checks had passed.
        window left between setup at SS and hold at FF is narrower than
        any delay path of the kit meets.
      - serious
-     - The timing ECO takes what the window allows (threshold and
-       delay-cell swaps, fast delay cells for hold). Moving the
-       partition's first flops or adding delay inside the partition
-       shifts the window but does not widen it; only a shallower top
-       tree does. The trunk from the west entry to a leaf takes about
-       800 ps at SS in 17 stages; five times its width did not shorten
-       a stage (run top-14). Open.
-     - sign-off slack of the top (runs vsch_top_full, vsch_top_eco2 and
-       vsch_top_s5)
+     - The top's budgets count from the mean arrival as a number in every
+       session with one corner, as in sign-off's: an input adds the mean
+       and an output subtracts it, so the outside edge takes no derate and
+       only the block's own clock paths do. Sign-off slack of the top after
+       its ECO then passes (setup +13.2 ps, hold +2.8 ps), and the vault
+       response inputs hold by +46.4 ps at FF in flat timing. The flow,
+       which times both corners in one session, still counts from the
+       reference register and stays pessimistic by the derate. Closed.
+     - sign-off slack of the top (runs vsch_top_full, vsch_top_eco2,
+       vsch_top_s5 and s6_slack); flat timing of run top-15
 
 Lane arithmetic for DR-15 and R2-3
 ----------------------------------

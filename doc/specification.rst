@@ -197,7 +197,9 @@ Port budgets
 ~~~~~~~~~~~~
 
 Port budgets count from the mean clock arrival at the registers, with a
-minimum delay of zero. Every port path is registered at the first or last
+minimum delay of zero. With one corner loaded the top adds the mean to an
+input's budget and subtracts it from an output's, so that the outside
+edge takes no derate. Every port path is registered at the first or last
 flop inside the pin. The top's budgets are the specification's limits.
 "Inside" is the period less the delay and the setup uncertainty. The
 driver is ``BUFx2_ASAP7_75t_R`` and the load 5 fF.
@@ -499,16 +501,17 @@ The top's timing ECO therefore works on OpenRCX's extraction of the routed
 DEF, with the clock gates' arcs timed without their ENA and SE condition,
 as sign-off times them.
 
-The vault response inputs have a narrow window. They reach the partition
-pins through link buffers only, and their budget counts from the
-mean-arrival register, whose clock path shares no credited part with the
-pin's. The 5% derates then act on both whole paths of the tree, which
-costs about 70 ps of hold at FF and 100 ps of setup at SS (*Design
-review*, S-2). An input needs about 66 ps of delay at FF and may take
-about 160 ps at SS. An RVT buffer gives about 2.4 ps at SS for each
-picosecond at FF and an SLVT delay cell about 1.8, so the ECO builds these
-paths from SLVT delay cells. Where the window is narrower still, only a
-shallower top tree widens it.
+The vault response inputs reach the partition pins through link buffers
+only. Counted from a reference register, their budget took that register's
+whole clock path with its 5% derate as well as the pin's, which cost about
+70 ps of hold at FF and 100 ps of setup at SS, more than the window between
+them (*Design review*, S-2). The top's constraints therefore take the mean
+arrival as a number wherever one corner is loaded, as sign-off does. The
+flow times both corners in one session and still counts from the
+reference register, so its own slack on these inputs is pessimistic by
+that derate. An RVT buffer gives about 2.4 ps at SS for each picosecond at
+FF and an SLVT delay cell about 1.8, so the ECO builds hold delay on these
+paths from SLVT delay cells.
 
 Power grid and IR drop
 ----------------------
