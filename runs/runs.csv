@@ -19,3 +19,4 @@ part-07,signoff (ECO),31.9,0.0,14.0,0,0,14331,"scan_en slew repaired at global r
 top-11,routed,-16.4,-183.0,0.8,0,0,202326,"8.1 um row ends; first routed top (0 router, antenna and unrouted); die 1701.1 x 152.3 um; mean clock arrival 996.8 ps SS, 708.6 FF; flat timing: func_ss setup -14.7 ps, func_ff hold -8.4 ps (1619 link inputs), shift_ff hold -18.8 ps; sign-off could not read the netlist (net named as an instance)"
 top-12,routed,-16.4,-183.0,0.8,0,0,202326,top-11 again from the tree with nets renamed apart from instances (figures unchanged); 14742 hold cells; GDS with the partition after its ECO; partial sign-off run vsch_top_t2
 top-14,signoff (ECO),-8.1,,-7.3,0,0,202406,"top after its ECO with the slew and capacitance guard: sign-off of every check but the SDC audit (runs vsch_top_s5, vsch_top_s5b, vsch_top_ir): setup -8.1 ps on 157 ends, hold -7.3 ps on 539 vault response inputs, electrical clean, IR 1.78% VDD and 1.66% VSS at the virus power; trial with the clock trunk at 0.16 um: setup -79.4 ps after routing on OpenRCX, not kept"
+top-15,signoff (ECO),13.2,0.0,2.8,0,0,202406,"layout of top-14; port budgets from the mean arrival as a number in single-corner sessions: sign-off slack passes (run s6_slack: setup +13.2 ps, hold +2.8 ps at FF); flow timing of the same layout -6.7 / -7.5 ps (reference register); flat timing one session a scene: boundary paths pass, func_ff and shift_ff hold -4.0 ps on two top outputs; routed top proved equal to its RTL"
