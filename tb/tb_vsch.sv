@@ -1139,6 +1139,87 @@ module tb_vsch;
     jitter = 16;
   endtask
 
+  // A trie key in vault 12 whose walk reads five nodes, each of which sets a new best match
+  localparam bit [23:0] FIVE_ROOT = 24'h6C_0000;
+
+  function automatic bit [127:0] five_node_key(int index);
+    bit [127:0] key;
+    bit [127:0] flit0;
+    bit [127:0] flit1;
+    bit [23:0]  node;
+    key = rnd128(0);
+    key[127:116] = 12'(index);
+    key[115:112] = 4'd12;
+    node = FIVE_ROOT + 24'(index);
+    for (int level = 0; level < 5; level++) begin
+      bit [23:0] child_base;
+      child_base = 24'h68_0000 + 24'(index * 512 + level * 64);
+      flit0 = 0;
+      flit0[0] = 1;
+      flit0[126:63] = level < 4 ? '1 : '0;
+      flit1 = rnd128(0);
+      flit1[23:0] = child_base;
+      flit1[47:24] = 24'(rnd_range(0, 0, 24'hFF_FF00));
+      node_write(12, node, flit0, flit1);
+      node = child_base + 24'(key[111 - 6 * level -: 6]);
+    end
+    return key;
+  endfunction
+
+  // The context write buffer of a vault fills to its four words only when a parked lookup is read
+  // back in a gap between write-backs. Walks of five nodes and one-access hash lookups crowd the
+  // west vault of partition 6, whose credits are held for 60 cycles in every 110, so that follow-ons
+  // park and are replayed while the link returns nodes close together. A write-back lost from the
+  // buffer leaves a walk with the context of its node before, which gives a wrong result, since
+  // every node sets a new best match.
+  task automatic directed_write_buffer_full();
+    localparam int VAULT = 12;
+    int walks;
+    int hashes;
+    latency = 8;
+    jitter = 0;
+    link_idle_pct = 20;
+    walks = 0;
+    for (int i = 0; i < 32; i++) begin
+      send(i % PORTS, five_node_key(walks), FIVE_ROOT, 4);
+      walks++;
+    end
+    hashes = 0;
+    while (hashes < 80) begin
+      bit [127:0] key;
+      bit [31:0]  bucket;
+      key = rnd128(0);
+      bucket = bucket_of(table_desc[1], key);
+      if (bucket[3:0] == 4'(VAULT)) begin
+        send(hashes % PORTS, key, 0, 1);
+        hashes++;
+      end
+    end
+
+    // Hold the credits twelve times and send 20 more walks each time. The link idles at random,
+    // and from the seventh hold on also after every four nodes, at two latencies.
+    for (int hold = 0; hold < 12; hold++) begin
+      if (hold >= 6) begin
+        link_idle_pct = 10;
+        link_burst[VAULT] = 4;
+        latency = hold % 2 == 0 ? 8 : 16;
+      end
+      run(50);
+      vault_credit_hold[VAULT] = 1;
+      for (int i = 0; i < 20; i++) begin
+        send(i % PORTS, five_node_key(walks), FIVE_ROOT, 4);
+        walks++;
+      end
+      run(60);
+      vault_credit_hold[VAULT] = 0;
+    end
+    link_burst[VAULT] = 0;
+    drain($sformatf("write buffer full, %0d walks and %0d hash lookups in vault %0d", walks, hashes, VAULT));
+    link_idle_pct = 0;
+    latency = DIRECTED_LATENCY;
+    jitter = 16;
+  endtask
+
   // A free queue entry takes the oldest pending request whose bank has no queue entry. With credits
   // held, each vault of partition 0 gets a full queue on seven banks, then seven pending requests on
   // those banks and one on a free bank. The first issue frees one entry, which must take the request
@@ -1650,6 +1731,7 @@ module tb_vsch;
     directed_fill_order();
     directed_fill_deep();
     directed_write_buffer();
+    directed_write_buffer_full();
     directed_allowance();
     directed_result_limit();
     directed_parked_order();

@@ -97,6 +97,7 @@ package tb_vsch_pkg;
   credit_mode_t credit_mode = CREDIT_ON_START;
   bit          vault_credit_hold [VAULTS];
   int          vault_credit_grant [VAULTS];
+  int          link_burst [VAULTS];
   int          fault_pct;
   bit [23:0]   last_path [$];
   bit          core_reset_seen;

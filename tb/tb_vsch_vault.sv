@@ -64,6 +64,7 @@ module tb_vsch_vault
   longint    paced_at;
   bit [127:0] data_sent;
   int        free_pending [$];
+  int        burst_sent;
 
   assign req_credit = credit_drive && link_en && rst_n;
 
@@ -148,8 +149,17 @@ module tb_vsch_vault
     inject_t kind;
     bit [127:0] flit0;
     bit [127:0] flit1;
-    if (ready.size() == 0)
+    if (ready.size() == 0) begin
+      burst_sent = 0;
       return;
+    end
+    // idle after a burst of nodes where the bench asks for it
+    if (link_burst[VAULT] > 0 && burst_sent >= link_burst[VAULT]) begin
+      burst_sent = 0;
+      push_idle();
+      return;
+    end
+    burst_sent++;
     if (link_idle_pct > 0 && chance(stream, link_idle_pct)) begin
       push_idle();
       return;
