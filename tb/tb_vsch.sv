@@ -2642,6 +2642,11 @@ module tb_vsch;
       fail($sformatf("BIST: %0d partitions not done after %0d cycles", remaining, core_cycle - started));
     if (!probed)
       fail("BIST: partition 0 was never seen running");
+
+    // nor once it reads done, whose bit is clear in the result limits where the running bit is set
+    for (int q = 0; q < 8; q++)
+      reg_expect(part_reg(q, W_RESULT_LIMIT), 32'h2222_2222, '1, $sformatf("partition %0d RESULT_LIMIT beside BIST done", q));
+    registers();
     drain("after BIST", 20000, 1);
     check_counters("after BIST");
   endtask
