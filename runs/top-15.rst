@@ -89,3 +89,33 @@ proved the netlist after the timing ECO equal to the top's RTL in about
 5 minutes on 4 threads (mode replace, free registers, ``scan_en`` held at 0,
 the eight partitions compared at their pins). CI now runs it after the
 top's ECO, and the row ``vsch_top_equiv`` was removed.
+
+Whole sign-off run
+------------------
+
+Run vsch_top_s6 took the top with these constraints on 4 cores. The same
+run on 8 cores was stopped after 34 minutes, when the machine ran out of
+memory beside a second sign-off run and the command's own process was
+killed. On 4 cores it reported, in 3 hours 22 minutes::
+
+    PASS  lock, size, structure, design, bench (16 of 16), coverage, equiv,
+          rtl, gatesim (24 of 24), crossings, placement, electrical (13 of 13),
+          parasitics, corners, grid, macros
+    PASS  mutants      2 of 2 items passed, 4896 s
+    PASS  lvs          7 of 7 items passed, 5464 s
+    PASS  slack        36 of 36 items passed, 6143 s
+    PASS  drc          3 of 3 items passed, 12135 s
+
+The work was landed while the run was still going. The SDC audit (checks
+sdc, constrained and exceptions, and clocks, which waits on it) no longer
+stalls: with no reference register behind a gated clock it traced the
+top's 5,301 ports at about 30 a minute in shift mode (2,725 after
+70 minutes), against about 1.5 a minute in run vsch_top_full, so a mode
+takes about 3 hours. Power, IR, routing, levels, goals, faults and record
+had not reported. The tool rows of the audit were removed, and the open
+whole run stands under ``vsch_top_signoff``.
+
+The mutants check left five survivors. Run record mutants-02 gives two of
+them directed cases, merged after this run's bench, and argues the other
+three. The top's bench with those cases passed in run s6_bench (design
+and bench, 16 of 16).
