@@ -47,10 +47,14 @@ stitch-top: $(BUILD)/vsch_top/5_stitch.odb
 cts-top: $(BUILD)/vsch_top/6_cts.odb
 grt-top: $(BUILD)/vsch_top/7_grt.odb
 route-top: $(BUILD)/vsch_top/8_route.odb
-final-top: $(BUILD)/vsch_top/9_final.spef
+final-top: $(BUILD)/vsch_top/9_final.spef $(TOP_SCENE_LOGS)
 gds-top: $(BUILD)/vsch_top/vsch_top.gds
 image-top: doc/images/vsch_top.png
 flow-top: gds-top final-top
+
+# The top's final timing, each mode at each corner in a session of its own
+TOP_SCENES := func_ss func_ff shift_ss shift_ff
+TOP_SCENE_LOGS := $(foreach scene,$(TOP_SCENES),$(BUILD)/vsch_top/9_scene_$(scene).log)
 
 # The partition's views, which the top reads as a hardened block
 PART_VIEWS := $(foreach view,vsch_part.lef vsch_part_ss.lib vsch_part_ff.lib vsch_part_tt.lib,$(BUILD)/vsch_part/views/$(view))
@@ -91,6 +95,7 @@ vsch_top_cts_inputs := $(call top_late_inputs,5_stitch,cts_vsch_top)
 vsch_top_grt_inputs := $(call top_late_inputs,6_cts,global_route)
 vsch_top_route_inputs := $(call top_late_inputs,7_grt,detail_route)
 vsch_top_final_inputs := $(call top_late_inputs,8_route,final)
+vsch_top_scene_inputs := $(BUILD)/vsch_top/9_final.spef $(call top_late_inputs,8_route,final)
 vsch_top_gds_inputs := $(BUILD)/vsch_top/8_route.def $(ECO)/vsch_part.gds flow/stream_gds.py flow/platform.mk
 
 # Write a stage's input digest, touching it only when the digest changes
@@ -98,7 +103,7 @@ LEVELS := vsch_part vsch_top
 INPUT_DIGESTS := $(foreach level,$(LEVELS),$(foreach stage,synth floorplan scan pdn place,$(BUILD)/$(level)/$(stage).inputs)) \
   $(BUILD)/vsch_part/views.inputs
 INPUT_DIGESTS += $(foreach stage,stitch cts grt route final gds,$(BUILD)/vsch_part/$(stage).inputs)
-INPUT_DIGESTS += $(foreach stage,stitch cts grt route final gds,$(BUILD)/vsch_top/$(stage).inputs)
+INPUT_DIGESTS += $(foreach stage,stitch cts grt route final scene gds,$(BUILD)/vsch_top/$(stage).inputs)
 $(INPUT_DIGESTS): $(BUILD)/%.inputs: $$($$(subst /,_,$$*)_inputs) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
@@ -263,6 +268,15 @@ $(BUILD)/vsch_top/9_final.spef: $(BUILD)/vsch_top/final.inputs
 	$(top_env) $(call layout_stage,flow/final.tcl,$(BUILD)/vsch_top/9_final.log)
 	@grep -E '^(final:|worst slack|tns)' $(BUILD)/vsch_top/9_final.log
 
+# The top's final timing once more, each mode at each corner in a session of
+# its own as sign-off times them, so that the port budgets count from that
+# corner's mean arrival as a number. The routed-flow check judges these; the
+# repair stages load both corners and count from a reference register.
+$(TOP_SCENE_LOGS): $(BUILD)/vsch_top/9_scene_%.log: $(BUILD)/vsch_top/scene.inputs
+	$(top_env) FLOW_SPEF=$(BUILD)/vsch_top/9_final.spef FLOW_SCENE=$* FLOW_FINAL_STAGE="8_route 9_scene" \
+	  $(call layout_stage,flow/final.tcl,$@)
+	@grep -E '^final:' $@
+
 # Merge the cells' layouts and the partition's, after its hot-spot ECO, into
 # the routed top
 $(BUILD)/vsch_top/vsch_top.gds: $(BUILD)/vsch_top/gds.inputs
@@ -275,6 +289,7 @@ $(BUILD)/vsch_top/vsch_top.gds: $(BUILD)/vsch_top/gds.inputs
 # extraction of the DEF, which sign-off uses too, and the partition's views
 # after its hot-spot ECO, which sign-off reads.
 TOP_ECO := $(BUILD)/vsch_top_eco
+TOP_ECO_SCENE_LOGS := $(foreach scene,$(TOP_SCENES),$(TOP_ECO)/11_scene_$(scene).log)
 
 # The kit's clock gates pass their clock only under a condition on ENA and
 # SE, which can leave their registers untimed where a constant holds it.
@@ -295,7 +310,7 @@ rcx_extract = $(call layout_env,$(or $(3),vsch_top)) FLOW_RCX_RULES=$(RCX_RULES)
 
 .PHONY: eco-top
 .SECONDARY: $(TOP_ECO)/10_eco.def $(TOP_ECO)/10_eco.v $(TOP_ECO)/11_eco.v
-eco-top: $(TOP_ECO)/vsch_top.gds $(TOP_ECO)/11_final_func_ss.rpt
+eco-top: $(TOP_ECO)/vsch_top.gds $(TOP_ECO)/11_final_func_ss.rpt $(TOP_ECO_SCENE_LOGS)
 
 $(TOP_ECO)/8_route_rcx.spef: $(BUILD)/vsch_top/8_route.def flow/extract_rcx.tcl
 	@mkdir -p $(@D)
@@ -321,6 +336,13 @@ $(TOP_ECO)/11_final_func_ss.rpt: $(TOP_ECO)/11_eco_rcx.spef flow/final.tcl $(GAT
 	$(top_eco_env) FLOW_RESULTS=$(TOP_ECO) FLOW_SPEF=$< FLOW_FINAL_STAGE="11_eco 11_final" \
 	  $(call layout_stage,flow/final.tcl,$(TOP_ECO)/11_final.log)
 	@grep -E '^(final:|worst slack|tns)' $(TOP_ECO)/11_final.log
+
+# and each mode at each corner alone, as before the ECO
+$(TOP_ECO_SCENE_LOGS): $(TOP_ECO)/11_scene_%.log: $(TOP_ECO)/11_eco_rcx.spef $(TOP_ECO)/11_eco.odb flow/final.tcl \
+  flow/read_scenes.tcl $(GATED_LIBS)
+	$(top_eco_env) FLOW_RESULTS=$(TOP_ECO) FLOW_SPEF=$< FLOW_SCENE=$* FLOW_FINAL_STAGE="11_eco 11_scene" \
+	  $(call layout_stage,flow/final.tcl,$@)
+	@grep -E '^final:' $@
 
 $(TOP_ECO)/vsch_top.gds: $(TOP_ECO)/11_eco.def flow/stream_gds.py $(ECO)/vsch_part.gds
 	$(LAYOUT_PYTHON) flow/stream_gds.py tech=$(PLATFORM_DIR)/KLayout/asap7.lyt def=$< out=$@ \

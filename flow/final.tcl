@@ -8,6 +8,25 @@ if {[info exists ::env(FLOW_FINAL_STAGE)]} {
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] read_scenes.tcl]
 
+# A session of one scene reports only that scene, on the parasitics given
+if {[info exists ::env(FLOW_SCENE)]} {
+  set scene $::env(FLOW_SCENE)
+  set report $results/${final_name}_$scene.rpt
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $report
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} >> $report
+  report_checks -path_delay max -format slack_only >> $report
+  report_checks -path_delay min -format slack_only >> $report
+  foreach side {max min} {
+    puts "final: $scene $side slack [format %.1f [expr {[sta::worst_slack_cmd $side] * 1e12}]] ps"
+  }
+  report_tns -digits 1
+  report_tns -min -digits 1
+  puts "final: $scene mean register clock arrival [format %.1f [mean_clock_arrival core_clk]] ps"
+  report_clock_skew -digits 1
+  report_clock_skew -hold -digits 1
+  exit
+}
+
 # Extract the routed wires, unless the stage brings its parasitics; the kit
 # has one set of rules for every corner
 if {![info exists ::env(FLOW_SPEF)]} {

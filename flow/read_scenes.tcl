@@ -11,6 +11,29 @@ if {[info exists ::env(FLOW_BLOCK_FAST_LIBS)]} {
   lappend slow_libs {*}$::env(FLOW_BLOCK_LIBS)
   lappend fast_libs {*}$::env(FLOW_BLOCK_FAST_LIBS)
 }
+
+# One mode at one corner, as sign-off times them: a stage that names its
+# scene loads only that corner's libraries and that mode's constraints, so
+# that the top's port budgets count from this corner's mean arrival as a
+# number, and reads the parasitics first, since the mean is taken on them
+if {[info exists ::env(FLOW_SCENE)]} {
+  lassign [split $::env(FLOW_SCENE) _] scene_mode scene_corner
+  if {$scene_mode ni {func shift} || $scene_corner ni {ss ff} || ![info exists ::env(FLOW_SPEF)]} {
+    error "read_scenes: scene $::env(FLOW_SCENE) is not a mode and corner, or has no parasitics"
+  }
+  read_db $results/$from_stage.odb
+  foreach lib [expr {$scene_corner eq "ss" ? $slow_libs : $fast_libs}] {
+    read_liberty $lib
+  }
+  read_spef $::env(FLOW_SPEF)
+  set ::env(SIGNOFF_MODE) $scene_mode
+  read_sdc $::env(FLOW_SDC)
+  source $::env(FLOW_RC_TCL)
+  set_dont_use $::env(FLOW_DONT_USE)
+  source [file join [file dirname [info script]] $level.tcl]
+  return
+}
+
 define_corners func_ss func_ff
 read_db $results/$from_stage.odb
 foreach lib $slow_libs {
