@@ -507,9 +507,10 @@ whole clock path with its 5% derate as well as the pin's, which cost about
 70 ps of hold at FF and 100 ps of setup at SS, more than the window between
 them (*Design review*, S-2). The top's constraints therefore take the mean
 arrival as a number wherever one corner is loaded, as sign-off does. The
-flow times both corners in one session and still counts from the
-reference register, so its own slack on these inputs is pessimistic by
-that derate. An RVT buffer gives about 2.4 ps at SS for each picosecond at
+flow's repair stages time both corners in one session and still count
+from the reference register, so their slack on these inputs is
+pessimistic by that derate; the flow's final report times each mode at
+each corner in a session of its own, as sign-off does. An RVT buffer gives about 2.4 ps at SS for each picosecond at
 FF and an SLVT delay cell about 1.8, so the ECO builds hold delay on these
 paths from SLVT delay cells.
 
