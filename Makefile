@@ -2,6 +2,10 @@
 
 BUILD := build/flow
 ECO := $(BUILD)/vsch_part_eco
+# The top's final timing, each mode at each corner in a session of its own;
+# defined here, since the stage targets below list these logs
+TOP_SCENES := func_ss func_ff shift_ss shift_ff
+TOP_SCENE_LOGS := $(foreach scene,$(TOP_SCENES),$(BUILD)/vsch_top/9_scene_$(scene).log)
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -51,10 +55,6 @@ final-top: $(BUILD)/vsch_top/9_final.spef $(TOP_SCENE_LOGS)
 gds-top: $(BUILD)/vsch_top/vsch_top.gds
 image-top: doc/images/vsch_top.png
 flow-top: gds-top final-top
-
-# The top's final timing, each mode at each corner in a session of its own
-TOP_SCENES := func_ss func_ff shift_ss shift_ff
-TOP_SCENE_LOGS := $(foreach scene,$(TOP_SCENES),$(BUILD)/vsch_top/9_scene_$(scene).log)
 
 # The partition's views, which the top reads as a hardened block
 PART_VIEWS := $(foreach view,vsch_part.lef vsch_part_ss.lib vsch_part_ff.lib vsch_part_tt.lib,$(BUILD)/vsch_part/views/$(view))
