@@ -20,3 +20,4 @@ top-11,routed,-16.4,-183.0,0.8,0,0,202326,"8.1 um row ends; first routed top (0 
 top-12,routed,-16.4,-183.0,0.8,0,0,202326,top-11 again from the tree with nets renamed apart from instances (figures unchanged); 14742 hold cells; GDS with the partition after its ECO; partial sign-off run vsch_top_t2
 top-14,signoff (ECO),-8.1,,-7.3,0,0,202406,"top after its ECO with the slew and capacitance guard: sign-off of every check but the SDC audit (runs vsch_top_s5, vsch_top_s5b, vsch_top_ir): setup -8.1 ps on 157 ends, hold -7.3 ps on 539 vault response inputs, electrical clean, IR 1.78% VDD and 1.66% VSS at the virus power; trial with the clock trunk at 0.16 um: setup -79.4 ps after routing on OpenRCX, not kept"
 top-15,signoff (ECO),13.2,0.0,2.8,0,0,202406,"layout of top-14; port budgets from the mean arrival as a number in single-corner sessions: sign-off slack passes (run s6_slack: setup +13.2 ps, hold +2.8 ps at FF); flow timing of the same layout -6.7 / -7.5 ps (reference register); flat timing one session a scene: boundary paths pass, func_ff and shift_ff hold -4.0 ps on two top outputs; routed top proved equal to its RTL"
+top-16,signoff (ECO),13.2,0.0,2.8,0,0,202406,"layout of top-14; flow final timing one scene a session: after ECO +9.9 / +2.7 ps (CI holds it with no row), before ECO +6.0 / -0.5 ps; whole sign-off run vsch_top_s7: 22 checks pass incl. slack 36/36, LVS, DRC, power, IR; SDC audit at 24-33 ports a minute, one mode after the other, whole run about 9 hours: stopped, tool row"

@@ -55,3 +55,48 @@ of ``-o`` for the routed database, and had started detailed routing when
 it was stopped. The routed database, its extraction and every file of the
 ECO were not touched; the two rebuilt databases were removed from the
 local build, which ``make`` now rebuilds from the tree. CI starts empty.
+
+The whole sign-off run of the top, vsch_top_s7
+----------------------------------------------
+
+``signoff run signoff/vsch_top.toml -j 4 --record`` on the top after its
+timing ECO, alone on the machine (run vsch_top_s7). Its log, as printed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 87 s
+    PASS  structure    7 of 7 items passed, 125 s
+    PASS  design       14 of 14 items passed, 138 s
+    PASS  placement    4 of 4 items passed, 394 s
+    PASS  bench        16 of 16 items passed, 488 s
+    PASS  equiv        6 of 6 items passed, 494 s
+    PASS  crossings    8 of 8 items passed, 584 s
+    PASS  coverage     3 of 3 items passed, 746 s
+    PASS  rtl          7 of 7 items passed, 2069 s
+    PASS  gatesim      24 of 24 items passed, 2300 s
+    PASS  lvs          7 of 7 items passed, 3843 s
+    PASS  grid         7 of 7 items passed, 4510 s
+    PASS  mutants      2 of 2 items passed, 4676 s
+    PASS  macros       7 of 7 items passed, 6651 s
+    PASS  power        4 of 4 items passed, 7323 s
+    PASS  ir           2 of 2 items passed, 9589 s
+    PASS  electrical   13 of 13 items passed, 10505 s
+    PASS  parasitics   3 of 3 items passed, 10518 s
+    PASS  slack        36 of 36 items passed, 10532 s
+    PASS  corners      11 of 11 items passed, 10532 s
+    PASS  drc          3 of 3 items passed, 13120 s
+
+(frozen, rebuilt and antenna: N/A.) The command's SDC audit began only
+when the slack sessions had ended (2 hours 58 minutes in). It traced the
+func mode's ports at 24 to 33 a minute and had reached 1,075 of the top's
+5,301 ports 45 minutes later. The shift mode's audit and the routing
+check's last tile stood queued behind it, with every other job done and
+slots free: the command runs these heavy sessions one at a time. At that
+pace the whole run would end about 9 hours after its start, later than a
+working session on this machine allows, so the run was stopped 3 hours 43
+minutes in to give the machine to other work. Run vsch_top_s6 had ended
+the same way. sdc, constrained, exceptions, clocks, routing, levels,
+goals, faults and record have no verdict on the routed top. The pending
+row ``vsch_top_signoff`` now gives this as a limit of the command (a
+'tool:' row); what stands in is named there and in the README. A run on
+8 jobs had earlier lost its driver to the memory limit (run record
+top-15), so more parallel jobs are no way out on this machine.
