@@ -98,5 +98,7 @@ the same way. sdc, constrained, exceptions, clocks, routing, levels,
 goals, faults and record have no verdict on the routed top. The pending
 row ``vsch_top_signoff`` now gives this as a limit of the command (a
 'tool:' row); what stands in is named there and in the README. A run on
-8 jobs had earlier lost its driver to the memory limit (run record
-top-15), so more parallel jobs are no way out on this machine.
+8 jobs beside a second sign-off run had lost its driver to the memory
+limit (run record top-15); 8 jobs alone were not tried. More jobs could
+start the audit earlier, but would not change its pace or its one mode
+after the other.
