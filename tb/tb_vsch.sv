@@ -1605,6 +1605,7 @@ module tb_vsch;
     check_counters("workload");
     $display("FIGURE first_request_wait_max %0d", first_wait_max);
     $display("FIGURE follow_on_wait_max %0d", follow_wait_max);
+    $display("FIGURE follow_on_waits_over_5000 %0d", follow_waits_over_5000);
     $display("FIGURE cycles %0d", core_cycle);
   endtask
 

@@ -307,6 +307,7 @@ package tb_vsch_pkg;
   longint    second_flit_at [VAULTS][256];
   longint    first_wait_max;
   longint    follow_wait_max;
+  longint    follow_waits_over_5000;
 
   function automatic int total_in_flight();
     return routines::total_in_flight();

@@ -329,6 +329,8 @@ module tb_vsch_vault
             waited = core_cycle - second_flit_at[VAULT][req_tag];
             if (waited > follow_wait_max)
               follow_wait_max = waited;
+            if (waited > 5000)
+              follow_waits_over_5000++;
           end
         end
         if (waiting.size() > 32)

@@ -791,4 +791,9 @@ module vsch_vault
   a_one_follow_tag : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     !(follow_park && replay_follow));
 
+  // A replay read of a parked follow-on moves it to the list. Left parked, it has
+  // lost its turn, and the pointer serves it only after a whole round of the map.
+  a_follow_replayed : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+    replay_parked_phase && !replay_result && replay_mark |-> replay_follow);
+
 endmodule
