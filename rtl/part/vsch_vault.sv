@@ -532,8 +532,10 @@ module vsch_vault
   // Replay parked results and follow-ons five cycles apart, because the candidate
   // is two cycles old and a granted replay clears its parked bit two cycles after
   // the read. Parked lookups clear their bit at the read and replay three apart.
+  // While follow-ons are parked, replay only with list room, since the candidate
+  // may be a follow-on, and one read without room would lose its turn.
   assign replay_want = replay_valid & (replay_wait_q == 3'd0) & ~b_valid & ~(c_valid & c_result)
-                     & (((follow_parked_q != 9'd0) & list_replay_room) | (|(credit_avail & port_parked)));
+                     & ((follow_parked_q != 9'd0) ? list_replay_room : (|(credit_avail & port_parked)));
   assign renew_want = renew_valid & (renew_wait_q == 2'd0) & list_replay_room;
 
   assign replay_now = replay_slot & key_free & replay_want;
