@@ -50,12 +50,11 @@ module vsch_tag_table (
   output logic       readback_first_node,
   output logic [2:0] readback_port,
 
-  // Follow-on park and replay
+  // Follow-on park, replayed as a parked lookup
   input  logic [7:0] follow_tag,
   input  logic       follow_park,
-  input  logic       follow_unpark,
 
-  // Replay candidates: parked follow-ons and results, then parked lookups
+  // Replay candidates: parked results, then parked lookups and follow-ons
   input  logic       replay_take,
   output logic       replay_valid,
   output logic [7:0] replay_tag,
@@ -126,13 +125,12 @@ module vsch_tag_table (
                      | ({256{issue}} & issue_hot);
       retired_q <= (retired_q & ~({256{rsp_late}} & rsp_hot))
                  | ({256{order_break}} & break_hot);
-      parked_q <= (parked_q & ~({256{result_unpark}} & result_hot)
-                            & ~({256{follow_unpark}} & follow_hot))
+      parked_q <= (parked_q & ~({256{result_unpark}} & result_hot))
                 | ({256{order_break}} & break_hot)
-                | ({256{result_park}} & result_hot)
-                | ({256{follow_park}} & follow_hot);
+                | ({256{result_park}} & result_hot);
       parked_new_q <= (parked_new_q & ~({256{renew_take}} & renew_hot))
-                    | ({256{alloc && alloc_park}} & alloc_hot);
+                    | ({256{alloc && alloc_park}} & alloc_hot)
+                    | ({256{follow_park}} & follow_hot);
       first_q <= (first_q & ~({256{alloc}} & alloc_hot) & ~({256{node_done}} & done_hot))
                | ({256{alloc && alloc_first}} & alloc_hot);
     end

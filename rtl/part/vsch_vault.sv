@@ -108,9 +108,7 @@ module vsch_vault
   logic       result_unpark;
   logic       readback_retired;
   logic [7:0] replay_tag_q;
-  logic [7:0] follow_tag;
   logic       follow_park;
-  logic       replay_follow;
   logic       replay_now;
   logic       replay_valid;
   logic [7:0] replay_tag;
@@ -163,9 +161,8 @@ module vsch_vault
     .readback_retired(readback_retired),
     .readback_first_node(readback_first_node),
     .readback_port  (readback_port),
-    .follow_tag     (follow_tag),
+    .follow_tag     (c_tag),
     .follow_park    (follow_park),
-    .follow_unpark  (replay_follow),
     .replay_take    (replay_now),
     .replay_valid   (replay_valid),
     .replay_tag     (replay_tag),
@@ -436,8 +433,7 @@ module vsch_vault
     if (!in_trie) admit_context[CTX_BEST +: 16] = in_head[IN_ID +: 16];
   end
 
-  // Count parked follow-ons and parked results per port
-  logic [8:0] follow_parked_q;
+  // Count parked results per port
   logic [8:0] port_parked_q [8];
   logic [7:0] port_parked;
   logic       break_q;
@@ -454,14 +450,6 @@ module vsch_vault
 
   always_ff @(posedge core_clk) begin
     break_port_q <= node_context[CTX_PORT +: 3];
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      follow_parked_q <= '0;
-    end else begin
-      follow_parked_q <= follow_parked_q + 9'(follow_park) - 9'(replay_follow);
-    end
   end
 
   // Count one cycle late, away from the grant; only replay attempts read the counts
@@ -529,13 +517,13 @@ module vsch_vault
   // replay can enter the list in one cycle, so a replay needs room for both.
   assign list_replay_room = replay_phase_q ? list_four_free : list_three_free;
 
-  // Replay parked results and follow-ons five cycles apart, because the candidate
-  // is two cycles old and a granted replay clears its parked bit two cycles after
-  // the read. Parked lookups clear their bit at the read and replay three apart.
-  // While follow-ons are parked, replay only with list room, since the candidate
-  // may be a follow-on, and one read without room would lose its turn.
+  // Replay parked results five cycles apart, because the candidate is two cycles
+  // old and a granted replay clears its parked bit two cycles after the read.
+  // Parked lookups and follow-ons clear their bit at the read and replay three
+  // apart. A follow-on parks with the lookups, because their replay never fails
+  // and needs neither the key SRAM nor a cycle without a node in stage 2.
   assign replay_want = replay_valid & (replay_wait_q == 3'd0) & ~b_valid & ~(c_valid & c_result)
-                     & ((follow_parked_q != 9'd0) ? list_replay_room : (|(credit_avail & port_parked)));
+                     & (|(credit_avail & port_parked));
   assign renew_want = renew_valid & (renew_wait_q == 2'd0) & list_replay_room;
 
   assign replay_now = replay_slot & key_free & replay_want;
@@ -549,7 +537,7 @@ module vsch_vault
   assign admit_ready = in_head_valid & ~adm_close & alloc_valid;
   assign admit_to_list = list_four_free;
   assign admit_context_write = ~in_trie | ~admit_to_list;
-  assign admit_write_free = wb_admit_room & ~follow_write & ~replay_parked_phase
+  assign admit_write_free = wb_admit_room & ~follow_write
                           & ~(result_valid_q & ~result_replayed_q & ~res_assured[result_port]);
   assign alloc = admit_ready & key_free & ~replay_now & ~(admit_to_list & follow_to_list)
                & (~admit_context_write | admit_write_free);
@@ -599,13 +587,11 @@ module vsch_vault
   logic        replay_first;
   logic        replay_trie;
   logic        replay_result;
-  logic        replay_mark;
   logic        replay_offer;
   logic        renew_push;
   logic [2:0]  replay_port;
   logic [15:0] replay_id;
   logic [63:0] replay_word;
-  logic [63:0] replay_context;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -632,10 +618,8 @@ module vsch_vault
   assign replay_first = readback_first_node;
   assign replay_trie = replay_first | replay_read[ST_TRIE];
   assign replay_result = ~replay_first & replay_read[ST_RESULT];
-  assign replay_mark = ~replay_first & replay_read[CTX_FOLLOW];
   assign replay_port = replay_first ? readback_port : replay_read[CTX_PORT +: 3];
-  assign replay_follow = replay_parked_phase & ~replay_result & replay_mark & ~list_full;
-  assign replay_offer = replay_parked_phase & (replay_result | ~replay_mark) & credit_avail[replay_port];
+  assign replay_offer = replay_parked_phase & credit_avail[replay_port];
   assign renew_push = replay_phase_q & replay_renew_q;
 
   // A tag parked without a result word broke the flit order
@@ -650,19 +634,11 @@ module vsch_vault
     if (replay_result) replay_word = replay_read;
   end
 
-  // Clear the follow-on mark so that a later break is read as one
-  always_comb begin
-    replay_context = replay_read;
-    replay_context[CTX_FOLLOW] = 1'b0;
-  end
-
-  assign follow_tag = follow_park ? c_tag : replay_tag_q;
-
   // Feed the pending list: a follow-on or an admission, then a replay
   assign list_push = follow_to_list | (alloc & admit_to_list);
   assign list_push_tag = follow_to_list ? c_tag : alloc_tag;
   assign list_push_node = follow_to_list ? c_word[CTX_NODE +: 24] : in_head[IN_NODE +: 24];
-  assign list_replay_push = replay_follow | renew_push;
+  assign list_replay_push = renew_push;
 
   // Offer results for one cycle
   logic        result_retired_q;
@@ -724,19 +700,15 @@ module vsch_vault
   end
 
   // Feed the write buffer
-  assign wb_enq = follow_write | result_park | replay_follow | (alloc & admit_context_write);
+  assign wb_enq = follow_write | result_park | (alloc & admit_context_write);
 
   always_comb begin
     if (follow_write) begin
       wb_enq_tag = c_tag;
       wb_enq_data = c_word;
-      wb_enq_data[CTX_FOLLOW] = follow_park;
     end else if (result_park) begin
       wb_enq_tag = result_tag_q;
       wb_enq_data = result_word_q;
-    end else if (replay_follow) begin
-      wb_enq_tag = replay_tag_q;
-      wb_enq_data = replay_context;
     end else begin
       wb_enq_tag = alloc_tag;
       wb_enq_data = admit_context;
@@ -753,8 +725,7 @@ module vsch_vault
       ev_stray <= stray;
       ev_order <= order_break;
       idle <= ~tags_busy & ~f0_valid_q & ~node_busy & ~result_valid_q & ~replay_phase_q
-            & wb_empty & queue_empty & ~list_head_valid & ~req_valid
-            & (follow_parked_q == 9'd0);
+            & wb_empty & queue_empty & ~list_head_valid & ~req_valid;
     end
   end
 
@@ -769,13 +740,10 @@ module vsch_vault
     follow && queue_room |-> queue_insert && queue_tag == c_tag);
 
   a_one_write : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-    $onehot0({follow_write, result_park, replay_follow, alloc && admit_context_write}));
+    $onehot0({follow_write, result_park, alloc && admit_context_write}));
 
   a_one_push : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     $onehot0({follow_to_list, alloc && admit_to_list}));
-
-  a_one_replay_push : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-    $onehot0({replay_follow, renew_push}));
 
   // The SRAMs serve one access a cycle
   a_one_key_access : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
@@ -789,13 +757,5 @@ module vsch_vault
 
   a_flit0_held : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     pair_ok |=> !$changed(f0_data_q));
-
-  a_one_follow_tag : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-    !(follow_park && replay_follow));
-
-  // A replay read of a parked follow-on moves it to the list. Left parked, it has
-  // lost its turn, and the pointer serves it only after a whole round of the map.
-  a_follow_replayed : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-    replay_parked_phase && !replay_result && replay_mark |-> replay_follow);
 
 endmodule

@@ -14,7 +14,6 @@ package vsch_vault_pkg;
   localparam int CTX_OFFSET = 51;
   localparam int CTX_NODE   = 27;
   localparam int CTX_BEST   = 3;
-  localparam int CTX_FOLLOW = 0;
 
   // State bits inside the context word
   localparam int ST_TRIE   = CTX_STATE;
