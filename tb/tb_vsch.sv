@@ -1593,6 +1593,10 @@ module tb_vsch;
     $display("FIGURE %s %0.1f", figure, rate);
   endtask
 
+  // The longest follow-on wait that the cycle model gave for round-robin
+  // replay of the parked maps at this rate (Rize-VSCH design review, R3-1)
+  localparam longint FOLLOW_WAIT_BAR = 4557;
+
   task automatic test_workload();
     int length;
     if (!$value$plusargs("workload_cycles=%d", length))
@@ -1606,6 +1610,9 @@ module tb_vsch;
     $display("FIGURE first_request_wait_max %0d", first_wait_max);
     $display("FIGURE follow_on_wait_max %0d", follow_wait_max);
     $display("FIGURE follow_on_waits_over_5000 %0d", follow_waits_over_5000);
+    if (follow_wait_max > FOLLOW_WAIT_BAR)
+      fail($sformatf("workload: a follow-on waited %0d cycles for its node request, over the bar of %0d",
+                     follow_wait_max, FOLLOW_WAIT_BAR));
     $display("FIGURE cycles %0d", core_cycle);
   endtask
 
