@@ -9,7 +9,7 @@ include flow/platform.mk
 include tools/tools.mk
 
 .PHONY: all synth-part floorplan-part scan-part pdn-part place-part views-part \
-  stitch-part cts-part grt-part route-part final-part gds-part image-part signoff-part \
+  stitch-part cts-part grt-part route-part final-part gds-part image-part signoff-part signoff-top \
   synth-top floorplan-top scan-top pdn-top place-top stitch-top cts-top grt-top route-top final-top gds-top \
   image-top flow-part flow-top FORCE
 .DELETE_ON_ERROR:
@@ -234,6 +234,10 @@ signoff-part-eco: $(ECO)/vsch_part.gds
 signoff-part: $(BUILD)/vsch_part/vsch_part.gds $(BUILD)/vsch_part/9_final.spef
 	signoff run -j $(THREADS) signoff/vsch_part.toml --out build/signoff/vsch_part_full
 
+# Sign-off of the routed top after its timing ECO
+signoff-top: $(TOP_ECO)/vsch_top.gds $(TOP_ECO)/11_final_func_ss.rpt
+	signoff run -j $(THREADS) signoff/vsch_top.toml --out build/signoff/vsch_top_full
+
 # Top: stitch the own chains, build the tree, route, and time the result
 top_env = $(call layout_env,vsch_top) FLOW_RCX_RULES=$(RCX_RULES)
 
@@ -267,12 +271,75 @@ $(BUILD)/vsch_top/vsch_top.gds: $(BUILD)/vsch_top/gds.inputs
 	  black_boxes='^fakeram' > $(BUILD)/vsch_top/gds.log 2>&1 || { tail -20 $(BUILD)/vsch_top/gds.log; exit 1; }
 	@grep '^gds:' $(BUILD)/vsch_top/gds.log
 
-# Flat timing across the hierarchy: the routed top over the partition after
-# its ECO, each level with its own parasitics, both modes at both corners
+# Top timing ECO on the routed database. Its timing reads OpenRCX's
+# extraction of the DEF, which sign-off uses too, and the partition's views
+# after its hot-spot ECO, which sign-off reads.
+TOP_ECO := $(BUILD)/vsch_top_eco
+
+# The kit's clock gates pass their clock only under a condition on ENA and
+# SE, which can leave their registers untimed where a constant holds it.
+# Sign-off times the gates without it, and so does the ECO, from run-time
+# copies of the libraries.
+GATED_LIB_DIR := $(BUILD)/lib
+gated_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(GATED_LIB_DIR)/$(notdir $(lib)),$(lib)))
+GATED_LIBS := $(filter $(GATED_LIB_DIR)/%,$(call gated_libs,$(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS)))
+$(GATED_LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+	@test $$(grep -c 'when : "(ENA) + (!ENA' $@) -eq 0
+
+top_eco_env = $(top_env) FLOW_BLOCK_LIBS=$(ECO)/views/vsch_part_ss.lib FLOW_BLOCK_FAST_LIBS=$(ECO)/views/vsch_part_ff.lib \
+  FLOW_SLOW_LIBS="$(call gated_libs,$(FLOW_SLOW_LIBS))" FLOW_FAST_LIBS="$(call gated_libs,$(FLOW_FAST_LIBS))"
+rcx_extract = $(call layout_env,$(or $(3),vsch_top)) FLOW_RCX_RULES=$(RCX_RULES) EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) \
+  $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/extract_rcx.tcl > $(2:.spef=.log) 2>&1 || { tail -20 $(2:.spef=.log); exit 1; }
+
+.PHONY: eco-top
+.SECONDARY: $(TOP_ECO)/10_eco.def $(TOP_ECO)/10_eco.v $(TOP_ECO)/11_eco.v
+eco-top: $(TOP_ECO)/vsch_top.gds $(TOP_ECO)/11_final_func_ss.rpt
+
+$(TOP_ECO)/8_route_rcx.spef: $(BUILD)/vsch_top/8_route.def flow/extract_rcx.tcl
+	@mkdir -p $(@D)
+	$(call rcx_extract,$<,$@)
+
+# Two rounds, the second on the extraction of the first's routing
+top_eco_inputs := flow/eco_vsch_top.tcl flow/eco_route.tcl flow/read_scenes.tcl flow/vsch_top.tcl $(ECO_VIEWS) $(GATED_LIBS)
+$(TOP_ECO)/10_eco.odb: $(TOP_ECO)/8_route_rcx.spef $(BUILD)/vsch_top/8_route.odb $(top_eco_inputs)
+	$(top_eco_env) ECO_RESULTS=$(TOP_ECO) ECO_SPEF=$< ECO_FROM=8_route ECO_TO=10_eco \
+	  $(call layout_stage,flow/eco_vsch_top.tcl,$(TOP_ECO)/10_eco.log)
+	@grep -E '^eco:' $(TOP_ECO)/10_eco.log
+$(TOP_ECO)/11_eco.odb: $(TOP_ECO)/10_eco_rcx.spef $(TOP_ECO)/10_eco.odb $(top_eco_inputs)
+	$(top_eco_env) FLOW_RESULTS=$(TOP_ECO) ECO_RESULTS=$(TOP_ECO) ECO_SPEF=$< ECO_FROM=10_eco ECO_TO=11_eco \
+	  $(call layout_stage,flow/eco_vsch_top.tcl,$(TOP_ECO)/11_eco.log)
+	@grep -E '^eco:' $(TOP_ECO)/11_eco.log
+$(TOP_ECO)/%_eco.def $(TOP_ECO)/%_eco.v: $(TOP_ECO)/%_eco.odb
+	@test -f $@
+
+$(TOP_ECO)/%_eco_rcx.spef: $(TOP_ECO)/%_eco.def flow/extract_rcx.tcl
+	$(call rcx_extract,$<,$@)
+
+$(TOP_ECO)/11_final_func_ss.rpt: $(TOP_ECO)/11_eco_rcx.spef flow/final.tcl $(GATED_LIBS)
+	$(top_eco_env) FLOW_RESULTS=$(TOP_ECO) FLOW_SPEF=$< FLOW_FINAL_STAGE="11_eco 11_final" \
+	  $(call layout_stage,flow/final.tcl,$(TOP_ECO)/11_final.log)
+	@grep -E '^(final:|worst slack|tns)' $(TOP_ECO)/11_final.log
+
+$(TOP_ECO)/vsch_top.gds: $(TOP_ECO)/11_eco.def flow/stream_gds.py $(ECO)/vsch_part.gds
+	$(LAYOUT_PYTHON) flow/stream_gds.py tech=$(PLATFORM_DIR)/KLayout/asap7.lyt def=$< out=$@ \
+	  gds="$(KIT_GDS) $(ECO)/vsch_part.gds" lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(BUILD)/vsch_part/views/vsch_part.lef" \
+	  black_boxes='^fakeram' > $(TOP_ECO)/gds.log 2>&1 || { tail -20 $(TOP_ECO)/gds.log; exit 1; }
+	@grep '^gds:' $(TOP_ECO)/gds.log
+
+# Flat timing across the hierarchy: the routed top after its timing ECO over
+# the partition after its hot-spot ECO, each level with its own OpenRCX
+# extraction, both modes at both corners
 .PHONY: flat-timing
-flat-timing: $(BUILD)/vsch_top/9_final.spef $(ECO)/10_eco.odb
+# The partition after its ECO, extracted as the top is
+$(ECO)/10_eco_rcx.spef: $(ECO)/10_eco.odb flow/extract_rcx.tcl
+	$(call rcx_extract,$(ECO)/10_eco.def,$@,vsch_part)
+
+flat-timing: $(TOP_ECO)/11_eco_rcx.spef $(ECO)/10_eco_rcx.spef
 	@mkdir -p build/timing
-	FLAT_PART_NETLIST=$(ECO)/10_eco.v FLAT_PART_SPEF=$(ECO)/10_eco.spef FLAT_REPORTS=build/timing/flat \
+	FLAT_TOP_NETLIST=$(TOP_ECO)/11_eco.v FLAT_TOP_SPEF=$(TOP_ECO)/11_eco_rcx.spef \
+	  FLAT_PART_NETLIST=$(ECO)/10_eco.v FLAT_PART_SPEF=$(ECO)/10_eco_rcx.spef FLAT_REPORTS=build/timing/flat \
 	  $(call layout_stage,scripts/flat_timing.tcl,build/timing/flat.log)
 	@grep '^flat:' build/timing/flat.log
 

@@ -20,6 +20,12 @@ foreach lib $fast_libs {
   read_liberty -corner func_ff $lib
 }
 
+# Parasitics given to the stage go in before the constraints, so that the
+# port budgets' reference register is chosen on them
+if {[info exists ::env(FLOW_SPEF)]} {
+  read_spef $::env(FLOW_SPEF)
+}
+
 # Read each mode's constraints; the shift scenes reuse the corners' libraries
 proc read_mode_constraints {} {
   foreach mode {func shift} {
@@ -34,6 +40,14 @@ proc read_mode_constraints {} {
   set_mode func
 }
 read_mode_constraints
+
+# read_spef annotates only the scenes that exist, so the shift scenes, made
+# with the constraints, get the parasitics once more; without them they
+# timed wires as unloaded (shift-mode hold read -42.6 ps where sign-off
+# passed, run top-13)
+if {[info exists ::env(FLOW_SPEF)]} {
+  read_spef $::env(FLOW_SPEF)
+}
 source $::env(FLOW_RC_TCL)
 set_dont_use $::env(FLOW_DONT_USE)
 

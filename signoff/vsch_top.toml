@@ -14,10 +14,11 @@ sdc = ["constraints/vsch_top.sdc"]
 name = "shift"
 sdc = ["constraints/vsch_top.sdc"]
 
+# The routed top after its timing ECO
 [files]
 synth = "build/flow/vsch_top/1_synth.v"
-def = "build/flow/vsch_top/8_route.def"
-gds = "build/flow/vsch_top/vsch_top.gds"
+def = "build/flow/vsch_top_eco/11_eco.def"
+gds = "build/flow/vsch_top_eco/vsch_top.gds"
 
 # Structure: the scan stitch's lockup latch, and inputs that the
 # interface leaves unread
@@ -56,7 +57,7 @@ reason = "each reset synchronizer passes its raw input only in test mode (rst_n_
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and leaves reset through a two-flop synchronizer in each clock that it resets"
+reason = "each reset passes both its edges through a two-flop synchronizer in each clock that it resets, and the core reset then through the pipelined tree to the partitions"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -81,6 +82,13 @@ from = ["scan_in"]
 to = ["u_part*.scan_in"]
 modes = ["func"]
 reason = "scan inputs, cut for setup in functional mode: with scan_en held at 0 every scan flop takes its data input, so a scan input reaches no register in this mode"
+
+# Scan, which the synthesized netlist and the RTL lack
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan, and the chains are stitched after placement with a lockup latch where a chain passes from core_clk to fab_clk"
 
 # SRAMs inside the partitions
 [[macro]]
