@@ -1525,6 +1525,97 @@ module tb_vsch;
     registers();
   endtask
 
+  // Parked results of ports 2, 4 and 6 leave on their own credits while port 0, whose number differs
+  // from theirs in one or two bits, stays stalled with parked results of its own in both vaults
+  task automatic directed_parked_ports();
+    int     ports [4];
+    longint results [4];
+    longint released;
+    bit     done;
+    ports = '{0, 2, 4, 6};
+    for (int k = 0; k < 4; k++) begin
+      port_stall[ports[k]] = 1;
+      results[k] = port_results[ports[k]];
+    end
+
+    // two results a port in flight at the reset limit, six parked
+    for (int i = 0; i < 8; i++)
+      for (int k = 0; k < 4; k++)
+        send(ports[k], leaf_key(i % 2, (4 * k + i) % 16, 224 + 8 * k + i), LEAF_ROOT, 4);
+    run(300);
+    for (int k = 0; k < 4; k++)
+      if (port_results[ports[k]] != results[k])
+        fail($sformatf("parked ports: stalled port %0d took %0d results", ports[k], port_results[ports[k]] - results[k]));
+
+    // release every port but port 0
+    for (int k = 1; k < 4; k++)
+      port_stall[ports[k]] = 0;
+    released = core_cycle;
+    done = 0;
+    while (!done && core_cycle - released < 1500) begin
+      run(10);
+      done = 1;
+      for (int k = 1; k < 4; k++)
+        if (port_results[ports[k]] - results[k] < 8)
+          done = 0;
+    end
+    if (!done || port_results[0] != results[0])
+      fail($sformatf("parked ports: ports 2, 4 and 6 got %0d, %0d and %0d of 8 results in %0d cycles beside stalled port 0, port 0 got %0d",
+                     port_results[2] - results[1], port_results[4] - results[2], port_results[6] - results[3],
+                     core_cycle - released, port_results[0] - results[0]));
+    else
+      $display("parked ports: ports 2, 4 and 6 got their 8 results %0d cycles after their ready rose, port 0 stalled",
+               core_cycle - released);
+    port_stall[0] = 0;
+    drain("parked ports");
+  endtask
+
+  // Context writes of all three kinds meet in every vault while every port holds its results: deep
+  // trie walks write their context back at each node, results past the two a port has in flight from
+  // each partition park in the context SRAM, and one-access hash lookups write their admission context. On a bank time of 2 the link sends a node
+  // in nearly every pair of cycles, and idle link cycles shift the node stream against the pipeline,
+  // so that a parked result and the next node's write-back can follow each other while no write
+  // drains. The write buffer then fills all four of its entries. Every result is checked once the
+  // ports take them again.
+  task automatic directed_context_pressure();
+    localparam int LOOKUPS = 3000;
+    localparam int WALK_PCT = 30;
+    int owed;
+    set_bank_time(2);
+    registers();
+    latency = 4;
+    jitter = 8;
+    link_idle_pct = 20;
+    for (int p = 0; p < PORTS; p++)
+      port_stall[p] = 1;
+
+    // walks and hash lookups in every vault from every port
+    for (int i = 0; i < LOOKUPS; i++) begin
+      bit [127:0] key;
+      int         port;
+      key = rnd128(0);
+      key[115:112] = 4'(i % VAULTS);
+      port = rnd_range(0, 0, PORTS - 1);
+      if (rnd_range(0, 0, 99) < WALK_PCT)
+        send(port, key, deep_root, 4);
+      else
+        send(port, key, 0, 1);
+    end
+    run(2000);
+    owed = total_in_flight();
+    $display("cycle %0d: context pressure: %0d lookups owed with every port stalled", core_cycle, owed);
+
+    // take the results
+    for (int p = 0; p < PORTS; p++)
+      port_stall[p] = 0;
+    drain("context pressure");
+    link_idle_pct = 0;
+    latency = DIRECTED_LATENCY;
+    jitter = 16;
+    set_bank_time(28);
+    registers();
+  endtask
+
   // Flit faults from the vault, one of each kind
   task automatic directed_faults();
     bit [127:0] picks [13];
@@ -1653,6 +1744,8 @@ module tb_vsch;
     directed_allowance();
     directed_result_limit();
     directed_parked_order();
+    directed_parked_ports();
+    directed_context_pressure();
     directed_faults();
     check_counters("directed end");
     reg_expect(part_reg(0, W_OCCUPANCY), 0, 32'h0000_3F3F, "partition 0 OCCUPANCY when idle");
