@@ -1,154 +1,194 @@
-Mutant run 02: the replay fix with the bench's new cases
-=======================================================
+Mutant run 02: tests for the top's surviving mutants
+====================================================
 
-The replay fix of design review finding R3-1 (parked follow-ons replay
-through the parked-lookup map) failed the mutants check in run r3_func,
-24 of 30 mutants over all modules against a bar of 85%. Six mutants of
-that draw survived, and two of the draw in control logic. Six of the
-eight (4, 6, 16, 18, 105 and 106) are the survivors of run vsch_part_eco,
-whose new cases (*Mutant run 01*) were merged into the branch. Two are
-new: survivor 5 in the write buffer and survivor 24 in the replay offer.
-Both now have a directed case, and no RTL was changed. Each case was first seen to fail on a copy of the RTL with its
-mutation applied to the west vault only, built with the RTL assertions
-left out, and the directed run passes on the RTL itself.
+The mutants check of the top's last sign-off run passed its bars but left
+five mutants that the bench did not catch. Each sits in one instance. Two
+of them now fail the bench: a read in the BIST run catches survivor 14,
+and a new directed case catches survivor 15. The other three change no
+result that the interface defines, for the reasons given below, and stay
+survivors. No RTL was changed. Each new check was first seen to fail on a
+copy of the RTL with the mutation applied in its one instance (built with
+the RTL assertions left out, as the command's mutated netlist has none),
+and all twelve runs pass on the RTL itself.
 
-==========  ===============================================  ====================================
-survivor    mutation                                         outcome
-==========  ===============================================  ====================================
-5           write buffer, west vault: entry 3's tag bit 2    caught by
-            stuck at 1                                       ``directed_context_pressure``
-24          west vault: ``replay_port[1]`` stuck at 0        caught by ``directed_parked_ports``
-            where it selects ``credit_avail`` for the
-            replay offer
-==========  ===============================================  ====================================
+========  ===============================================  =======================================
+survivor  mutation                                         outcome
+========  ===============================================  =======================================
+1         partition 5, west vault: enable of the result    not caught, no output can show it
+          registers' clock gate stuck at 1                 (below)
+12        stop 0, east steering arbiter: bit 0 of          not caught, proved equivalent (below)
+          ``(grant << 1) - 1'b1`` stuck at 1
+14        partition 7, register slice: bit 3 of            caught by the BIST run's reads of
+          ``request_addr`` stuck at 0 in the               ``RESULT_LIMIT`` once BIST is done
+          ``BIST_STATUS`` comparison
+15        partition 6, west vault, write buffer: bit 1 of  caught by ``directed_write_buffer_full``
+          the free-entry index inverted in one entry's
+          comparison
+104       stop 5, result queue: ``in_ready`` of the store  not caught, shows only when the result
+          stuck at 1                                       limits are broken (below)
+========  ===============================================  =======================================
 
-The cases of run 01 on the replay fix
---------------------------------------
+Why the bench missed them
+-------------------------
 
-Main's bench merged into the branch without a conflict. The fix changes
-where an overflow follow-on parks and how it is replayed, and the new
-cases of run 01 park results and one-node lookups only, which have no
-follow-on. Before any case was added, the twelve runs passed
-on the branch's RTL (run r3_bench, ``--only design,bench``) and printed
-the same lines as on the frozen RTL::
+Mutant 14 makes word 10 (``RESULT_LIMIT``) select ``BIST_STATUS`` as well.
+The select of the mutated netlist must then OR both words, since one that
+returned ``BIST_STATUS`` alone would have failed the reads that were
+already there (a copy with that form reads ``00000002`` at cycle 4,382 of
+the BIST run).
+The only read of word 10 with a status other than zero came while the
+BIST of partition 7 was running, and the running bit is bit 1, which the
+limits' reset value ``0x22222222`` has set already.
 
-    tag map: the parked result of tag 152 reached port 0 28 cycles after the write that gave its credits began
-    deep fill: east banks 2 7, west banks 15 2 11 7
-    cycle 2943: test mode: vault 3 requested node b001f9 first, vault 2 node b001f9
+Mutant 15 sits in the comparison of entry 2 or entry 3. Synthesis reads
+entry 0's as a test for zero, and the form in entry 1 fails the bench as
+it was, so both forms were tested. The mutated entry also takes every word
+written to entry 0 (form in entry 2) or entry 1 (form in entry 3), and the
+buffer loses a word only when the design would hold four words, or when
+such a copy, updated alone, is written over. The buffer reaches four
+words only when a parked follow-on is read back in a gap between
+write-backs, while a fourth word arrives. With the mutation in all
+sixteen vaults the bench failed in two or three runs, but with it in
+vault 12 alone all twelve runs passed. In the trials for the new case
+many lost words did not show in any result either, as long as the walks
+set their best match on the first node alone, and a lost write of a
+replayed follow-on only leaves its follow-on mark set.
 
-Survivor 24
------------
-
-A replay of the parked map starts while some port that has a parked
-result also has a result credit. The mutant offers the replayed result
-only if the port whose number has bit 1 cleared has a credit, so a
-parked result for port 2, 3, 6 or 7 stays parked as long as port 0, 1,
-4 or 5 has none. The bench's parked-order case stalls ports 0 and 1,
-which differ in bit 0 only, so it could not tell.
-
-``directed_parked_ports`` (directed run) stalls ports 0, 2, 4 and 6 and
-sends each of them eight lookups for partition 0, four to each vault. At
-the reset limit of two results a port, six results of every port park.
-Ports 2, 4 and 6 are then released while port 0 stays stalled, and they
-must receive all their results within 1,500 cycles (*Rize-VSCH
-interface*, section Scheduling: a result without a credit is sent when a
-credit returns). Port 4 differs from port 0 in bit 2 and port 6 in both,
-so bit 1 or bit 2 of the select stuck at 0 shows in either vault.
-
-Survivor 5
+New checks
 ----------
 
-The write buffer takes a trie walk's write-back, a parked result or an
-admission's context word, and drains one word in every cycle in which
-no node reads its context. An admission's write waits while three
-entries are full. A walk's write-back leaves the node logic in the cycle
-in which a later node of a steady stream reads its context, and the
-drain in the next cycle removes it again. Entry 3 is taken only when a
-parked result falls into a node-read cycle and the next node's
-write-back follows it at once, which needs an idle link cycle in the
-right place while results park. A probe bound into a scratch build of
-the RTL (not in the repository) counted no write into entry 3 of any
-vault in all twelve runs.
+``directed_write_buffer_full`` (directed run) crowds vault 12, the west
+vault of partition 6, with 272 trie walks of five nodes and 80 one-access
+hash lookups. Every node of a walk sets a new best match, so a walk that
+reads the context of its node before gives a wrong result. The vault's
+credits are held for 60 cycles in every 110, twelve times, which fills the
+queue and the pending list so that follow-ons park, and 20 more walks are
+sent at each hold. The link has a latency of 8 cycles without jitter and
+idles in 20% of its cycles, and from the seventh hold on in 10% and after
+every four nodes, at latencies of 8 and 16 cycles. The vault model's idle
+after a burst of nodes is new and off elsewhere. The case keeps the
+register values of reset.
 
-``directed_context_pressure`` (directed run) stalls every port and sends
-3,000 lookups to all vaults from random ports: 30% deep trie walks and
-70% one-access hash lookups. The bank time is 2, the link latency 4 with
-a jitter of 8, and 20% of the link's cycles are idle. After 2,000 cycles
-the ports are released and every result is checked. In the same scratch
-build, entry 3 was written 31 times in the directed run, 10 of them in
-west vaults with tag bit 2 clear. On the mutated copy such a word
-drains to the tag with bit 2 set, and its own tag keeps the context of
-the node before.
+The BIST run reads ``RESULT_LIMIT`` of every partition once all eight
+report done. The done bit is bit 2, which the limits leave clear.
 
-Lines from the runs on the mutated copy::
+Lines from the runs on the mutated copies::
 
-    mutant 24: BENCH ERROR cycle 12781: parked ports: ports 2, 4 and 6 got 5, 8 and 8 of 8 results in 1500 cycles
-               beside stalled port 0, port 0 got 0
-    mutant 5:  BENCH ERROR cycle 13549: port 5: wrong result (status 1 value 00000000) for port 5 id 00c6 type 4
-               key 0d8089abdeb6f899f45790b1bdf86f7f root 900000 vault 0 expect (0, 0045a32a)
-               BENCH ERROR cycle 13597: port 5: result for id c5b5 that no lookup in flight has (status 2 value 00000000)
+    mutant 14:          BENCH ERROR cycle 7335: partition 7 RESULT_LIMIT beside BIST done at 00000b28 reads 22222226,
+                        expected 22222222 (mask ffffffff)
+    mutant 15, entry 2: BENCH ERROR cycle 10854: port 2: result for id 00b1 that no lookup in flight has
+                        (status 0 value 001969e5)
+    mutant 15, entry 3: BENCH ERROR cycle 9849: port 6: wrong result (status 0 value 00e14076) for port 6 id 009c
+                        type 4 key 03ac85810836545ebcc6fb3c2dce4554 root 6c0000 vault 12 expect (0, 00a500d4)
 
-and on the RTL::
+Each failed only the run named, with 1, 4 and 3 errors. On the RTL::
 
-    parked ports: ports 2, 4 and 6 got their 8 results 100 cycles after their ready rose, port 0 stalled
-    cycle 13446: context pressure: 3000 lookups owed with every port stalled
-    cycle 14916 (14200.5 ns) context pressure: 4725 lookups taken, 4725 results, 0 owed, 22621 node requests, 0 errors
+    cycle 12338 (11746.3 ns) write buffer full, 272 walks and 80 hash lookups in vault 12: 1909 lookups taken,
+    1909 results, 0 owed, 5159 node requests, 0 errors
 
-The mutant-24 line on the copy comes from the bench before
-``directed_context_pressure`` was added behind the case. The sign-off
-run below drove the final bench on the mutated netlist and printed the
-same line.
+The case depends on where its lost words fall, and that depends on the
+random draws before it. Run with the bench seeds 1 to 10 and 12 to 16,
+the directed run caught the form in entry 2 with 14 seeds and the form in
+entry 3 with 13 (seed 8 caught neither, seed 16 missed entry 3). The
+directed run uses seed 1. Seed 11 was left out, because the directed run
+fails with it in the fault cases' key search ("only 12 keys found"), with
+the bench before this change too.
 
-Sign-off run r3_func2
----------------------
+Survivor 1
+----------
 
-The command checked the merged bench with both new cases
-(``--only design,bench,coverage,mutants``, 3 cores, 17 minutes) and drew
-the same mutants as run r3_func::
+The gate clocks the result registers of the vault (``result_word_q``,
+``result_tag_q``, ``result_replayed_q`` and ``result_retired_q``) on
+``result_load``, and ``result_valid_q`` takes ``result_load`` in the same
+edge. Every reader of these registers is qualified by ``result_valid_q``:
+the offer to the result merge, the merge's grants and its held and sent
+entries (``entry_west`` passes only under ``res_grant_west``, and
+``credit_for_both`` acts only inside ``conflict``, which needs both
+offers), the park, unpark and release of the tag, the per-port park
+count, the write buffer's result word and the admission gate. In a cycle
+in which ``result_valid_q`` is high, both designs loaded the registers at
+the edge before from the same inputs. With the enable stuck at 1 the
+registers also load in the other cycles, in which nothing reads them, and
+in test mode the gate is open in both designs. No output differs in any
+cycle. The mutated copy passes all twelve runs, and every line that they
+print is the same as on the RTL.
 
-    PASS  design       14 of 14 items passed, 9 s
-    PASS  bench        15 of 15 items passed, 475 s
-            note: the runs took 49 s in all; over 40 s makes gatesim and mutants slow
-    PASS  coverage     3 of 3 items passed, 489 s
-    PASS  mutants      2 of 2 items passed, 1032 s
-            note: survivor 4 (all): rtl/part/vsch_result_merge.sv:124: u_result_merge.below_limit[38] inverted ...
-    SIGNOFF PARTIAL vsch_part (not signed off): 4 passed; not run: lock, gatesim, ...
+Survivor 12
+-----------
 
-The mutated netlists of survivors 5 and 24 failed the directed run with
-the same first lines as the mutated copies above. Mutants 6, 18, 105 and
-106 were caught by the directed run and mutant 16 by the BIST run, as
-*Mutant run 01* found on the frozen RTL.
+``(grant << 1)`` has bit 0 clear for every ``grant``, and subtracting 1
+from an even number gives an odd one, so bit 0 of the difference is 1
+whatever the arbiter grants. The stuck bit changes nothing. An
+equivalence proof in Yosys (``equiv_make``, ``equiv_simple``,
+``equiv_induct``) of the two-bit arbiter against a copy with the bit
+forced to 1 proved all 8 points. The same proof with bit 1 forced instead
+failed on ``eligible[1]``.
 
-=================================  =================  ==================
-figure                             r3_func            r3_func2
-=================================  =================  ==================
-mutants caught, all modules        24 of 30           29 of 30
-mutants caught, control logic      18 of 20           20 of 20
-RTL lines covered                  789 of 789         789 of 789
-RTL branches covered               265 of 267         266 of 267
-twelve runs (s, sign-off's sum)    41.0               49.2
-directed run (cycles)              10,373             16,348
-``node_rate_pct`` (workload)       95.7               95.7
-``follow_on_wait_max`` (cycles)    1,270              1,270
-``first_request_wait_max``         1,246              1,246
-``follow_on_waits_over_5000``      0                  0
-=================================  =================  ==================
+Survivor 104
+------------
 
-The run times were taken under different loads and are not comparable.
-Run r3_bench, with the merged bench but without the two new cases, took
-58.4 s. The branch newly covered is the reset synchronizer's test-mode bypass,
-which the test-mode edge of run 01 passes through. The branch left out
-is ``rtl/part/vsch_sched.sv`` line 105, as before. The workload figures
-come from the bench's 4,472-cycle workload run, not from the
-100,000-cycle run that the design review quotes for R3-1.
+The result queue of a stop holds 14 results in its store behind a head of
+two. The mutant differs only in a cycle in which the partition sends a
+result while the store's ``in_ready`` is low. That register is low only
+when the store holds 14 results and the head, full in the cycle before,
+took none from it. The head then holds two results, or passed one to a
+lane in the cycle before, and that result stays in flight until its
+credit returns. Either way the partition would have 17 results in
+flight. It sends a result only against a credit, and the interface
+requires one partition's limits over the eight ports to add up to 16 or
+less, and lets them change only while the block is idle (*Rize-VSCH
+interface*, section Registers). Within these rules the
+case cannot arise. Beyond them the RTL drops the seventeenth result and
+the mutant writes over a stored one, and the interface gives no outcome
+for either, so no check taken from it can tell them apart. A copy of the
+RTL that counted refused pushes found none in the twelve runs, and the
+store of stop 5 held three results at most. The mutated copy passes all
+twelve runs with the same printed lines as the RTL. The mutant stays a
+survivor.
+
+Runs and run time
+-----------------
+
+The twelve runs pass on the RTL with its assertions. The directed run grew
+from 12,443 to 15,674 cycles and the BIST run from 8,193 to 8,579, and
+the others keep their lengths. The command's bench check of the partition
+(``--only design,bench``, 2 jobs) passed 15 of 15 items with the new bench
+(run mut6_bench) and with the bench before it (run before_bench, taken
+from commit 9f4fdbe).
+
+Wall times varied by up to 25% between repeats of unchanged runs, under a
+load average of 6 to 7 from other runs on the machine, so the figures
+below are rough. The rows of the command's check come from runs
+before_bench and mut6_bench, the others from the twelve runs started one
+at a time from the project's root. The instruction count was not taken, because the
+simulator's binaries refuse to run under valgrind.
+
+=======================================  ==============  ==============
+figure                                   before          after
+=======================================  ==============  ==============
+twelve runs, one at a time (s, sum of    52.1            56.0
+the lower of two repeats)
+directed run, one at a time (s)          5.3             6.9
+directed run, user time (s)              6.74            7.80
+twelve runs in the command's check (s)   43.1            35.6
+directed run in the command's check (s)  7.3             7.8
+directed run (cycles)                    12,443          15,674
+BIST run (cycles)                        8,193           8,579
+=======================================  ==============  ==============
+
+The new case costs about 1.1 s of the directed run on this machine. The
+command's sums show the load more than the change.
 
 What was not run
 ----------------
 
-The gate-level runs (gatesim) and the top's sign-off bench check were not
-made with the new bench. Survivor 4 keeps the argument of *Mutant run
-01*, whose result merge the replay fix leaves unchanged; it was not
-derived again on the branch's vault. The pressure case depends on the
-timing of the band, the link model and the node pipeline. The probe
-counts above hold for this bench and RTL only, and a change to any of
-them can stop the case from reaching entry 3 without any check failing.
+The top's mutants check was not run with the new bench, so its figures
+stay those of the last sign-off run, and that the two mutants are now
+caught rests on the copies described here. Coverage, the gate-level runs and the
+partition's mutants check were not run with the new bench. The mutations
+were applied to copies of the RTL, in the one instance each, by name, and
+not to the command's netlist. Survivor 14 was applied in the OR form
+that its survival implies, and survivor 15 in both entries that it can
+sit in, since the command's report gives the comparison but not the
+entry. Survivor 1 rests on the argument above, and survivor 104 on the
+interface's rule, with the runs as support only.
