@@ -353,7 +353,23 @@ repair_timing -setup
 if {[info exists hold_cells]} {
   unset_dont_use $hold_cells
 }
-repair_timing -hold -hold_margin $hold_margin
+# The lookup inputs' ingress registers sit behind their request gates, about
+# 100 ps after the mean arrival, and need that much hold delay with 300 ps
+# of setup slack to spare. Without leave to cost setup the repair took its
+# cells back where the rows around the ingress are packed, and the top
+# missed hold by 122.6 ps after routing; with leave it also padded the
+# result ready inputs' long paths into the result queue counters, and setup
+# fell to -210 ps at global route. Those paths are held untouched here.
+set ready_cone [get_nets -of_objects [get_ports lk*_res_ready]]
+foreach pin [get_fanout -from [get_ports lk*_res_ready] -flat] {
+  if {[get_property $pin direction] eq "output"} {
+    lappend ready_cone {*}[get_nets -of_objects $pin]
+  }
+}
+set_dont_touch $ready_cone
+puts "cts: [llength $ready_cone] nets behind lk*_res_ready held in hold repair"
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+unset_dont_touch $ready_cone
 if {[info exists hold_cells]} {
   set_dont_use $hold_cells
 }
