@@ -2,10 +2,12 @@
 
 BUILD := build/flow
 ECO := $(BUILD)/vsch_part_eco
+TOP_ECO := $(BUILD)/vsch_top_eco
 # The top's final timing, each mode at each corner in a session of its own;
 # defined here, since the stage targets below list these logs
 TOP_SCENES := func_ss func_ff shift_ss shift_ff
 TOP_SCENE_LOGS := $(foreach scene,$(TOP_SCENES),$(BUILD)/vsch_top/9_scene_$(scene).log)
+TOP_ECO_SCENE_LOGS := $(foreach scene,$(TOP_SCENES),$(TOP_ECO)/11_scene_$(scene).log)
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -288,8 +290,6 @@ $(BUILD)/vsch_top/vsch_top.gds: $(BUILD)/vsch_top/gds.inputs
 # Top timing ECO on the routed database. Its timing reads OpenRCX's
 # extraction of the DEF, which sign-off uses too, and the partition's views
 # after its hot-spot ECO, which sign-off reads.
-TOP_ECO := $(BUILD)/vsch_top_eco
-TOP_ECO_SCENE_LOGS := $(foreach scene,$(TOP_SCENES),$(TOP_ECO)/11_scene_$(scene).log)
 
 # The kit's clock gates pass their clock only under a condition on ENA and
 # SE, which can leave their registers untimed where a constant holds it.
