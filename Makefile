@@ -13,6 +13,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include flow/platform.mk
 include tools/tools.mk
+include tools/messages.mk
 
 .PHONY: all synth-part floorplan-part scan-part pdn-part place-part views-part \
   stitch-part cts-part grt-part route-part final-part gds-part image-part signoff-part signoff-top \
@@ -155,7 +156,7 @@ $(BUILD)/vsch_part/6_cts.odb: $(BUILD)/vsch_part/cts.inputs
 
 $(BUILD)/vsch_part/7_grt.odb: $(BUILD)/vsch_part/grt.inputs
 	$(part_env) $(call layout_stage,flow/global_route.tcl,$(BUILD)/vsch_part/7_grt.log)
-	@grep -E '^(grt:|worst slack|tns)|GRT-9038' $(BUILD)/vsch_part/7_grt.log
+	@grep -E '^(grt:|worst slack|tns)|$(PNR_OVERFLOW_MESSAGE)' $(BUILD)/vsch_part/7_grt.log
 
 $(BUILD)/vsch_part/8_route.odb: $(BUILD)/vsch_part/route.inputs
 	$(part_env) $(call layout_stage,flow/detail_route.tcl,$(BUILD)/vsch_part/8_route.log)
@@ -258,7 +259,7 @@ $(BUILD)/vsch_top/6_cts.odb: $(BUILD)/vsch_top/cts.inputs
 
 $(BUILD)/vsch_top/7_grt.odb: $(BUILD)/vsch_top/grt.inputs
 	$(top_env) $(call layout_stage,flow/global_route.tcl,$(BUILD)/vsch_top/7_grt.log)
-	@grep -E '^(grt:|worst slack|tns)|GRT-9038' $(BUILD)/vsch_top/7_grt.log
+	@grep -E '^(grt:|worst slack|tns)|$(PNR_OVERFLOW_MESSAGE)' $(BUILD)/vsch_top/7_grt.log
 
 $(BUILD)/vsch_top/8_route.odb: $(BUILD)/vsch_top/route.inputs
 	$(top_env) $(call layout_stage,flow/detail_route.tcl,$(BUILD)/vsch_top/8_route.log)

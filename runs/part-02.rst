@@ -40,8 +40,8 @@ The stitched run had port buffers (see below), which cost about 25 ps of
 setup on the port paths. Global routing at no layer adjustment first
 overflowed by 2,861 tracks on 1,495 gcell edges and ended with none::
 
-  [INFO GRT-9038] Overflow of the first routes: 2861 tracks on 1495 gcell edges, 1495 edges short of tracks.
-  [INFO GRT-9038] Overflow: 10 tracks on 10 gcell edges, 10 edges short of tracks.
+  Overflow of the first routes: 2861 tracks on 1495 gcell edges, 1495 edges short of tracks.
+  Overflow: 10 tracks on 10 gcell edges, 10 edges short of tracks.
 
 The congestion picture (``doc/images/vsch_part_congestion.png``) is drawn
 from the stitched run's clock-tree database, routed globally again by

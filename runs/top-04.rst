@@ -51,7 +51,7 @@ the lookup and link inputs, for example::
 A port's delay counts from the mean clock arrival, so its path gets no
 credit for a common clock path, and the early and late derates of 5% act on
 the whole tree of about 1.1 ns at SS. Hold repair gave back part of its
-buffers where they broke setup (RSZ-9487), so these ends stay open.
+buffers where they broke setup, so these ends stay open.
 
 Global route
 ------------

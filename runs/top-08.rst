@@ -41,7 +41,7 @@ mean register arrival is about 1,030 ps at SS, of which about 650 ps lie
 in the trunk and the halving tree and about 300 ps in the tree builder's
 trees below the leaves and the leaf delay buffers. The port registers'
 hold repair stops at the same limit as before: setup repair could not win
-back what the hold cells took (``RSZ-9487``).
+back what the hold cells took.
 
 The worst setup ends after global routing are link inputs at the
 partition pins, for example ``vl1_rsp_data[72]`` into ``u_part2``
