@@ -323,9 +323,12 @@ dispositions below compare each case with the RTL as it stands.
        map, whose replay needs neither the list nor the key SRAM, and
        fails the workload where ``follow_on_wait_max`` passes 4,557: the
        100,000-cycle run then reads 3,015 cycles at most, none over
-       5,000, at 96.2% node rate. It is not merged, because the layouts
-       of this pass are built from the frozen RTL; the models document
-       and the replay order that it states change with it
+       5,000, at 96.2% node rate. The fix was merged after RTL freeze,
+       and both levels were built again with it (run records part-08 and
+       top-17). The bench's workload run reads 1,270 cycles at most
+       (``follow_on_wait_max``), and the partition passes its whole
+       sign-off run with it (run r3_part_eco). The cycle model still
+       replays follow-ons from a map of their own
    * - R3-2
      - A parked result for a port that has no credit, ahead of one for a
        port that has, holds the second back for as long as the first

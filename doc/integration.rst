@@ -11,7 +11,7 @@ formats and registers are defined in *Rize-VSCH interface*.
 Outline and pins
 ----------------
 
-The outline is 1,701.1 x 152.3 um (aspect 11.2 : 1, run top-11), against
+The outline is 1,693.2 x 152.3 um (aspect 11.1 : 1, run top-17), against
 the specification's about 8 : 1, which stays open. *Rize-VSCH
 specification*, section RTL freeze, carries the figure and its history.
 

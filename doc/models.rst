@@ -311,8 +311,11 @@ silent:
   stage 5 cannot wait.
 - The list room for admission, a follow-on and a replay counts the replay
   on its way to the list and the entries pushed earlier in the cycle.
-- Parked results replay before parked follow-ons, and those before parked
-  new lookups. Within a map the tags go round from the one after the last
+- Parked results replay first. In the RTL a follow-on that finds the queue
+  and the list full parks in the map of parked new lookups and replays with
+  them, because that replay needs neither the key SRAM nor room in the list
+  (*Rize-VSCH design review*, section Third review). The cycle model keeps a map of
+  its own for follow-ons and replays them ahead of new lookups. Within a map the tags go round from the one after the last
   tag taken, so that no parked tag waits behind freed and parked-again
   lower tags. A parked result whose port has no credit is passed over.
 - The first-node bit is written at every admission, parked or not (1 for

@@ -334,8 +334,17 @@ The top's floorplan changed after freeze without an RTL change. Global
 routing of run top-09 overflowed across the band, so the band has 128 rows
 (34.6 um) in place of 104 (run top-10), and the row ends keep 8.1 um in
 place of 2.16 um for the scan lines that rise to the west edge (run
-top-11). The die is now 1,701.1 x 152.3 um (259,040 um2, aspect
+top-11). The die was then 1,701.1 x 152.3 um (259,040 um2, aspect
 11.2 : 1).
+
+One RTL change was made after freeze, for a finding of *Rize-VSCH design
+review* (section Third review, R3-1): a follow-on that finds the queue and
+the list full now parks with the parked new lookups, so that its replay
+needs neither the key SRAM nor the list. The bench's workload run had
+measured a follow-on that waited 54,412 cycles. The change is in the
+vault engine and the tag table (merge commit e88c61c). With it a partition
+synthesizes to 57,757 cells (run part-08), and the top's die is
+1,693.2 x 152.3 um (257,874 um2, aspect 11.1 : 1, run top-17).
 
 Inside a partition the west vault mirrors the east one. The key SRAM
 stands at the partition's outer edge with its pin edge (M4) facing
