@@ -425,6 +425,7 @@ module tb_vsch;
     for (int q = 0; q < 8; q++)
       partition_results[q] = 0;
     ambiguous_results = 0;
+    limits_reset();
   end
 
   //--------------------------------------------------------------------------
@@ -486,7 +487,11 @@ module tb_vsch;
       bit [31:0]    data;
       int           response;
       op = register_ops.pop_front();
+      if (op.write)
+        limits_begin(op.address, op.data);
       access(op.write, op.address, op.data, op.size, 0, data, response);
+      if (op.write)
+        limits_end(op.address, op.data, response == OKAY && op.size == 3'd2);
       register_done(op, data, response);
     end
   endtask

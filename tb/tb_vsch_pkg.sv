@@ -243,6 +243,7 @@ package tb_vsch_pkg;
     int         allowed;
     longint     accepted_at;
     int         epoch;
+    bit         shared_id;
     Lookup      next;
 
     function bit [175:0] data();
@@ -288,6 +289,13 @@ package tb_vsch_pkg;
   bit        outputs_known;
 
   Lookup     recent [PORTS][$];
+
+  // result limits as written, and result takes per port and partition
+  bit [31:0] result_limits [8] = '{default: 32'h2222_2222};
+  bit [31:0] limits_before [8];
+  longint    credit_takes [PORTS][8][$];
+  longint    credit_checks;
+  int        credit_fullest;
 
   // vault state
   longint    vault_issued [VAULTS];
@@ -474,6 +482,22 @@ package tb_vsch_pkg;
   // Judge the answer to one queued operation
   function automatic void register_done(register_op_t op, bit [31:0] data, int response);
     routines::register_done(op, data, response);
+  endfunction
+
+  function automatic void limits_begin(bit [31:0] address, bit [31:0] data);
+    routines::limits_begin(address, data);
+  endfunction
+
+  function automatic void limits_end(bit [31:0] address, bit [31:0] data, bit landed);
+    routines::limits_end(address, data, landed);
+  endfunction
+
+  function automatic void limits_reset();
+    routines::limits_reset();
+  endfunction
+
+  function automatic void check_result_credit(int port, int q, longint now);
+    routines::check_result_credit(port, q, now);
   endfunction
 
   function automatic void program_descriptor(int d, descriptor_t desc);
@@ -971,6 +995,8 @@ package tb_vsch_pkg;
 
     static function void finish_run();
       progress("end");
+      $display("result credits: %0d results checked against their partition's limit, fullest window %0d", credit_checks,
+               credit_fullest);
       if (errors == 0)
         $display("BENCH PASS");
       else
@@ -1212,6 +1238,66 @@ package tb_vsch_pkg;
         fail($sformatf("%s at %08h answered %0d", op.name, op.address, response));
       else if (op.check && !op.write && (data & op.mask) != (op.data & op.mask))
         fail($sformatf("%s at %08h reads %08h, expected %08h (mask %08h)", op.name, op.address, data, op.data, op.mask));
+    endfunction
+
+    // Partitions that a write reaches with its result limits
+    static function bit [7:0] limit_targets(bit [31:0] address);
+      if (address == REG_RESULT_LIMIT)
+        return 8'hFF;
+      for (int q = 0; q < 8; q++)
+        if (address == part_reg(q, W_RESULT_LIMIT))
+          return 8'(1 << q);
+      return 8'h00;
+    endfunction
+
+    // Count each field at the larger of its two values while a write is on its way, because the
+    // partition takes a raised limit before the bench sees the response
+    static function void limits_begin(bit [31:0] address, bit [31:0] data);
+      bit [7:0] targets;
+      targets = limit_targets(address);
+      for (int q = 0; q < 8; q++)
+        if (targets[q]) begin
+          limits_before[q] = result_limits[q];
+          for (int p = 0; p < PORTS; p++)
+            if (data[4 * p +: 4] > result_limits[q][4 * p +: 4])
+              result_limits[q][4 * p +: 4] = data[4 * p +: 4];
+        end
+    endfunction
+
+    static function void limits_end(bit [31:0] address, bit [31:0] data, bit landed);
+      bit [7:0] targets;
+      targets = limit_targets(address);
+      for (int q = 0; q < 8; q++)
+        if (targets[q])
+          result_limits[q] = landed ? data : limits_before[q];
+    endfunction
+
+    static function void limits_reset();
+      for (int q = 0; q < 8; q++) begin
+        result_limits[q] = 32'h2222_2222;
+        for (int p = 0; p < PORTS; p++)
+          credit_takes[p][q].delete();
+      end
+    endfunction
+
+    // A partition has at most its result limit of results for a port in flight, and a credit is back
+    // in the partition 5 + 2d cycles after it sent the result, d stops away, at the earliest. Even if a
+    // credit is used again in the cycle it is back, it brings the port at most one result of that
+    // partition in any 5 + 2d cycles.
+    static function void check_result_credit(int port, int q, longint now);
+      int window;
+      int limit;
+      window = 5 + 2 * (port > q ? port - q : q - port);
+      limit = int'(result_limits[q][4 * port +: 4]);
+      while (credit_takes[port][q].size() > 0 && now - credit_takes[port][q][0] >= window)
+        void'(credit_takes[port][q].pop_front());
+      credit_takes[port][q].push_back(now);
+      credit_checks++;
+      if (credit_takes[port][q].size() > credit_fullest)
+        credit_fullest = credit_takes[port][q].size();
+      if (credit_takes[port][q].size() > limit)
+        fail($sformatf("port %0d: %0d results of partition %0d in %0d cycles, over its result limit of %0d",
+                       port, credit_takes[port][q].size(), q, window, limit));
     endfunction
 
     static function void program_descriptor(int d, descriptor_t desc);

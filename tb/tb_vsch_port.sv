@@ -56,6 +56,7 @@ module tb_vsch_port
     bit [29:0] value;
     Lookup     lk;
     Lookup     prior;
+    bit        alone;
     id = data[47:32];
     status = data[31:30];
     value = data[29:0];
@@ -66,7 +67,12 @@ module tb_vsch_port
                      PORT, id, status, value));
       return;
     end
+    // With two lookups of one id in flight, the result may be the other one's, so neither of them
+    // counts for the result credits
     lk = expected[PORT][int'(id)];
+    alone = lk.next == null && !lk.shared_id;
+    for (Lookup other = lk; other != null && lk.next != null; other = other.next)
+      other.shared_id = 1;
     prior = null;
     while (lk != null && !lk.fits(status, value)) begin
       prior = lk;
@@ -84,8 +90,11 @@ module tb_vsch_port
           matched.push_back(lk.vault_of[c] / 2);
       if (matched.size() == 2 && matched[0] != matched[1])
         ambiguous_results++;
-      else if (matched.size() > 0)
+      else if (matched.size() > 0) begin
         partition_results[matched[0]]++;
+        if (alone)
+          check_result_credit(PORT, matched[0], now);
+      end
     end
     if (prior == null) begin
       if (lk.next == null)
