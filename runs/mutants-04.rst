@@ -23,7 +23,7 @@ scratch   result merge, every partition: ``two_kept``      caught by the new lim
 Survivor 4
 ----------
 
-The survivor sits in port 0, not port 7. In the mutated netlist, the
+The survivor sits in port 0. In the mutated netlist, the
 inverted ``$bmux`` input compares ``in_flight[0] + 3`` with
 ``result_limit[3:0] + 1``, and the mux drives bit 0 of the
 ``two_returned`` register. The flattened ``below_limit`` array puts port 0
