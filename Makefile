@@ -14,6 +14,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include flow/platform.mk
 include tools/tools.mk
 include tools/messages.mk
+include tools/proof.mk
 
 .PHONY: all synth-part floorplan-part scan-part pdn-part place-part views-part \
   stitch-part cts-part grt-part route-part final-part gds-part image-part signoff-part signoff-top \
@@ -408,7 +409,7 @@ equiv-part: $(BUILD)/vsch_part/1_synth.v
 	$(call equivalence,vsch_part,$(abspath $(PART_RTL)),,$(realpath $<),$(realpath $(BUILD))/vsch_part/equiv,core_clk,$(realpath $(BUILD))/vsch_part/synth/stages)
 
 equiv-top: $(BUILD)/vsch_top/1_synth.v
-	$(call equivalence,vsch_top,$(abspath $(TOP_RTL)),vsch_part,$(realpath $<),$(realpath $(BUILD))/vsch_top/equiv,core_clk fab_clk,$(realpath $(BUILD))/vsch_top/synth/stages)
+	$(call equivalence_boxed,vsch_top,$(abspath $(TOP_RTL)),vsch_part,$(realpath $<),$(realpath $(BUILD))/vsch_top/equiv,core_clk fab_clk,$(realpath $(BUILD))/vsch_top/synth/stages)
 
 # Equivalence of each level's routed netlist with its RTL, on a copy
 # without filler and tap cells and without the stitched scan outputs
@@ -419,13 +420,13 @@ equiv-part-final: $(BUILD)/vsch_part/9_final.spef
 
 equiv-top-final: $(BUILD)/vsch_top/9_final.spef
 	python3 scripts/netlist_for_proof.py $(BUILD)/vsch_top/9_final.v $(BUILD)/vsch_top/proof_net.v --top vsch_top --drop-port scan_out
-	$(call equivalence,vsch_top,$(abspath $(TOP_RTL)),vsch_part,$(realpath $(BUILD))/vsch_top/proof_net.v,$(realpath $(BUILD))/vsch_top/equiv_final,core_clk fab_clk,$(realpath $(BUILD))/vsch_top/synth/stages,scan_out,core_rst_n fab_rst_n)
+	$(call equivalence_boxed,vsch_top,$(abspath $(TOP_RTL)),vsch_part,$(realpath $(BUILD))/vsch_top/proof_net.v,$(realpath $(BUILD))/vsch_top/equiv_final,core_clk fab_clk,$(realpath $(BUILD))/vsch_top/synth/stages,scan_out,core_rst_n fab_rst_n)
 
 # The same for the top after its timing ECO
 .PHONY: equiv-top-eco
 equiv-top-eco: $(TOP_ECO)/11_final_func_ss.rpt
 	python3 scripts/netlist_for_proof.py $(TOP_ECO)/11_final.v $(TOP_ECO)/proof_net.v --top vsch_top --drop-port scan_out
-	$(call equivalence,vsch_top,$(abspath $(TOP_RTL)),vsch_part,$(realpath $(TOP_ECO))/proof_net.v,$(realpath $(TOP_ECO))/equiv,core_clk fab_clk,$(realpath $(BUILD))/vsch_top/synth/stages,scan_out,core_rst_n fab_rst_n)
+	$(call equivalence_boxed,vsch_top,$(abspath $(TOP_RTL)),vsch_part,$(realpath $(TOP_ECO))/proof_net.v,$(realpath $(TOP_ECO))/equiv,core_clk fab_clk,$(realpath $(BUILD))/vsch_top/synth/stages,scan_out,core_rst_n fab_rst_n)
 
 # Floorplan, scan and Vt checks on the placed layouts
 OPENROAD ?= openroad
