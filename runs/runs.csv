@@ -21,3 +21,6 @@ top-12,routed,-16.4,-183.0,0.8,0,0,202326,top-11 again from the tree with nets r
 top-14,signoff (ECO),-8.1,,-7.3,0,0,202406,"top after its ECO with the slew and capacitance guard: sign-off of every check but the SDC audit (runs vsch_top_s5, vsch_top_s5b, vsch_top_ir): setup -8.1 ps on 157 ends, hold -7.3 ps on 539 vault response inputs, electrical clean, IR 1.78% VDD and 1.66% VSS at the virus power; trial with the clock trunk at 0.16 um: setup -79.4 ps after routing on OpenRCX, not kept"
 top-15,signoff (ECO),13.2,0.0,2.8,0,0,202406,"layout of top-14; port budgets from the mean arrival as a number in single-corner sessions: sign-off slack passes (run s6_slack: setup +13.2 ps, hold +2.8 ps at FF); flow timing of the same layout -6.7 / -7.5 ps (reference register); flat timing one session a scene: boundary paths pass, func_ff and shift_ff hold -4.0 ps on two top outputs; routed top proved equal to its RTL"
 top-16,signoff (ECO),13.2,0.0,2.8,0,0,202406,"layout of top-14; flow final timing one scene a session: after ECO +9.9 / +2.7 ps (CI holds it with no row), before ECO +6.0 / -0.5 ps; whole sign-off run vsch_top_s7: 22 checks pass incl. slack 36/36, LVS, DRC, power, IR; SDC audit at 24-33 ports a minute, one mode after the other, whole run about 9 hours: stopped, tool row"
+part-08,signoff (ECO),25.3,0.0,13.4,0,0,14337,"replay fix (follow-ons park with the parked lookups); 57757 synthesized cells; flow +18.1 / +15.1 ps routed, +18.0 / +13.7 ps after the ECO; SIGNOFF PASS of the ECO configuration (run r3_part_eco, 29 checks); IR 0.24%; 41.0 mW; longest follow-on wait 1270 cycles"
+top-17,signoff (ECO),3.5,0.0,9.1,0,0,202168,"top over the partition of part-08; die 1693.2 x 152.3 um; hold repair at the tree may cost setup, result-ready cones held; one-scene flow routed +1.2 / +4.6 ps, after the ECO +3.5 / +9.1 ps; sign-off slack 36 of 36 (run r3_top_slack)"
+top-18,signoff (ECO),3.5,0.0,9.1,0,0,202168,"layout of top-17 on the main line after the merge; flat timing passes every scene (func_ff hold +9.1 ps); the top's proof equivalent with the partition's black box given to the synthesis stages; whole run vsch_top_m1 on 8 jobs: 17 checks pass in 3.2 hours, stopped in its shift audit; m1_rest passes grid, lvs, power, macros, ir (1.72% VDD, 1.45% VSS), routing and levels; SDC audit checks without a verdict"
