@@ -67,6 +67,26 @@ module vsch_band (
   logic [23:0]  release_part;
   logic [7:0]   release_local;
 
+`ifndef SYNTHESIS
+  // Check from the first reset on, since the reset is random at power-up until the reset tree delivers one
+  bit reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (stop_rst_n[0] === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
+  // Check that a load ends at index 7 with consecutive beats, as the ingress
+  // units switch sets when the beats stop
+  a_load_last : assert property (@(posedge core_clk) disable iff (stop_rst_n[0] !== 1'b1 || !reset_seen)
+    desc_load_valid |-> desc_load_last == (desc_load_index == 3'd7))
+    else $error("descriptor load ends off index 7");
+
+  a_load_consecutive : assert property (@(posedge core_clk) disable iff (stop_rst_n[0] !== 1'b1 || !reset_seen)
+    desc_load_valid && !desc_load_last |=> desc_load_valid && desc_load_index == $past(desc_load_index) + 3'd1)
+    else $error("descriptor load beats are not consecutive");
+`endif
+
   // Fold each seed into its CRC term before the load bus enters the band
   vsch_desc_prepare u_desc_prepare (
     .desc          (desc_load_data),

@@ -80,4 +80,18 @@ module vsch_band_fifo #(
   assign out_valid = (count != '0);
   assign out_data  = stored[read_ptr];
 
+`ifndef SYNTHESIS
+  // Check from the first reset on, since rst_n is random at power-up until the reset tree delivers one
+  bit reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
+  a_pop_valid : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    out_pop |-> out_valid)
+    else $error("band FIFO popped while empty");
+`endif
+
 endmodule

@@ -57,4 +57,18 @@ module vsch_result_queue (
     .out_data      (out_data)
   );
 
+`ifndef SYNTHESIS
+  // Check from the first reset on, since rst_n is random at power-up until the reset tree delivers one
+  bit reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
+  a_no_overflow : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    in_valid |-> direct || store_ready)
+    else $error("result queue overflow");
+`endif
+
 endmodule
