@@ -67,11 +67,14 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 
 # Asynchronous resets
-# Each reset enters its own two-flop synchronizer, so it is bounded by one
-# period of that clock without clock latency and has no hold check.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+# Each reset enters a two-flop synchronizer in each clock domain, so each
+# path is bounded by one period of the receiving clock without clock latency
+# and has no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks core_clk]
+set_max_delay $fabric_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay $fabric_period -ignore_clock_latency -from [get_ports fab_rst_n]
+set_max_delay $fabric_period -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_clocks fab_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_clocks core_clk]
 set_false_path -hold -from [get_ports fab_rst_n]
 
 # Port groups
