@@ -23,6 +23,7 @@
     "rtl/part/vsch_wbuf.sv",
     "rtl/top/vsch_crc_pkg.sv",
     "rtl/top/vsch_ahb_slave.sv",
+    "rtl/top/vsch_arrival_buffer.sv",
     "rtl/top/vsch_band.sv",
     "rtl/top/vsch_band_arbiter.sv",
     "rtl/top/vsch_band_fifo.sv",
@@ -32,6 +33,7 @@
     "rtl/top/vsch_ctrl.sv",
     "rtl/top/vsch_desc_prepare.sv",
     "rtl/top/vsch_ingress.sv",
+    "rtl/top/vsch_lane_arbiter.sv",
     "rtl/top/vsch_lane_buffer.sv",
     "rtl/top/vsch_reg_bus.sv",
     "rtl/top/vsch_regs.sv",
@@ -40,6 +42,7 @@
     "rtl/top/vsch_result_queue.sv",
     "rtl/top/vsch_return_stop.sv",
     "rtl/top/vsch_steer_stop.sv",
+    "rtl/top/vsch_through_buffer.sv",
     "rtl/top/vsch_top.sv"
   ],
   "inc": [],

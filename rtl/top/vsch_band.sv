@@ -32,33 +32,53 @@ module vsch_band (
   logic [57:0]  stop_load_data [8];
   logic [57:0]  load_prepared;
 
-  // Steering lanes: heads of the buffers at each stop, and what each stop
-  // offers to its neighbours
+  // Steering lanes: heads of the lane and arrival buffers at each stop,
+  // and what each stop offers to its neighbours
   logic         steer_east_valid [8];
   logic [175:0] steer_east_data [8];
   logic         steer_east_pop [8];
-  logic         steer_east_ready [8];
+  logic         steer_east_lane_ready [8];
+  logic         steer_east_arrival_valid [8];
+  logic [172:0] steer_east_arrival_data [8];
+  logic         steer_east_arrival_pop [8];
+  logic         steer_east_arrival_ready [8];
   logic         steer_west_valid [8];
   logic [175:0] steer_west_data [8];
   logic         steer_west_pop [8];
-  logic         steer_west_ready [8];
+  logic         steer_west_lane_ready [8];
+  logic         steer_west_arrival_valid [8];
+  logic [172:0] steer_west_arrival_data [8];
+  logic         steer_west_arrival_pop [8];
+  logic         steer_west_arrival_ready [8];
   logic         steer_east_out_valid [8];
+  logic         steer_east_out_here [8];
   logic [175:0] steer_east_out_data [8];
   logic         steer_west_out_valid [8];
+  logic         steer_west_out_here [8];
   logic [175:0] steer_west_out_data [8];
 
   // Return lanes
   logic         return_east_valid [8];
   logic [54:0]  return_east_data [8];
   logic         return_east_pop [8];
-  logic         return_east_ready [8];
+  logic         return_east_lane_ready [8];
+  logic         return_east_arrival_valid [8];
+  logic [51:0]  return_east_arrival_data [8];
+  logic         return_east_arrival_pop [8];
+  logic         return_east_arrival_ready [8];
   logic         return_west_valid [8];
   logic [54:0]  return_west_data [8];
   logic         return_west_pop [8];
-  logic         return_west_ready [8];
+  logic         return_west_lane_ready [8];
+  logic         return_west_arrival_valid [8];
+  logic [51:0]  return_west_arrival_data [8];
+  logic         return_west_arrival_pop [8];
+  logic         return_west_arrival_ready [8];
   logic         return_east_out_valid [8];
+  logic         return_east_out_here [8];
   logic [54:0]  return_east_out_data [8];
   logic         return_west_out_valid [8];
+  logic         return_west_out_here [8];
   logic [54:0]  return_west_out_data [8];
 
   // Releases from the result buffers
@@ -96,22 +116,24 @@ module vsch_band (
   for (genvar stop = 0; stop < 8; stop++) begin : g_stop
     logic         load_arriving;
     logic         ingress_valid;
-    logic         ingress_ready;
-    logic         ingress_ready_next;
+    logic [2:0]   ingress_ready;
+    logic [2:0]   ingress_ready_next;
     logic [175:0] ingress_data;
-    logic         local_valid;
-    logic [175:0] local_data;
-    logic         local_pop;
-    logic         east_out_ready;
-    logic         west_out_ready;
+    logic [2:0]   ingress_route;
+    logic [2:0]   local_valid;
+    logic [175:0] local_data [3];
+    logic [2:0]   local_pop;
     logic         result_valid;
     logic [54:0]  result_data;
     logic         result_pop;
+    logic [2:0]   result_route;
+    logic [2:0]   result_side_ready;
+    logic [2:0]   result_side_valid;
+    logic [54:0]  result_side_data [3];
+    logic [2:0]   result_side_pop;
     logic         port_valid;
     logic         port_ready;
     logic [51:0]  port_data;
-    logic         return_east_out_ready;
-    logic         return_west_out_ready;
 
     // Pass the settings on, one register per stop
     if (stop > 0) begin : g_config
@@ -173,91 +195,158 @@ module vsch_band (
       .release_vault  (release_vault[stop])
     );
 
-    vsch_lane_buffer #(
-      .WIDTH (176)
-    ) u_local_buffer (
-      .core_clk      (core_clk),
-      .rst_n         (stop_rst_n[stop]),
-      .cg_test       (cg_test),
-      .in_valid      (ingress_valid),
-      .in_ready      (ingress_ready),
-      .in_ready_next (ingress_ready_next),
-      .in_data       (ingress_data),
-      .out_valid     (local_valid),
-      .out_pop       (local_pop),
-      .out_data      (local_data)
-    );
+    // Queue each lookup on its side: this partition, east or west
+    assign ingress_route = {ingress_data[175:173] < 3'(stop), ingress_data[175:173] > 3'(stop),
+                            ingress_data[175:173] == 3'(stop)};
 
-    // Steering lane buffers arriving at this stop
-    if (stop > 0) begin : g_steer_east
-      vsch_lane_buffer #(
+    // Side 0 is this partition, side 1 east and side 2 west; the end stops
+    // have no buffer for the side beyond them
+    for (genvar side = 0; side < 3; side++) begin : g_local
+      if ((side == 1 && stop == 7) || (side == 2 && stop == 0)) begin : g_none
+        assign ingress_ready[side]      = 1'b0;
+        assign ingress_ready_next[side] = 1'b0;
+        assign local_valid[side]        = 1'b0;
+        assign local_data[side]         = '0;
+      end else begin : g_side
+        vsch_lane_buffer #(
+          .WIDTH (176)
+        ) u_buffer (
+          .core_clk      (core_clk),
+          .rst_n         (stop_rst_n[stop]),
+          .cg_test       (cg_test),
+          .in_valid      (ingress_valid & ingress_route[side]),
+          .in_ready      (ingress_ready[side]),
+          .in_ready_next (ingress_ready_next[side]),
+          .in_data       (ingress_data),
+          .out_valid     (local_valid[side]),
+          .out_pop       (local_pop[side]),
+          .out_data      (local_data[side])
+        );
+      end
+    end
+
+    // Steering lane buffers arriving at this stop, which hold only
+    // lookups that pass it, and arrival buffers for this stop's partition
+    if (stop > 0 && stop < 7) begin : g_steer_east
+      vsch_through_buffer #(
         .WIDTH (176)
       ) u_buffer (
         .core_clk      (core_clk),
         .rst_n         (stop_rst_n[stop]),
         .cg_test       (cg_test),
-        .in_valid      (steer_east_out_valid[stop-1]),
-        .in_ready      (steer_east_ready[stop]),
-        .in_ready_next (),
+        .in_valid      (steer_east_out_valid[stop-1] & ~steer_east_out_here[stop-1]),
+        .in_ready      (steer_east_lane_ready[stop]),
         .in_data       (steer_east_out_data[stop-1]),
         .out_valid     (steer_east_valid[stop]),
         .out_pop       (steer_east_pop[stop]),
         .out_data      (steer_east_data[stop])
       );
     end else begin : g_steer_east_end
-      assign steer_east_valid[stop] = 1'b0;
-      assign steer_east_data[stop]  = '0;
-      assign steer_east_ready[stop] = 1'b0;
+      assign steer_east_valid[stop]      = 1'b0;
+      assign steer_east_data[stop]       = '0;
+      assign steer_east_lane_ready[stop] = 1'b0;
     end
 
-    if (stop < 7) begin : g_steer_west
-      vsch_lane_buffer #(
+    if (stop > 0) begin : g_steer_east_arrival
+      vsch_arrival_buffer #(
+        .WIDTH (173)
+      ) u_buffer (
+        .core_clk  (core_clk),
+        .rst_n     (stop_rst_n[stop]),
+        .cg_test   (cg_test),
+        .in_valid  (steer_east_out_valid[stop-1] & steer_east_out_here[stop-1]),
+        .in_ready  (steer_east_arrival_ready[stop]),
+        .in_data   (steer_east_out_data[stop-1][172:0]),
+        .out_valid (steer_east_arrival_valid[stop]),
+        .out_pop   (steer_east_arrival_pop[stop]),
+        .out_data  (steer_east_arrival_data[stop])
+      );
+    end else begin : g_steer_east_arrival_end
+      assign steer_east_arrival_valid[stop] = 1'b0;
+      assign steer_east_arrival_data[stop]  = '0;
+      assign steer_east_arrival_ready[stop] = 1'b0;
+    end
+
+    if (stop > 0 && stop < 7) begin : g_steer_west
+      vsch_through_buffer #(
         .WIDTH (176)
       ) u_buffer (
         .core_clk      (core_clk),
         .rst_n         (stop_rst_n[stop]),
         .cg_test       (cg_test),
-        .in_valid      (steer_west_out_valid[stop+1]),
-        .in_ready      (steer_west_ready[stop]),
-        .in_ready_next (),
+        .in_valid      (steer_west_out_valid[stop+1] & ~steer_west_out_here[stop+1]),
+        .in_ready      (steer_west_lane_ready[stop]),
         .in_data       (steer_west_out_data[stop+1]),
         .out_valid     (steer_west_valid[stop]),
         .out_pop       (steer_west_pop[stop]),
         .out_data      (steer_west_data[stop])
       );
     end else begin : g_steer_west_end
-      assign steer_west_valid[stop] = 1'b0;
-      assign steer_west_data[stop]  = '0;
-      assign steer_west_ready[stop] = 1'b0;
+      assign steer_west_valid[stop]      = 1'b0;
+      assign steer_west_data[stop]       = '0;
+      assign steer_west_lane_ready[stop] = 1'b0;
     end
 
-    assign east_out_ready = (stop < 7) ? steer_east_ready[(stop + 1) % 8] : 1'b0;
-    assign west_out_ready = (stop > 0) ? steer_west_ready[(stop + 7) % 8] : 1'b0;
+    if (stop < 7) begin : g_steer_west_arrival
+      vsch_arrival_buffer #(
+        .WIDTH (173)
+      ) u_buffer (
+        .core_clk  (core_clk),
+        .rst_n     (stop_rst_n[stop]),
+        .cg_test   (cg_test),
+        .in_valid  (steer_west_out_valid[stop+1] & steer_west_out_here[stop+1]),
+        .in_ready  (steer_west_arrival_ready[stop]),
+        .in_data   (steer_west_out_data[stop+1][172:0]),
+        .out_valid (steer_west_arrival_valid[stop]),
+        .out_pop   (steer_west_arrival_pop[stop]),
+        .out_data  (steer_west_arrival_data[stop])
+      );
+    end else begin : g_steer_west_arrival_end
+      assign steer_west_arrival_valid[stop] = 1'b0;
+      assign steer_west_arrival_data[stop]  = '0;
+      assign steer_west_arrival_ready[stop] = 1'b0;
+    end
 
     // Steering stop above partition stop
     vsch_steer_stop u_steer (
-      .core_clk       (core_clk),
-      .rst_n          (stop_rst_n[stop]),
-      .cg_test        (cg_test),
-      .stop_index     (3'(stop)),
-      .east_valid     (steer_east_valid[stop]),
-      .east_data      (steer_east_data[stop]),
-      .east_pop       (steer_east_pop[stop]),
-      .west_valid     (steer_west_valid[stop]),
-      .west_data      (steer_west_data[stop]),
-      .west_pop       (steer_west_pop[stop]),
-      .local_valid    (local_valid),
-      .local_data     (local_data),
-      .local_pop      (local_pop),
-      .east_out_valid (steer_east_out_valid[stop]),
-      .east_out_data  (steer_east_out_data[stop]),
-      .east_out_ready (east_out_ready),
-      .west_out_valid (steer_west_out_valid[stop]),
-      .west_out_data  (steer_west_out_data[stop]),
-      .west_out_ready (west_out_ready),
-      .prq_valid      (prq_valid[stop]),
-      .prq_data       (prq_data[stop*173 +: 173]),
-      .prq_ready      (prq_ready[stop*2 +: 2])
+      .core_clk               (core_clk),
+      .rst_n                  (stop_rst_n[stop]),
+      .cg_test                (cg_test),
+      .stop_index             (3'(stop)),
+      .east_valid             (steer_east_valid[stop]),
+      .east_data              (steer_east_data[stop]),
+      .east_pop               (steer_east_pop[stop]),
+      .west_valid             (steer_west_valid[stop]),
+      .west_data              (steer_west_data[stop]),
+      .west_pop               (steer_west_pop[stop]),
+      .east_arrival_valid     (steer_east_arrival_valid[stop]),
+      .east_arrival_data      (steer_east_arrival_data[stop]),
+      .east_arrival_pop       (steer_east_arrival_pop[stop]),
+      .west_arrival_valid     (steer_west_arrival_valid[stop]),
+      .west_arrival_data      (steer_west_arrival_data[stop]),
+      .west_arrival_pop       (steer_west_arrival_pop[stop]),
+      .local_here_valid       (local_valid[0]),
+      .local_here_data        (local_data[0]),
+      .local_here_pop         (local_pop[0]),
+      .local_east_valid       (local_valid[1]),
+      .local_east_data        (local_data[1]),
+      .local_east_pop         (local_pop[1]),
+      .local_west_valid       (local_valid[2]),
+      .local_west_data        (local_data[2]),
+      .local_west_pop         (local_pop[2]),
+      .east_out_valid         (steer_east_out_valid[stop]),
+      .east_out_here          (steer_east_out_here[stop]),
+      .east_out_data          (steer_east_out_data[stop]),
+      .east_out_lane_ready    ((stop < 7) ? steer_east_lane_ready[(stop + 1) % 8] : 1'b0),
+      .east_out_arrival_ready ((stop < 7) ? steer_east_arrival_ready[(stop + 1) % 8] : 1'b0),
+      .west_out_valid         (steer_west_out_valid[stop]),
+      .west_out_here          (steer_west_out_here[stop]),
+      .west_out_data          (steer_west_out_data[stop]),
+      .west_out_lane_ready    ((stop > 0) ? steer_west_lane_ready[(stop + 7) % 8] : 1'b0),
+      .west_out_arrival_ready ((stop > 0) ? steer_west_arrival_ready[(stop + 7) % 8] : 1'b0),
+      .prq_valid              (prq_valid[stop]),
+      .prq_data               (prq_data[stop*173 +: 173]),
+      .prq_ready              (prq_ready[stop*2 +: 2])
     );
 
     // Results from the partition below
@@ -272,75 +361,155 @@ module vsch_band (
       .out_data  (result_data)
     );
 
-    // Return lane buffers arriving at this stop
-    if (stop > 0) begin : g_return_east
-      vsch_lane_buffer #(
+    // Queue each result on its side: this port, east or west
+    assign result_route = {result_data[50:48] < 3'(stop), result_data[50:48] > 3'(stop),
+                           result_data[50:48] == 3'(stop)};
+    assign result_pop   = result_valid & ((result_route & result_side_ready) != '0);
+
+    for (genvar side = 0; side < 3; side++) begin : g_result_side
+      if ((side == 1 && stop == 7) || (side == 2 && stop == 0)) begin : g_none
+        assign result_side_ready[side] = 1'b0;
+        assign result_side_valid[side] = 1'b0;
+        assign result_side_data[side]  = '0;
+      end else begin : g_side
+        vsch_lane_buffer #(
+          .WIDTH (55)
+        ) u_buffer (
+          .core_clk      (core_clk),
+          .rst_n         (stop_rst_n[stop]),
+          .cg_test       (cg_test),
+          .in_valid      (result_valid & result_route[side]),
+          .in_ready      (result_side_ready[side]),
+          .in_ready_next (),
+          .in_data       (result_data),
+          .out_valid     (result_side_valid[side]),
+          .out_pop       (result_side_pop[side]),
+          .out_data      (result_side_data[side])
+        );
+      end
+    end
+
+    // Return lane buffers arriving at this stop, which hold only
+    // results that pass it, and arrival buffers for this stop's port
+    if (stop > 0 && stop < 7) begin : g_return_east
+      vsch_through_buffer #(
         .WIDTH (55)
       ) u_buffer (
         .core_clk      (core_clk),
         .rst_n         (stop_rst_n[stop]),
         .cg_test       (cg_test),
-        .in_valid      (return_east_out_valid[stop-1]),
-        .in_ready      (return_east_ready[stop]),
-        .in_ready_next (),
+        .in_valid      (return_east_out_valid[stop-1] & ~return_east_out_here[stop-1]),
+        .in_ready      (return_east_lane_ready[stop]),
         .in_data       (return_east_out_data[stop-1]),
         .out_valid     (return_east_valid[stop]),
         .out_pop       (return_east_pop[stop]),
         .out_data      (return_east_data[stop])
       );
     end else begin : g_return_east_end
-      assign return_east_valid[stop] = 1'b0;
-      assign return_east_data[stop]  = '0;
-      assign return_east_ready[stop] = 1'b0;
+      assign return_east_valid[stop]      = 1'b0;
+      assign return_east_data[stop]       = '0;
+      assign return_east_lane_ready[stop] = 1'b0;
     end
 
-    if (stop < 7) begin : g_return_west
-      vsch_lane_buffer #(
+    if (stop > 0) begin : g_return_east_arrival
+      vsch_arrival_buffer #(
+        .WIDTH (52)
+      ) u_buffer (
+        .core_clk  (core_clk),
+        .rst_n     (stop_rst_n[stop]),
+        .cg_test   (cg_test),
+        .in_valid  (return_east_out_valid[stop-1] & return_east_out_here[stop-1]),
+        .in_ready  (return_east_arrival_ready[stop]),
+        .in_data   ({return_east_out_data[stop-1][54:51], return_east_out_data[stop-1][47:0]}),
+        .out_valid (return_east_arrival_valid[stop]),
+        .out_pop   (return_east_arrival_pop[stop]),
+        .out_data  (return_east_arrival_data[stop])
+      );
+    end else begin : g_return_east_arrival_end
+      assign return_east_arrival_valid[stop] = 1'b0;
+      assign return_east_arrival_data[stop]  = '0;
+      assign return_east_arrival_ready[stop] = 1'b0;
+    end
+
+    if (stop > 0 && stop < 7) begin : g_return_west
+      vsch_through_buffer #(
         .WIDTH (55)
       ) u_buffer (
         .core_clk      (core_clk),
         .rst_n         (stop_rst_n[stop]),
         .cg_test       (cg_test),
-        .in_valid      (return_west_out_valid[stop+1]),
-        .in_ready      (return_west_ready[stop]),
-        .in_ready_next (),
+        .in_valid      (return_west_out_valid[stop+1] & ~return_west_out_here[stop+1]),
+        .in_ready      (return_west_lane_ready[stop]),
         .in_data       (return_west_out_data[stop+1]),
         .out_valid     (return_west_valid[stop]),
         .out_pop       (return_west_pop[stop]),
         .out_data      (return_west_data[stop])
       );
     end else begin : g_return_west_end
-      assign return_west_valid[stop] = 1'b0;
-      assign return_west_data[stop]  = '0;
-      assign return_west_ready[stop] = 1'b0;
+      assign return_west_valid[stop]      = 1'b0;
+      assign return_west_data[stop]       = '0;
+      assign return_west_lane_ready[stop] = 1'b0;
     end
 
-    assign return_east_out_ready = (stop < 7) ? return_east_ready[(stop + 1) % 8] : 1'b0;
-    assign return_west_out_ready = (stop > 0) ? return_west_ready[(stop + 7) % 8] : 1'b0;
+    if (stop < 7) begin : g_return_west_arrival
+      vsch_arrival_buffer #(
+        .WIDTH (52)
+      ) u_buffer (
+        .core_clk  (core_clk),
+        .rst_n     (stop_rst_n[stop]),
+        .cg_test   (cg_test),
+        .in_valid  (return_west_out_valid[stop+1] & return_west_out_here[stop+1]),
+        .in_ready  (return_west_arrival_ready[stop]),
+        .in_data   ({return_west_out_data[stop+1][54:51], return_west_out_data[stop+1][47:0]}),
+        .out_valid (return_west_arrival_valid[stop]),
+        .out_pop   (return_west_arrival_pop[stop]),
+        .out_data  (return_west_arrival_data[stop])
+      );
+    end else begin : g_return_west_arrival_end
+      assign return_west_arrival_valid[stop] = 1'b0;
+      assign return_west_arrival_data[stop]  = '0;
+      assign return_west_arrival_ready[stop] = 1'b0;
+    end
 
     // Return stop above partition stop
     vsch_return_stop u_return (
-      .core_clk       (core_clk),
-      .rst_n          (stop_rst_n[stop]),
-      .stop_index     (3'(stop)),
-      .east_valid     (return_east_valid[stop]),
-      .east_data      (return_east_data[stop]),
-      .east_pop       (return_east_pop[stop]),
-      .west_valid     (return_west_valid[stop]),
-      .west_data      (return_west_data[stop]),
-      .west_pop       (return_west_pop[stop]),
-      .local_valid    (result_valid),
-      .local_data     (result_data),
-      .local_pop      (result_pop),
-      .east_out_valid (return_east_out_valid[stop]),
-      .east_out_data  (return_east_out_data[stop]),
-      .east_out_ready (return_east_out_ready),
-      .west_out_valid (return_west_out_valid[stop]),
-      .west_out_data  (return_west_out_data[stop]),
-      .west_out_ready (return_west_out_ready),
-      .port_valid     (port_valid),
-      .port_data      (port_data),
-      .port_ready     (port_ready)
+      .core_clk               (core_clk),
+      .rst_n                  (stop_rst_n[stop]),
+      .stop_index             (3'(stop)),
+      .east_valid             (return_east_valid[stop]),
+      .east_data              (return_east_data[stop]),
+      .east_pop               (return_east_pop[stop]),
+      .west_valid             (return_west_valid[stop]),
+      .west_data              (return_west_data[stop]),
+      .west_pop               (return_west_pop[stop]),
+      .east_arrival_valid     (return_east_arrival_valid[stop]),
+      .east_arrival_data      (return_east_arrival_data[stop]),
+      .east_arrival_pop       (return_east_arrival_pop[stop]),
+      .west_arrival_valid     (return_west_arrival_valid[stop]),
+      .west_arrival_data      (return_west_arrival_data[stop]),
+      .west_arrival_pop       (return_west_arrival_pop[stop]),
+      .local_here_valid       (result_side_valid[0]),
+      .local_here_data        (result_side_data[0]),
+      .local_here_pop         (result_side_pop[0]),
+      .local_east_valid       (result_side_valid[1]),
+      .local_east_data        (result_side_data[1]),
+      .local_east_pop         (result_side_pop[1]),
+      .local_west_valid       (result_side_valid[2]),
+      .local_west_data        (result_side_data[2]),
+      .local_west_pop         (result_side_pop[2]),
+      .east_out_valid         (return_east_out_valid[stop]),
+      .east_out_here          (return_east_out_here[stop]),
+      .east_out_data          (return_east_out_data[stop]),
+      .east_out_lane_ready    ((stop < 7) ? return_east_lane_ready[(stop + 1) % 8] : 1'b0),
+      .east_out_arrival_ready ((stop < 7) ? return_east_arrival_ready[(stop + 1) % 8] : 1'b0),
+      .west_out_valid         (return_west_out_valid[stop]),
+      .west_out_here          (return_west_out_here[stop]),
+      .west_out_data          (return_west_out_data[stop]),
+      .west_out_lane_ready    ((stop > 0) ? return_west_lane_ready[(stop + 7) % 8] : 1'b0),
+      .west_out_arrival_ready ((stop > 0) ? return_west_arrival_ready[(stop + 7) % 8] : 1'b0),
+      .port_valid             (port_valid),
+      .port_data              (port_data),
+      .port_ready             (port_ready)
     );
 
     // Result buffer of the port above this stop

@@ -11,25 +11,36 @@ module vsch_steer_stop (
   input  logic         west_valid,
   input  logic [175:0] west_data,
   output logic         west_pop,
-  input  logic         local_valid,
-  input  logic [175:0] local_data,
-  output logic         local_pop,
+  input  logic         east_arrival_valid,
+  input  logic [172:0] east_arrival_data,
+  output logic         east_arrival_pop,
+  input  logic         west_arrival_valid,
+  input  logic [172:0] west_arrival_data,
+  output logic         west_arrival_pop,
+  input  logic         local_here_valid,
+  input  logic [175:0] local_here_data,
+  output logic         local_here_pop,
+  input  logic         local_east_valid,
+  input  logic [175:0] local_east_data,
+  output logic         local_east_pop,
+  input  logic         local_west_valid,
+  input  logic [175:0] local_west_data,
+  output logic         local_west_pop,
   output logic         east_out_valid,
+  output logic         east_out_here,
   output logic [175:0] east_out_data,
-  input  logic         east_out_ready,
+  input  logic         east_out_lane_ready,
+  input  logic         east_out_arrival_ready,
   output logic         west_out_valid,
+  output logic         west_out_here,
   output logic [175:0] west_out_data,
-  input  logic         west_out_ready,
+  input  logic         west_out_lane_ready,
+  input  logic         west_out_arrival_ready,
   output logic         prq_valid,
   output logic [172:0] prq_data,
   input  logic [1:0]   prq_ready
 );
 
-  logic         east_here;
-  logic         west_here;
-  logic         local_here;
-  logic         local_east;
-  logic         local_west;
   logic         part_fire;
   logic [1:0]   vault_open;
   logic [2:0]   part_request;
@@ -37,21 +48,16 @@ module vsch_steer_stop (
   logic         part_load;
   logic [172:0] part_next;
   logic         part_clock;
-  logic [1:0]   east_request;
-  logic [1:0]   east_grant;
-  logic         east_fire;
-  logic [1:0]   west_request;
-  logic [1:0]   west_grant;
-  logic         west_fire;
-
-  // Sort each head by its destination partition. A head that waits for a
-  // full vault still holds back the lookups behind it in its own buffer,
-  // through traffic included; the allowance bounds how many can queue there.
-  assign east_here  = east_valid & (east_data[175:173] == stop_index);
-  assign west_here  = west_valid & (west_data[175:173] == stop_index);
-  assign local_here = local_valid & (local_data[175:173] == stop_index);
-  assign local_east = local_valid & (local_data[175:173] > stop_index);
-  assign local_west = local_valid & (local_data[175:173] < stop_index);
+  logic [2:0]   east_stop;
+  logic [2:0]   west_stop;
+  logic         east_through_here;
+  logic         east_local_here;
+  logic         east_through_grant;
+  logic         east_local_grant;
+  logic         west_through_here;
+  logic         west_local_here;
+  logic         west_through_grant;
+  logic         west_local_grant;
 
   // Partition input: a lookup leaves the register when its vault is ready
   assign part_fire = prq_valid & prq_ready[prq_data[172]];
@@ -62,9 +68,9 @@ module vsch_steer_stop (
   assign vault_open[0] = prq_ready[0] & ~(part_fire & ~prq_data[172]);
   assign vault_open[1] = prq_ready[1] & ~(part_fire & prq_data[172]);
 
-  assign part_request[0] = east_here & vault_open[east_data[172]];
-  assign part_request[1] = west_here & vault_open[west_data[172]];
-  assign part_request[2] = local_here & vault_open[local_data[172]];
+  assign part_request[0] = east_arrival_valid & vault_open[east_arrival_data[172]];
+  assign part_request[1] = west_arrival_valid & vault_open[west_arrival_data[172]];
+  assign part_request[2] = local_here_valid & vault_open[local_here_data[172]];
   assign part_load       = (~prq_valid | part_fire) & (part_request != '0);
 
   vsch_band_arbiter #(
@@ -78,11 +84,11 @@ module vsch_steer_stop (
   );
 
   always_comb begin
-    part_next = local_data[172:0];
+    part_next = local_here_data[172:0];
     if (part_grant[0]) begin
-      part_next = east_data[172:0];
+      part_next = east_arrival_data;
     end else if (part_grant[1]) begin
-      part_next = west_data[172:0];
+      part_next = west_arrival_data;
     end
   end
 
@@ -105,43 +111,59 @@ module vsch_steer_stop (
     end
   end
 
-  // Onward east lane: through traffic and the local port
-  assign east_request = {local_east, east_valid & ~east_here};
+  assign east_arrival_pop = part_load & part_grant[0];
+  assign west_arrival_pop = part_load & part_grant[1];
+  assign local_here_pop   = part_load & part_grant[2];
 
-  vsch_band_arbiter #(
-    .WIDTH (2)
-  ) u_east_arbiter (
-    .core_clk (core_clk),
-    .rst_n    (rst_n),
-    .request  (east_request),
-    .advance  (east_fire),
-    .grant    (east_grant)
+  // Steer each onward lookup into the next stop's lane buffer, or into its
+  // arrival buffer when it is for the next partition, so that a lane
+  // buffer holds only lookups that pass its stop and never waits for a
+  // partition
+  assign east_stop = stop_index + 3'd1;
+  assign west_stop = stop_index - 3'd1;
+
+  assign east_through_here = east_data[175:173] == east_stop;
+  assign east_local_here   = local_east_data[175:173] == east_stop;
+  assign west_through_here = west_data[175:173] == west_stop;
+  assign west_local_here   = local_west_data[175:173] == west_stop;
+
+  // Onward east lane: through traffic from the stops to the west, and the
+  // local port
+  vsch_lane_arbiter u_east_arbiter (
+    .core_clk        (core_clk),
+    .rst_n           (rst_n),
+    .weight          (stop_index),
+    .through_request (east_valid & (east_through_here ? east_out_arrival_ready : east_out_lane_ready)),
+    .local_request   (local_east_valid & (east_local_here ? east_out_arrival_ready : east_out_lane_ready)),
+    .advance         (east_out_valid),
+    .through_grant   (east_through_grant),
+    .local_grant     (east_local_grant)
   );
 
-  assign east_out_valid = (east_request != '0);
-  assign east_out_data  = east_grant[0] ? east_data : local_data;
-  assign east_fire      = east_out_valid & east_out_ready;
+  assign east_out_valid = east_through_grant | east_local_grant;
+  assign east_out_here  = east_through_grant ? east_through_here : east_local_here;
+  assign east_out_data  = east_through_grant ? east_data : local_east_data;
 
-  // Onward west lane
-  assign west_request = {local_west, west_valid & ~west_here};
-
-  vsch_band_arbiter #(
-    .WIDTH (2)
-  ) u_west_arbiter (
-    .core_clk (core_clk),
-    .rst_n    (rst_n),
-    .request  (west_request),
-    .advance  (west_fire),
-    .grant    (west_grant)
+  // Onward west lane: through traffic from the stops to the east
+  vsch_lane_arbiter u_west_arbiter (
+    .core_clk        (core_clk),
+    .rst_n           (rst_n),
+    .weight          (3'd7 - stop_index),
+    .through_request (west_valid & (west_through_here ? west_out_arrival_ready : west_out_lane_ready)),
+    .local_request   (local_west_valid & (west_local_here ? west_out_arrival_ready : west_out_lane_ready)),
+    .advance         (west_out_valid),
+    .through_grant   (west_through_grant),
+    .local_grant     (west_local_grant)
   );
 
-  assign west_out_valid = (west_request != '0);
-  assign west_out_data  = west_grant[0] ? west_data : local_data;
-  assign west_fire      = west_out_valid & west_out_ready;
+  assign west_out_valid = west_through_grant | west_local_grant;
+  assign west_out_here  = west_through_grant ? west_through_here : west_local_here;
+  assign west_out_data  = west_through_grant ? west_data : local_west_data;
 
   // Pop the heads that moved
-  assign east_pop  = (part_load & part_grant[0]) | (east_fire & east_grant[0]);
-  assign west_pop  = (part_load & part_grant[1]) | (west_fire & west_grant[0]);
-  assign local_pop = (part_load & part_grant[2]) | (east_fire & east_grant[1]) | (west_fire & west_grant[1]);
+  assign east_pop       = east_through_grant;
+  assign west_pop       = west_through_grant;
+  assign local_east_pop = east_local_grant;
+  assign local_west_pop = west_local_grant;
 
 endmodule
