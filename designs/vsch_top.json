@@ -23,7 +23,6 @@
     "rtl/part/vsch_wbuf.sv",
     "rtl/top/vsch_crc_pkg.sv",
     "rtl/top/vsch_ahb_slave.sv",
-    "rtl/top/vsch_arrival_buffer.sv",
     "rtl/top/vsch_band.sv",
     "rtl/top/vsch_band_arbiter.sv",
     "rtl/top/vsch_band_fifo.sv",

@@ -248,18 +248,19 @@ module vsch_band (
     end
 
     if (stop > 0) begin : g_steer_east_arrival
-      vsch_arrival_buffer #(
+      vsch_lane_buffer #(
         .WIDTH (173)
       ) u_buffer (
-        .core_clk  (core_clk),
-        .rst_n     (stop_rst_n[stop]),
-        .cg_test   (cg_test),
-        .in_valid  (steer_east_out_valid[stop-1] & steer_east_out_here[stop-1]),
-        .in_ready  (steer_east_arrival_ready[stop]),
-        .in_data   (steer_east_out_data[stop-1][172:0]),
-        .out_valid (steer_east_arrival_valid[stop]),
-        .out_pop   (steer_east_arrival_pop[stop]),
-        .out_data  (steer_east_arrival_data[stop])
+        .core_clk      (core_clk),
+        .rst_n         (stop_rst_n[stop]),
+        .cg_test       (cg_test),
+        .in_valid      (steer_east_out_valid[stop-1] & steer_east_out_here[stop-1]),
+        .in_ready      (steer_east_arrival_ready[stop]),
+        .in_ready_next (),
+        .in_data       (steer_east_out_data[stop-1][172:0]),
+        .out_valid     (steer_east_arrival_valid[stop]),
+        .out_pop       (steer_east_arrival_pop[stop]),
+        .out_data      (steer_east_arrival_data[stop])
       );
     end else begin : g_steer_east_arrival_end
       assign steer_east_arrival_valid[stop] = 1'b0;
@@ -288,18 +289,19 @@ module vsch_band (
     end
 
     if (stop < 7) begin : g_steer_west_arrival
-      vsch_arrival_buffer #(
+      vsch_lane_buffer #(
         .WIDTH (173)
       ) u_buffer (
-        .core_clk  (core_clk),
-        .rst_n     (stop_rst_n[stop]),
-        .cg_test   (cg_test),
-        .in_valid  (steer_west_out_valid[stop+1] & steer_west_out_here[stop+1]),
-        .in_ready  (steer_west_arrival_ready[stop]),
-        .in_data   (steer_west_out_data[stop+1][172:0]),
-        .out_valid (steer_west_arrival_valid[stop]),
-        .out_pop   (steer_west_arrival_pop[stop]),
-        .out_data  (steer_west_arrival_data[stop])
+        .core_clk      (core_clk),
+        .rst_n         (stop_rst_n[stop]),
+        .cg_test       (cg_test),
+        .in_valid      (steer_west_out_valid[stop+1] & steer_west_out_here[stop+1]),
+        .in_ready      (steer_west_arrival_ready[stop]),
+        .in_ready_next (),
+        .in_data       (steer_west_out_data[stop+1][172:0]),
+        .out_valid     (steer_west_arrival_valid[stop]),
+        .out_pop       (steer_west_arrival_pop[stop]),
+        .out_data      (steer_west_arrival_data[stop])
       );
     end else begin : g_steer_west_arrival_end
       assign steer_west_arrival_valid[stop] = 1'b0;
@@ -412,18 +414,19 @@ module vsch_band (
     end
 
     if (stop > 0) begin : g_return_east_arrival
-      vsch_arrival_buffer #(
+      vsch_lane_buffer #(
         .WIDTH (52)
       ) u_buffer (
-        .core_clk  (core_clk),
-        .rst_n     (stop_rst_n[stop]),
-        .cg_test   (cg_test),
-        .in_valid  (return_east_out_valid[stop-1] & return_east_out_here[stop-1]),
-        .in_ready  (return_east_arrival_ready[stop]),
-        .in_data   ({return_east_out_data[stop-1][54:51], return_east_out_data[stop-1][47:0]}),
-        .out_valid (return_east_arrival_valid[stop]),
-        .out_pop   (return_east_arrival_pop[stop]),
-        .out_data  (return_east_arrival_data[stop])
+        .core_clk      (core_clk),
+        .rst_n         (stop_rst_n[stop]),
+        .cg_test       (cg_test),
+        .in_valid      (return_east_out_valid[stop-1] & return_east_out_here[stop-1]),
+        .in_ready      (return_east_arrival_ready[stop]),
+        .in_ready_next (),
+        .in_data       ({return_east_out_data[stop-1][54:51], return_east_out_data[stop-1][47:0]}),
+        .out_valid     (return_east_arrival_valid[stop]),
+        .out_pop       (return_east_arrival_pop[stop]),
+        .out_data      (return_east_arrival_data[stop])
       );
     end else begin : g_return_east_arrival_end
       assign return_east_arrival_valid[stop] = 1'b0;
@@ -452,18 +455,19 @@ module vsch_band (
     end
 
     if (stop < 7) begin : g_return_west_arrival
-      vsch_arrival_buffer #(
+      vsch_lane_buffer #(
         .WIDTH (52)
       ) u_buffer (
-        .core_clk  (core_clk),
-        .rst_n     (stop_rst_n[stop]),
-        .cg_test   (cg_test),
-        .in_valid  (return_west_out_valid[stop+1] & return_west_out_here[stop+1]),
-        .in_ready  (return_west_arrival_ready[stop]),
-        .in_data   ({return_west_out_data[stop+1][54:51], return_west_out_data[stop+1][47:0]}),
-        .out_valid (return_west_arrival_valid[stop]),
-        .out_pop   (return_west_arrival_pop[stop]),
-        .out_data  (return_west_arrival_data[stop])
+        .core_clk      (core_clk),
+        .rst_n         (stop_rst_n[stop]),
+        .cg_test       (cg_test),
+        .in_valid      (return_west_out_valid[stop+1] & return_west_out_here[stop+1]),
+        .in_ready      (return_west_arrival_ready[stop]),
+        .in_ready_next (),
+        .in_data       ({return_west_out_data[stop+1][54:51], return_west_out_data[stop+1][47:0]}),
+        .out_valid     (return_west_arrival_valid[stop]),
+        .out_pop       (return_west_arrival_pop[stop]),
+        .out_data      (return_west_arrival_data[stop])
       );
     end else begin : g_return_west_arrival_end
       assign return_west_arrival_valid[stop] = 1'b0;
