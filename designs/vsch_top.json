@@ -86,7 +86,7 @@
       "+test=random +seed=1",
       "+test=faults +seed=2",
       "+test=workload",
-      "+test=hash_rate",
+      "+test=two_node",
       "+test=virus",
       "+test=reset_core",
       "+test=reset_fab",

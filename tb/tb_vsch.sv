@@ -1928,9 +1928,14 @@ module tb_vsch;
   //--------------------------------------------------------------------------
   localparam int RATE_WINDOW = 20000;
 
+  // node rate and lookups taken by each port over the last window
+  real    measured_rate;
+  longint window_accepted [PORTS];
+
   task automatic measure_rate(input string figure, input int warm, input int window);
     longint issued;
     longint accepted;
+    string  line;
     longint started;
     longint part_issued;
     longint part_started;
@@ -1939,8 +1944,10 @@ module tb_vsch;
     progress("warm");
     issued = total_issued();
     accepted = 0;
-    for (int p = 0; p < PORTS; p++)
+    for (int p = 0; p < PORTS; p++) begin
       accepted -= port_accepted[p];
+      window_accepted[p] = -port_accepted[p];
+    end
     started = core_cycle;
     part_issued = issued;
     part_started = started;
@@ -1958,12 +1965,18 @@ module tb_vsch;
       end
     end
     issued = total_issued() - issued;
-    for (int p = 0; p < PORTS; p++)
+    line = "";
+    for (int p = 0; p < PORTS; p++) begin
       accepted += port_accepted[p];
+      window_accepted[p] += port_accepted[p];
+      line = {line, $sformatf(" %0d:%0.3f", p, real'(window_accepted[p]) / real'(core_cycle - started))};
+    end
     rate = 100.0 * real'(issued) / (8.0 * real'(core_cycle - started));
     $display("%s: %0d node requests in %0d cycles, %0.2f per cycle, %0.2f per lookup", figure, issued,
              core_cycle - started, real'(issued) / real'(core_cycle - started), real'(issued) / real'(accepted));
+    $display("%s: lookups taken per cycle by port:%s, %0.2f in all", figure, line, real'(accepted) / real'(core_cycle - started));
     $display("FIGURE %s %0.1f", figure, rate);
+    measured_rate = rate;
   endtask
 
   // The longest follow-on wait that the cycle model gave for round-robin
@@ -1989,12 +2002,51 @@ module tb_vsch;
     $display("FIGURE cycles %0d", core_cycle);
   endtask
 
-  task automatic test_hash_rate();
-    start_up(8'h02);
+  task automatic measure_hash_rate();
     traffic(GEN_HASH_ONE, 100);
     measure_rate("hash_node_rate_pct", 600, 1500);
     drain("one-access hash", 20000, 1);
     check_counters("one-access hash");
+  endtask
+
+  task automatic test_hash_rate();
+    start_up(8'h02);
+    measure_hash_rate();
+  endtask
+
+  // Trie walks of exactly two node reads to uniform destinations, under the reset values of
+  // BANK_TIME, ALLOWANCE and RESULT_LIMIT
+  localparam real TWO_NODE_TARGET = 90.0;
+
+  task automatic test_two_node();
+    int warm;
+    int window;
+    int link_latency;
+    if (!$value$plusargs("two_node_warm=%d", warm))
+      warm = 2500;
+    if (!$value$plusargs("two_node_window=%d", window))
+      window = 5000;
+    start_up(8'h12);
+
+    // confirm the limits are at their reset values
+    reg_expect(REG_BANK_TIME, 28, 32'h3F, "two-node: BANK_TIME");
+    reg_expect(REG_ALLOWANCE, 30, 32'h1FF, "two-node: ALLOWANCE");
+    reg_expect(REG_RESULT_LIMIT, 32'h2222_2222, '1, "two-node: RESULT_LIMIT");
+    registers();
+
+    link_latency = latency;
+    traffic(GEN_TWO_NODE, 100);
+    measure_rate("two_node_rate_pct", warm, window);
+    if (measured_rate < TWO_NODE_TARGET)
+      fail($sformatf("two-node: %0.1f%% of eight node reads a cycle, below the %0.1f%% of the specification's Throughput target, which lookups of two node reads must reach",
+                     measured_rate, TWO_NODE_TARGET));
+    drain("two-node", 20000, 1);
+    check_counters("two-node");
+
+    // Measure one-access hash lookups in the same run, because the sign-off command takes at most
+    // twelve runs; the drain shortened the link latency for its tail, so restore it first
+    latency = link_latency;
+    measure_hash_rate();
   endtask
 
   //--------------------------------------------------------------------------
@@ -2881,6 +2933,7 @@ module tb_vsch;
       "random", "faults": test_random(test == "faults");
       "workload": test_workload();
       "hash_rate": test_hash_rate();
+      "two_node": test_two_node();
       "virus": test_virus();
       "reset_core", "reset_fab", "reset_both": test_reset(test != "reset_fab", test != "reset_core");
       "bist": test_bist();

@@ -34,7 +34,8 @@ package tb_vsch_pkg;
     GEN_VIRUS,
     GEN_RANDOM,
     GEN_DEFAULT,
-    GEN_SWITCH
+    GEN_SWITCH,
+    GEN_TWO_NODE
   } gen_t;
 
   // vault credit behaviour
@@ -197,6 +198,7 @@ package tb_vsch_pkg;
   //--------------------------------------------------------------------------
   bit [23:0]   trie_cursor [VAULTS];
   trie_shape_t trie_shape [bit [23:0]];
+  trie_shape_t trie_child_shape [bit [23:0]];
 
   function automatic bit [127:0] random_bits(int pct, int stream);
     return routines::random_bits(pct, stream);
@@ -342,6 +344,7 @@ package tb_vsch_pkg;
   bit [23:0]  workload_root = 24'h80_0000;
   bit [23:0]  deep_root = 24'h90_0000;
   bit [23:0]  shallow_root = 24'hA0_0000;
+  bit [23:0]  two_node_root = 24'h88_0000;
   bit [127:0] hash_keys [8][$];
   bit [127:0] virus_keys [2][256];
   bit [127:0] virus_pattern = {32{4'h5}};
@@ -778,7 +781,7 @@ package tb_vsch_pkg;
       end
       forever begin
         if (d.trie && build && !node_exists(vault, node))
-          trie_create(vault, node, shape, stream);
+          trie_create(vault, node, accesses > 0 && trie_child_shape.exists(root) ? trie_child_shape[root] : shape, stream);
         accesses++;
         last_path.push_back(node);
         if (inject_ends(inject_of(vault, node))) begin
@@ -910,6 +913,13 @@ package tb_vsch_pkg;
       case (gen_mode)
         GEN_WORKLOAD: begin
           return make_lookup(port, rnd128(stream), workload_root, 8'(workload_type), stream);
+        end
+        GEN_TWO_NODE: begin
+          Lookup lk;
+          lk = make_lookup(port, rnd128(stream), two_node_root, 8'(workload_type), stream);
+          if (lk.accesses != 2)
+            fail($sformatf("bench: two-node walk of %0d reads for %s", lk.accesses, lk.text()));
+          return lk;
         end
         GEN_HASH_ONE: begin
           if (chance(stream, 50) && hash_one_keys.size() > 0)
@@ -1104,6 +1114,13 @@ package tb_vsch_pkg;
       shape.external_pct = 30;
       shape.internal_pct = 12;
       trie_shape[shallow_root] = shape;
+
+      // every first node continues on every chunk, and every child is a leaf
+      shape.external_pct = 100;
+      shape.internal_pct = 10;
+      trie_shape[two_node_root] = shape;
+      shape.external_pct = 0;
+      trie_child_shape[two_node_root] = shape;
 
       random_types = '{0, 1, 2, 3, 4, 5, 6, 7};
       workload_type = 4;
