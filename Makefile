@@ -15,6 +15,7 @@ include flow/platform.mk
 include tools/tools.mk
 include tools/messages.mk
 include tools/proof.mk
+include tools/cases.mk
 
 .PHONY: all synth-part floorplan-part scan-part pdn-part place-part views-part \
   stitch-part cts-part grt-part route-part final-part gds-part image-part signoff-part signoff-top \
