@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-function ci-function-part ci-function-top ci-layout ci-layout-top ci-layout-rest ci-early-part ci-early-top \
-  ci-layout-checks ci-route-part ci-route-top ci-route-top-eco check-route-checks scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks check-ir-checks model
+  ci-layout-checks ci-route-part ci-route-top ci-route-top-eco check-route-checks scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks check-ir-checks model check-band-assertions
 
 # Run the function checks beside the layout flow
 ci:
@@ -136,3 +136,33 @@ check-scan-checks: $(BUILD)/vsch_part/5_stitch.odb
 	  --out $(BUILD)/vsch_part/bad_reset --simulator "$(SIM_NETLIST)" > $(BUILD)/vsch_part/bad_reset.log 2>&1; \
 	  then echo "check-scan-checks: x_after_reset passed a flop without reset"; exit 1; fi
 	grep -E 'FAIL unknown vl0_link_en' $(BUILD)/vsch_part/bad_reset.log
+
+# Each of the band's assertions must stop the simulator on the rule that it
+# guards once a reset has been seen, and stay quiet on legal use and on the
+# same breaks before the first reset
+BAND_CHECKS ?= $(BUILD)/checks/band_assertions
+BAND_BENCH := tb/unit/vsch_band_assertions_tb.sv
+
+# $(call band_fails,CASE,MESSAGE)
+define band_fails
+echo "check-band-assertions: case $(1)"; \
+if $(call simulate_case,$(BAND_CHECKS)/files.f,vsch_band_assertions_tb,+case=$(1),$(BAND_CHECKS)/$(1).log); \
+  then tail -5 $(BAND_CHECKS)/$(1).log; echo "check-band-assertions: case $(1) broke its rule and the run passed"; exit 1; fi; \
+grep -F '$(2)' $(BAND_CHECKS)/$(1).log || \
+  { tail -20 $(BAND_CHECKS)/$(1).log; echo "check-band-assertions: case $(1) failed without '$(2)'"; exit 1; }
+endef
+
+check-band-assertions:
+	@mkdir -p $(BAND_CHECKS)
+	printf '%s\n' tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v $(TOP_RTL) $(BAND_BENCH) \
+	  "-v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" > $(BAND_CHECKS)/files.f
+	@echo "check-band-assertions: case legal"
+	$(call simulate_case,$(BAND_CHECKS)/files.f,vsch_band_assertions_tb,+case=legal,$(BAND_CHECKS)/legal.log) || \
+	  { tail -20 $(BAND_CHECKS)/legal.log; echo "check-band-assertions: legal use failed"; exit 1; }
+	grep -F 'CASE PASS legal' $(BAND_CHECKS)/legal.log
+	@$(call band_fails,lane_pop,lane buffer popped while empty)
+	@$(call band_fails,fifo_pop,band FIFO popped while empty)
+	@$(call band_fails,queue_overflow,result queue overflow)
+	@$(call band_fails,load_last,descriptor load ends off index 7)
+	@$(call band_fails,load_gap,descriptor load beats are not consecutive)
+	@echo "check-band-assertions: every assertion fired on its case, legal use passed"
