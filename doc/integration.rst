@@ -56,7 +56,7 @@ The memory-link controllers must meet two rules:
   ``vl<v>_link_en`` is low. The block's far partitions leave reset up to
   13 core cycles after the release, and a credit returned earlier is lost
   for good. After ``vl<v>_link_en`` rises, the controller returns all its
-  credits (32 in the block's verification).
+  credits, at most 255 (32 in the block's verification).
 
 The link also delivers the two flits of a node in adjacent cycles, first
 flit then second, and never holds a flit. A link that interleaves the
@@ -139,8 +139,10 @@ every port in scan shift                   10 ns       2.0 ns
 =========================================  ==========  ==========
 
 The block's timing assumes a ``BUFx2_ASAP7_75t_R`` driving each input and
-5 fF on each output. Every port is registered at the first or last flop
-inside the pin.
+5 fF on each output. Every port except ``lk<p>_res_ready`` is registered
+at the first or last flop inside the pin. ``lk<p>_res_ready`` passes an
+OR, an AND and an adder chain before the counter of its port's result
+buffer.
 
 Hand-off views
 --------------
@@ -157,8 +159,7 @@ then 20 for each partition) of 629 to 635 flops at 100 MHz, with
 ``scan_en`` high in shift and ``test_mode`` high through test. The chain
 count follows the synthesized flops and may change before RTL freeze.
 
-The block is not signed off. The partition has been routed, and the top
-stops before detailed routing (runs top-03 and top-04), so the top's GDS,
-SPEF, Liberty and LEF views do not exist yet. IR drop has not been run at
-either level, and the power virus fails (see *Rize-VSCH specification*,
-section Verification).
+The block is not signed off. The top is routed with its timing ECO, and
+IR drop at both levels and the power virus run pass. The README gives the
+status of each target with its run, and lists the Makefile's hand-off
+views.

@@ -171,7 +171,9 @@ A hash bucket node is two flits:
 If the entry is valid and the stored key equals the whole 128-bit key,
 the lookup ends with status HIT and the entry's value. Otherwise, if the
 next bucket is valid, the lookup reads that node in the same vault.
-Otherwise it ends with status MISS and value 0.
+Otherwise it ends with status MISS and value 0. A chain must end. A lookup
+on a chain that returns to one of its own nodes never ends and holds its
+tag until a core reset.
 
 Trie lookups
 ~~~~~~~~~~~~
@@ -207,9 +209,9 @@ At key offset ``o`` (bits consumed so far) the chunk ``c`` is the six bits
 ``key[127-o : 122-o]``. For the longest l from 5 down to 0 whose
 internal bit ``i = 2**l - 1 + (c >> (6 - l))`` is set, the best match so
 far becomes ``result_base`` plus the number of set internal bits below
-bit i. If external bit c is set,
-the lookup reads node ``child_base + popcount(external[c-1:0])`` with
-offset ``o + 6``. Otherwise it ends: with status HIT and value
+bit i (24-bit wrap). If external bit c is set, the lookup reads node
+``child_base + popcount(external[c-1:0])`` (24-bit wrap) with offset
+``o + 6``. Otherwise it ends: with status HIT and value
 ``{6'b0, best}`` if any node set a best match, else with status MISS and
 value 0.
 
@@ -286,7 +288,8 @@ A vault engine issues at most one request per cycle, with
 ``vl<v>_req_valid`` high for one cycle. It issues only with a credit. The
 credit counter resets to 0 and adds one in every cycle in which
 ``vl<v>_req_credit`` is high, so the link controller returns its credits
-after reset (32 for the vault model). The controller must return no
+after reset (32 for the vault model). A controller returns at most 255
+credits, because the counter has eight bits. The controller must return no
 credit while ``vl<v>_link_en`` is low, because the engine drops credits
 while it is held in reset. ``vl<v>_link_en`` is registered in the
 partition and is low during and for one cycle after the partition's
@@ -324,8 +327,9 @@ every flit is taken.
        ``ORDER``; the tag stays retired until a second flit with that
        tag arrives or the core resets, and is then freed
 
-A retired tag is not outstanding for the BIST idle test, and a flit that
-frees it is not counted as stray.
+A retired tag is not outstanding for the BIST idle test. A second flit
+with a retired tag frees it and is not counted, even right after a stray
+first flit with that tag.
 
 From the cycle in which a node's first flit is at the partition port, the
 follow-on request of that lookup is eligible for selection by the
@@ -396,8 +400,9 @@ The AHB-Lite slave takes 32-bit single transfers (``hsize`` = 2). It
 answers OKAY for a read or write of a defined address, and ERROR for an
 undefined address, for a transfer of another size, and for any transfer
 while the core domain is in reset. A read returns the register's value
-and a write takes effect once. Reads and writes wait for the core domain
-through the bridge, so each transfer takes about ten ``fab_clk`` cycles.
+and a write takes effect once. Reserved bits and write-only registers
+read 0. Reads and writes wait for the core domain through the bridge, so
+each transfer takes about ten ``fab_clk`` cycles.
 Byte addresses:
 
 .. list-table::
@@ -422,7 +427,7 @@ Byte addresses:
      - ``COMMIT``
      - WO
      - 0
-     - write 1 to bit 0: shadow descriptors become active; reads 0
+     - write 1 to bit 0: shadow descriptors become active
    * - 0x00C
      - ``BANK_TIME``
      - RW
@@ -481,7 +486,8 @@ Partition registers (word w):
      - RO, W1C
      - 0
      - bit 0 stray flit on the west vault, bit 1 on the east vault, bit 2
-       order break west, bit 3 order break east (sticky)
+       order break west, bit 3 order break east (sticky). An event in
+       the cycle of a clear sets its bit.
    * - 1
      - ``BIST_CTRL``
      - WO
@@ -547,9 +553,10 @@ A write of 1 to ``BIST_CTRL`` of partition q closes admission in both of
 its vaults and sets ``waiting``. Lookups already admitted finish and
 deliver their results. When no tag is in use and no result is parked, the
 partition clears ``waiting``, sets ``running`` and runs March C- over its
-four SRAMs. It then sets ``done``, the four fail bits, and reopens
-admission. The SRAM contents are lost, which is harmless because no tag
-is in use. A start while ``waiting`` or ``running`` is ignored.
+four SRAMs together, in about 2,560 cycles. It then sets ``done``, the
+four fail bits, and reopens admission. The SRAM contents are lost, which
+is harmless because no tag is in use. A start while ``waiting`` or
+``running`` is ignored, and ``done`` clears when a start is taken.
 
 Start BIST only while every port takes its results. A port that holds
 ``lk<p>_res_ready`` low keeps a parked result in the partition, so
@@ -584,14 +591,18 @@ cycles to ``u_part7``).
        synchronizer stages at 2.0 ns, then three ``core_clk`` cycles)
      - returns the AHB-Lite slave and both halves of the bridge to idle. A
        register access in progress is lost: a write either lands once or
-       not at all, and the master sees no response. Lookups go on.
+       not at all, and the master sees no response. Lookups go on. A
+       transfer that starts while the slave's reset synchronizer still
+       holds it (up to two ``fab_clk`` cycles after ``fab_rst_n`` rises)
+       is answered ERROR or carried out.
    * - both
      - the longer of the two
      - as both together
 
 The memory-link controllers must be reset by the same ``core_rst_n``. In
 ``test_mode`` the synchronizers are bypassed and the clock gates are held
-open.
+open. Hold ``test_mode`` low in functional operation. With it high, only
+scan test is defined.
 
 Partition ports
 ---------------
@@ -674,4 +685,6 @@ its outputs there.
 carries the whole key, and the vault engine keeps ``{id, key[111:0]}``
 in its key SRAM. The partition takes ``prq_data`` and ``rb_*`` straight
 into registers, and drives ``prs_*``, ``rb_rdata`` and the link requests
-from registers.
+from registers. The register bus has no ready, so drive ``rb_valid`` no
+sooner than three ``core_clk`` cycles after ``core_rst_n`` rises. Lookups
+wait for ``prq_ready``.

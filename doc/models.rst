@@ -300,7 +300,7 @@ silent:
   flit of another outstanding tag starts that node, and a second flit of
   another tag is stray.
 - The second flit after a dropped stray first flit is dropped and counted
-  too, so a stray node adds 2 to ``STRAY``.
+  too, unless it frees a retired tag, so a stray node adds 2 to ``STRAY``.
 - A retired tag is freed by any second flit that carries its tag.
 - The SRAM cycle is chosen from the state at the start of the cycle, with
   the priority of the cycle model above, and one replay is in flight at a

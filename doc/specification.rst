@@ -736,9 +736,10 @@ Throughput
 The vault links cap the block at eight node accesses a cycle, because a
 node is two flits and each link carries one flit a cycle. The target is
 90% of that rate (``node_rate_pct`` 90) at 28 queue entries and 75% at 12,
-with uniform node addresses and destinations. With 16 banks and a bank
-time of 28 cycles a vault could issue 16 / 28 = 0.57 reads a cycle, so the
-links, not the banks, set the cap.
+with uniform node addresses and destinations and any mix of lookups of two
+or more node reads. With 16 banks and a bank time of 28 cycles a vault
+could issue 16 / 28 = 0.57 reads a cycle, so the links, not the banks, set
+the cap.
 
 The steering and return networks have one lane in each direction. With
 uniform destinations the cut between partitions k - 1 and k carries
