@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-function ci-function-part ci-function-top ci-layout ci-layout-top ci-layout-rest ci-early-part ci-early-top \
-  ci-layout-checks ci-route-part ci-route-top ci-route-top-eco check-route-checks scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks check-ir-checks model
+  ci-layout-checks ci-route-part ci-route-top ci-route-top-eco check-route-checks check-resets-top check-reset-checks scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks check-ir-checks model
 
 # Run the function checks beside the layout flow
 ci:
@@ -79,7 +79,33 @@ ci-early-top: $(BUILD)/vsch_top/5_place.odb
 	$(SIGNOFF) run signoff/vsch_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/vsch_top/5_place.def --out build/signoff/ci_top_early
 
 ci-layout-checks: check-floorplan-part check-floorplan-top check-vt-part check-vt-top check-checks \
-  scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks check-ir-checks
+  scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks check-ir-checks check-resets-top
+
+# Bound of each reset port into each clock that it reaches, on the top's
+# synthesized netlist, one mode a session
+STA ?= sta
+RESET_MODES := func shift
+reset_bounds = RESET_NETLISTS="$(1)" RESET_BLOCK_LIBS="$(2)" RESET_SDC=$(3) RESET_MODE=$(4) \
+  $(STA) -no_splash -exit scripts/check_reset_bounds.tcl > $(5) 2>&1
+
+check-resets-top: $(BUILD)/vsch_top/1_synth.v check-reset-checks
+	@mkdir -p $(BUILD)/checks
+	for mode in $(RESET_MODES); do \
+	  $(call reset_bounds,$<,$(BUILD)/vsch_part/views/vsch_part_ss.lib,constraints/vsch_top.sdc,$$mode,$(BUILD)/checks/resets_$$mode.log) \
+	    || { grep '^resets:' $(BUILD)/checks/resets_$$mode.log || tail -20 $(BUILD)/checks/resets_$$mode.log; exit 1; }; \
+	  grep '^resets:' $(BUILD)/checks/resets_$$mode.log; \
+	done
+
+# The reset check must pass the committed constraints and fail the fabric
+# reset bounded by the fabric period into core_clk, on a netlist of the four
+# synchronizers
+check-reset-checks:
+	@mkdir -p $(BUILD)/checks
+	$(call reset_bounds,tests/cases/reset_sync_pair.v,,constraints/vsch_top.sdc,func,$(BUILD)/checks/resets_good.log) \
+	  || { grep '^resets:' $(BUILD)/checks/resets_good.log || tail -20 $(BUILD)/checks/resets_good.log; exit 1; }
+	if $(call reset_bounds,tests/cases/reset_sync_pair.v,,tests/cases/reset_bound_fabric.sdc,func,$(BUILD)/checks/resets_bad.log); \
+	  then echo "check-reset-checks: the reset check passed a fabric reset bounded by 2.0 ns into core_clk"; exit 1; fi
+	grep -E 'FAIL func: fab_rst_n into core_clk bounded by 2000.0 ps' $(BUILD)/checks/resets_bad.log
 
 # The bump and IR estimate scripts must fail on a pad off every strap, a
 # drop over the share and an unreadable voltage
