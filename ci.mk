@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-function ci-function-part ci-function-top ci-layout ci-layout-top ci-layout-rest ci-early-part ci-early-top \
-  ci-layout-checks ci-route-part ci-route-top ci-route-top-eco check-route-checks check-resets-top check-reset-checks scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks check-ir-checks model
+  ci-layout-checks ci-route-part ci-route-top ci-route-top-eco check-route-checks check-resets-top check-reset-checks check-bumps-top check-bump-checks scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks check-ir-checks model
 
 # Run the function checks beside the layout flow
 ci:
@@ -79,7 +79,25 @@ ci-early-top: $(BUILD)/vsch_top/5_place.odb
 	$(SIGNOFF) run signoff/vsch_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/vsch_top/5_place.def --out build/signoff/ci_top_early
 
 ci-layout-checks: check-floorplan-part check-floorplan-top check-vt-part check-vt-top check-checks \
-  scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks check-ir-checks check-resets-top
+  scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks check-ir-checks check-resets-top \
+  check-bumps-top
+
+# The committed bump map must be the one that the generator gives for the
+# placed top: its die, the 50 um grid centred on it, and the feed points on
+# the M9 straps
+check-bumps-top: $(BUILD)/vsch_top/5_place.odb check-bump-checks
+	python3 scripts/check_bumps.py $(BUILD)/vsch_top/5_place.def signoff/vsch_top.bumps.toml
+
+# The bump map check must pass a map generated for a small layout and fail
+# it against the same layout 8 um wider
+check-bump-checks:
+	@mkdir -p $(BUILD)/checks
+	python3 scripts/bump_sources.py tests/cases/bumps_small.def $(BUILD)/checks/bumps_small.toml
+	python3 scripts/check_bumps.py tests/cases/bumps_small.def $(BUILD)/checks/bumps_small.toml
+	if python3 scripts/check_bumps.py tests/cases/bumps_small_wide.def $(BUILD)/checks/bumps_small.toml \
+	  > $(BUILD)/checks/bumps_wide.log 2>&1; then echo "check-bump-checks: the bump check passed a map of another die"; exit 1; fi
+	grep -E 'FAIL the bump map was generated for a die 220.000 x 70.000 um, the placed top is 228.000 x 70.000 um' \
+	  $(BUILD)/checks/bumps_wide.log
 
 # Bound of each reset port into each clock that it reaches, on the top's
 # synthesized netlist, one mode a session
