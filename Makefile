@@ -364,13 +364,45 @@ $(ECO)/10_eco_rcx.spef: $(ECO)/10_eco.odb flow/extract_rcx.tcl
 
 flat-timing: $(addprefix flat-timing-,$(FLAT_SCENES))
 
+flat_env = FLAT_TOP_NETLIST=$(TOP_ECO)/11_eco.v FLAT_TOP_SPEF=$(TOP_ECO)/11_eco_rcx.spef \
+  FLAT_PART_NETLIST=$(ECO)/10_eco.v FLAT_PART_SPEF=$(ECO)/10_eco_rcx.spef FLAT_REPORTS=build/timing/$(1)_$(2) \
+  FLAT_MODES=$(word 1,$(subst _, ,$(2))) FLAT_CORNERS=$(word 2,$(subst _, ,$(2)))
+
 $(addprefix flat-timing-,$(FLAT_SCENES)): flat-timing-%: $(TOP_ECO)/11_eco_rcx.spef $(ECO)/10_eco_rcx.spef
 	@mkdir -p build/timing
-	FLAT_TOP_NETLIST=$(TOP_ECO)/11_eco.v FLAT_TOP_SPEF=$(TOP_ECO)/11_eco_rcx.spef \
-	  FLAT_PART_NETLIST=$(ECO)/10_eco.v FLAT_PART_SPEF=$(ECO)/10_eco_rcx.spef FLAT_REPORTS=build/timing/flat_$* \
-	  FLAT_MODES=$(word 1,$(subst _, ,$*)) FLAT_CORNERS=$(word 2,$(subst _, ,$*)) \
-	  $(call layout_stage,scripts/flat_timing.tcl,build/timing/flat_$*.log)
+	$(call flat_env,flat,$*) $(call layout_stage,scripts/flat_timing.tcl,build/timing/flat_$*.log)
 	@grep '^flat:' build/timing/flat_$*.log
+
+# Clock arrival across the hierarchy on the same layouts, each mode and
+# corner in a session of its own: at each partition, the pin, the partition's
+# tree, its boundary registers and the top's registers facing them. The
+# report fails where the top's registers and the boundary registers differ by
+# more than FLAT_CLOCK_TOLERANCE (30 ps), or where an arrival or a boundary
+# register is missing. The constraints set no clock slew limit, so it
+# measures no clock slew. The scenes' tables are collected in one report.
+CLOCK_REPORT := build/timing/clock_report_top.rpt
+.PHONY: clock-report-top clock-report-checks $(addprefix clock-report-top-,$(FLAT_SCENES))
+clock-report-top: $(addprefix clock-report-top-,$(FLAT_SCENES))
+	{ head -1 build/timing/clock_$(firstword $(FLAT_SCENES))/clock_arrival.rpt; \
+	  for scene in $(FLAT_SCENES); do tail -n +2 build/timing/clock_$$scene/clock_arrival.rpt; done; \
+	  grep -h -E '^clock: .*(largest error|slew)' $(foreach scene,$(FLAT_SCENES),build/timing/clock_$(scene).log); \
+	} > $(CLOCK_REPORT)
+	cat $(CLOCK_REPORT)
+
+$(addprefix clock-report-top-,$(FLAT_SCENES)): clock-report-top-%: $(TOP_ECO)/11_eco_rcx.spef $(ECO)/10_eco_rcx.spef
+	@mkdir -p build/timing
+	$(call flat_env,clock,$*) $(call layout_stage,scripts/clock_report.tcl,build/timing/clock_$*.log)
+	@grep '^clock:' build/timing/clock_$*.log
+
+# The clock report must fail on a clock slew limit of 5 ps and an arrival
+# tolerance of 0.01 ps
+clock-report-checks: $(TOP_ECO)/11_eco_rcx.spef $(ECO)/10_eco_rcx.spef
+	@mkdir -p build/timing
+	if $(call flat_env,clock_bad,func_ss) FLAT_SDC=tests/cases/clock_slew_limit.sdc FLAT_CLOCK_TOLERANCE=0.01 \
+	  $(PNR) $(PNR_FLAGS) scripts/clock_report.tcl > build/timing/clock_bad.log 2>&1; \
+	  then echo "clock-report-checks: the clock report passed a 5 ps slew limit"; exit 1; fi
+	grep -E 'FAIL func_ss: [0-9]+ clock pins over the 5 ps slew limit' build/timing/clock_bad.log
+	grep -E 'FAIL func_ss u_part[0-9]: top registers at' build/timing/clock_bad.log
 
 # Supply bump feed points for the top's IR check, from its M9 mesh
 .PHONY: bumps-top

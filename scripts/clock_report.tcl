@@ -75,12 +75,17 @@ proc clock_network {clock} {
   return [dict values $found]
 }
 
-# Arrivals in the functional mode, slew in both. Clock gates are held open
-# in shift mode and the tree is the same, so the functional scenes stand for
-# both in the arrivals.
+# Arrivals and the clock slew limit in each mode that the session reads.
+# Clock gates are held open in shift mode and the tree is the same, so the
+# arrivals of both modes compare the same registers, which are collected in
+# the first mode read.
+set table $reports/clock_arrival.rpt
+set out [open $table w]
+puts $out [format "%-8s %-8s %9s %9s %9s %9s %9s %9s %9s" scene partition pin tree_min tree_mean tree_max \
+  boundary top error]
 foreach mode $modes {
   set scenes [read_mode $mode]
-  if {$mode eq "func"} {
+  if {![info exists register_clock_pins]} {
     # Register clock pins of the core clock's rising edge, by name; clock gates
     # and SRAMs are no registers of the tree
     set register_clock_pins [dict create]
@@ -148,42 +153,44 @@ foreach mode $modes {
         fail "$part: no boundary registers found on one side"
       }
     }
+  }
 
-    # Compare the arrivals at each corner
-    set table $reports/clock_arrival.rpt
-    set out [open $table w]
-    puts $out [format "%-8s %-8s %9s %9s %9s %9s %9s %9s %9s" scene partition pin tree_min tree_mean tree_max \
-      boundary top error]
-    foreach scene $scenes {
-      note "$scene: arrivals in ps (pin, partition tree from its pin, boundary registers, top registers facing them)"
-      foreach part $partitions {
-        set times [arrival $scene [get_pins $part/core_clk]]
-        set tree [arrival_spread $scene $own($part)]
-        set inner [arrival_spread $scene $inner_pins($part)]
-        set outer [arrival_spread $scene $outer_pins($part)]
-        if {![llength $times] || ![llength $tree] || ![llength $inner] || ![llength $outer]} {
-          fail "$scene $part: arrivals missing"
-          continue
-        }
-        set pin [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
-        set insertion [expr {[lindex $inner 1] - $pin}]
-        set offset [expr {[lindex $outer 1] - $pin}]
-        set error [expr {[lindex $outer 1] - [lindex $inner 1]}]
-        note [format "%-8s %-8s pin %7.1f  tree %6.1f to %6.1f mean %6.1f  boundary %7.1f  top %7.1f (min %7.1f max %7.1f)" \
-          $scene $part $pin [expr {[lindex $tree 0] - $pin}] [expr {[lindex $tree 2] - $pin}] [expr {[lindex $tree 1] - $pin}] \
-          [lindex $inner 1] [lindex $outer 1] [lindex $outer 0] [lindex $outer 2]]
-        note [format "%-8s %-8s pin early by %6.1f against an insertion delay of %6.1f: error %6.1f (tolerance %.1f)" \
-          $scene $part $offset $insertion $error $tolerance]
-        puts $out [format "%-8s %-8s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" $scene $part $pin \
-          [expr {[lindex $tree 0] - $pin}] [expr {[lindex $tree 1] - $pin}] [expr {[lindex $tree 2] - $pin}] \
-          [lindex $inner 1] [lindex $outer 1] $error]
-        if {abs($error) > $tolerance} {
-          fail "$scene $part: top registers at [format %.1f [lindex $outer 1]] ps against the partition's boundary registers\
-            at [format %.1f [lindex $inner 1]] ps, [format %.1f $error] ps apart"
-        }
+  # Compare the arrivals at each corner
+  foreach scene $scenes {
+    note "$scene: arrivals in ps (pin, partition tree from its pin, boundary registers, top registers facing them)"
+    set worst_error {}
+    foreach part $partitions {
+      set times [arrival $scene [get_pins $part/core_clk]]
+      set tree [arrival_spread $scene $own($part)]
+      set inner [arrival_spread $scene $inner_pins($part)]
+      set outer [arrival_spread $scene $outer_pins($part)]
+      if {![llength $times] || ![llength $tree] || ![llength $inner] || ![llength $outer]} {
+        fail "$scene $part: arrivals missing"
+        continue
+      }
+      set pin [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+      set insertion [expr {[lindex $inner 1] - $pin}]
+      set offset [expr {[lindex $outer 1] - $pin}]
+      set error [expr {[lindex $outer 1] - [lindex $inner 1]}]
+      note [format "%-8s %-8s pin %7.1f  tree %6.1f to %6.1f mean %6.1f  boundary %7.1f  top %7.1f (min %7.1f max %7.1f)" \
+        $scene $part $pin [expr {[lindex $tree 0] - $pin}] [expr {[lindex $tree 2] - $pin}] [expr {[lindex $tree 1] - $pin}] \
+        [lindex $inner 1] [lindex $outer 1] [lindex $outer 0] [lindex $outer 2]]
+      note [format "%-8s %-8s pin early by %6.1f against an insertion delay of %6.1f: error %6.1f (tolerance %.1f)" \
+        $scene $part $offset $insertion $error $tolerance]
+      puts $out [format "%-8s %-8s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" $scene $part $pin \
+        [expr {[lindex $tree 0] - $pin}] [expr {[lindex $tree 1] - $pin}] [expr {[lindex $tree 2] - $pin}] \
+        [lindex $inner 1] [lindex $outer 1] $error]
+      if {$worst_error eq "" || abs($error) > abs([lindex $worst_error 0])} {
+        set worst_error [list $error $part]
+      }
+      if {abs($error) > $tolerance} {
+        fail "$scene $part: top registers at [format %.1f [lindex $outer 1]] ps against the partition's boundary registers\
+          at [format %.1f [lindex $inner 1]] ps, [format %.1f $error] ps apart"
       }
     }
-    close $out
+    if {$worst_error ne ""} {
+      note [format "%s: largest error %.1f ps at %s against a tolerance of %.1f ps" $scene {*}$worst_error $tolerance]
+    }
   }
 
   # Hold every clock-tree pin to the clock slew limit of the mode, if the
@@ -195,7 +202,7 @@ foreach mode $modes {
     }
   }
   if {$limit eq ""} {
-    note "the constraints of mode $mode set no slew limit on clock paths, so clock slew is not checked in it"
+    note "$mode: the constraints set no slew limit on clock paths, so clock slew is neither measured nor checked"
     continue
   }
   set pins {}
@@ -230,5 +237,6 @@ foreach mode $modes {
   }
 }
 
+close $out
 note "table in $table"
 finish
