@@ -491,3 +491,4 @@ check-checks: $(BUILD)/vsch_part/5_place.odb
 FORCE:
 
 include ci.mk
+include flow/handoff.mk
