@@ -206,6 +206,7 @@ check-band-assertions:
 	grep -F 'CASE PASS legal' $(BAND_CHECKS)/legal.log
 	@$(call band_fails,lane_pop,lane buffer popped while empty)
 	@$(call band_fails,fifo_pop,band FIFO popped while empty)
+	@$(call band_fails,side_pop,side buffer popped while empty)
 	@$(call band_fails,queue_overflow,result queue overflow)
 	@$(call band_fails,load_last,descriptor load ends off index 7)
 	@$(call band_fails,load_gap,descriptor load beats are not consecutive)

@@ -57,8 +57,8 @@
       "rtl/top/vsch_result_buffer.sv",
       "rtl/top/vsch_result_queue.sv",
       "rtl/top/vsch_return_stop.sv",
+      "rtl/top/vsch_side_buffer.sv",
       "rtl/top/vsch_steer_stop.sv",
-      "rtl/top/vsch_through_buffer.sv",
       "rtl/top/vsch_top.sv",
       "tb/tb_vsch_pkg.sv",
       "tb/tb_vsch_ahb.sv",

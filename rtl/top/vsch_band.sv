@@ -116,21 +116,21 @@ module vsch_band (
   for (genvar stop = 0; stop < 8; stop++) begin : g_stop
     logic         load_arriving;
     logic         ingress_valid;
-    logic [2:0]   ingress_ready;
-    logic [2:0]   ingress_ready_next;
+    logic         ingress_ready;
+    logic         ingress_ready_next;
     logic [175:0] ingress_data;
-    logic [2:0]   ingress_route;
-    logic [2:0]   local_valid;
-    logic [175:0] local_data [3];
-    logic [2:0]   local_pop;
-    logic         result_valid;
-    logic [54:0]  result_data;
-    logic         result_pop;
-    logic [2:0]   result_route;
-    logic [2:0]   result_side_ready;
-    logic [2:0]   result_side_valid;
-    logic [54:0]  result_side_data [3];
-    logic [2:0]   result_side_pop;
+    logic         local_head_valid;
+    logic [175:0] local_head_data;
+    logic         local_head_pop;
+    logic         local_second_valid;
+    logic [175:0] local_second_data;
+    logic         local_second_pop;
+    logic         result_head_valid;
+    logic [54:0]  result_head_data;
+    logic         result_head_pop;
+    logic         result_second_valid;
+    logic [54:0]  result_second_data;
+    logic         result_second_pop;
     logic         port_valid;
     logic         port_ready;
     logic [51:0]  port_data;
@@ -195,40 +195,30 @@ module vsch_band (
       .release_vault  (release_vault[stop])
     );
 
-    // Queue each lookup on its side: this partition, east or west
-    assign ingress_route = {ingress_data[175:173] < 3'(stop), ingress_data[175:173] > 3'(stop),
-                            ingress_data[175:173] == 3'(stop)};
-
-    // Side 0 is this partition, side 1 east and side 2 west; the end stops
-    // have no buffer for the side beyond them
-    for (genvar side = 0; side < 3; side++) begin : g_local
-      if ((side == 1 && stop == 7) || (side == 2 && stop == 0)) begin : g_none
-        assign ingress_ready[side]      = 1'b0;
-        assign ingress_ready_next[side] = 1'b0;
-        assign local_valid[side]        = 1'b0;
-        assign local_data[side]         = '0;
-      end else begin : g_side
-        vsch_lane_buffer #(
-          .WIDTH (176)
-        ) u_buffer (
-          .core_clk      (core_clk),
-          .rst_n         (stop_rst_n[stop]),
-          .cg_test       (cg_test),
-          .in_valid      (ingress_valid & ingress_route[side]),
-          .in_ready      (ingress_ready[side]),
-          .in_ready_next (ingress_ready_next[side]),
-          .in_data       (ingress_data),
-          .out_valid     (local_valid[side]),
-          .out_pop       (local_pop[side]),
-          .out_data      (local_data[side])
-        );
-      end
-    end
+    // Keep two lookups at the stop, both visible, so that one for a
+    // congested side does not hold up the other
+    vsch_side_buffer #(
+      .WIDTH (176)
+    ) u_local_buffer (
+      .core_clk      (core_clk),
+      .rst_n         (stop_rst_n[stop]),
+      .cg_test       (cg_test),
+      .in_valid      (ingress_valid),
+      .in_ready      (ingress_ready),
+      .in_ready_next (ingress_ready_next),
+      .in_data       (ingress_data),
+      .head_valid    (local_head_valid),
+      .head_data     (local_head_data),
+      .head_pop      (local_head_pop),
+      .second_valid  (local_second_valid),
+      .second_data   (local_second_data),
+      .second_pop    (local_second_pop)
+    );
 
     // Steering lane buffers arriving at this stop, which hold only
     // lookups that pass it, and arrival buffers for this stop's partition
     if (stop > 0 && stop < 7) begin : g_steer_east
-      vsch_through_buffer #(
+      vsch_lane_buffer #(
         .WIDTH (176)
       ) u_buffer (
         .core_clk      (core_clk),
@@ -236,6 +226,7 @@ module vsch_band (
         .cg_test       (cg_test),
         .in_valid      (steer_east_out_valid[stop-1] & ~steer_east_out_here[stop-1]),
         .in_ready      (steer_east_lane_ready[stop]),
+        .in_ready_next (),
         .in_data       (steer_east_out_data[stop-1]),
         .out_valid     (steer_east_valid[stop]),
         .out_pop       (steer_east_pop[stop]),
@@ -269,7 +260,7 @@ module vsch_band (
     end
 
     if (stop > 0 && stop < 7) begin : g_steer_west
-      vsch_through_buffer #(
+      vsch_lane_buffer #(
         .WIDTH (176)
       ) u_buffer (
         .core_clk      (core_clk),
@@ -277,6 +268,7 @@ module vsch_band (
         .cg_test       (cg_test),
         .in_valid      (steer_west_out_valid[stop+1] & ~steer_west_out_here[stop+1]),
         .in_ready      (steer_west_lane_ready[stop]),
+        .in_ready_next (),
         .in_data       (steer_west_out_data[stop+1]),
         .out_valid     (steer_west_valid[stop]),
         .out_pop       (steer_west_pop[stop]),
@@ -327,15 +319,12 @@ module vsch_band (
       .west_arrival_valid     (steer_west_arrival_valid[stop]),
       .west_arrival_data      (steer_west_arrival_data[stop]),
       .west_arrival_pop       (steer_west_arrival_pop[stop]),
-      .local_here_valid       (local_valid[0]),
-      .local_here_data        (local_data[0]),
-      .local_here_pop         (local_pop[0]),
-      .local_east_valid       (local_valid[1]),
-      .local_east_data        (local_data[1]),
-      .local_east_pop         (local_pop[1]),
-      .local_west_valid       (local_valid[2]),
-      .local_west_data        (local_data[2]),
-      .local_west_pop         (local_pop[2]),
+      .local_head_valid       (local_head_valid),
+      .local_head_data        (local_head_data),
+      .local_head_pop         (local_head_pop),
+      .local_second_valid     (local_second_valid),
+      .local_second_data      (local_second_data),
+      .local_second_pop       (local_second_pop),
       .east_out_valid         (steer_east_out_valid[stop]),
       .east_out_here          (steer_east_out_here[stop]),
       .east_out_data          (steer_east_out_data[stop]),
@@ -358,43 +347,18 @@ module vsch_band (
       .cg_test   (cg_test),
       .in_valid  (prs_valid[stop]),
       .in_data   (prs_data[stop*55 +: 55]),
-      .out_valid (result_valid),
-      .out_pop   (result_pop),
-      .out_data  (result_data)
+      .out_head_valid   (result_head_valid),
+      .out_head_data    (result_head_data),
+      .out_head_pop     (result_head_pop),
+      .out_second_valid (result_second_valid),
+      .out_second_data  (result_second_data),
+      .out_second_pop   (result_second_pop)
     );
-
-    // Queue each result on its side: this port, east or west
-    assign result_route = {result_data[50:48] < 3'(stop), result_data[50:48] > 3'(stop),
-                           result_data[50:48] == 3'(stop)};
-    assign result_pop   = result_valid & ((result_route & result_side_ready) != '0);
-
-    for (genvar side = 0; side < 3; side++) begin : g_result_side
-      if ((side == 1 && stop == 7) || (side == 2 && stop == 0)) begin : g_none
-        assign result_side_ready[side] = 1'b0;
-        assign result_side_valid[side] = 1'b0;
-        assign result_side_data[side]  = '0;
-      end else begin : g_side
-        vsch_lane_buffer #(
-          .WIDTH (55)
-        ) u_buffer (
-          .core_clk      (core_clk),
-          .rst_n         (stop_rst_n[stop]),
-          .cg_test       (cg_test),
-          .in_valid      (result_valid & result_route[side]),
-          .in_ready      (result_side_ready[side]),
-          .in_ready_next (),
-          .in_data       (result_data),
-          .out_valid     (result_side_valid[side]),
-          .out_pop       (result_side_pop[side]),
-          .out_data      (result_side_data[side])
-        );
-      end
-    end
 
     // Return lane buffers arriving at this stop, which hold only
     // results that pass it, and arrival buffers for this stop's port
     if (stop > 0 && stop < 7) begin : g_return_east
-      vsch_through_buffer #(
+      vsch_lane_buffer #(
         .WIDTH (55)
       ) u_buffer (
         .core_clk      (core_clk),
@@ -402,6 +366,7 @@ module vsch_band (
         .cg_test       (cg_test),
         .in_valid      (return_east_out_valid[stop-1] & ~return_east_out_here[stop-1]),
         .in_ready      (return_east_lane_ready[stop]),
+        .in_ready_next (),
         .in_data       (return_east_out_data[stop-1]),
         .out_valid     (return_east_valid[stop]),
         .out_pop       (return_east_pop[stop]),
@@ -435,7 +400,7 @@ module vsch_band (
     end
 
     if (stop > 0 && stop < 7) begin : g_return_west
-      vsch_through_buffer #(
+      vsch_lane_buffer #(
         .WIDTH (55)
       ) u_buffer (
         .core_clk      (core_clk),
@@ -443,6 +408,7 @@ module vsch_band (
         .cg_test       (cg_test),
         .in_valid      (return_west_out_valid[stop+1] & ~return_west_out_here[stop+1]),
         .in_ready      (return_west_lane_ready[stop]),
+        .in_ready_next (),
         .in_data       (return_west_out_data[stop+1]),
         .out_valid     (return_west_valid[stop]),
         .out_pop       (return_west_pop[stop]),
@@ -492,15 +458,12 @@ module vsch_band (
       .west_arrival_valid     (return_west_arrival_valid[stop]),
       .west_arrival_data      (return_west_arrival_data[stop]),
       .west_arrival_pop       (return_west_arrival_pop[stop]),
-      .local_here_valid       (result_side_valid[0]),
-      .local_here_data        (result_side_data[0]),
-      .local_here_pop         (result_side_pop[0]),
-      .local_east_valid       (result_side_valid[1]),
-      .local_east_data        (result_side_data[1]),
-      .local_east_pop         (result_side_pop[1]),
-      .local_west_valid       (result_side_valid[2]),
-      .local_west_data        (result_side_data[2]),
-      .local_west_pop         (result_side_pop[2]),
+      .local_head_valid       (result_head_valid),
+      .local_head_data        (result_head_data),
+      .local_head_pop         (result_head_pop),
+      .local_second_valid     (result_second_valid),
+      .local_second_data      (result_second_data),
+      .local_second_pop       (result_second_pop),
       .east_out_valid         (return_east_out_valid[stop]),
       .east_out_here          (return_east_out_here[stop]),
       .east_out_data          (return_east_out_data[stop]),

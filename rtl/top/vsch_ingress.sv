@@ -15,8 +15,8 @@ module vsch_ingress (
   output logic         req_ready,
   input  logic [175:0] req_data,
   output logic         out_valid,
-  input  logic [2:0]   out_ready,
-  input  logic [2:0]   out_ready_next,
+  input  logic         out_ready,
+  input  logic         out_ready_next,
   output logic [175:0] out_data,
   input  logic         release_valid,
   input  logic [3:0]   release_vault
@@ -49,8 +49,6 @@ module vsch_ingress (
   logic [23:0]  lookup_base;
   logic [23:0]  lookup_offset;
   logic [3:0]   lookup_vault;
-  logic [2:0]   lookup_route;
-  logic [2:0]   new_route;
   logic         lookup_load;
   logic         lookup_blocked;
   logic         lookup_fire;
@@ -72,7 +70,6 @@ module vsch_ingress (
   logic         request_valid_next;
   logic         lookup_valid_next;
   logic [3:0]   vault_next;
-  logic [2:0]   route_next;
 
   // Own copy of the active descriptor set, one beat of the load bus each.
   // The eight beats come in consecutive cycles and no lookup takes a
@@ -133,13 +130,8 @@ module vsch_ingress (
   assign new_offset = descriptor[57] ? {12'd0, request_key[127:116]} : bucket[27:4];
   assign new_base   = descriptor[57] ? request_root : descriptor[56:33];
 
-  // Sort by the destination partition's side: here, east or west. Each
-  // side has a buffer of its own at the stop, so a congested side does not
-  // hold up lookups to the others.
-  assign new_route = {new_vault[3:1] < port_index, new_vault[3:1] > port_index, new_vault[3:1] == port_index};
-
   // Ingress register, which takes the descriptor in force as the lookup enters
-  assign lookup_fire = lookup_valid & ((out_ready & lookup_route) != '0) & ~lookup_blocked;
+  assign lookup_fire = lookup_valid & out_ready & ~lookup_blocked;
   assign lookup_load = request_valid & select_open & (~lookup_valid | lookup_fire);
 
   vsch_clock_gate u_lookup_gate (
@@ -156,7 +148,6 @@ module vsch_ingress (
     lookup_base   <= new_base;
     lookup_offset <= new_offset;
     lookup_vault  <= new_vault;
-    lookup_route  <= new_route;
   end
 
   always_ff @(posedge core_clk) begin
@@ -226,12 +217,11 @@ module vsch_ingress (
 
   // Predict next cycle's state, so that ready can leave a register.
   // Ready stays low while the ingress register waits on its allowance,
-  // while both registers are full and the stop's buffer for the lookup's
-  // side will not take it, and while the descriptor set is being loaded.
+  // while both registers are full and the stop will not take a lookup, and
+  // while the descriptor set is being loaded.
   assign request_valid_next = request_load | (request_valid & ~lookup_load);
   assign lookup_valid_next  = lookup_load | (lookup_valid & ~lookup_fire);
   assign vault_next         = lookup_load ? new_vault : lookup_vault;
-  assign route_next         = lookup_load ? new_route : lookup_route;
 
   // Hold the ingress register's limit test in a register too, so a lookup
   // leaves it straight from flops
@@ -250,7 +240,7 @@ module vsch_ingress (
       req_ready <= enable
                  & ~load_arriving
                  & ~(lookup_valid_next & at_limit_next[vault_next])
-                 & ~(request_valid_next & lookup_valid_next & ((out_ready_next & route_next) == '0));
+                 & ~(request_valid_next & lookup_valid_next & ~out_ready_next);
     end
   end
 

@@ -6,9 +6,12 @@ module vsch_result_queue (
   input  logic        cg_test,
   input  logic        in_valid,
   input  logic [54:0] in_data,
-  output logic        out_valid,
-  input  logic        out_pop,
-  output logic [54:0] out_data
+  output logic        out_head_valid,
+  output logic [54:0] out_head_data,
+  input  logic        out_head_pop,
+  output logic        out_second_valid,
+  output logic [54:0] out_second_data,
+  input  logic        out_second_pop
 );
 
   logic        direct;
@@ -42,7 +45,9 @@ module vsch_result_queue (
   assign head_valid = direct ? in_valid : store_valid;
   assign head_data  = direct ? in_data : store_data;
 
-  vsch_lane_buffer #(
+  // Show both head entries to the stop, so that a result for a congested
+  // side does not hold up the one behind it
+  vsch_side_buffer #(
     .WIDTH (55)
   ) u_head (
     .core_clk      (core_clk),
@@ -52,9 +57,12 @@ module vsch_result_queue (
     .in_ready      (head_ready),
     .in_ready_next (),
     .in_data       (head_data),
-    .out_valid     (out_valid),
-    .out_pop       (out_pop),
-    .out_data      (out_data)
+    .head_valid    (out_head_valid),
+    .head_data     (out_head_data),
+    .head_pop      (out_head_pop),
+    .second_valid  (out_second_valid),
+    .second_data   (out_second_data),
+    .second_pop    (out_second_pop)
   );
 
 `ifndef SYNTHESIS

@@ -16,15 +16,12 @@ module vsch_return_stop (
   input  logic        west_arrival_valid,
   input  logic [51:0] west_arrival_data,
   output logic        west_arrival_pop,
-  input  logic        local_here_valid,
-  input  logic [54:0] local_here_data,
-  output logic        local_here_pop,
-  input  logic        local_east_valid,
-  input  logic [54:0] local_east_data,
-  output logic        local_east_pop,
-  input  logic        local_west_valid,
-  input  logic [54:0] local_west_data,
-  output logic        local_west_pop,
+  input  logic        local_head_valid,
+  input  logic [54:0] local_head_data,
+  output logic        local_head_pop,
+  input  logic        local_second_valid,
+  input  logic [54:0] local_second_data,
+  output logic        local_second_pop,
   output logic        east_out_valid,
   output logic        east_out_here,
   output logic [54:0] east_out_data,
@@ -53,6 +50,36 @@ module vsch_return_stop (
   logic       west_local_here;
   logic       west_through_grant;
   logic       west_local_grant;
+  logic       local_here_valid;
+  logic       local_here_pop;
+  logic       local_head_east;
+  logic       local_second_east;
+  logic       local_head_west;
+  logic       local_second_west;
+  logic       local_east_valid;
+  logic       local_east_second;
+  logic [54:0] local_east_data;
+  logic       local_east_pop;
+  logic       local_west_valid;
+  logic       local_west_second;
+  logic [54:0] local_west_data;
+  logic       local_west_pop;
+
+  // Sort the two local entries by side. The local port takes only the
+  // head; an onward side takes the older entry for it, so that an entry
+  // that waits for one side does not hold up the one behind it.
+  assign local_here_valid  = local_head_valid & (local_head_data[50:48] == stop_index);
+  assign local_head_east   = local_head_valid & (local_head_data[50:48] > stop_index);
+  assign local_second_east = local_second_valid & (local_second_data[50:48] > stop_index);
+  assign local_head_west   = local_head_valid & (local_head_data[50:48] < stop_index);
+  assign local_second_west = local_second_valid & (local_second_data[50:48] < stop_index);
+
+  assign local_east_valid  = local_head_east | local_second_east;
+  assign local_east_second = ~local_head_east;
+  assign local_east_data   = local_east_second ? local_second_data : local_head_data;
+  assign local_west_valid  = local_head_west | local_second_west;
+  assign local_west_second = ~local_head_west;
+  assign local_west_data   = local_west_second ? local_second_data : local_head_data;
 
   // Result buffer of this stop's port, without the port field
   assign port_request = {local_here_valid, west_arrival_valid, east_arrival_valid};
@@ -68,7 +95,7 @@ module vsch_return_stop (
   );
 
   always_comb begin
-    port_data = {local_here_data[54:51], local_here_data[47:0]};
+    port_data = {local_head_data[54:51], local_head_data[47:0]};
     if (port_grant[0]) begin
       port_data = east_arrival_data;
     end else if (port_grant[1]) begin
@@ -129,7 +156,9 @@ module vsch_return_stop (
   // Pop the heads that moved
   assign east_pop       = east_through_grant;
   assign west_pop       = west_through_grant;
-  assign local_east_pop = east_local_grant;
-  assign local_west_pop = west_local_grant;
+  assign local_east_pop   = east_local_grant;
+  assign local_west_pop   = west_local_grant;
+  assign local_head_pop   = local_here_pop | (local_east_pop & ~local_east_second) | (local_west_pop & ~local_west_second);
+  assign local_second_pop = (local_east_pop & local_east_second) | (local_west_pop & local_west_second);
 
 endmodule

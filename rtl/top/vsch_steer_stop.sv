@@ -17,15 +17,12 @@ module vsch_steer_stop (
   input  logic         west_arrival_valid,
   input  logic [172:0] west_arrival_data,
   output logic         west_arrival_pop,
-  input  logic         local_here_valid,
-  input  logic [175:0] local_here_data,
-  output logic         local_here_pop,
-  input  logic         local_east_valid,
-  input  logic [175:0] local_east_data,
-  output logic         local_east_pop,
-  input  logic         local_west_valid,
-  input  logic [175:0] local_west_data,
-  output logic         local_west_pop,
+  input  logic         local_head_valid,
+  input  logic [175:0] local_head_data,
+  output logic         local_head_pop,
+  input  logic         local_second_valid,
+  input  logic [175:0] local_second_data,
+  output logic         local_second_pop,
   output logic         east_out_valid,
   output logic         east_out_here,
   output logic [175:0] east_out_data,
@@ -58,6 +55,36 @@ module vsch_steer_stop (
   logic         west_local_here;
   logic         west_through_grant;
   logic         west_local_grant;
+  logic         local_here_valid;
+  logic         local_here_pop;
+  logic         local_head_east;
+  logic         local_second_east;
+  logic         local_head_west;
+  logic         local_second_west;
+  logic         local_east_valid;
+  logic         local_east_second;
+  logic [175:0] local_east_data;
+  logic         local_east_pop;
+  logic         local_west_valid;
+  logic         local_west_second;
+  logic [175:0] local_west_data;
+  logic         local_west_pop;
+
+  // Sort the two local entries by side. The local partition takes only the
+  // head; an onward side takes the older entry for it, so that an entry
+  // that waits for one side does not hold up the one behind it.
+  assign local_here_valid  = local_head_valid & (local_head_data[175:173] == stop_index);
+  assign local_head_east   = local_head_valid & (local_head_data[175:173] > stop_index);
+  assign local_second_east = local_second_valid & (local_second_data[175:173] > stop_index);
+  assign local_head_west   = local_head_valid & (local_head_data[175:173] < stop_index);
+  assign local_second_west = local_second_valid & (local_second_data[175:173] < stop_index);
+
+  assign local_east_valid  = local_head_east | local_second_east;
+  assign local_east_second = ~local_head_east;
+  assign local_east_data   = local_east_second ? local_second_data : local_head_data;
+  assign local_west_valid  = local_head_west | local_second_west;
+  assign local_west_second = ~local_head_west;
+  assign local_west_data   = local_west_second ? local_second_data : local_head_data;
 
   // Partition input: a lookup leaves the register when its vault is ready
   assign part_fire = prq_valid & prq_ready[prq_data[172]];
@@ -70,7 +97,7 @@ module vsch_steer_stop (
 
   assign part_request[0] = east_arrival_valid & vault_open[east_arrival_data[172]];
   assign part_request[1] = west_arrival_valid & vault_open[west_arrival_data[172]];
-  assign part_request[2] = local_here_valid & vault_open[local_here_data[172]];
+  assign part_request[2] = local_here_valid & vault_open[local_head_data[172]];
   assign part_load       = (~prq_valid | part_fire) & (part_request != '0);
 
   vsch_band_arbiter #(
@@ -84,7 +111,7 @@ module vsch_steer_stop (
   );
 
   always_comb begin
-    part_next = local_here_data[172:0];
+    part_next = local_head_data[172:0];
     if (part_grant[0]) begin
       part_next = east_arrival_data;
     end else if (part_grant[1]) begin
@@ -163,7 +190,9 @@ module vsch_steer_stop (
   // Pop the heads that moved
   assign east_pop       = east_through_grant;
   assign west_pop       = west_through_grant;
-  assign local_east_pop = east_local_grant;
-  assign local_west_pop = west_local_grant;
+  assign local_east_pop   = east_local_grant;
+  assign local_west_pop   = west_local_grant;
+  assign local_head_pop   = local_here_pop | (local_east_pop & ~local_east_second) | (local_west_pop & ~local_west_second);
+  assign local_second_pop = (local_east_pop & local_east_second) | (local_west_pop & local_west_second);
 
 endmodule

@@ -30,6 +30,17 @@ module vsch_band_assertions_tb;
   logic        queue_out_pop = 1'b0;
   logic [54:0] queue_out_data;
 
+  // side buffer
+  logic       side_in_valid = 1'b0;
+  logic       side_in_ready;
+  logic [7:0] side_in_data = '0;
+  logic       side_head_valid;
+  logic [7:0] side_head_data;
+  logic       side_head_pop = 1'b0;
+  logic       side_second_valid;
+  logic [7:0] side_second_data;
+  logic       side_second_pop = 1'b0;
+
   // band descriptor load
   logic        load_valid = 1'b0;
   logic [2:0]  load_index = '0;
@@ -61,6 +72,24 @@ module vsch_band_assertions_tb;
     .out_data      (lane_out_data)
   );
 
+  vsch_side_buffer #(
+    .WIDTH (8)
+  ) u_side (
+    .core_clk      (clk),
+    .rst_n         (rst_n),
+    .cg_test       (1'b0),
+    .in_valid      (side_in_valid),
+    .in_ready      (side_in_ready),
+    .in_ready_next (),
+    .in_data       (side_in_data),
+    .head_valid    (side_head_valid),
+    .head_data     (side_head_data),
+    .head_pop      (side_head_pop),
+    .second_valid  (side_second_valid),
+    .second_data   (side_second_data),
+    .second_pop    (side_second_pop)
+  );
+
   vsch_band_fifo #(
     .WIDTH (8),
     .DEPTH (2)
@@ -82,9 +111,12 @@ module vsch_band_assertions_tb;
     .cg_test   (1'b0),
     .in_valid  (queue_in_valid),
     .in_data   (queue_in_data),
-    .out_valid (queue_out_valid),
-    .out_pop   (queue_out_pop),
-    .out_data  (queue_out_data)
+    .out_head_valid   (queue_out_valid),
+    .out_head_data    (queue_out_data),
+    .out_head_pop     (queue_out_pop),
+    .out_second_valid (),
+    .out_second_data  (),
+    .out_second_pop   (1'b0)
   );
 
   vsch_band u_band (
@@ -161,6 +193,33 @@ module vsch_band_assertions_tb;
     lane_out_pop = 1'b0;
   endtask
 
+  // Fill the side buffer, take the second entry first, then the head
+  task automatic side_legal();
+    for (int i = 0; i < 2; i++) begin
+      side_in_valid = 1'b1;
+      side_in_data = 8'(40 + i);
+      step();
+    end
+    side_in_valid = 1'b0;
+    step();
+    check(side_head_valid === 1'b1 && side_second_valid === 1'b1, "side buffer did not hold two entries");
+    check(side_second_data === 8'd41, $sformatf("side buffer second entry %0d, meant 41", side_second_data));
+    side_second_pop = 1'b1;
+    step();
+    side_second_pop = 1'b0;
+    check(side_head_data === 8'd40 && side_second_valid === 1'b0, "side buffer lost its head on a pop behind it");
+    side_head_pop = 1'b1;
+    step();
+    side_head_pop = 1'b0;
+    check(side_head_valid === 1'b0, "side buffer not empty after two pops");
+  endtask
+
+  task automatic pop_side();
+    side_second_pop = 1'b1;
+    step();
+    side_second_pop = 1'b0;
+  endtask
+
   task automatic pop_fifo();
     fifo_out_pop = 1'b1;
     step();
@@ -183,8 +242,12 @@ module vsch_band_assertions_tb;
     // break each rule before any reset, where the checks must stay off
     pop_lane();
     pop_fifo();
+    pop_side();
     load(4, 3, -1);
     reset();
+
+    // fill the side buffer and empty it from behind
+    side_legal();
 
     // fill and empty the lane buffer
     for (int k = 0; k < 2; k++) begin
@@ -247,6 +310,10 @@ module vsch_band_assertions_tb;
       "fifo_pop": begin
         reset();
         pop_fifo();
+      end
+      "side_pop": begin
+        reset();
+        pop_side();
       end
       "queue_overflow": begin
         reset();

@@ -1,0 +1,97 @@
+// Two-entry buffer with both entries visible
+
+module vsch_side_buffer #(
+  parameter int WIDTH = 176
+) (
+  input  logic             core_clk,
+  input  logic             rst_n,
+  input  logic             cg_test,
+  input  logic             in_valid,
+  output logic             in_ready,
+  output logic             in_ready_next,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data,
+  input  logic             head_pop,
+  output logic             second_valid,
+  output logic [WIDTH-1:0] second_data,
+  input  logic             second_pop
+);
+
+  logic head_kept;
+  logic second_kept;
+  logic push;
+  logic head_load;
+  logic second_load;
+  logic head_from_second;
+  logic head_valid_next;
+  logic second_valid_next;
+  logic head_clock;
+  logic second_clock;
+
+  // Let the stop take either entry, so that an entry waiting for one side
+  // does not hold up the entry behind it when that one goes another way.
+  // The entries keep their order: after a pop the older survivor is the
+  // head, and a new entry goes behind the survivors.
+  assign push        = in_valid & in_ready;
+  assign head_kept   = head_valid & ~head_pop;
+  assign second_kept = second_valid & ~second_pop;
+
+  assign head_from_second  = ~head_kept & second_kept;
+  assign head_load         = head_from_second | (push & ~head_kept & ~second_kept);
+  assign second_load       = push & (head_kept | second_kept);
+  assign head_valid_next   = head_kept | second_kept | push;
+  assign second_valid_next = (head_kept & second_kept) | second_load;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      head_valid   <= 1'b0;
+      second_valid <= 1'b0;
+      in_ready     <= 1'b0;
+    end else begin
+      head_valid   <= head_valid_next;
+      second_valid <= second_valid_next;
+      in_ready     <= in_ready_next;
+    end
+  end
+
+  // Ready next cycle unless both entries stay occupied
+  assign in_ready_next = ~second_valid_next;
+
+  vsch_clock_gate u_head_gate (
+    .clk         (core_clk),
+    .enable      (head_load),
+    .test_enable (cg_test),
+    .gclk        (head_clock)
+  );
+
+  vsch_clock_gate u_second_gate (
+    .clk         (core_clk),
+    .enable      (second_load),
+    .test_enable (cg_test),
+    .gclk        (second_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_data <= head_from_second ? second_data : in_data;
+  end
+
+  always_ff @(posedge second_clock) begin
+    second_data <= in_data;
+  end
+
+`ifndef SYNTHESIS
+  // Check from the first reset on, since rst_n is random at power-up until the reset tree delivers one
+  bit reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
+  a_pop_valid : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    (!head_pop || head_valid) && (!second_pop || second_valid))
+    else $error("side buffer popped while empty");
+`endif
+
+endmodule
