@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-function ci-function-part ci-function-top ci-layout ci-layout-top ci-layout-rest ci-early-part ci-early-top \
-  ci-layout-checks ci-route-part ci-route-top ci-route-top-eco check-route-checks check-resets-top check-reset-checks check-bumps-top check-bump-checks scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks check-ir-checks model check-band-assertions
+  ci-layout-checks ci-route-part ci-route-top ci-route-top-eco check-route-checks check-resets-top check-reset-checks check-bumps-top check-bump-checks scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks check-ir-checks model check-band-assertions check-band-unit
 
 # Run the function checks beside the layout flow
 ci:
@@ -80,7 +80,7 @@ ci-early-top: $(BUILD)/vsch_top/5_place.odb
 
 ci-layout-checks: check-floorplan-part check-floorplan-top check-vt-part check-vt-top check-checks \
   scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks check-ir-checks check-resets-top \
-  check-bumps-top check-band-assertions
+  check-bumps-top check-band-assertions check-band-unit
 
 # The committed bump map must be the one that the generator gives for the
 # placed top: its die, the 50 um grid centred on it, and the feed points on
@@ -211,3 +211,20 @@ check-band-assertions:
 	@$(call band_fails,load_last,descriptor load ends off index 7)
 	@$(call band_fails,load_gap,descriptor load beats are not consecutive)
 	@echo "check-band-assertions: every assertion fired on its case, legal use passed"
+
+# Band unit bench: every port's share of a hot partition, and the band's
+# own traffic cases, with stand-ins for the partitions
+BAND_UNIT := $(BUILD)/band_unit
+BAND_UNIT_TESTS := random commit allowance other_vault fair uniform reset starve starve_west
+
+.PHONY: check-band-unit
+check-band-unit:
+	@mkdir -p $(BAND_UNIT)
+	printf '%s\n' $(TOP_RTL) tb/unit/vsch_band_unit_tb.sv \
+	  "-v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" > $(BAND_UNIT)/files.f
+	@for test in $(BAND_UNIT_TESTS); do \
+	  echo "check-band-unit: $$test"; \
+	  $(call simulate_case,$(BAND_UNIT)/files.f,vsch_band_unit_tb,+test=$$test,$(BAND_UNIT)/$$test.log); \
+	  grep -q '^BENCH PASS' $(BAND_UNIT)/$$test.log || { tail -12 $(BAND_UNIT)/$$test.log; echo "check-band-unit: $$test failed"; exit 1; }; \
+	done
+	@echo "check-band-unit: every case passed"

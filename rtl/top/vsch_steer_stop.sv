@@ -42,6 +42,11 @@ module vsch_steer_stop (
   logic [1:0]   vault_open;
   logic [2:0]   part_request;
   logic [2:0]   part_grant;
+  logic [2:0]   vault_request [2];
+  logic [2:0]   vault_grant [2];
+  logic [1:0]   vault_ready;
+  logic         vault_pick;
+  logic         vault_last;
   logic         part_load;
   logic [172:0] part_next;
   logic         part_clock;
@@ -95,20 +100,42 @@ module vsch_steer_stop (
   assign vault_open[0] = prq_ready[0] & ~(part_fire & ~prq_data[172]);
   assign vault_open[1] = prq_ready[1] & ~(part_fire & prq_data[172]);
 
-  assign part_request[0] = east_arrival_valid & vault_open[east_arrival_data[172]];
-  assign part_request[1] = west_arrival_valid & vault_open[west_arrival_data[172]];
-  assign part_request[2] = local_here_valid & vault_open[local_head_data[172]];
-  assign part_load       = (~prq_valid | part_fire) & (part_request != '0);
+  // Arbitrate each vault's requests in a round robin of their own, then
+  // alternate between the open vaults. One round robin over the requests
+  // that find their vault open could starve a requester, because the open
+  // vault alternates with the loads and can keep in step with the rotation.
+  assign part_request[0] = east_arrival_valid;
+  assign part_request[1] = west_arrival_valid;
+  assign part_request[2] = local_here_valid;
 
-  vsch_band_arbiter #(
-    .WIDTH (3)
-  ) u_part_arbiter (
-    .core_clk (core_clk),
-    .rst_n    (rst_n),
-    .request  (part_request),
-    .advance  (part_load),
-    .grant    (part_grant)
-  );
+  for (genvar vault = 0; vault < 2; vault++) begin : g_vault
+    assign vault_request[vault] = part_request & {local_head_data[172] == 1'(vault),
+                                                  west_arrival_data[172] == 1'(vault),
+                                                  east_arrival_data[172] == 1'(vault)};
+    assign vault_ready[vault]   = (vault_request[vault] != '0) & vault_open[vault];
+
+    vsch_band_arbiter #(
+      .WIDTH (3)
+    ) u_arbiter (
+      .core_clk (core_clk),
+      .rst_n    (rst_n),
+      .request  (vault_request[vault]),
+      .advance  (part_load & (vault_pick == 1'(vault))),
+      .grant    (vault_grant[vault])
+    );
+  end
+
+  assign vault_pick = (vault_ready == 2'b11) ? ~vault_last : vault_ready[1];
+  assign part_load  = (~prq_valid | part_fire) & (vault_ready != '0);
+  assign part_grant = vault_pick ? vault_grant[1] : vault_grant[0];
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      vault_last <= 1'b0;
+    end else if (part_load) begin
+      vault_last <= vault_pick;
+    end
+  end
 
   always_comb begin
     part_next = local_head_data[172:0];

@@ -712,6 +712,40 @@ module vsch_band_unit_tb;
     end
   endtask
 
+  // Hot vaults: ports 0 to 2 send to vault 7 and ports 3 to 7 to vault 6
+  // (starve_west: port 3 alone to vault 7), both always ready; every port
+  // must reach partition 3
+  task automatic test_starve();
+    int earlier [8];
+    int window;
+    for (int port = 0; port < 8; port++) begin
+      port_idle[port] = 1'b0;
+      port_target[port] = (test_name == "starve_west") ? ((port == 3) ? 7 : 6) : ((port < 3) ? 7 : 6);
+      limit[3][port] = 2;
+      credits[3][port] = 2;
+    end
+    request_percent = 100;
+    result_ready_percent = 100;
+    drain_percent = 100;
+    void'($value$plusargs("drain=%d", drain_percent));
+    result_percent = 100;
+    standin_depth = 8;
+    sending = 1'b1;
+    run_cycles(300);
+    earlier = arrivals_by_port[3];
+    window = 4000;
+    run_cycles(window);
+    for (int port = 0; port < 8; port++) begin
+      $display("starve: port %0d sent %0d lookups to partition 3 in %0d cycles (accepted %0d)", port,
+               arrivals_by_port[3][port] - earlier[port], window, accepted[port]);
+    end
+    for (int port = 0; port < 8; port++) begin
+      if (arrivals_by_port[3][port] - earlier[port] == 0) begin
+        $error("starve: port %0d got no lookup into partition 3 in %0d cycles", port, window);
+        errors++;
+      end
+    end
+  endtask
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -774,6 +808,10 @@ module vsch_band_unit_tb;
       end
       "fair": begin
         test_fair();
+        drain(20000);
+      end
+      "starve", "starve_west": begin
+        test_starve();
         drain(20000);
       end
       "uniform": begin
