@@ -86,7 +86,7 @@
       "+test=random +seed=1",
       "+test=faults +seed=2",
       "+test=workload",
-      "+test=two_node",
+      "+test=two_node +two_node_report",
       "+test=virus",
       "+test=reset_core",
       "+test=reset_fab",

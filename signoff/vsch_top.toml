@@ -110,3 +110,9 @@ lib = { slow = "build/flow/vsch_part_eco/views/vsch_part_ss.lib", fast = "build/
 # Activity for power and IR comes from the power virus run
 [power]
 workload = "test=virus"
+
+# The specification's throughput target for lookups of two node reads, from
+# the bench's FIGURE two_node_rate_pct (uniform destinations, reset limits)
+[[goal]]
+figure = "bench_two_node_rate_pct"
+min = 90.0
