@@ -88,11 +88,18 @@ module vsch_band (
   logic [7:0]   release_local;
 
 `ifndef SYNTHESIS
-  // Check from the first reset on, since the reset is random at power-up until the reset tree delivers one
-  bit reset_seen = 1'b0;
+  // Check from the end of the first reset of 16 cycles or more, which the
+  // core reset's minimum length gives; at power-up the reset tree shifts
+  // random levels for a few cycles
+  int unsigned reset_cycles = 0;
+  bit          reset_seen = 1'b0;
 
   always @(posedge core_clk) begin
-    if (stop_rst_n[0] === 1'b0)
+    if (stop_rst_n[0] !== 1'b0)
+      reset_cycles <= 0;
+    else if (reset_cycles < 16)
+      reset_cycles <= reset_cycles + 1;
+    else
       reset_seen <= 1'b1;
   end
 

@@ -81,11 +81,19 @@ module vsch_band_fifo #(
   assign out_data  = stored[read_ptr];
 
 `ifndef SYNTHESIS
-  // Check from the first reset on, since rst_n is random at power-up until the reset tree delivers one
-  bit reset_seen = 1'b0;
+  // Check from the end of the first reset of 16 cycles or more, which the
+  // core reset's minimum length gives. At power-up the reset tree shifts
+  // random levels for a few cycles, and a random low level resets this unit
+  // but not the partition or stop that feeds it.
+  int unsigned reset_cycles = 0;
+  bit          reset_seen = 1'b0;
 
   always @(posedge core_clk) begin
-    if (rst_n === 1'b0)
+    if (rst_n !== 1'b0)
+      reset_cycles <= 0;
+    else if (reset_cycles < 16)
+      reset_cycles <= reset_cycles + 1;
+    else
       reset_seen <= 1'b1;
   end
 

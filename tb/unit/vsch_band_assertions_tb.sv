@@ -157,11 +157,12 @@ module vsch_band_assertions_tb;
     end
   endtask
 
+  // Hold the reset for 21 cycles, the core reset's minimum of 20 ns at the stops
   task automatic reset();
     step();
     rst_n = 1'b0;
     stop_rst_n = '0;
-    step(4);
+    step(21);
     rst_n = 1'b1;
     stop_rst_n = '1;
     step(4);
@@ -240,6 +241,19 @@ module vsch_band_assertions_tb;
     int taken;
 
     // break each rule before any reset, where the checks must stay off
+    pop_lane();
+    pop_fifo();
+    pop_side();
+    load(4, 3, -1);
+
+    // a low pulse shorter than a reset, as the reset tree gives at
+    // power-up, must not turn the checks on
+    rst_n = 1'b0;
+    stop_rst_n = '0;
+    step(4);
+    rst_n = 1'b1;
+    stop_rst_n = '1;
+    step();
     pop_lane();
     pop_fifo();
     pop_side();
