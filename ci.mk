@@ -212,10 +212,10 @@ check-band-assertions:
 	@$(call band_fails,load_gap,descriptor load beats are not consecutive)
 	@echo "check-band-assertions: every assertion fired on its case, legal use passed"
 
-# Band unit bench: every port's share of a hot partition, and the band's
-# own traffic cases, with stand-ins for the partitions
+# Band unit bench: every port's share of a hot partition and of a saturated
+# lane, and the band's own traffic cases, with stand-ins for the partitions
 BAND_UNIT := $(BUILD)/band_unit
-BAND_UNIT_TESTS := random commit allowance other_vault fair uniform reset starve starve_west
+BAND_UNIT_TESTS := random commit allowance other_vault fair uniform reset starve starve_west share_west share_east share_return
 
 .PHONY: check-band-unit
 check-band-unit:

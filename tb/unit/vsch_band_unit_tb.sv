@@ -114,6 +114,8 @@ module vsch_band_unit_tb;
   logic [12:0]  sequence_number [8];
   logic [175:0] next_request [8];
   int           port_target [8];
+  int           port_span [8];
+  int           delivered_from [8][8];
 
   // Partition stand-ins
   int           standin_count [8][2];
@@ -184,7 +186,7 @@ module vsch_band_unit_tb;
     kind_type = 3'($urandom_range(0, 7));
     if (port_target[port] >= 0) begin
       kind_type = 3'd7;
-      key[115:112] = 4'(port_target[port]);
+      key[115:112] = 4'(port_target[port] + int'(sequence_number[port]) % port_span[port]);
       if (test_name == "virus") begin
         key[112] = sequence_number[port][0];
       end
@@ -441,6 +443,7 @@ module vsch_band_unit_tb;
         end else begin
           expected_results.delete(key);
           in_flight[port][lookups[key].vault]--;
+          delivered_from[port][lookups[key].vault[3:1]]++;
           lookups.delete(key);
           delivered[port]++;
           last_delivery[port] = cycle;
@@ -746,6 +749,148 @@ module vsch_band_unit_tb;
       end
     end
   endtask
+
+  // Hold the counts of one saturated lane to the equal-share rule. A lane
+  // arbiter of weight w that sees both sides asking passes w through
+  // lookups and then one local. In any k consecutive lookups leaving it,
+  // the local port then has k / (w + 1) within less than 1, and the through
+  // ports share k w / (w + 1) within less than 1 consecutive lookups from
+  // the stop behind, which adds less than 1 / w to their error. Summed from
+  // the far end, with w = 1 to n - 1, each of the n ports has its k / n
+  // within 1 + 1/2 + ... + 1/(n - 1), which is 2.45 lookups for seven ports
+  // in a window of any length. The counts sum to k, so k / n is their mean.
+  task automatic check_shares(input string name, input string source, input int count [8], input bit active [8],
+                              input int least);
+    int  ports;
+    int  total;
+    real mean;
+    real bound;
+    ports = 0;
+    total = 0;
+    foreach (count[port]) begin
+      if (active[port]) begin
+        ports++;
+        total += count[port];
+      end
+    end
+    mean = real'(total) / real'(ports);
+    bound = 0.0;
+    for (int weight = 1; weight < ports; weight++) begin
+      bound += 1.0 / real'(weight);
+    end
+    $display("%s: %0d transfers from %0d sources, mean %.2f, bound %.2f", name, total, ports, mean, bound);
+    foreach (count[port]) begin
+      if (active[port]) begin
+        $display("%s: %s %0d sent %0d, %.1f%% of the lane, %.2f from the mean", name, source, port, count[port],
+                 100.0 * real'(count[port]) / real'((total > 0) ? total : 1), real'(count[port]) - mean);
+        if (real'(count[port]) - mean > bound || mean - real'(count[port]) > bound) begin
+          $error("%s: %s %0d sent %0d, mean %.2f, bound %.2f", name, source, port, count[port], mean, bound);
+          errors++;
+        end
+      end
+    end
+    if (total < least) begin
+      $error("%s: the lane carried %0d, fewer than %0d, so it was not saturated", name, total, least);
+      errors++;
+    end
+  endtask
+
+  // Saturated steering lane: every port behind it sends to the partition
+  // at its end, which is always ready. The end port stays idle, because its
+  // own lookups meet the lane at the partition input in a round robin.
+  task automatic test_share_lane(input bit east);
+    int    part;
+    int    earlier [8];
+    int    count [8];
+    bit    active [8];
+    int    window;
+    string name;
+    part = east ? 7 : 0;
+    name = east ? "share_east" : "share_west";
+    for (int port = 0; port < 8; port++) begin
+      active[port] = (port != part);
+      port_idle[port] = !active[port];
+      port_target[port] = part * 2;
+    end
+    request_percent = 100;
+    result_ready_percent = 100;
+    drain_percent = 100;
+    result_percent = 100;
+    standin_depth = 8;
+    sending = 1'b1;
+    run_cycles(300);
+    earlier = arrivals_by_port[part];
+    window = 4000;
+    $display("%s: counting lookups into partition %0d for %0d cycles from cycle %0d", name, part, window, cycle);
+    run_cycles(window);
+    foreach (count[port]) begin
+      count[port] = arrivals_by_port[part][port] - earlier[port];
+    end
+
+    // One vault takes a lookup every other cycle
+    check_shares(name, "port", count, active, window * 45 / 100);
+  endtask
+
+  // Saturated return lane: port 0 sends to both vaults of partitions 1 to 7
+  // in turn while the stand-ins hold every result, until the allowance
+  // stops it. The stand-ins then send, and port 0's deliveries are counted
+  // by partition while every partition still has results waiting.
+  task automatic test_share_return();
+    int earlier [8];
+    int count [8];
+    bit active [8];
+    int start;
+    int skip;
+    int window;
+    for (int port = 0; port < 8; port++) begin
+      port_idle[port] = (port != 0);
+    end
+    port_target[0] = 2;
+    port_span[0] = 14;
+    for (int part = 0; part < 8; part++) begin
+      active[part] = (part != 0);
+      limit[part][0] = 8;
+      credits[part][0] = 8;
+    end
+    request_percent = 100;
+    result_ready_percent = 100;
+    drain_percent = 100;
+    result_percent = 0;
+    standin_depth = 8;
+    sending = 1'b1;
+    run_cycles(800);
+    sending = 1'b0;
+    run_cycles(100);
+    foreach (count[part]) begin
+      count[part] = result_pool[part].size();
+    end
+    for (int part = 1; part < 8; part++) begin
+      $display("share_return: partition %0d holds %0d results for port 0", part, count[part]);
+      if (count[part] < 64) begin
+        $error("share_return: partition %0d holds %0d results, fewer than two vaults' allowance", part, count[part]);
+        errors++;
+      end
+    end
+
+    // Skip the results that pass before the far partitions reach the lane
+    start = delivered[0];
+    skip = 28;
+    window = 280;
+    result_percent = 100;
+    while (delivered[0] < start + skip) begin
+      @(negedge clk);
+    end
+    earlier = delivered_from[0];
+    $display("share_return: counting %0d results into port 0 from cycle %0d", window, cycle);
+    while (delivered[0] < start + skip + window) begin
+      @(negedge clk);
+    end
+    foreach (count[part]) begin
+      count[part] = delivered_from[0][part] - earlier[part];
+    end
+    check_shares("share_return", "partition", count, active, window);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -755,6 +900,7 @@ module vsch_band_unit_tb;
     set_limits(2);
     for (int port = 0; port < 8; port++) begin
       port_target[port] = -1;
+      port_span[port] = 1;
       port_idle[port] = 1'b0;
       sequence_number[port] = '0;
       for (int part = 0; part < 8; part++) begin
@@ -816,6 +962,14 @@ module vsch_band_unit_tb;
       end
       "uniform": begin
         test_uniform();
+        drain(20000);
+      end
+      "share_west", "share_east": begin
+        test_share_lane(test_name == "share_east");
+        drain(20000);
+      end
+      "share_return": begin
+        test_share_return();
         drain(20000);
       end
       "reset": begin
