@@ -491,6 +491,63 @@ faults that the flow's own checks had passed.
      - sign-off slack of the top (runs vsch_top_full, vsch_top_eco2,
        vsch_top_s5 and s6_slack); flat timing of run top-15
 
+Fourth review
+-------------
+
+The steering and return networks were reworked after freeze (run record
+top-19), so the change was reviewed from the RTL, the interface and the
+commit messages, apart from its design, with cases worked by hand and on
+copies of the band unit bench (``tb/unit/vsch_band_unit_tb.sv``) with
+stand-ins for the partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R4-1
+     - The partition register's round robin saw only the requests whose
+       vault was open. While both vaults stay ready the register loads
+       them in turn, and that two-cycle pattern kept in step with the
+       three-way rotation: with ports 0 to 2 sending to vault 7 and ports
+       3 to 7 to vault 6, port 3 got no lookup into partition 3 in 4,000
+       cycles. The arbiter was older than the rework.
+     - moderate
+     - Each vault has a round robin of its own over the requests for it,
+       advanced when that vault is loaded, and the register alternates
+       between the open vaults (commit 89fb591).
+     - ``make check-band-unit`` (cases ``starve`` and ``starve_west``,
+       which fail on the stop before the fix)
+   * - R4-2
+     - The README still gave 56 chains of the top's own and 216 scan
+       ports, where the RTL has 60 and 220.
+     - minor
+     - The README and documents give the new counts.
+     - not tested
+   * - R4-3
+     - The band unit bench's ``virus`` case sends from port p to partition
+       p + 1 with port 7 to partition 0, seven stops away, and delivers 0.79
+       results a cycle there: 15 credits over a credit return of 5 + 2 x 7
+       cycles.
+     - minor
+     - None: this is the credit loop of the interface, not a band fault.
+       The top's virus run sends port 7's lookups to a near partition. The
+       case stays out of ``make check-band-unit`` and is listed as a miss.
+     - not run in CI
+
+The review found no deadlock, and no entry lost, duplicated or taken by
+two sides: both entries of a side buffer leave in one cycle only for
+different ways out, a push meets no pop of the second entry, and the
+registered readies cannot overflow a buffer. A stalled result port stops
+only its own results, because each port's result buffer holds the 16
+results that its credits allow. The lane arbiter's turn counter keeps
+both sides moving. The review did not check the timing of the new paths,
+the cell count or the mutants.
+
 Lane arithmetic for DR-15 and R2-3
 ----------------------------------
 
@@ -508,4 +565,5 @@ steering and 2 x 57 return wires, 470 in all. The band would then carry
 28 um (110%). At 60% of its tracks it would need about 51 um, which makes
 the outline about 169 um tall instead of 146 um in a die column of
 roughly 130 um. The limit therefore stays open. Lookups of two or more
-reads load the middle cut to 0.9 or less and reach the full rate.
+reads load the middle cut to 0.9 or less; with exactly two reads the band
+reaches 86.6% of the node rate (run record top-19).

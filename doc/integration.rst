@@ -11,7 +11,7 @@ formats and registers are defined in *Rize-VSCH interface*.
 Outline and pins
 ----------------
 
-The outline is 1,693.2 x 152.3 um (aspect 11.1 : 1, run top-17), against
+The outline is 1,693.2 x 160.9 um (aspect 10.5 : 1, run record top-19), against
 the specification's about 8 : 1, which stays open. *Rize-VSCH
 specification*, section RTL freeze, carries the figure and its history.
 
@@ -110,12 +110,17 @@ cycle.
 The steering and return networks have one lane in each direction. With
 destinations spread evenly over the partitions, the middle of the block
 carries a quarter of all lookups in each direction, so the block takes at
-most about four lookups a cycle. Lookups of two or more node reads (trie
-walks, hash chains) reach the full node rate. Hash lookups that end on
-their first node reach only about 50% of it, and 30.6% in the
-testbench (run lead_top_fb). The specification's target is 90% of the node
-rate at 28 queue entries with uniform trie lookups, and the testbench's
-workload gives 96.7% (run lead_top_fb).
+most about four lookups a cycle. The specification's target is 90% of the
+node rate at 28 queue entries with uniform addresses and destinations and
+lookups of two or more node reads. The testbench gives 98.8% with its
+trie workload (3.65 reads a lookup), but only 86.8% with walks of exactly
+two reads at the reset ``BANK_TIME``, ``ALLOWANCE`` and ``RESULT_LIMIT``,
+so the target is not met for those (run record top-19). Hash lookups that
+end on their first node give 43.0%, against about 50% that the lanes
+allow. With traffic spread over all partitions, the ports at the ends are
+held back by their result credits: a result to a port seven stops away
+finds no credit about one time in four at ``RESULT_LIMIT`` 2, and it then
+parks in its vault engine for about 1,000 cycles.
 
 A port that holds ``lk<p>_res_ready`` low stops only its own results. The
 port stops taking requests for a vault once its lookups in flight to that
@@ -154,8 +159,8 @@ views only,
 so timing inside the block carries 10% derate on them and figures that
 rest on them are estimates.
 
-Scan uses 216 chains (``scan_in`` and ``scan_out``, 56 of the top's own,
-then 20 for each partition) of 629 to 635 flops at 100 MHz, with
+Scan uses 220 chains (``scan_in`` and ``scan_out``, 60 of the top's own,
+then 20 for each partition) of 634 to 678 flops at 100 MHz, with
 ``scan_en`` high in shift and ``test_mode`` high through test. The chain
 count follows the synthesized flops and may change before RTL freeze.
 

@@ -109,8 +109,8 @@ Top ports
      - scan shift enable, test mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 216
-     - scan chains: 56 of the top's own, then 20 for each partition
+     - 220
+     - scan chains: 60 of the top's own, then 20 for each partition
 
 Vault v belongs to partition v / 2. The west vault of partition q is
 vault 2q and the east vault is 2q + 1.
@@ -274,9 +274,10 @@ The steering network carries one lookup per cycle in each direction
 across any boundary between two partitions, and the return network one
 result. With destinations spread evenly, the middle boundary carries a
 quarter of all lookups in each direction, so lookups that end in one
-access saturate at about four per cycle, which is 50% of the node rate.
-Lookups of two or more accesses are not limited by the lanes at the full
-node rate.
+access saturate at about four per cycle, which is 50% of the node rate,
+and lookups of exactly two accesses need 0.9 of the middle lanes for 90%.
+The order in which lookups from one port reach different partitions, and
+in which results from different partitions reach one port, is free.
 
 Vault links
 -----------

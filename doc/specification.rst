@@ -49,9 +49,11 @@ lookup ingress (8)      request register, descriptor copy, CRC-32 or first
                         stride, destination vault and first node, allowance
                         counters per vault
 steering network        one registered elastic lane per direction; a stop
-                        above each partition merges the west lane, the east
-                        lane and the local ingress with round-robin
-                        priority; two-entry buffers per hop
+                        above each partition sends each onward lookup into
+                        the next stop's two-entry through buffer or its
+                        two-entry arrival buffer, shares each onward lane
+                        by the ports behind it, and feeds its partition
+                        from the arrival buffers and the local ingress
 return network          the same structure for results, ending in each
                         port's 16-entry result buffer; result credit pulses
                         back to the partitions
@@ -252,7 +254,7 @@ holds the band, the partition row and the south strip.
 =============  ==========================  ===================================
 region         size (estimate)             content
 =============  ==========================  ===================================
-band           34.6 um (128 rows)          lookup pins, ingress, stops, result
+band           43.2 um (160 rows)          lookup pins, ingress, stops, result
                                            buffers, register and descriptor
                                            buses, the west end
 partition row  eight of 145 x 109 um,      vault engines
@@ -343,8 +345,16 @@ the list full now parks with the parked new lookups, so that its replay
 needs neither the key SRAM nor the list. The bench's workload run had
 measured a follow-on that waited 54,412 cycles. The change is in the
 vault engine and the tag table (merge commit e88c61c). With it a partition
-synthesizes to 57,757 cells (run part-08), and the top's die is
+synthesizes to 57,757 cells (run part-08), and the top's die was
 1,693.2 x 152.3 um (257,874 um2, aspect 11.1 : 1, run top-17).
+
+A second RTL change was made after freeze, in the top's steering and
+return networks, because uniform two-node walks reached only 63% of the
+node rate (see `Throughput`_). The band then holds each stop's arrival
+buffers, and with 128 rows global routing overflowed by 3,680 tracks, so
+the band has 160 rows (43.2 um) and the die is 1,693.2 x 160.9 um
+(272,474 um2, aspect 10.5 : 1, run record top-19). The top's own scan
+chains grew from 56 to 60 with its flops.
 
 Inside a partition the west vault mirrors the east one. The key SRAM
 stands at the partition's outer edge with its pin edge (M4) facing
@@ -393,13 +403,12 @@ would give 1,085 wires, more than the band has tracks, and would need a
 band of about 50 um at 60%.
 
 The strip carries the scan lines of the whole block to the west edge: 40
-for each partition and 2 for each of the top's chains. With the 216 chains
-of `Scan`_ that is 432 lines at the west end, against 404 tracks of M2, M4
-and M6 in the 6.48 um strip (107%), so the strip cannot carry every line
-at the west end and some must run in the band. This has not been routed
-yet. The west edge then holds 113 + 4 + 2 + 432 = 551 pins on 146 um, one
-every 5.5 tracks of M4, and the pin table below still shows the planned
-220 scan pins.
+for each partition and 2 for each of the top's chains. With the 220 chains
+of `Scan`_ that is 440 lines at the west end, against 404 tracks of M2, M4
+and M6 in the 6.48 um strip (109%), so some run in the band. The west
+edge then holds 113 + 4 + 2 + 440 = 559 pins on 161 um, one every 6
+tracks of M4, and the pin table below still shows the planned 220 scan
+pins.
 
 Pins
 ~~~~
@@ -578,13 +587,13 @@ level is its flop count over its chain count.
 level      flops   chains  flops a chain    source
 =========  ======  ======  ===============  ==============================
 partition  12,697  20      634 to 635       revised partition, stitched
-top        35,226  56      629 to 632       runs top-03, top-04
-block              216     629 to 635
+top        40,650  60      677 to 678       run record top-19
+block              220     634 to 678
 =========  ======  ======  ===============  ==============================
 
 The hand sums below gave 8,000 and 8,600 flops, so the chain counts follow
-the synthesized flops instead. ``scan_in`` and ``scan_out`` are 216 bits
-wide, 432 scan pins in all. The scan shift simulation passes all 20
+the synthesized flops instead. ``scan_in`` and ``scan_out`` are 220 bits
+wide, 440 scan pins in all. The scan shift simulation passes all 20
 chains of the partition, and the four-state check passes all 8 control
 outputs after reset (both in CI, on the stitched partition).
 
@@ -754,20 +763,49 @@ lane load at 7.2 lookups/cycle  0.79   1.35   1.69   1.80   1.69   1.35   0.79
 
 A lane carries one lookup a cycle, so the middle cut limits the block to
 four lookups a cycle. A lookup of n node reads needs 7.2 / n lookups a
-cycle for 90%, which the lanes carry for n of 2 or more (middle cut at
-0.9). Hash lookups that end on their first node reach only about 50% with
-uniform destinations, and the result lanes have the same limit. This limit
-stands in the design. *Design review* gives the arithmetic of the band
-wires that a doubled middle lane would need.
+cycle for 90%, which loads the middle cut to 0.9 for n = 2. Hash lookups
+that end on their first node can reach only about 50% with uniform
+destinations, and the result lanes have the same limit. *Design review*
+gives the arithmetic of the band wires that a doubled middle lane would
+need.
+
+Three rules keep the lanes close to that load.
+
+* A stop sends each onward lookup either into the next stop's through
+  buffer or into that stop's arrival buffer, by a destination bit that
+  travels with the lane. A through buffer then holds only lookups that
+  pass its stop, and never waits for the partition below it. The return
+  network does the same for results and ports.
+* Each onward lane gives its through traffic as many turns as it has ports
+  behind it (partitions, in the return network), then one to the local
+  side, so every port gets an equal share of a full lane. A plain round
+  robin halves the share of the far ports at every stop.
+* The ingress and each partition's result queue keep their last two
+  entries visible to the stop, which takes the older entry for each side.
+  An entry that waits for a congested side does not hold up one for
+  another side.
+
+With uniform two-node walks the block reaches 86.8% and 86.0% (seeds 1
+and 2) of the node rate at 28 entries, short of the target (run record
+top-19). Two limits remain. The middle lanes run at about 0.86 because
+bursts fill the two-entry buffers; three-entry through buffers and a
+buffer per side at each stop gave 89.7%, but the top then needed 127,800
+cells against its ceiling of 102,000. The result credits also hold the
+far ports back: at the reset ``RESULT_LIMIT`` of 2 per partition a credit
+is back 5 + 2d cycles after its result left, so a quarter of the results
+to ports seven stops away find no credit and park, and a parked result
+waits for a free context SRAM cycle, about 1,000 cycles at this load.
+The ports at the ends then reach their allowance. One-access hash lookups
+give ``hash_node_rate_pct`` 43.0 in their own run and 41.4 after the
+two-node run (run record top-19).
 
 The plan's rules gave 81.2 at 28 entries and 67.7 at 12 in the cycle
 model. The revised vault engine (bank-aware fill from the pending list,
 admission by free tag with parking, first-node context in flops) gives
 93.2 and 86.6 there (3 seeds, 20,000 cycles), and 90.5 to 92.6 at 28
-entries over 60,000 cycles. The testbench's workload run gives 96.7 (run
-lead_top_fb), and 87.8 at 12 entries (seed 1, a scratch build). One-access
-hash lookups give ``hash_node_rate_pct`` 30.6 (run lead_top_fb), which
-stays open.
+entries over 60,000 cycles. The testbench's workload run (trie walks of
+3.65 reads a lookup in its window) gives 98.8 (run record top-19), and 87.8 at 12
+entries before the band change (seed 1, a scratch build).
 
 Verification
 ------------
@@ -799,8 +837,12 @@ run                         content                                       outcom
                             flits
 ``+test=random +seed=1``    mixed hash and trie traffic with stalls       pass
 ``+test=faults +seed=2``    the same with flit faults                     pass
-``+test=workload``          uniform trie lookups, ``node_rate_pct``       96.0
-``+test=hash_rate``         one-access hash lookups, uniform              31.7
+``+test=workload``          uniform trie lookups, ``node_rate_pct``       98.8
+``+test=two_node``          uniform trie walks of exactly two node        86.8,
+                            reads at the reset limits,                    fails
+                            ``two_node_rate_pct`` (fails below 90), then
+                            one-access hash lookups
+``+test=hash_rate``         one-access hash lookups, uniform              43.0
                             destinations, ``hash_node_rate_pct``
 ``+test=virus``             the power virus, both windows                 pass
 ``+test=reset_core``        core reset alone at its minimum length, in    pass
@@ -814,8 +856,10 @@ run                         content                                       outcom
 ``+test=switch``            a table switched under traffic                pass
 ==========================  ============================================  ========
 
-The outcomes are from the sign-off command's bench check of the partition
-(run part-06, which runs the whole bench with the partitions as RTL). In
+The outcomes are from the simulator runs of run record top-19, seed 1.
+The top's bench runs ``+test=two_node`` in place of ``+test=hash_rate``,
+because the sign-off command takes twelve runs; the partition's bench
+runs ``+test=hash_rate``. In
 the virus run every vault streams a flit in every cycle of both windows,
 its queue holds 27 or 28 entries, and every port takes 1.00 results a
 cycle. The twelve runs take 41.6 s together in the top's bench check of
