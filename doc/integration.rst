@@ -112,11 +112,11 @@ destinations spread evenly over the partitions, the middle of the block
 carries a quarter of all lookups in each direction, so the block takes at
 most about four lookups a cycle. The specification's target is 90% of the
 node rate at 28 queue entries with uniform addresses and destinations and
-lookups of two or more node reads. The testbench gives 98.8% with its
-trie workload (3.65 reads a lookup), but only 86.8% with walks of exactly
+lookups of two or more node reads. The testbench gives 98.2% with its
+trie workload (3.65 reads a lookup), but only 86.9% with walks of exactly
 two reads at the reset ``BANK_TIME``, ``ALLOWANCE`` and ``RESULT_LIMIT``,
 so the target is not met for those (run record top-19). Hash lookups that
-end on their first node give 43.0%, against about 50% that the lanes
+end on their first node give 42.4%, against about 50% that the lanes
 allow. With traffic spread over all partitions, the ports at the ends are
 held back by their result credits: a result to a port seven stops away
 finds no credit about one time in four at ``RESULT_LIMIT`` 2, and it then

@@ -785,9 +785,10 @@ Three rules keep the lanes close to that load.
   An entry that waits for a congested side does not hold up one for
   another side.
 
-With uniform two-node walks the block reaches 86.8% and 86.0% (seeds 1
-and 2) of the node rate at 28 entries, short of the target (run record
-top-19). Two limits remain. The middle lanes run at about 0.86 because
+With uniform two-node walks the block reaches 86.6%, 85.4%, 86.0% and
+87.1% of the node rate at 28 entries (seeds 1 to 4, the simulator), and
+86.9% in the sign-off command's bench (run s9_top_function2), short of
+the target (run record top-19). Two limits remain. The middle lanes run at about 0.86 because
 bursts fill the two-entry buffers; three-entry through buffers and a
 buffer per side at each stop gave 89.7%, but the top then needed 127,800
 cells against its ceiling of 102,000. The result credits also hold the
@@ -796,7 +797,7 @@ is back 5 + 2d cycles after its result left, so a quarter of the results
 to ports seven stops away find no credit and park, and a parked result
 waits for a free context SRAM cycle, about 1,000 cycles at this load.
 The ports at the ends then reach their allowance. One-access hash lookups
-give ``hash_node_rate_pct`` 43.0 in their own run and 41.4 after the
+give ``hash_node_rate_pct`` 42.6 in their own run and 42.4 after the
 two-node run (run record top-19).
 
 The plan's rules gave 81.2 at 28 entries and 67.7 at 12 in the cycle
@@ -804,7 +805,7 @@ model. The revised vault engine (bank-aware fill from the pending list,
 admission by free tag with parking, first-node context in flops) gives
 93.2 and 86.6 there (3 seeds, 20,000 cycles), and 90.5 to 92.6 at 28
 entries over 60,000 cycles. The testbench's workload run (trie walks of
-3.65 reads a lookup in its window) gives 98.8 (run record top-19), and 87.8 at 12
+3.65 reads a lookup in its window) gives 98.2 (run s9_top_function2), and 87.8 at 12
 entries before the band change (seed 1, a scratch build).
 
 Verification
@@ -837,12 +838,12 @@ run                         content                                       outcom
                             flits
 ``+test=random +seed=1``    mixed hash and trie traffic with stalls       pass
 ``+test=faults +seed=2``    the same with flit faults                     pass
-``+test=workload``          uniform trie lookups, ``node_rate_pct``       98.8
-``+test=two_node``          uniform trie walks of exactly two node        86.8,
+``+test=workload``          uniform trie lookups, ``node_rate_pct``       98.2
+``+test=two_node``          uniform trie walks of exactly two node        86.6,
                             reads at the reset limits,                    fails
                             ``two_node_rate_pct`` (fails below 90), then
                             one-access hash lookups
-``+test=hash_rate``         one-access hash lookups, uniform              43.0
+``+test=hash_rate``         one-access hash lookups, uniform              42.6
                             destinations, ``hash_node_rate_pct``
 ``+test=virus``             the power virus, both windows                 pass
 ``+test=reset_core``        core reset alone at its minimum length, in    pass
