@@ -53,8 +53,9 @@ ci-route-top: $(BUILD)/vsch_top/9_final.spef $(TOP_SCENE_LOGS)
 	python3 scripts/check_route.py vsch_top $(BUILD)/vsch_top 8_route.log '9_scene_{scene}.log'
 
 # The top after its timing ECO, timed on OpenRCX's extraction in both
-# modes, one mode and corner a session, with no pending row for its slack;
-# the check must fail on the ECO's logs spoiled too
+# modes, one mode and corner a session, with the flow's slack row of the
+# pending list; the check must fail on the ECO's logs spoiled too, where it
+# takes no row
 ci-route-top-eco: $(TOP_ECO)/11_final_func_ss.rpt $(TOP_ECO_SCENE_LOGS)
 	python3 tests/cases/bad_route.py $(TOP_ECO) $(TOP_ECO)/bad_route 11_eco.log '11_scene_{scene}.log'
 	if python3 scripts/check_route.py vsch_top $(TOP_ECO)/bad_route 11_eco.log '11_scene_{scene}.log' func,shift none \
@@ -62,7 +63,7 @@ ci-route-top-eco: $(TOP_ECO)/11_final_func_ss.rpt $(TOP_ECO_SCENE_LOGS)
 	grep -E 'FAIL  vsch_top:routing:router_violations: 3 router violations' $(TOP_ECO)/bad_route.log
 	grep -E 'FAIL  vsch_top:slack:hold/func/FF: -4.2 ps' $(TOP_ECO)/bad_route.log
 	grep -E 'FAIL  vsch_top:routing:opens: 2 unrouted nets' $(TOP_ECO)/bad_route.log
-	python3 scripts/check_route.py vsch_top $(TOP_ECO) 11_eco.log '11_scene_{scene}.log' func,shift none
+	python3 scripts/check_route.py vsch_top $(TOP_ECO) 11_eco.log '11_scene_{scene}.log' func,shift
 
 # The routed-flow check must fail on spoiled logs
 check-route-checks: $(BUILD)/vsch_part/9_final.spef

@@ -24,3 +24,4 @@ top-16,signoff (ECO),13.2,0.0,2.8,0,0,202406,"layout of top-14; flow final timin
 part-08,signoff (ECO),25.3,0.0,13.4,0,0,14337,"replay fix (follow-ons park with the parked lookups); 57757 synthesized cells; flow +18.1 / +15.1 ps routed, +18.0 / +13.7 ps after the ECO; SIGNOFF PASS of the ECO configuration (run r3_part_eco, 29 checks); IR 0.24%; 41.0 mW; longest follow-on wait 1270 cycles"
 top-17,signoff (ECO),3.5,0.0,9.1,0,0,202168,"top over the partition of part-08; die 1693.2 x 152.3 um; hold repair at the tree may cost setup, result-ready cones held; one-scene flow routed +1.2 / +4.6 ps, after the ECO +3.5 / +9.1 ps; sign-off slack 36 of 36 (run r3_top_slack)"
 top-18,signoff (ECO),3.5,0.0,9.1,0,0,202168,"layout of top-17 on the main line after the merge; flat timing passes every scene (func_ff hold +9.1 ps); the top's proof equivalent with the partition's black box given to the synthesis stages; whole run vsch_top_m1 on 8 jobs: 17 checks pass in 3.2 hours, stopped in its shift audit; m1_rest passes grid, lvs, power, macros, ir (1.72% VDD, 1.45% VSS), routing and levels; SDC audit checks without a verdict"
+top-19,signoff (ECO),-1.3,,6.0,0,0,205939,"reworked band (arrival buffers, lanes sorted at the sender and shared by the ports behind them, side buffers, per-vault partition arbiter); 108457 synthesized cells, 40680 flops, 60 own chains; band 160 rows, die 1693.2 x 160.9 um (128 rows: 3680 tracks of global-route overflow); one scene a session routed -10.8 / +5.4 ps, after the ECO -1.3 / +6.0 ps; two-node 86.9% (goal 90), hash 42.4%, workload 98.2%"
