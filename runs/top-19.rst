@@ -106,3 +106,47 @@ and holds by +6.0 ps at FF. This stands as ``vsch_top_flow_slack``. The
 bump map was generated again for the taller die, and the top's netlist
 after its ECO is proved equal to its RTL (``make equiv-top-eco``:
 EQUIVALENT).
+
+Checks on the top after its ECO
+-------------------------------
+
+``make flat-timing`` (both netlists after their ECOs, OpenRCX's
+extraction of each level, one mode and corner a session, 2 threads):
+
+=============  ==========
+scene          worst (ps)
+=============  ==========
+func_ss setup  +8.8
+func_ss hold   +24.4
+func_ff hold   +6.0
+shift_ss hold  +24.4
+shift_ff hold  +6.0
+=============  ==========
+
+Every scene passes. The outputs that the top's own timing reads at
+-1.3 ps, with the partition's timing view, read +15.5 ps across the
+hierarchy (``u_part5/u_vault_e.u_sched.req_node[16]`` to
+``vl11_req_node[16]``).
+
+``make clock-report-top`` measures the core clock's arrival at each
+partition's pin, over its own tree, at its boundary registers and at the
+top's registers that face them, and fails where the last two differ by
+more than 30 ps. It has no clock slew to check, because the constraints
+set no slew limit on clock paths, and it says so in each mode. It fails at
+two partitions::
+
+    clock: FAIL func_ss u_part4: top registers at 1091.0 ps against the partition's boundary registers at 1126.3 ps, -35.3 ps apart
+    clock: FAIL func_ss u_part7: top registers at 1049.1 ps against the partition's boundary registers at 1102.9 ps, -53.7 ps apart
+    clock: FAIL func_ff u_part7: top registers at 771.3 ps against the partition's boundary registers at 803.0 ps, -31.7 ps apart
+
+The other partitions are within 15.5 to 26.2 ps at SS. Partition 7's pin
+is early by 179.3 ps against its insertion delay of 233.0 ps. Flat timing
+passes across every partition boundary, so this stands as a miss of the
+floorplan's clock plan (``vsch_top_clock_balance``), not of timing. No
+earlier top was measured this way.
+
+``make scan-shift-top`` shifts through all 220 chains (220 passed), and
+``make x-reset-top`` finds no control output unknown after reset (50
+passed). ``make check-resets-top`` passes in both modes on the
+synthesized top (each reset port bounded by the period of each clock that
+receives it), ``make check-bumps-top`` on the placed top.
