@@ -27,7 +27,7 @@ $(TOP_VIEWS) &: $(TOP_ECO)/11_eco_rcx.spef $(TOP_ECO)/11_eco.odb flow/views.tcl 
 # Hand-off folder of both levels, each after its ECO: GDS, abstract, timing
 # views at SS, FF and TT, netlist, OpenRCX parasitics, and the constraints of
 # each mode. A mode's constraints are the level's own with the mode set
-# ahead of them; they source the sign-off command's helper for the mean
+# ahead of them; they source the sign-off command's SDC procedures for the mean
 # clock arrival, as in the flow.
 HANDOFF := build/handoff
 handoff: $(ECO)/vsch_part.gds $(ECO_VIEWS) $(ECO)/10_eco.odb $(ECO)/10_eco_rcx.spef \
