@@ -18,12 +18,12 @@ vsch_part,setup_slack_ns,0.03149
 vsch_part,synth_cells,58165
 vsch_part,timed_endpoints,52270
 vsch_part,wire_length_um,479687
-vsch_part_eco,bench_cycles,4472
-vsch_part_eco,bench_first_request_wait_max,1246
-vsch_part_eco,bench_follow_on_wait_max,1270
+vsch_part_eco,bench_cycles,4995
+vsch_part_eco,bench_first_request_wait_max,2015
+vsch_part_eco,bench_follow_on_wait_max,2056
 vsch_part_eco,bench_follow_on_waits_over_5000,0
-vsch_part_eco,bench_hash_node_rate_pct,31.3
-vsch_part_eco,bench_node_rate_pct,95.7
+vsch_part_eco,bench_hash_node_rate_pct,42.9
+vsch_part_eco,bench_node_rate_pct,98.2
 vsch_part_eco,bench_virus_window1_end_ns,2063
 vsch_part_eco,bench_virus_window1_start_ns,1111
 vsch_part_eco,bench_virus_window2_end_ns,3187
