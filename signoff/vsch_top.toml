@@ -43,13 +43,14 @@ names = ["lk*_req_data[19]", "lk*_req_data[20]", "lk*_req_data[21]", "lk*_req_da
 reason = "type[7:3] of a lookup request are ignored: type[2:0] selects one of eight table descriptors, as the interface states"
 
 # Clock-domain crossings of the register bridge and the resets
-# The search found the raw resets reaching registers of the register block
-# and bridge and the reset tree, which they reach only through each reset synchronizer's test
-# bypass; test_mode holds that bypass off in functional mode
+# The search finds the raw fabric reset reaching registers of the AHB-Lite
+# slave, which it reaches only through its synchronizer's test bypass;
+# test_mode holds that bypass off in functional mode. The core reset, which
+# the constraints bound into each clock, reaches only its synchronizers.
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "fab_rst_n"]
-to = ["u_ctrl.u_regs.*", "u_ctrl.u_bridge.*", "u_ctrl.u_bus.*", "u_ctrl.u_ahb.*", "u_ctrl.u_reset.tree_q*"]
+from = ["fab_rst_n"]
+to = ["u_ctrl.u_ahb.*"]
 modes = ["func"]
 reason = "each reset synchronizer passes its raw input only in test mode (rst_n_out = test_mode ? rst_n_in : stable); with test_mode at 0 both edges of each reset pass two flops of the receiving clock first"
 
