@@ -150,3 +150,40 @@ earlier top was measured this way.
 passed). ``make check-resets-top`` passes in both modes on the
 synthesized top (each reset port bounded by the period of each clock that
 receives it), ``make check-bumps-top`` on the placed top.
+
+Sign-off
+--------
+
+The partition after its hot-spot ECO, with the reworked band in its
+bench, passes its whole sign-off run (s9_part_eco3, 4 jobs, 65 minutes,
+``--record``): SIGNOFF PASS, 29 checks, setup +25.3 ps, hold +13.4 ps,
+IR 0.24%, 41.0 mW, node rate 98.2%, one-access hash 42.9%. An earlier run
+(s9_part_eco) had failed its gate-level check from random start states on
+the band's result-queue assertion, which then trusted any low level of the
+stop's reset (mended in commit 7468e90, run s9_part_gatesim: 24 of 24).
+
+The top's whole run on 8 jobs (s9_top_full) was ended by the machine's
+out-of-memory killer 16 minutes in, while the partition's whole run and
+the flat timing sessions ran beside it; it had passed lock, structure,
+design, bench, coverage and equiv. Its checks were then run in groups:
+
+==================  ===============================================  ==========================================
+run                 checks                                           outcome
+==================  ===============================================  ==========================================
+s9_top_function2    lock, design, bench, coverage, mutants, goals    all pass but goals: two-node 86.9 against
+                                                                     90
+s9_top_size         size                                             108,220 cells against at most 102,000
+s9_top_timing       slack, electrical, parasitics, corners, power,   slack 35 of 36 (output setup -1.26 ps at
+                    grid, ir                                         SS, 10 of 978 output ends); hold +5.9 ps
+                                                                     at FF; IR 1.62% VDD and 1.48% VSS at the
+                                                                     virus power of 376.6 mW, from the bump
+                                                                     map of the delivered die; the others pass
+s9_top_layout       drc, lvs, routing, macros, placement, crossings, crossings 7 of 8: the entry for the raw
+                    rtl, levels, gatesim                             resets named the core reset, which no
+                                                                     longer crosses (entry narrowed in commit
+                                                                     7e52bd0, not run again); gatesim 24 of 24
+==================  ===============================================  ==========================================
+
+The mutant check passes (2 of 2) and lists a survivor in the new lane
+arbiter (stop 4's west lane always to its own port), which the band unit
+cases of ``make check-band-unit`` catch (run record mutants-05).
