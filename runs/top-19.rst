@@ -180,8 +180,10 @@ s9_top_timing       slack, electrical, parasitics, corners, power,   slack 35 of
                                                                      map of the delivered die; the others pass
 s9_top_layout       drc, lvs, routing, macros, placement, crossings, crossings 7 of 8: the entry for the raw
                     rtl, levels, gatesim                             resets named the core reset, which no
-                                                                     longer crosses (entry narrowed in commit
-                                                                     7e52bd0, not run again); gatesim 24 of 24
+                                                                     longer crosses; gatesim 24 of 24, rtl,
+                                                                     placement, macros and LVS pass
+s9_top_crossings    crossings                                        8 of 8, with the entry narrowed to the
+                                                                     fabric reset (commit 7e52bd0)
 ==================  ===============================================  ==========================================
 
 The mutant check passes (2 of 2) and lists a survivor in the new lane
