@@ -189,3 +189,8 @@ s9_top_crossings    crossings                                        8 of 8, wit
 The mutant check passes (2 of 2) and lists a survivor in the new lane
 arbiter (stop 4's west lane always to its own port), which the band unit
 cases of ``make check-band-unit`` catch (run record mutants-05).
+
+The early run of CI on the placed top (``make ci-early-top``, run
+ci_top_early) passed sdc (21 of 21), constrained and exceptions in 22
+minutes; its SDC audit had taken over 3 hours a mode on the earlier
+machine. The audit was not run on the routed top in this session.
