@@ -178,8 +178,8 @@ s9_top_timing       slack, electrical, parasitics, corners, power,   slack 35 of
                                                                      at FF; IR 1.62% VDD and 1.48% VSS at the
                                                                      virus power of 376.6 mW, from the bump
                                                                      map of the delivered die; the others pass
-s9_top_layout       drc, lvs, routing, macros, placement, crossings, crossings 7 of 8: the entry for the raw
-                    rtl, levels, gatesim                             resets named the core reset, which no
+s9_top_layout       drc, lvs, routing, macros, placement,            crossings 7 of 8: the entry for the raw
+                    crossings, rtl, levels, gatesim                  resets named the core reset, which no
                                                                      longer crosses; gatesim 24 of 24, rtl,
                                                                      placement, macros and LVS pass
 s9_top_crossings    crossings                                        8 of 8, with the entry narrowed to the
