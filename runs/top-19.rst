@@ -195,7 +195,6 @@ ci_top_early) passed sdc (21 of 21), constrained and exceptions in 22
 minutes; its SDC audit had taken over 3 hours a mode on the earlier
 machine. The audit was not run on the routed top in this session.
 
-Run s9_top_layout had not reported its drc, routing and levels checks
-when the work was committed (its routing check had judged 21 of its
-tiles); they have no verdict on this top. No whole run of the top has
-recorded.
+Run s9_top_layout then passed routing (6 of 6). It had not reported its
+drc and levels checks when the work was committed; they have no verdict
+on this top. No whole run of the top has recorded.
