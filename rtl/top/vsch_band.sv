@@ -242,8 +242,7 @@ module vsch_band (
 
     if (stop > 0) begin : g_steer_east_arrival
       vsch_lane_buffer #(
-        .WIDTH (173),
-        .DEPTH (3)
+        .WIDTH (173)
       ) u_buffer (
         .core_clk      (core_clk),
         .rst_n         (stop_rst_n[stop]),
@@ -286,8 +285,7 @@ module vsch_band (
 
     if (stop < 7) begin : g_steer_west_arrival
       vsch_lane_buffer #(
-        .WIDTH (173),
-        .DEPTH (3)
+        .WIDTH (173)
       ) u_buffer (
         .core_clk      (core_clk),
         .rst_n         (stop_rst_n[stop]),
