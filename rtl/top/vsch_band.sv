@@ -126,9 +126,12 @@ module vsch_band (
     logic         ingress_ready;
     logic         ingress_ready_next;
     logic [175:0] ingress_data;
-    logic [2:0]   local_valid;
-    logic [175:0] local_data [3];
-    logic [2:0]   local_pop;
+    logic         local_head_valid;
+    logic [175:0] local_head_data;
+    logic         local_head_pop;
+    logic         local_second_valid;
+    logic [175:0] local_second_data;
+    logic         local_second_pop;
     logic         result_head_valid;
     logic [54:0]  result_head_data;
     logic         result_head_pop;
@@ -199,9 +202,9 @@ module vsch_band (
       .release_vault  (release_vault[stop])
     );
 
-    // Keep three lookups at the stop, all visible, so that those for a
-    // congested side do not hold up one for another side
-    vsch_local_buffer #(
+    // Keep two lookups at the stop, both visible, so that one for a
+    // congested side does not hold up the other
+    vsch_side_buffer #(
       .WIDTH (176)
     ) u_local_buffer (
       .core_clk      (core_clk),
@@ -211,17 +214,19 @@ module vsch_band (
       .in_ready      (ingress_ready),
       .in_ready_next (ingress_ready_next),
       .in_data       (ingress_data),
-      .entry_valid   (local_valid),
-      .entry_data    (local_data),
-      .entry_pop     (local_pop)
+      .head_valid    (local_head_valid),
+      .head_data     (local_head_data),
+      .head_pop      (local_head_pop),
+      .second_valid  (local_second_valid),
+      .second_data   (local_second_data),
+      .second_pop    (local_second_pop)
     );
 
     // Steering lane buffers arriving at this stop, which hold only
     // lookups that pass it, and arrival buffers for this stop's partition
     if (stop > 0 && stop < 7) begin : g_steer_east
       vsch_lane_buffer #(
-        .WIDTH (176),
-        .DEPTH (3)
+        .WIDTH (176)
       ) u_buffer (
         .core_clk      (core_clk),
         .rst_n         (stop_rst_n[stop]),
@@ -263,8 +268,7 @@ module vsch_band (
 
     if (stop > 0 && stop < 7) begin : g_steer_west
       vsch_lane_buffer #(
-        .WIDTH (176),
-        .DEPTH (3)
+        .WIDTH (176)
       ) u_buffer (
         .core_clk      (core_clk),
         .rst_n         (stop_rst_n[stop]),
@@ -322,9 +326,12 @@ module vsch_band (
       .west_arrival_valid     (steer_west_arrival_valid[stop]),
       .west_arrival_data      (steer_west_arrival_data[stop]),
       .west_arrival_pop       (steer_west_arrival_pop[stop]),
-      .local_valid            (local_valid),
-      .local_data             (local_data),
-      .local_pop              (local_pop),
+      .local_head_valid       (local_head_valid),
+      .local_head_data        (local_head_data),
+      .local_head_pop         (local_head_pop),
+      .local_second_valid     (local_second_valid),
+      .local_second_data      (local_second_data),
+      .local_second_pop       (local_second_pop),
       .east_out_valid         (steer_east_out_valid[stop]),
       .east_out_here          (steer_east_out_here[stop]),
       .east_out_data          (steer_east_out_data[stop]),

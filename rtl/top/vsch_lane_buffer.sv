@@ -1,8 +1,7 @@
-// Lane buffer of two or three entries
+// Two-entry lane buffer
 
 module vsch_lane_buffer #(
-  parameter int WIDTH = 176,
-  parameter int DEPTH = 2
+  parameter int WIDTH = 176
 ) (
   input  logic             core_clk,
   input  logic             rst_n,
@@ -16,110 +15,56 @@ module vsch_lane_buffer #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic push;
+  logic             push;
+  logic             second_valid;
+  logic [WIDTH-1:0] second_data;
+  logic             head_load;
+  logic             second_load;
+  logic             head_clock;
+  logic             second_clock;
 
   assign push = in_valid & in_ready;
 
-  if (DEPTH == 2) begin : g_shift
-    // Entry 0 is the head, in one register, so the merge reads it without a
-    // mux. The head takes the second entry on a pop, or the input when it
-    // empties.
-    logic             second_valid;
-    logic [WIDTH-1:0] second_data;
-    logic             head_load;
-    logic             second_load;
-    logic             head_clock;
-    logic             second_clock;
+  // Keep the head in one register, so the merge reads it without a mux.
+  // The head takes the second entry on a pop, or the input when it empties.
+  assign head_load   = (out_pop & second_valid) | (push & (~out_valid | (out_pop & ~second_valid)));
+  assign second_load = push & out_valid & ~(out_pop & ~second_valid);
 
-    assign head_load   = (out_pop & second_valid) | (push & (~out_valid | (out_pop & ~second_valid)));
-    assign second_load = push & out_valid & ~(out_pop & ~second_valid);
-
-    always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
-        out_valid    <= 1'b0;
-        second_valid <= 1'b0;
-        in_ready     <= 1'b0;
-      end else begin
-        out_valid    <= head_load | (out_valid & ~out_pop);
-        second_valid <= second_load | (second_valid & ~out_pop);
-        in_ready     <= in_ready_next;
-      end
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      out_valid    <= 1'b0;
+      second_valid <= 1'b0;
+      in_ready     <= 1'b0;
+    end else begin
+      out_valid    <= head_load | (out_valid & ~out_pop);
+      second_valid <= second_load | (second_valid & ~out_pop);
+      in_ready     <= in_ready_next;
     end
+  end
 
-    // Full after this cycle when both entries stay occupied
-    assign in_ready_next = ~((second_valid & ~out_pop) | (out_valid & push & ~out_pop));
+  // Full after this cycle when both entries stay occupied
+  assign in_ready_next = ~((second_valid & ~out_pop) | (out_valid & push & ~out_pop));
 
-    vsch_clock_gate u_head_gate (
-      .clk         (core_clk),
-      .enable      (head_load),
-      .test_enable (cg_test),
-      .gclk        (head_clock)
-    );
+  vsch_clock_gate u_head_gate (
+    .clk         (core_clk),
+    .enable      (head_load),
+    .test_enable (cg_test),
+    .gclk        (head_clock)
+  );
 
-    vsch_clock_gate u_second_gate (
-      .clk         (core_clk),
-      .enable      (second_load),
-      .test_enable (cg_test),
-      .gclk        (second_clock)
-    );
+  vsch_clock_gate u_second_gate (
+    .clk         (core_clk),
+    .enable      (second_load),
+    .test_enable (cg_test),
+    .gclk        (second_clock)
+  );
 
-    always_ff @(posedge head_clock) begin
-      out_data <= second_valid ? second_data : in_data;
-    end
+  always_ff @(posedge head_clock) begin
+    out_data <= second_valid ? second_data : in_data;
+  end
 
-    always_ff @(posedge second_clock) begin
-      second_data <= in_data;
-    end
-  end else begin : g_ring
-    // A ring of entries: a push writes the entry under the write pointer
-    // without a mux, and the head is read through a one-hot mux
-    logic [DEPTH-1:0] write_at;
-    logic [DEPTH-1:0] read_at;
-    logic [DEPTH-1:0] entry_clock;
-    logic [WIDTH-1:0] entry [DEPTH];
-    logic [$clog2(DEPTH+1)-1:0] count;
-    logic [$clog2(DEPTH+1)-1:0] count_next;
-
-    assign count_next = count + ($clog2(DEPTH+1))'(push) - ($clog2(DEPTH+1))'(out_pop);
-
-    always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
-        write_at  <= DEPTH'(1);
-        read_at   <= DEPTH'(1);
-        count     <= '0;
-        out_valid <= 1'b0;
-        in_ready  <= 1'b0;
-      end else begin
-        if (push)    write_at <= {write_at[DEPTH-2:0], write_at[DEPTH-1]};
-        if (out_pop) read_at  <= {read_at[DEPTH-2:0], read_at[DEPTH-1]};
-        count     <= count_next;
-        out_valid <= count_next != '0;
-        in_ready  <= in_ready_next;
-      end
-    end
-
-    // Full after this cycle when every entry stays occupied
-    assign in_ready_next = count_next != ($clog2(DEPTH+1))'(DEPTH);
-
-    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-      vsch_clock_gate u_gate (
-        .clk         (core_clk),
-        .enable      (push & write_at[i]),
-        .test_enable (cg_test),
-        .gclk        (entry_clock[i])
-      );
-
-      always_ff @(posedge entry_clock[i]) begin
-        entry[i] <= in_data;
-      end
-    end
-
-    always_comb begin
-      out_data = '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        out_data = out_data | ({WIDTH{read_at[i]}} & entry[i]);
-      end
-    end
+  always_ff @(posedge second_clock) begin
+    second_data <= in_data;
   end
 
 `ifndef SYNTHESIS

@@ -17,9 +17,12 @@ module vsch_steer_stop (
   input  logic         west_arrival_valid,
   input  logic [172:0] west_arrival_data,
   output logic         west_arrival_pop,
-  input  logic [2:0]   local_valid,
-  input  logic [175:0] local_data [3],
-  output logic [2:0]   local_pop,
+  input  logic         local_head_valid,
+  input  logic [175:0] local_head_data,
+  output logic         local_head_pop,
+  input  logic         local_second_valid,
+  input  logic [175:0] local_second_data,
+  output logic         local_second_pop,
   output logic         east_out_valid,
   output logic         east_out_here,
   output logic [175:0] east_out_data,
@@ -59,41 +62,34 @@ module vsch_steer_stop (
   logic         west_local_grant;
   logic         local_here_valid;
   logic         local_here_pop;
-  logic [2:0]   local_east;
-  logic [2:0]   local_west;
-  logic [2:0]   local_east_pick;
-  logic [2:0]   local_west_pick;
+  logic         local_head_east;
+  logic         local_second_east;
+  logic         local_head_west;
+  logic         local_second_west;
   logic         local_east_valid;
+  logic         local_east_second;
   logic [175:0] local_east_data;
   logic         local_east_pop;
   logic         local_west_valid;
+  logic         local_west_second;
   logic [175:0] local_west_data;
   logic         local_west_pop;
 
-  // Sort the three local entries by side. The local partition takes only
-  // the oldest entry; an onward side takes the oldest entry for it, so that
-  // entries that wait for one side do not hold up one behind them.
-  assign local_here_valid = local_valid[0] & (local_data[0][175:173] == stop_index);
+  // Sort the two local entries by side. The local partition takes only the
+  // head; an onward side takes the older entry for it, so that an entry
+  // that waits for one side does not hold up the one behind it.
+  assign local_here_valid  = local_head_valid & (local_head_data[175:173] == stop_index);
+  assign local_head_east   = local_head_valid & (local_head_data[175:173] > stop_index);
+  assign local_second_east = local_second_valid & (local_second_data[175:173] > stop_index);
+  assign local_head_west   = local_head_valid & (local_head_data[175:173] < stop_index);
+  assign local_second_west = local_second_valid & (local_second_data[175:173] < stop_index);
 
-  for (genvar i = 0; i < 3; i++) begin : g_local_side
-    assign local_east[i] = local_valid[i] & (local_data[i][175:173] > stop_index);
-    assign local_west[i] = local_valid[i] & (local_data[i][175:173] < stop_index);
-  end
-
-  // The oldest entry for each side
-  assign local_east_pick  = {~local_east[0] & ~local_east[1] & local_east[2], ~local_east[0] & local_east[1], local_east[0]};
-  assign local_west_pick  = {~local_west[0] & ~local_west[1] & local_west[2], ~local_west[0] & local_west[1], local_west[0]};
-  assign local_east_valid = local_east != '0;
-  assign local_west_valid = local_west != '0;
-
-  always_comb begin
-    local_east_data = local_data[0];
-    local_west_data = local_data[0];
-    if (local_east_pick[1]) local_east_data = local_data[1];
-    if (local_east_pick[2]) local_east_data = local_data[2];
-    if (local_west_pick[1]) local_west_data = local_data[1];
-    if (local_west_pick[2]) local_west_data = local_data[2];
-  end
+  assign local_east_valid  = local_head_east | local_second_east;
+  assign local_east_second = ~local_head_east;
+  assign local_east_data   = local_east_second ? local_second_data : local_head_data;
+  assign local_west_valid  = local_head_west | local_second_west;
+  assign local_west_second = ~local_head_west;
+  assign local_west_data   = local_west_second ? local_second_data : local_head_data;
 
   // Partition input: a lookup leaves the register when its vault is ready
   assign part_fire = prq_valid & prq_ready[prq_data[172]];
@@ -113,7 +109,7 @@ module vsch_steer_stop (
   assign part_request[2] = local_here_valid;
 
   for (genvar vault = 0; vault < 2; vault++) begin : g_vault
-    assign vault_request[vault] = part_request & {local_data[0][172] == 1'(vault),
+    assign vault_request[vault] = part_request & {local_head_data[172] == 1'(vault),
                                                   west_arrival_data[172] == 1'(vault),
                                                   east_arrival_data[172] == 1'(vault)};
     assign vault_ready[vault]   = (vault_request[vault] != '0) & vault_open[vault];
@@ -142,7 +138,7 @@ module vsch_steer_stop (
   end
 
   always_comb begin
-    part_next = local_data[0][172:0];
+    part_next = local_head_data[172:0];
     if (part_grant[0]) begin
       part_next = east_arrival_data;
     end else if (part_grant[1]) begin
@@ -223,7 +219,7 @@ module vsch_steer_stop (
   assign west_pop       = west_through_grant;
   assign local_east_pop   = east_local_grant;
   assign local_west_pop   = west_local_grant;
-  assign local_pop = {3{local_east_pop}} & local_east_pick | {3{local_west_pop}} & local_west_pick
-                   | {2'b00, local_here_pop};
+  assign local_head_pop   = local_here_pop | (local_east_pop & ~local_east_second) | (local_west_pop & ~local_west_second);
+  assign local_second_pop = (local_east_pop & local_east_second) | (local_west_pop & local_west_second);
 
 endmodule

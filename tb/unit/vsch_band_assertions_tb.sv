@@ -41,20 +41,6 @@ module vsch_band_assertions_tb;
   logic [7:0] side_second_data;
   logic       side_second_pop = 1'b0;
 
-  // three-entry lane buffer and local buffer
-  logic       lane3_in_valid = 1'b0;
-  logic       lane3_in_ready;
-  logic [7:0] lane3_in_data = '0;
-  logic       lane3_out_valid;
-  logic       lane3_out_pop = 1'b0;
-  logic [7:0] lane3_out_data;
-  logic       local_in_valid = 1'b0;
-  logic       local_in_ready;
-  logic [7:0] local_in_data = '0;
-  logic [2:0] local_valid;
-  logic [7:0] local_data [3];
-  logic [2:0] local_pop = '0;
-
   // band descriptor load
   logic        load_valid = 1'b0;
   logic [2:0]  load_index = '0;
@@ -102,37 +88,6 @@ module vsch_band_assertions_tb;
     .second_valid  (side_second_valid),
     .second_data   (side_second_data),
     .second_pop    (side_second_pop)
-  );
-
-  vsch_lane_buffer #(
-    .WIDTH (8),
-    .DEPTH (3)
-  ) u_lane3 (
-    .core_clk      (clk),
-    .rst_n         (rst_n),
-    .cg_test       (1'b0),
-    .in_valid      (lane3_in_valid),
-    .in_ready      (lane3_in_ready),
-    .in_ready_next (),
-    .in_data       (lane3_in_data),
-    .out_valid     (lane3_out_valid),
-    .out_pop       (lane3_out_pop),
-    .out_data      (lane3_out_data)
-  );
-
-  vsch_local_buffer #(
-    .WIDTH (8)
-  ) u_local (
-    .core_clk      (clk),
-    .rst_n         (rst_n),
-    .cg_test       (1'b0),
-    .in_valid      (local_in_valid),
-    .in_ready      (local_in_ready),
-    .in_ready_next (),
-    .in_data       (local_in_data),
-    .entry_valid   (local_valid),
-    .entry_data    (local_data),
-    .entry_pop     (local_pop)
   );
 
   vsch_band_fifo #(
@@ -260,43 +215,6 @@ module vsch_band_assertions_tb;
     check(side_head_valid === 1'b0, "side buffer not empty after two pops");
   endtask
 
-  // Fill the local buffer, take the middle entry, refill, then take the
-  // oldest with a push in the same cycle
-  task automatic local_legal();
-    for (int i = 0; i < 3; i++) begin
-      check(local_in_ready === 1'b1, $sformatf("local buffer not ready for entry %0d", i));
-      local_in_valid = 1'b1;
-      local_in_data = 8'(60 + i);
-      step();
-    end
-    local_in_valid = 1'b0;
-    step();
-    check(local_valid === 3'b111 && local_in_ready === 1'b0, "local buffer did not hold three entries");
-    local_pop = 3'b010;
-    step();
-    local_pop = '0;
-    check(local_valid === 3'b011 && local_data[0] === 8'd60 && local_data[1] === 8'd62,
-          "local buffer lost its order on a pop in the middle");
-    local_pop = 3'b001;
-    local_in_valid = 1'b1;
-    local_in_data = 8'd63;
-    step();
-    local_in_valid = 1'b0;
-    local_pop = '0;
-    check(local_valid === 3'b011 && local_data[0] === 8'd62 && local_data[1] === 8'd63,
-          "local buffer lost its order on a pop with a push");
-    local_pop = 3'b011;
-    step();
-    local_pop = '0;
-    check(local_valid === 3'b000, "local buffer not empty after its pops");
-  endtask
-
-  task automatic pop_local();
-    local_pop = 3'b100;
-    step();
-    local_pop = '0;
-  endtask
-
   task automatic pop_side();
     side_second_pop = 1'b1;
     step();
@@ -326,7 +244,6 @@ module vsch_band_assertions_tb;
     pop_lane();
     pop_fifo();
     pop_side();
-    pop_local();
     load(4, 3, -1);
 
     // a low pulse shorter than a reset, as the reset tree gives at
@@ -340,7 +257,6 @@ module vsch_band_assertions_tb;
     pop_lane();
     pop_fifo();
     pop_side();
-    pop_local();
     load(4, 3, -1);
     reset();
 
@@ -361,36 +277,6 @@ module vsch_band_assertions_tb;
       pop_lane();
     end
     check(lane_out_valid === 1'b0, "lane buffer not empty after two pops");
-
-    // fill and empty the three-entry lane buffer, with a pop and a push in one cycle
-    for (int k = 0; k < 3; k++) begin
-      check(lane3_in_ready === 1'b1, $sformatf("three-entry lane buffer not ready for entry %0d", k));
-      lane3_in_valid = 1'b1;
-      lane3_in_data = 8'(8'hC0 + k);
-      step();
-    end
-    lane3_in_valid = 1'b0;
-    step();
-    check(lane3_in_ready === 1'b0, "three-entry lane buffer ready when full");
-    lane3_out_pop = 1'b1;
-    step();
-    lane3_out_pop = 1'b0;
-    lane3_in_valid = 1'b1;
-    lane3_in_data = 8'hC3;
-    lane3_out_pop = 1'b1;
-    step();
-    lane3_in_valid = 1'b0;
-    lane3_out_pop = 1'b0;
-    for (int k = 2; k < 4; k++) begin
-      check(lane3_out_valid === 1'b1 && lane3_out_data === 8'(8'hC0 + k), $sformatf("three-entry lane buffer entry %0d lost", k));
-      lane3_out_pop = 1'b1;
-      step();
-      lane3_out_pop = 1'b0;
-    end
-    check(lane3_out_valid === 1'b0, "three-entry lane buffer not empty after its pops");
-
-    // the local buffer
-    local_legal();
 
     // fill and empty the band FIFO
     for (int k = 0; k < 2; k++) begin
@@ -442,16 +328,6 @@ module vsch_band_assertions_tb;
       "side_pop": begin
         reset();
         pop_side();
-      end
-      "local_pop": begin
-        reset();
-        pop_local();
-      end
-      "local_order": begin
-        reset();
-        force u_local.entry_valid = 3'b100;
-        step(2);
-        release u_local.entry_valid;
       end
       "queue_overflow": begin
         reset();
