@@ -112,17 +112,16 @@ destinations spread evenly over the partitions, the middle of the block
 carries a quarter of all lookups in each direction, so the block takes at
 most about four lookups a cycle. The specification's target is 90% of the
 node rate at 28 queue entries with uniform addresses and destinations and
-lookups of two or more node reads. The testbench gives 98.4% with its
-trie workload (3.65 reads a lookup) and 89.7 to 91.1% (mean 90.4% over
-12 seeds) with walks of exactly two reads at the reset ``BANK_TIME``,
-``ALLOWANCE`` and ``RESULT_LIMIT``, so the target is not met at every
-seed (run record top-20). Hash lookups that end
-on their first node give 44.6%, against about 50% that the lanes allow.
-With traffic spread over all partitions, a result to a port far away finds
-no credit more often at ``RESULT_LIMIT`` 2; it then waits in its vault
-engine for the credit, and parks there when the engine's wait register
-is taken, so the ports at the ends wait for their allowance in part of
-the cycles.
+lookups of two or more node reads. The testbench gives 98.2% with its
+trie workload (3.65 reads a lookup), but only 86.9% with walks of exactly
+two reads at the reset ``BANK_TIME``, ``ALLOWANCE`` and ``RESULT_LIMIT``,
+so the target is not met for those (run record top-19). Hash lookups that
+end on their first node give 42.4%, against about 50% that the lanes
+allow. With traffic spread over all partitions the middle lanes of the
+steering network carry what the block takes, at 86 to 87% busy; about
+one result in six finds no credit at ``RESULT_LIMIT`` 2 and parks in its
+vault engine, which holds back the ports at the ends once the lanes carry
+more (run record top-20).
 
 A port that holds ``lk<p>_res_ready`` low stops only its own results. The
 port stops taking requests for a vault once its lookups in flight to that
@@ -161,8 +160,8 @@ views only,
 so timing inside the block carries 10% derate on them and figures that
 rest on them are estimates.
 
-Scan uses 228 chains (``scan_in`` and ``scan_out``, 68 of the top's own,
-then 20 for each partition) of at most 700 flops at 100 MHz, with
+Scan uses 220 chains (``scan_in`` and ``scan_out``, 60 of the top's own,
+then 20 for each partition) of 634 to 678 flops at 100 MHz, with
 ``scan_en`` high in shift and ``test_mode`` high through test. The chain
 count follows the synthesized flops and may change before RTL freeze.
 

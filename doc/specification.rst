@@ -403,10 +403,10 @@ would give 1,085 wires, more than the band has tracks, and would need a
 band of about 50 um at 60%.
 
 The strip carries the scan lines of the whole block to the west edge: 40
-for each partition and 2 for each of the top's chains. With the 228 chains
-of `Scan`_ that is 456 lines at the west end, against 404 tracks of M2, M4
-and M6 in the 6.48 um strip (113%), so some run in the band. The west
-edge then holds 113 + 4 + 2 + 456 = 575 pins on 163 um, one every 6
+for each partition and 2 for each of the top's chains. With the 220 chains
+of `Scan`_ that is 440 lines at the west end, against 404 tracks of M2, M4
+and M6 in the 6.48 um strip (109%), so some run in the band. The west
+edge then holds 113 + 4 + 2 + 440 = 559 pins on 161 um, one every 6
 tracks of M4, and the pin table below still shows the planned 220 scan
 pins.
 
@@ -586,14 +586,14 @@ level is its flop count over its chain count.
 =========  ======  ======  ===============  ==============================
 level      flops   chains  flops a chain    source
 =========  ======  ======  ===============  ==============================
-partition  12,841  20      642 to 643       run record top-20, stitched
-top        44,292  68      651 to 652       run record top-20, stitched
-block              228     642 to 652
+partition  12,697  20      634 to 635       revised partition, stitched
+top        40,650  60      677 to 678       run record top-19
+block              220     634 to 678
 =========  ======  ======  ===============  ==============================
 
 The hand sums below gave 8,000 and 8,600 flops, so the chain counts follow
-the synthesized flops instead. ``scan_in`` and ``scan_out`` are 228 bits
-wide, 456 scan pins in all. The scan shift simulation passes all 20
+the synthesized flops instead. ``scan_in`` and ``scan_out`` are 220 bits
+wide, 440 scan pins in all. The scan shift simulation passes all 20
 chains of the partition, and the four-state check passes all 8 control
 outputs after reset (both in CI, on the stitched partition).
 
@@ -780,39 +780,35 @@ Three rules keep the lanes close to that load.
   behind it (partitions, in the return network), then one to the local
   side, so every port gets an equal share of a full lane. A plain round
   robin halves the share of the far ports at every stop.
-* The ingress keeps the port's last three lookups visible to the stop
-  (``vsch_local_buffer``), which takes the oldest entry for each side and
-  the oldest entry for its partition; each partition's result queue keeps
-  two entries visible in the same way. Entries that wait for a congested
-  side do not hold up one for another side.
+* The ingress and each partition's result queue keep their last two
+  entries visible to the stop, which takes the older entry for each side.
+  An entry that waits for a congested side does not hold up one for
+  another side.
 
-The steering lanes' through buffers hold three entries each, as rings
-written without a mux (two-entry buffers lost a cycle upstream after each
-local turn that left them full); the arrival buffers and the return
-network's buffers hold two. A vault engine keeps a result that finds no credit in a
-wait register beside its result register and offers it again as soon as
-its port has a credit (*Rize-VSCH interface*, Scheduling), so a
-result parks in the context SRAM only when the wait register is taken.
-
-With uniform two-node walks the block reaches 89.7% to 91.1% of the node
-rate at 28 entries over seeds 1 to 12 of the simulator (mean 90.4%), and
-89.2% in the sign-off command's bench, whose simulator draws other
-traffic (run record top-20). The target is met on average but not at
-every seed: the middle steering lanes fire in about 91% of the cycles,
-near what a lane with three-entry buffers carries under uniform bursts.
-A third entry in the arrival buffers (89.5% to 91.9% over seeds 5 to 12)
-and a second wait register or credit-aware replays in the vault engine
-(about 0.3 points) did not move that limit. One-access hash lookups give
-``hash_node_rate_pct`` 44.6 in their own run and 43.7 to 44.3 after the
-two-node run.
+With uniform two-node walks the block reaches 86.6%, 85.4%, 86.0% and
+87.1% of the node rate at 28 entries (seeds 1 to 4, the simulator), and
+86.9% in the sign-off command's bench (run s9_top_function2), short of
+the target (run record top-19). The middle steering lanes are the first
+limit: they fire in 86 to 87% of the cycles, and in about 6% of the
+cycles each has nothing to send (its through buffer is empty and neither
+local entry goes its way) and in about 7% its head waits for the next
+stop's full buffer (run record top-20). Result credits come second: at
+the reset ``RESULT_LIMIT`` of 2 per partition a credit is back 5 + 2d
+cycles after its result left, and about one result in six parks in its
+vault engine, but with ``RESULT_LIMIT`` at 4 the figure does not rise.
+Three visible local lookups a stop, three-entry through buffers and a
+wait register for results in the vault engine gave 89.7% to 91.1% over
+12 seeds (mean 90.4%), and that band did not route in the time of run
+record top-20. One-access hash lookups give ``hash_node_rate_pct`` 42.6
+in their own run and 42.4 after the two-node run (run record top-19).
 
 The plan's rules gave 81.2 at 28 entries and 67.7 at 12 in the cycle
 model. The revised vault engine (bank-aware fill from the pending list,
 admission by free tag with parking, first-node context in flops) gives
 93.2 and 86.6 there (3 seeds, 20,000 cycles), and 90.5 to 92.6 at 28
 entries over 60,000 cycles. The testbench's workload run (trie walks of
-3.65 reads a lookup in its window) gives 98.4 (seed 1, run record
-top-20).
+3.65 reads a lookup in its window) gives 98.2 (run s9_top_function2), and 87.8 at 12
+entries before the band change (seed 1, a scratch build).
 
 Verification
 ------------
@@ -844,12 +840,12 @@ run                         content                                       outcom
                             flits
 ``+test=random +seed=1``    mixed hash and trie traffic with stalls       pass
 ``+test=faults +seed=2``    the same with flit faults                     pass
-``+test=workload``          uniform trie lookups, ``node_rate_pct``       98.4
-``+test=two_node``          uniform trie walks of exactly two node        90.3,
-                            reads at the reset limits,                    pass
+``+test=workload``          uniform trie lookups, ``node_rate_pct``       98.2
+``+test=two_node``          uniform trie walks of exactly two node        86.6,
+                            reads at the reset limits,                    fails
                             ``two_node_rate_pct`` (fails below 90), then
                             one-access hash lookups
-``+test=hash_rate``         one-access hash lookups, uniform              44.6
+``+test=hash_rate``         one-access hash lookups, uniform              42.6
                             destinations, ``hash_node_rate_pct``
 ``+test=virus``             the power virus, both windows                 pass
 ``+test=reset_core``        core reset alone at its minimum length, in    pass
@@ -863,14 +859,14 @@ run                         content                                       outcom
 ``+test=switch``            a table switched under traffic                pass
 ==========================  ============================================  ========
 
-The outcomes are from the simulator runs of run record top-20, seed 1.
+The outcomes are from the simulator runs of run record top-19, seed 1.
 The top's bench runs ``+test=two_node`` in place of ``+test=hash_rate``,
 because the sign-off command takes twelve runs; the partition's bench
 runs ``+test=hash_rate``. In
 the virus run every vault streams a flit in every cycle of both windows,
 its queue holds 27 or 28 entries, and every port takes 1.00 results a
-cycle. The twelve runs take 44 s together in the top's bench check of
-run s10_top_function, against the command's budget of 40 s.
+cycle. The twelve runs take 41.6 s together in the top's bench check of
+run bench3_top_1, against the command's budget of 40 s.
 
 The workload run also prints two waits, as upper bounds on how long a
 lookup stays parked, because the bench cannot see parking itself:

@@ -25,3 +25,5 @@ part-08,signoff (ECO),25.3,0.0,13.4,0,0,14337,"replay fix (follow-ons park with 
 top-17,signoff (ECO),3.5,0.0,9.1,0,0,202168,"top over the partition of part-08; die 1693.2 x 152.3 um; hold repair at the tree may cost setup, result-ready cones held; one-scene flow routed +1.2 / +4.6 ps, after the ECO +3.5 / +9.1 ps; sign-off slack 36 of 36 (run r3_top_slack)"
 top-18,signoff (ECO),3.5,0.0,9.1,0,0,202168,"layout of top-17 on the main line after the merge; flat timing passes every scene (func_ff hold +9.1 ps); the top's proof equivalent with the partition's black box given to the synthesis stages; whole run vsch_top_m1 on 8 jobs: 17 checks pass in 3.2 hours, stopped in its shift audit; m1_rest passes grid, lvs, power, macros, ir (1.72% VDD, 1.45% VSS), routing and levels; SDC audit checks without a verdict"
 top-19,signoff (ECO),-1.3,,6.0,0,0,205939,"reworked band (arrival buffers, lanes sorted at the sender and shared by the ports behind them, side buffers, per-vault partition arbiter); 108457 synthesized cells, 40680 flops, 60 own chains; band 160 rows, die 1693.2 x 160.9 um (128 rows: 3680 tracks of global-route overflow); one scene a session routed -10.8 / +5.4 ps, after the ECO -1.3 / +6.0 ps; two-node 86.9% (goal 90), hash 42.4%, workload 98.2%"
+part-09,signoff (ECO),20.5,0.0,13.9,0,0,14391,"vault engine with a wait register for results without a credit (RTL since returned to part-08's); 58093 synthesized cells, 12841 flops; flow routed +11.8 / +16.3 ps, after the ECO +11.9 / +14.4 ps; SIGNOFF PASS of the ECO configuration (run s10_part_eco, 29 checks); IR 0.26%; 40.6 mW; 66.3% of the core"
+top-20,routed,-57.5,-90224.1,-28.5,6,0,,"top-19's band over part-09 (global-route figures, one two-corner session); routed with 0 router violations; its timing ECO started at -75.7 ps over 3406 ends (link inputs: the new partition asks about 10 ps more hold there) and was stopped; the band of three-entry through buffers and three visible lookups a stop (113672 synthesized cells, 68 chains) overflowed global route by 118 tracks at 184 rows and ended its first detailed route with 15651 violations, stopped; design returned to top-19"
