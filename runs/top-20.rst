@@ -176,3 +176,20 @@ With no figure of the sign-off bench raised, the vault engine returned to
 run top-19 as well, so the design is that of run top-19, whose builds and
 sign-off runs stand. The three-entry band and the wait register stand in
 this record for a later layout with more room at the stop boundaries.
+
+Whole sign-off run of the top of run top-19
+-------------------------------------------
+
+Run s10_top_full: the routed top after its timing ECO (the build of run
+top-19), 8 jobs, nothing else heavy beside it; the driver grew to 18.8 GB.
+Stopped after 114 minutes, at the end of the session, during its SDC
+audit of the shift mode (21 minutes into it)::
+
+    PASS  lock  structure  design  bench  placement  coverage  equiv
+          crossings  gatesim  rtl  mutants  lvs  power  drc (3841 s)
+          grid  macros  ir  parasitics  electrical  corners
+    OPEN  size   1.0822e+05 cells (at most 1.02e+05)        [listed]
+    OPEN  slack  35 of 36; output_setup/func/SS -0.001263 ns,
+                 10 of 978 endpoints                           [listed]
+
+No verdict: sdc, constrained, exceptions, clocks, routing, levels, goals.
