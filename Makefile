@@ -111,8 +111,8 @@ INPUT_DIGESTS += $(foreach stage,stitch cts grt route final gds,$(BUILD)/vsch_pa
 INPUT_DIGESTS += $(foreach stage,stitch cts grt route final scene gds,$(BUILD)/vsch_top/$(stage).inputs)
 $(INPUT_DIGESTS): $(BUILD)/%.inputs: $$($$(subst /,_,$$*)_inputs) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+	@new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) > $$new && \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "inputs of $* changed"; fi
 
 # Environment of the layout stages
 layout_env = FLOW_LEVEL=$(1) FLOW_TOP=$(1) FLOW_RESULTS=$(BUILD)/$(1) SIGNOFF_MODE=func \

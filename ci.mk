@@ -32,7 +32,7 @@ ci-layout:
 	$(MAKE) THREADS=6 flow-part $(BUILD)/vsch_top/1_synth.v
 	$(MAKE) THREADS=4 eco-part
 	$(MAKE) THREADS=2 views-part-eco
-	$(MAKE) THREADS=8 place-top
+	$(MAKE) THREADS=8 place-top stitch-top
 	$(MAKE) -j 2 ci-layout-top ci-layout-rest
 
 ci-layout-top:
