@@ -208,6 +208,8 @@ check-band-assertions:
 	@$(call band_fails,lane_pop,lane buffer popped while empty)
 	@$(call band_fails,fifo_pop,band FIFO popped while empty)
 	@$(call band_fails,side_pop,side buffer popped while empty)
+	@$(call band_fails,local_pop,local buffer popped while empty)
+	@$(call band_fails,local_full,local buffer pushed while full)
 	@$(call band_fails,queue_overflow,result queue overflow)
 	@$(call band_fails,load_last,descriptor load ends off index 7)
 	@$(call band_fails,load_gap,descriptor load beats are not consecutive)

@@ -34,6 +34,7 @@
     "rtl/top/vsch_ingress.sv",
     "rtl/top/vsch_lane_arbiter.sv",
     "rtl/top/vsch_lane_buffer.sv",
+    "rtl/top/vsch_local_buffer.sv",
     "rtl/top/vsch_reg_bus.sv",
     "rtl/top/vsch_regs.sv",
     "rtl/top/vsch_reset_ctrl.sv",

@@ -58,8 +58,8 @@ module tb_vsch;
 
   logic         scan_en;
   logic         test_mode;
-  logic [219:0] scan_in;
-  logic [219:0] scan_out;
+  logic [227:0] scan_in;
+  logic [227:0] scan_out;
 
   assign ahb_hready = ahb_hreadyout;
   assign scan_en = 0;

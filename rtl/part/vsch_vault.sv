@@ -647,7 +647,23 @@ module vsch_vault
   logic        result_clk;
   logic        deliver;
 
-  assign result_load = (c_valid & c_result) | replay_offer;
+  // A result that found no credit waits beside the result register for its
+  // credit, and is offered again in a cycle that brings no other result and
+  // in which the result register holds no result that could need the wait
+  // register. A waiting result therefore never parks; only a result that
+  // finds the wait register taken parks in the context SRAM.
+  logic        wait_valid_q;
+  logic [63:0] wait_word_q;
+  logic [7:0]  wait_tag_q;
+  logic        wait_offer;
+  logic        result_missed;
+  logic        to_wait;
+  logic        wait_clk;
+
+  assign wait_offer = wait_valid_q & credit_avail[wait_word_q[CTX_PORT +: 3]]
+                    & ~(c_valid & c_result) & ~replay_offer
+                    & ~(result_valid_q & ~result_replayed_q);
+  assign result_load = (c_valid & c_result) | replay_offer | wait_offer;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -665,10 +681,10 @@ module vsch_vault
   );
 
   always_ff @(posedge result_clk) begin
-    result_replayed_q <= ~(c_valid & c_result);
-    result_retired_q <= ~(c_valid & c_result) & readback_retired & ~(late & rsp_tag_q == replay_tag_q);
-    result_tag_q <= (c_valid & c_result) ? c_tag : replay_tag_q;
-    result_word_q <= (c_valid & c_result) ? c_word : replay_word;
+    result_replayed_q <= ~(c_valid & c_result) & replay_offer;
+    result_retired_q <= ~(c_valid & c_result) & replay_offer & readback_retired & ~(late & rsp_tag_q == replay_tag_q);
+    result_tag_q <= (c_valid & c_result) ? c_tag : (replay_offer ? replay_tag_q : wait_tag_q);
+    result_word_q <= (c_valid & c_result) ? c_word : (replay_offer ? replay_word : wait_word_q);
   end
 
   assign res_valid = result_valid_q;
@@ -680,10 +696,32 @@ module vsch_vault
   // can be retired, and its retired bit is read a cycle ahead, with the cycle's
   // late flit taken into account.
   assign deliver = result_valid_q & res_grant;
-  assign result_park = result_valid_q & ~res_grant & ~result_replayed_q;
+  assign result_missed = result_valid_q & ~res_grant & ~result_replayed_q;
+  assign to_wait = result_missed & ~wait_valid_q;
+  assign result_park = result_missed & ~to_wait;
   assign result_unpark = deliver & result_replayed_q;
   assign result_release = deliver & (~result_retired_q | (late & rsp_tag_q == result_tag_q));
   assign rsp_release = late & (~rsp_parked | (result_unpark & rsp_tag_q == result_tag_q));
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      wait_valid_q <= 1'b0;
+    end else begin
+      wait_valid_q <= to_wait | (wait_valid_q & ~wait_offer);
+    end
+  end
+
+  vsch_clock_gate u_wait_gate (
+    .clk        (core_clk),
+    .enable     (to_wait),
+    .test_enable(cg_test),
+    .gclk       (wait_clk)
+  );
+
+  always_ff @(posedge wait_clk) begin
+    wait_word_q <= result_word_q;
+    wait_tag_q <= result_tag_q;
+  end
 
   // Free a tag on its late flit a cycle later. The tag cannot be taken again in
   // between, because a tag freed in cycle t is offered for allocation in t + 2.
@@ -724,7 +762,7 @@ module vsch_vault
     end else begin
       ev_stray <= stray;
       ev_order <= order_break;
-      idle <= ~tags_busy & ~f0_valid_q & ~node_busy & ~result_valid_q & ~replay_phase_q
+      idle <= ~tags_busy & ~f0_valid_q & ~node_busy & ~result_valid_q & ~wait_valid_q & ~replay_phase_q
             & wb_empty & queue_empty & ~list_head_valid & ~req_valid;
     end
   end

@@ -38,17 +38,19 @@ module vsch_band (
   logic [175:0] steer_east_data [8];
   logic         steer_east_pop [8];
   logic         steer_east_lane_ready [8];
-  logic         steer_east_arrival_valid [8];
-  logic [172:0] steer_east_arrival_data [8];
-  logic         steer_east_arrival_pop [8];
+  logic [2:0]   steer_east_arrival_valid [8];
+  logic [172:0] steer_east_arrival_data [8][3];
+  logic [2:0]   steer_east_arrival_older [8];
+  logic [2:0]   steer_east_arrival_pop [8];
   logic         steer_east_arrival_ready [8];
   logic         steer_west_valid [8];
   logic [175:0] steer_west_data [8];
   logic         steer_west_pop [8];
   logic         steer_west_lane_ready [8];
-  logic         steer_west_arrival_valid [8];
-  logic [172:0] steer_west_arrival_data [8];
-  logic         steer_west_arrival_pop [8];
+  logic [2:0]   steer_west_arrival_valid [8];
+  logic [172:0] steer_west_arrival_data [8][3];
+  logic [2:0]   steer_west_arrival_older [8];
+  logic [2:0]   steer_west_arrival_pop [8];
   logic         steer_west_arrival_ready [8];
   logic         steer_east_out_valid [8];
   logic         steer_east_out_here [8];
@@ -126,12 +128,10 @@ module vsch_band (
     logic         ingress_ready;
     logic         ingress_ready_next;
     logic [175:0] ingress_data;
-    logic         local_head_valid;
-    logic [175:0] local_head_data;
-    logic         local_head_pop;
-    logic         local_second_valid;
-    logic [175:0] local_second_data;
-    logic         local_second_pop;
+    logic [2:0]   local_valid;
+    logic [175:0] local_data [3];
+    logic [2:0]   local_older;
+    logic [2:0]   local_pop;
     logic         result_head_valid;
     logic [54:0]  result_head_data;
     logic         result_head_pop;
@@ -202,9 +202,9 @@ module vsch_band (
       .release_vault  (release_vault[stop])
     );
 
-    // Keep two lookups at the stop, both visible, so that one for a
-    // congested side does not hold up the other
-    vsch_side_buffer #(
+    // Keep three lookups at the stop, all visible, so that those for a
+    // congested side or a busy vault do not hold up one going elsewhere
+    vsch_local_buffer #(
       .WIDTH (176)
     ) u_local_buffer (
       .core_clk      (core_clk),
@@ -214,16 +214,16 @@ module vsch_band (
       .in_ready      (ingress_ready),
       .in_ready_next (ingress_ready_next),
       .in_data       (ingress_data),
-      .head_valid    (local_head_valid),
-      .head_data     (local_head_data),
-      .head_pop      (local_head_pop),
-      .second_valid  (local_second_valid),
-      .second_data   (local_second_data),
-      .second_pop    (local_second_pop)
+      .entry_valid   (local_valid),
+      .entry_data    (local_data),
+      .entry_older   (local_older),
+      .entry_pop     (local_pop)
     );
 
     // Steering lane buffers arriving at this stop, which hold only
-    // lookups that pass it, and arrival buffers for this stop's partition
+    // lookups that pass it, and arrival buffers for this stop's partition,
+    // three entries all visible, so that a lookup for a busy vault does not
+    // hold up one for the other vault
     if (stop > 0 && stop < 7) begin : g_steer_east
       vsch_lane_buffer #(
         .WIDTH (176)
@@ -246,7 +246,7 @@ module vsch_band (
     end
 
     if (stop > 0) begin : g_steer_east_arrival
-      vsch_lane_buffer #(
+      vsch_local_buffer #(
         .WIDTH (173)
       ) u_buffer (
         .core_clk      (core_clk),
@@ -256,13 +256,15 @@ module vsch_band (
         .in_ready      (steer_east_arrival_ready[stop]),
         .in_ready_next (),
         .in_data       (steer_east_out_data[stop-1][172:0]),
-        .out_valid     (steer_east_arrival_valid[stop]),
-        .out_pop       (steer_east_arrival_pop[stop]),
-        .out_data      (steer_east_arrival_data[stop])
+        .entry_valid   (steer_east_arrival_valid[stop]),
+        .entry_data    (steer_east_arrival_data[stop]),
+        .entry_older   (steer_east_arrival_older[stop]),
+        .entry_pop     (steer_east_arrival_pop[stop])
       );
     end else begin : g_steer_east_arrival_end
-      assign steer_east_arrival_valid[stop] = 1'b0;
-      assign steer_east_arrival_data[stop]  = '0;
+      assign steer_east_arrival_valid[stop] = '0;
+      assign steer_east_arrival_data[stop]  = '{default: '0};
+      assign steer_east_arrival_older[stop] = '0;
       assign steer_east_arrival_ready[stop] = 1'b0;
     end
 
@@ -288,7 +290,7 @@ module vsch_band (
     end
 
     if (stop < 7) begin : g_steer_west_arrival
-      vsch_lane_buffer #(
+      vsch_local_buffer #(
         .WIDTH (173)
       ) u_buffer (
         .core_clk      (core_clk),
@@ -298,13 +300,15 @@ module vsch_band (
         .in_ready      (steer_west_arrival_ready[stop]),
         .in_ready_next (),
         .in_data       (steer_west_out_data[stop+1][172:0]),
-        .out_valid     (steer_west_arrival_valid[stop]),
-        .out_pop       (steer_west_arrival_pop[stop]),
-        .out_data      (steer_west_arrival_data[stop])
+        .entry_valid   (steer_west_arrival_valid[stop]),
+        .entry_data    (steer_west_arrival_data[stop]),
+        .entry_older   (steer_west_arrival_older[stop]),
+        .entry_pop     (steer_west_arrival_pop[stop])
       );
     end else begin : g_steer_west_arrival_end
-      assign steer_west_arrival_valid[stop] = 1'b0;
-      assign steer_west_arrival_data[stop]  = '0;
+      assign steer_west_arrival_valid[stop] = '0;
+      assign steer_west_arrival_data[stop]  = '{default: '0};
+      assign steer_west_arrival_older[stop] = '0;
       assign steer_west_arrival_ready[stop] = 1'b0;
     end
 
@@ -322,16 +326,16 @@ module vsch_band (
       .west_pop               (steer_west_pop[stop]),
       .east_arrival_valid     (steer_east_arrival_valid[stop]),
       .east_arrival_data      (steer_east_arrival_data[stop]),
+      .east_arrival_older     (steer_east_arrival_older[stop]),
       .east_arrival_pop       (steer_east_arrival_pop[stop]),
       .west_arrival_valid     (steer_west_arrival_valid[stop]),
       .west_arrival_data      (steer_west_arrival_data[stop]),
+      .west_arrival_older     (steer_west_arrival_older[stop]),
       .west_arrival_pop       (steer_west_arrival_pop[stop]),
-      .local_head_valid       (local_head_valid),
-      .local_head_data        (local_head_data),
-      .local_head_pop         (local_head_pop),
-      .local_second_valid     (local_second_valid),
-      .local_second_data      (local_second_data),
-      .local_second_pop       (local_second_pop),
+      .local_valid            (local_valid),
+      .local_data             (local_data),
+      .local_older            (local_older),
+      .local_pop              (local_pop),
       .east_out_valid         (steer_east_out_valid[stop]),
       .east_out_here          (steer_east_out_here[stop]),
       .east_out_data          (steer_east_out_data[stop]),

@@ -11,18 +11,18 @@ module vsch_steer_stop (
   input  logic         west_valid,
   input  logic [175:0] west_data,
   output logic         west_pop,
-  input  logic         east_arrival_valid,
-  input  logic [172:0] east_arrival_data,
-  output logic         east_arrival_pop,
-  input  logic         west_arrival_valid,
-  input  logic [172:0] west_arrival_data,
-  output logic         west_arrival_pop,
-  input  logic         local_head_valid,
-  input  logic [175:0] local_head_data,
-  output logic         local_head_pop,
-  input  logic         local_second_valid,
-  input  logic [175:0] local_second_data,
-  output logic         local_second_pop,
+  input  logic [2:0]   east_arrival_valid,
+  input  logic [172:0] east_arrival_data [3],
+  input  logic [2:0]   east_arrival_older,
+  output logic [2:0]   east_arrival_pop,
+  input  logic [2:0]   west_arrival_valid,
+  input  logic [172:0] west_arrival_data [3],
+  input  logic [2:0]   west_arrival_older,
+  output logic [2:0]   west_arrival_pop,
+  input  logic [2:0]   local_valid,
+  input  logic [175:0] local_data [3],
+  input  logic [2:0]   local_older,
+  output logic [2:0]   local_pop,
   output logic         east_out_valid,
   output logic         east_out_here,
   output logic [175:0] east_out_data,
@@ -40,7 +40,6 @@ module vsch_steer_stop (
 
   logic         part_fire;
   logic [1:0]   vault_open;
-  logic [2:0]   part_request;
   logic [2:0]   part_grant;
   logic [2:0]   vault_request [2];
   logic [2:0]   vault_grant [2];
@@ -60,59 +59,96 @@ module vsch_steer_stop (
   logic         west_local_here;
   logic         west_through_grant;
   logic         west_local_grant;
-  logic         local_here_valid;
-  logic         local_here_pop;
-  logic         local_head_east;
-  logic         local_second_east;
-  logic         local_head_west;
-  logic         local_second_west;
+  logic [2:0]   local_east;
+  logic [2:0]   local_west;
+  logic [2:0]   local_east_pick;
+  logic [2:0]   local_west_pick;
+  logic [2:0]   local_east_next;
+  logic [2:0]   local_west_next;
   logic         local_east_valid;
-  logic         local_east_second;
   logic [175:0] local_east_data;
   logic         local_east_pop;
   logic         local_west_valid;
-  logic         local_west_second;
   logic [175:0] local_west_data;
   logic         local_west_pop;
+  logic [2:0]   here_cand [3];
+  logic [2:0]   pick [2][3];
+  logic [172:0] source_data [3][3];
+  logic [2:0]   source_older [3];
+  logic [2:0]   chosen [3];
 
-  // Sort the two local entries by side. The local partition takes only the
-  // head; an onward side takes the older entry for it, so that an entry
-  // that waits for one side does not hold up the one behind it.
-  assign local_here_valid  = local_head_valid & (local_head_data[175:173] == stop_index);
-  assign local_head_east   = local_head_valid & (local_head_data[175:173] > stop_index);
-  assign local_second_east = local_second_valid & (local_second_data[175:173] > stop_index);
-  assign local_head_west   = local_head_valid & (local_head_data[175:173] < stop_index);
-  assign local_second_west = local_second_valid & (local_second_data[175:173] < stop_index);
+  // The oldest of the candidate entries of a three-entry buffer, one-hot;
+  // older holds slot 0 older than slot 1, slot 0 than slot 2, and slot 1
+  // than slot 2
+  function automatic logic [2:0] oldest(input logic [2:0] candidate, input logic [2:0] older);
+    oldest[0] = candidate[0] & ~(candidate[1] & ~older[0]) & ~(candidate[2] & ~older[1]);
+    oldest[1] = candidate[1] & ~(candidate[0] & older[0]) & ~(candidate[2] & ~older[2]);
+    oldest[2] = candidate[2] & ~(candidate[0] & older[1]) & ~(candidate[1] & older[2]);
+  endfunction
 
-  assign local_east_valid  = local_head_east | local_second_east;
-  assign local_east_second = ~local_head_east;
-  assign local_east_data   = local_east_second ? local_second_data : local_head_data;
-  assign local_west_valid  = local_head_west | local_second_west;
-  assign local_west_second = ~local_head_west;
-  assign local_west_data   = local_west_second ? local_second_data : local_head_data;
+  // Sort the three local entries by side. Each onward side takes the oldest
+  // entry for it, and the partition the oldest entry for each vault, so
+  // that entries that wait for one side or vault do not hold up one behind
+  // them. Whether an entry leaves the band at the next stop is decided on
+  // the entries themselves, so that the lane's grant does not wait for the
+  // wide mux of the data.
+  for (genvar i = 0; i < 3; i++) begin : g_local_side
+    assign local_east[i]      = local_valid[i] & (local_data[i][175:173] > stop_index);
+    assign local_west[i]      = local_valid[i] & (local_data[i][175:173] < stop_index);
+    assign local_east_next[i] = local_data[i][175:173] == east_stop;
+    assign local_west_next[i] = local_data[i][175:173] == west_stop;
+  end
+
+  // The oldest entry for each side
+  assign local_east_pick  = oldest(local_east, local_older);
+  assign local_west_pick  = oldest(local_west, local_older);
+  assign local_east_valid = local_east != '0;
+  assign local_west_valid = local_west != '0;
+
+  // AND-OR muxes on the one-hot picks
+  always_comb begin
+    local_east_data = '0;
+    local_west_data = '0;
+    for (int i = 0; i < 3; i++) begin
+      local_east_data = local_east_data | ({176{local_east_pick[i]}} & local_data[i]);
+      local_west_data = local_west_data | ({176{local_west_pick[i]}} & local_data[i]);
+    end
+  end
 
   // Partition input: a lookup leaves the register when its vault is ready
   assign part_fire = prq_valid & prq_ready[prq_data[172]];
 
   // Load only lookups whose vault is ready, and never the vault that takes
-  // a lookup this cycle, because its ready may fall with that lookup. The
-  // register then never waits, so a full vault cannot hold up the other.
+  // a lookup this cycle, because its ready may fall with that lookup.
   assign vault_open[0] = prq_ready[0] & ~(part_fire & ~prq_data[172]);
   assign vault_open[1] = prq_ready[1] & ~(part_fire & prq_data[172]);
 
-  // Arbitrate each vault's requests in a round robin of their own, then
-  // alternate between the open vaults. One round robin over the requests
-  // that find their vault open could starve a requester, because the open
-  // vault alternates with the loads and can keep in step with the rotation.
-  assign part_request[0] = east_arrival_valid;
-  assign part_request[1] = west_arrival_valid;
-  assign part_request[2] = local_here_valid;
+  // Each source (the east and west arrival buffers and the local buffer)
+  // offers each vault its oldest entry for that vault, so that an entry
+  // waiting for a busy vault does not hold up one for the other. A source
+  // keeps the order of its entries for one vault.
+  assign here_cand[0]    = east_arrival_valid;
+  assign here_cand[1]    = west_arrival_valid;
+  assign source_older[0] = east_arrival_older;
+  assign source_older[1] = west_arrival_older;
+  assign source_older[2] = local_older;
+  for (genvar i = 0; i < 3; i++) begin : g_here
+    assign here_cand[2][i] = local_valid[i] & (local_data[i][175:173] == stop_index);
+    assign source_data[0][i] = east_arrival_data[i];
+    assign source_data[1][i] = west_arrival_data[i];
+    assign source_data[2][i] = local_data[i][172:0];
+  end
 
   for (genvar vault = 0; vault < 2; vault++) begin : g_vault
-    assign vault_request[vault] = part_request & {local_head_data[172] == 1'(vault),
-                                                  west_arrival_data[172] == 1'(vault),
-                                                  east_arrival_data[172] == 1'(vault)};
-    assign vault_ready[vault]   = (vault_request[vault] != '0) & vault_open[vault];
+    for (genvar src = 0; src < 3; src++) begin : g_src
+      logic [2:0] match;
+      for (genvar i = 0; i < 3; i++) begin : g_match
+        assign match[i] = here_cand[src][i] & (source_data[src][i][172] == 1'(vault));
+      end
+      assign pick[vault][src] = oldest(match, source_older[src]);
+      assign vault_request[vault][src] = match != '0;
+    end
+    assign vault_ready[vault] = (vault_request[vault] != '0) & vault_open[vault];
 
     vsch_band_arbiter #(
       .WIDTH (3)
@@ -137,12 +173,18 @@ module vsch_steer_stop (
     end
   end
 
+  // The entry that moves into the register, one-hot over the sources'
+  // entries, and an AND-OR mux for its data
+  for (genvar src = 0; src < 3; src++) begin : g_chosen
+    assign chosen[src] = {3{part_load & part_grant[src]}} & (vault_pick ? pick[1][src] : pick[0][src]);
+  end
+
   always_comb begin
-    part_next = local_head_data[172:0];
-    if (part_grant[0]) begin
-      part_next = east_arrival_data;
-    end else if (part_grant[1]) begin
-      part_next = west_arrival_data;
+    part_next = '0;
+    for (int src = 0; src < 3; src++) begin
+      for (int i = 0; i < 3; i++) begin
+        part_next = part_next | ({173{chosen[src][i]}} & source_data[src][i]);
+      end
     end
   end
 
@@ -165,9 +207,8 @@ module vsch_steer_stop (
     end
   end
 
-  assign east_arrival_pop = part_load & part_grant[0];
-  assign west_arrival_pop = part_load & part_grant[1];
-  assign local_here_pop   = part_load & part_grant[2];
+  assign east_arrival_pop = chosen[0];
+  assign west_arrival_pop = chosen[1];
 
   // Steer each onward lookup into the next stop's lane buffer, or into its
   // arrival buffer when it is for the next partition, so that a lane
@@ -177,9 +218,9 @@ module vsch_steer_stop (
   assign west_stop = stop_index - 3'd1;
 
   assign east_through_here = east_data[175:173] == east_stop;
-  assign east_local_here   = local_east_data[175:173] == east_stop;
+  assign east_local_here   = (local_east_pick & local_east_next) != '0;
   assign west_through_here = west_data[175:173] == west_stop;
-  assign west_local_here   = local_west_data[175:173] == west_stop;
+  assign west_local_here   = (local_west_pick & local_west_next) != '0;
 
   // Onward east lane: through traffic from the stops to the west, and the
   // local port
@@ -219,7 +260,7 @@ module vsch_steer_stop (
   assign west_pop       = west_through_grant;
   assign local_east_pop   = east_local_grant;
   assign local_west_pop   = west_local_grant;
-  assign local_head_pop   = local_here_pop | (local_east_pop & ~local_east_second) | (local_west_pop & ~local_west_second);
-  assign local_second_pop = (local_east_pop & local_east_second) | (local_west_pop & local_west_second);
+  assign local_pop = {3{local_east_pop}} & local_east_pick | {3{local_west_pop}} & local_west_pick
+                   | chosen[2];
 
 endmodule

@@ -8,11 +8,11 @@ module vsch_top (
   input  logic           scan_en,
   input  logic           test_mode,
 
-  // Scan chains 0 to 59 are the top's own and are stitched by the flow
+  // Scan chains 0 to 67 are the top's own and are stitched by the flow
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [219:0]   scan_in,
+  input  logic [227:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [219:0]   scan_out,
+  output logic [227:0]   scan_out,
 
   // AHB-Lite slave, which ignores burst, protection and address bits 31 to 12
   input  logic           ahb_hsel,
@@ -385,7 +385,7 @@ module vsch_top (
   } = lk_res_data;
 
   // Tie off the top's own scan chains
-  assign scan_out[59:0] = 60'd0;
+  assign scan_out[67:0] = 68'd0;
 
   vsch_ctrl u_ctrl (
     .core_clk        (core_clk),
@@ -449,8 +449,8 @@ module vsch_top (
     .core_rst_n     (stop_rst_n[0]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[79:60]),
-    .scan_out       (scan_out[79:60]),
+    .scan_in        (scan_in[87:68]),
+    .scan_out       (scan_out[87:68]),
     .prq_valid      (prq_valid[0]),
     .prq_data       (prq_data[172:0]),
     .prq_ready      (prq_ready[1:0]),
@@ -491,8 +491,8 @@ module vsch_top (
     .core_rst_n     (stop_rst_n[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[99:80]),
-    .scan_out       (scan_out[99:80]),
+    .scan_in        (scan_in[107:88]),
+    .scan_out       (scan_out[107:88]),
     .prq_valid      (prq_valid[1]),
     .prq_data       (prq_data[345:173]),
     .prq_ready      (prq_ready[3:2]),
@@ -533,8 +533,8 @@ module vsch_top (
     .core_rst_n     (stop_rst_n[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[119:100]),
-    .scan_out       (scan_out[119:100]),
+    .scan_in        (scan_in[127:108]),
+    .scan_out       (scan_out[127:108]),
     .prq_valid      (prq_valid[2]),
     .prq_data       (prq_data[518:346]),
     .prq_ready      (prq_ready[5:4]),
@@ -575,8 +575,8 @@ module vsch_top (
     .core_rst_n     (stop_rst_n[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[139:120]),
-    .scan_out       (scan_out[139:120]),
+    .scan_in        (scan_in[147:128]),
+    .scan_out       (scan_out[147:128]),
     .prq_valid      (prq_valid[3]),
     .prq_data       (prq_data[691:519]),
     .prq_ready      (prq_ready[7:6]),
@@ -617,8 +617,8 @@ module vsch_top (
     .core_rst_n     (stop_rst_n[4]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[159:140]),
-    .scan_out       (scan_out[159:140]),
+    .scan_in        (scan_in[167:148]),
+    .scan_out       (scan_out[167:148]),
     .prq_valid      (prq_valid[4]),
     .prq_data       (prq_data[864:692]),
     .prq_ready      (prq_ready[9:8]),
@@ -659,8 +659,8 @@ module vsch_top (
     .core_rst_n     (stop_rst_n[5]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[179:160]),
-    .scan_out       (scan_out[179:160]),
+    .scan_in        (scan_in[187:168]),
+    .scan_out       (scan_out[187:168]),
     .prq_valid      (prq_valid[5]),
     .prq_data       (prq_data[1037:865]),
     .prq_ready      (prq_ready[11:10]),
@@ -701,8 +701,8 @@ module vsch_top (
     .core_rst_n     (stop_rst_n[6]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[199:180]),
-    .scan_out       (scan_out[199:180]),
+    .scan_in        (scan_in[207:188]),
+    .scan_out       (scan_out[207:188]),
     .prq_valid      (prq_valid[6]),
     .prq_data       (prq_data[1210:1038]),
     .prq_ready      (prq_ready[13:12]),
@@ -743,8 +743,8 @@ module vsch_top (
     .core_rst_n     (stop_rst_n[7]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[219:200]),
-    .scan_out       (scan_out[219:200]),
+    .scan_in        (scan_in[227:208]),
+    .scan_out       (scan_out[227:208]),
     .prq_valid      (prq_valid[7]),
     .prq_data       (prq_data[1383:1211]),
     .prq_ready      (prq_ready[15:14]),

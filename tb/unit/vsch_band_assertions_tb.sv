@@ -41,6 +41,15 @@ module vsch_band_assertions_tb;
   logic [7:0] side_second_data;
   logic       side_second_pop = 1'b0;
 
+  // local buffer
+  logic       local_in_valid = 1'b0;
+  logic       local_in_ready;
+  logic [7:0] local_in_data = '0;
+  logic [2:0] local_valid;
+  logic [7:0] local_data [3];
+  logic [2:0] local_older;
+  logic [2:0] local_pop = '0;
+
   // band descriptor load
   logic        load_valid = 1'b0;
   logic [2:0]  load_index = '0;
@@ -88,6 +97,22 @@ module vsch_band_assertions_tb;
     .second_valid  (side_second_valid),
     .second_data   (side_second_data),
     .second_pop    (side_second_pop)
+  );
+
+  vsch_local_buffer #(
+    .WIDTH (8)
+  ) u_local (
+    .core_clk      (clk),
+    .rst_n         (rst_n),
+    .cg_test       (1'b0),
+    .in_valid      (local_in_valid),
+    .in_ready      (local_in_ready),
+    .in_ready_next (),
+    .in_data       (local_in_data),
+    .entry_valid   (local_valid),
+    .entry_data    (local_data),
+    .entry_older   (local_older),
+    .entry_pop     (local_pop)
   );
 
   vsch_band_fifo #(
@@ -215,6 +240,44 @@ module vsch_band_assertions_tb;
     check(side_head_valid === 1'b0, "side buffer not empty after two pops");
   endtask
 
+  // Fill the local buffer, take the middle entry, then refill it while the
+  // oldest leaves; each entry keeps its slot and the age bits follow
+  task automatic local_legal();
+    for (int i = 0; i < 3; i++) begin
+      check(local_in_ready === 1'b1, $sformatf("local buffer not ready for entry %0d", i));
+      local_in_valid = 1'b1;
+      local_in_data = 8'(60 + i);
+      step();
+    end
+    local_in_valid = 1'b0;
+    step();
+    check(local_valid === 3'b111 && local_in_ready === 1'b0 && local_older === 3'b111,
+          "local buffer did not hold three entries, oldest first");
+    local_pop = 3'b010;
+    step();
+    local_pop = '0;
+    check(local_valid === 3'b101 && local_data[0] === 8'd60 && local_data[2] === 8'd62 && local_older[1] === 1'b1,
+          "local buffer moved its entries on a pop in the middle");
+    local_pop = 3'b001;
+    local_in_valid = 1'b1;
+    local_in_data = 8'd63;
+    step();
+    local_in_valid = 1'b0;
+    local_pop = '0;
+    check(local_valid === 3'b110 && local_data[1] === 8'd63 && local_data[2] === 8'd62 && local_older[2] === 1'b0,
+          "local buffer lost its age order on a pop with a push");
+    local_pop = 3'b110;
+    step();
+    local_pop = '0;
+    check(local_valid === 3'b000, "local buffer not empty after its pops");
+  endtask
+
+  task automatic pop_local();
+    local_pop = 3'b100;
+    step();
+    local_pop = '0;
+  endtask
+
   task automatic pop_side();
     side_second_pop = 1'b1;
     step();
@@ -244,6 +307,7 @@ module vsch_band_assertions_tb;
     pop_lane();
     pop_fifo();
     pop_side();
+    pop_local();
     load(4, 3, -1);
 
     // a low pulse shorter than a reset, as the reset tree gives at
@@ -257,6 +321,7 @@ module vsch_band_assertions_tb;
     pop_lane();
     pop_fifo();
     pop_side();
+    pop_local();
     load(4, 3, -1);
     reset();
 
@@ -277,6 +342,9 @@ module vsch_band_assertions_tb;
       pop_lane();
     end
     check(lane_out_valid === 1'b0, "lane buffer not empty after two pops");
+
+    // the local buffer
+    local_legal();
 
     // fill and empty the band FIFO
     for (int k = 0; k < 2; k++) begin
@@ -328,6 +396,19 @@ module vsch_band_assertions_tb;
       "side_pop": begin
         reset();
         pop_side();
+      end
+      "local_pop": begin
+        reset();
+        pop_local();
+      end
+      "local_full": begin
+        reset();
+        local_in_valid = 1'b1;
+        step(3);
+        force u_local.in_ready = 1'b1;
+        step(2);
+        release u_local.in_ready;
+        local_in_valid = 1'b0;
       end
       "queue_overflow": begin
         reset();
