@@ -5,7 +5,7 @@ set partition_master vsch_part
 set partition_count 8
 set partition_channel 6.048
 set strip_rows 24
-set band_rows 160
+set band_rows 176
 # The west end keeps 8.1 um free beside partition 0 for the scan lines that
 # rise from the strip to their pins; with 2.16 um the router stopped at 24
 # shorts there (run top-10)
