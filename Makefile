@@ -312,7 +312,7 @@ rcx_extract = $(call layout_env,$(or $(3),vsch_top)) FLOW_RCX_RULES=$(RCX_RULES)
   $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/extract_rcx.tcl > $(2:.spef=.log) 2>&1 || { tail -20 $(2:.spef=.log); exit 1; }
 
 .PHONY: eco-top
-.SECONDARY: $(TOP_ECO)/10_eco.def $(TOP_ECO)/10_eco.v $(TOP_ECO)/11_eco.v
+.SECONDARY: $(TOP_ECO)/10_eco.def $(TOP_ECO)/10_eco.v $(TOP_ECO)/11_pre_eco.def $(TOP_ECO)/11_pre_eco.v $(TOP_ECO)/11_eco.v
 eco-top: $(TOP_ECO)/vsch_top.gds $(TOP_ECO)/11_final_func_ss.rpt $(TOP_ECO_SCENE_LOGS)
 
 $(TOP_ECO)/8_route_rcx.spef: $(BUILD)/vsch_top/8_route.def flow/extract_rcx.tcl
@@ -325,10 +325,25 @@ $(TOP_ECO)/10_eco.odb: $(TOP_ECO)/8_route_rcx.spef $(BUILD)/vsch_top/8_route.odb
 	$(top_eco_env) ECO_RESULTS=$(TOP_ECO) ECO_SPEF=$< ECO_FROM=8_route ECO_TO=10_eco \
 	  $(call layout_stage,flow/eco_vsch_top.tcl,$(TOP_ECO)/10_eco.log)
 	@grep -E '^eco:' $(TOP_ECO)/10_eco.log
-$(TOP_ECO)/11_eco.odb: $(TOP_ECO)/10_eco_rcx.spef $(TOP_ECO)/10_eco.odb $(top_eco_inputs)
-	$(top_eco_env) FLOW_RESULTS=$(TOP_ECO) ECO_RESULTS=$(TOP_ECO) ECO_SPEF=$< ECO_FROM=10_eco ECO_TO=11_eco \
-	  $(call layout_stage,flow/eco_vsch_top.tcl,$(TOP_ECO)/11_eco.log)
-	@grep -E '^eco:' $(TOP_ECO)/11_eco.log
+$(TOP_ECO)/11_pre_eco.odb: $(TOP_ECO)/10_eco_rcx.spef $(TOP_ECO)/10_eco.odb $(top_eco_inputs)
+	$(top_eco_env) FLOW_RESULTS=$(TOP_ECO) ECO_RESULTS=$(TOP_ECO) ECO_SPEF=$< ECO_FROM=10_eco ECO_TO=11_pre_eco \
+	  $(call layout_stage,flow/eco_vsch_top.tcl,$(TOP_ECO)/11_pre_eco.log)
+	@grep -E '^eco:' $(TOP_ECO)/11_pre_eco.log
+
+# Last step: swap delay cells for faster ones on outputs that the rounds'
+# hold repair padded past setup, from the hold slack that each fast scene
+# gives in a session of its own
+TRIM_HOLD := $(foreach scene,func_ff shift_ff,$(TOP_ECO)/11_pre_eco_hold_$(scene).txt)
+$(TRIM_HOLD): $(TOP_ECO)/11_pre_eco_hold_%.txt: $(TOP_ECO)/11_pre_eco_rcx.spef $(TOP_ECO)/11_pre_eco.odb \
+  flow/eco_trim_hold.tcl flow/read_scenes.tcl
+	$(top_eco_env) FLOW_RESULTS=$(TOP_ECO) FLOW_SPEF=$< FLOW_SCENE=$* ECO_FROM=11_pre_eco ECO_HOLD_FILE=$@ \
+	  $(call layout_stage,flow/eco_trim_hold.tcl,$(@:.txt=.log))
+	@grep -E '^trim:' $(@:.txt=.log)
+$(TOP_ECO)/11_eco.odb: $(TOP_ECO)/11_pre_eco_rcx.spef $(TOP_ECO)/11_pre_eco.odb $(TRIM_HOLD) flow/eco_trim_top.tcl \
+  $(top_eco_inputs)
+	$(top_eco_env) FLOW_RESULTS=$(TOP_ECO) ECO_RESULTS=$(TOP_ECO) ECO_SPEF=$< ECO_FROM=11_pre_eco ECO_TO=11_eco \
+	  ECO_HOLD_FILES="$(TRIM_HOLD)" $(call layout_stage,flow/eco_trim_top.tcl,$(TOP_ECO)/11_eco.log)
+	@grep -E '^(trim|eco):' $(TOP_ECO)/11_eco.log
 $(TOP_ECO)/%_eco.def $(TOP_ECO)/%_eco.v: $(TOP_ECO)/%_eco.odb
 	@test -f $@
 
