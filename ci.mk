@@ -27,16 +27,16 @@ ci-function-top:
 # ECO, whose netlist is proved equal to the top's RTL.
 # The router and the repair steps repeat exactly only at a fixed thread
 # count, so each stage runs at the count of the recorded runs (part-07,
-# top-12, and the top's timing ECO of run top-13 on 4)
+# top-21 on 6, and the top's timing ECO of run top-13 on 4)
 ci-layout:
 	$(MAKE) THREADS=6 flow-part $(BUILD)/vsch_top/1_synth.v
 	$(MAKE) THREADS=4 eco-part
 	$(MAKE) THREADS=2 views-part-eco
-	$(MAKE) THREADS=8 place-top stitch-top
+	$(MAKE) THREADS=6 place-top stitch-top
 	$(MAKE) -j 2 ci-layout-top ci-layout-rest
 
 ci-layout-top:
-	$(MAKE) THREADS=8 flow-top
+	$(MAKE) THREADS=6 flow-top
 	$(MAKE) ci-route-top
 	$(MAKE) THREADS=4 eco-top
 	$(MAKE) ci-route-top-eco
