@@ -11,7 +11,7 @@ formats and registers are defined in *Rize-VSCH interface*.
 Outline and pins
 ----------------
 
-The outline is 1,693.2 x 160.9 um (aspect 10.5 : 1, run record top-19), against
+The outline is 1,703.2 x 165.2 um (aspect 10.3 : 1, run record top-21), against
 the specification's about 8 : 1, which stays open. *Rize-VSCH
 specification*, section RTL freeze, carries the figure and its history.
 
@@ -112,16 +112,19 @@ destinations spread evenly over the partitions, the middle of the block
 carries a quarter of all lookups in each direction, so the block takes at
 most about four lookups a cycle. The specification's target is 90% of the
 node rate at 28 queue entries with uniform addresses and destinations and
-lookups of two or more node reads. The testbench gives 98.2% with its
-trie workload (3.65 reads a lookup), but only 86.9% with walks of exactly
-two reads at the reset ``BANK_TIME``, ``ALLOWANCE`` and ``RESULT_LIMIT``,
-so the target is not met for those (run record top-19). Hash lookups that
-end on their first node give 42.4%, against about 50% that the lanes
-allow. With traffic spread over all partitions the middle lanes of the
-steering network carry what the block takes, at 86 to 87% busy; about
-one result in six finds no credit at ``RESULT_LIMIT`` 2 and parks in its
-vault engine, which holds back the ports at the ends once the lanes carry
-more (run record top-20).
+lookups of two or more node reads. The testbench gives 98.9% with its
+trie workload (3.65 reads a lookup) and 90.7 to 93.1% with walks of
+exactly two reads at the reset ``BANK_TIME``, ``ALLOWANCE`` and
+``RESULT_LIMIT`` (12 seeds of the simulator); the sign-off command's bench
+reads 97.3% and 90.9% (run record top-21). Hash lookups that end on their
+first node give 44.7 to 46.6% after the two-node run over the same seeds
+and 46.1% in the sign-off command's bench, against about 50% that the
+lanes allow.
+With traffic spread over all partitions the middle lanes of the steering
+network carry what the block takes. A result that finds no credit at
+``RESULT_LIMIT`` 2 waits in its vault engine's wait register, and parks
+only when that register is taken; parked results count against their
+port's ``ALLOWANCE`` until they are sent.
 
 A port that holds ``lk<p>_res_ready`` low stops only its own results. The
 port stops taking requests for a vault once its lookups in flight to that
@@ -160,8 +163,8 @@ views only,
 so timing inside the block carries 10% derate on them and figures that
 rest on them are estimates.
 
-Scan uses 220 chains (``scan_in`` and ``scan_out``, 60 of the top's own,
-then 20 for each partition) of 634 to 678 flops at 100 MHz, with
+Scan uses 228 chains (``scan_in`` and ``scan_out``, 68 of the top's own,
+then 20 for each partition) of 642 to 656 flops at 100 MHz, with
 ``scan_en`` high in shift and ``test_mode`` high through test. The chain
 count follows the synthesized flops and may change before RTL freeze.
 

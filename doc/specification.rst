@@ -49,11 +49,13 @@ lookup ingress (8)      request register, descriptor copy, CRC-32 or first
                         stride, destination vault and first node, allowance
                         counters per vault
 steering network        one registered elastic lane per direction; a stop
-                        above each partition sends each onward lookup into
-                        the next stop's two-entry through buffer or its
-                        two-entry arrival buffer, shares each onward lane
-                        by the ports behind it, and feeds its partition
-                        from the arrival buffers and the local ingress
+                        above each partition keeps its port's last three
+                        lookups visible, sends each onward lookup into the
+                        next stop's two-entry through buffer or its
+                        three-entry arrival buffer (every entry visible),
+                        shares each onward lane by the ports behind it, and
+                        feeds its partition the oldest lookup for each
+                        vault from the arrival buffers and its own lookups
 return network          the same structure for results, ending in each
                         port's 16-entry result buffer; result credit pulses
                         back to the partitions
@@ -89,7 +91,8 @@ queue and scheduler    ``QUEUE_DEPTH`` entries of node index, tag and valid;
 response pipeline      flit capture with a 256-bit outstanding map and the
                        flit order check; key and context read; node logic;
                        follow-on or result decision; context write-back
-                       through a write buffer with read bypass
+                       through a write buffer with read bypass; a wait
+                       register for one result without a credit
 pending FIFO and park  16 entries of (tag, node) per vault for new lookups
                        and for follow-ons that find the queue full; the
                        context SRAM as overflow, replayed when there is room
@@ -254,7 +257,7 @@ holds the band, the partition row and the south strip.
 =============  ==========================  ===================================
 region         size (estimate)             content
 =============  ==========================  ===================================
-band           43.2 um (160 rows)          lookup pins, ingress, stops, result
+band           47.5 um (176 rows)          lookup pins, ingress, stops, result
                                            buffers, register and descriptor
                                            buses, the west end
 partition row  eight of 145 x 109 um,      vault engines
@@ -350,11 +353,17 @@ synthesizes to 57,757 cells (run part-08), and the top's die was
 
 A second RTL change was made after freeze, in the top's steering and
 return networks, because uniform two-node walks reached only 63% of the
-node rate (see `Throughput`_). The band then holds each stop's arrival
+node rate (see `Throughput`_). The band then held each stop's arrival
 buffers, and with 128 rows global routing overflowed by 3,680 tracks, so
-the band has 160 rows (43.2 um) and the die is 1,693.2 x 160.9 um
-(272,474 um2, aspect 10.5 : 1, run record top-19). The top's own scan
-chains grew from 56 to 60 with its flops.
+the band grew to 160 rows (run record top-19). A third change gave each
+stop three visible local lookups and arrival buffers of three visible
+entries, and the vault engine a wait register for results without a
+credit, because two-node walks then reached 86 to 87% (run record
+top-21). With 160 rows the first detailed route of that band stood at 623
+violations after 14 passes, so the band has 176 rows (47.5 um), and with
+the partition of run part-09 (205.3 um wide) the die is 1,703.2 x
+165.2 um (281,430 um2, aspect 10.3 : 1). The top's own scan chains grew
+from 56 to 68 with its flops.
 
 Inside a partition the west vault mirrors the east one. The key SRAM
 stands at the partition's outer edge with its pin edge (M4) facing
@@ -403,10 +412,10 @@ would give 1,085 wires, more than the band has tracks, and would need a
 band of about 50 um at 60%.
 
 The strip carries the scan lines of the whole block to the west edge: 40
-for each partition and 2 for each of the top's chains. With the 220 chains
-of `Scan`_ that is 440 lines at the west end, against 404 tracks of M2, M4
-and M6 in the 6.48 um strip (109%), so some run in the band. The west
-edge then holds 113 + 4 + 2 + 440 = 559 pins on 161 um, one every 6
+for each partition and 2 for each of the top's chains. With the 228 chains
+of `Scan`_ that is 456 lines at the west end, against 404 tracks of M2, M4
+and M6 in the 6.48 um strip (113%), so some run in the band. The west
+edge then holds 113 + 4 + 2 + 456 = 575 pins on 165 um, one every 6
 tracks of M4, and the pin table below still shows the planned 220 scan
 pins.
 
@@ -586,14 +595,14 @@ level is its flop count over its chain count.
 =========  ======  ======  ===============  ==============================
 level      flops   chains  flops a chain    source
 =========  ======  ======  ===============  ==============================
-partition  12,697  20      634 to 635       revised partition, stitched
-top        40,650  60      677 to 678       run record top-19
-block              220     634 to 678
+partition  12,841  20      642 to 643       run part-09, stitched
+top        44,598  68      655 to 656       run record top-21
+block              228     642 to 656
 =========  ======  ======  ===============  ==============================
 
 The hand sums below gave 8,000 and 8,600 flops, so the chain counts follow
-the synthesized flops instead. ``scan_in`` and ``scan_out`` are 220 bits
-wide, 440 scan pins in all. The scan shift simulation passes all 20
+the synthesized flops instead. ``scan_in`` and ``scan_out`` are 228 bits
+wide, 456 scan pins in all. The scan shift simulation passes all 20
 chains of the partition, and the four-state check passes all 8 control
 outputs after reset (both in CI, on the stitched partition).
 
@@ -769,7 +778,7 @@ destinations, and the result lanes have the same limit. *Design review*
 gives the arithmetic of the band wires that a doubled middle lane would
 need.
 
-Three rules keep the lanes close to that load.
+Four rules keep the lanes close to that load.
 
 * A stop sends each onward lookup either into the next stop's through
   buffer or into that stop's arrival buffer, by a destination bit that
@@ -780,34 +789,47 @@ Three rules keep the lanes close to that load.
   behind it (partitions, in the return network), then one to the local
   side, so every port gets an equal share of a full lane. A plain round
   robin halves the share of the far ports at every stop.
-* The ingress and each partition's result queue keep their last two
-  entries visible to the stop, which takes the older entry for each side.
-  An entry that waits for a congested side does not hold up one for
-  another side.
+* Each stop keeps its port's last three lookups, all visible
+  (``vsch_local_buffer``), and takes the oldest entry for each side; each
+  partition's result queue keeps its last two results visible to the
+  return stop in the same way. An entry that waits for a congested side
+  does not hold up one for another side.
+* The steering arrival buffers hold three lookups, all visible, and the
+  partition register takes, for each vault, the oldest entry for that
+  vault from each source (east arrivals, west arrivals, the stop's own
+  lookups). A lookup for a vault that took a lookup in this cycle then
+  does not hold up one for the other vault, and a full arrival buffer
+  seldom stops the lane behind it.
 
-With uniform two-node walks the block reaches 86.6%, 85.4%, 86.0% and
-87.1% of the node rate at 28 entries (seeds 1 to 4, the simulator), and
-86.9% in the sign-off command's bench (run s9_top_function2), short of
-the target (run record top-19). The middle steering lanes are the first
-limit: they fire in 86 to 87% of the cycles, and in about 6% of the
-cycles each has nothing to send (its through buffer is empty and neither
-local entry goes its way) and in about 7% its head waits for the next
-stop's full buffer (run record top-20). Result credits come second: at
-the reset ``RESULT_LIMIT`` of 2 per partition a credit is back 5 + 2d
-cycles after its result left, and about one result in six parks in its
-vault engine, but with ``RESULT_LIMIT`` at 4 the figure does not rise.
-Three visible local lookups a stop, three-entry through buffers and a
-wait register for results in the vault engine gave 89.7% to 91.1% over
-12 seeds (mean 90.4%), and that band did not route in the time of run
-record top-20. One-access hash lookups give ``hash_node_rate_pct`` 42.6
-in their own run and 42.4 after the two-node run (run record top-19).
+An entry of ``vsch_local_buffer`` stays in its slot from push to pop, with
+three age bits beside the slots, so a pop moves no data and the push takes
+the lowest free slot, which registers decide.
+
+A vault engine whose result finds no credit for its port keeps it in a
+wait register beside the result register and offers it again once the
+port has a credit, in a cycle that brings no other result; only a result
+that finds the wait register taken parks in the context SRAM. Parked
+results stay in flight until their replay, and count against the port's
+``ALLOWANCE`` for their vault, so without the wait register the ports at
+the ends of the band reached their allowance in 14 to 16% of the cycles.
+
+With uniform two-node walks at 28 entries and the reset limits the block
+reaches 91.4, 90.7, 92.9, 91.5, 92.6, 93.1, 90.7, 92.0, 92.7, 91.4, 92.5
+and 92.4% of the node rate (seeds 1 to 12, the simulator) and 90.9% in the
+sign-off command's bench (run record top-21). One-access hash lookups
+give ``hash_node_rate_pct`` 44.7 to 46.6 after the two-node run over the
+same seeds, and 46.1 in the sign-off command's bench. Deeper buffers
+alone do not raise the two-node figure: with every steering and return
+buffer eight entries deep and the band otherwise that of run top-19 it
+stayed at 84.8 to 88.9% (scratch bench, run record top-21).
 
 The plan's rules gave 81.2 at 28 entries and 67.7 at 12 in the cycle
 model. The revised vault engine (bank-aware fill from the pending list,
 admission by free tag with parking, first-node context in flops) gives
 93.2 and 86.6 there (3 seeds, 20,000 cycles), and 90.5 to 92.6 at 28
 entries over 60,000 cycles. The testbench's workload run (trie walks of
-3.65 reads a lookup in its window) gives 98.2 (run s9_top_function2), and 87.8 at 12
+3.65 reads a lookup in its window) gives 98.9 (the simulator, seed 1) and
+97.3 in the sign-off command's bench (run record top-21), and 87.8 at 12
 entries before the band change (seed 1, a scratch build).
 
 Verification
@@ -840,12 +862,12 @@ run                         content                                       outcom
                             flits
 ``+test=random +seed=1``    mixed hash and trie traffic with stalls       pass
 ``+test=faults +seed=2``    the same with flit faults                     pass
-``+test=workload``          uniform trie lookups, ``node_rate_pct``       98.2
-``+test=two_node``          uniform trie walks of exactly two node        86.6,
-                            reads at the reset limits,                    fails
+``+test=workload``          uniform trie lookups, ``node_rate_pct``       98.9
+``+test=two_node``          uniform trie walks of exactly two node        91.4,
+                            reads at the reset limits,                    pass
                             ``two_node_rate_pct`` (fails below 90), then
                             one-access hash lookups
-``+test=hash_rate``         one-access hash lookups, uniform              42.6
+``+test=hash_rate``         one-access hash lookups, uniform              45.6
                             destinations, ``hash_node_rate_pct``
 ``+test=virus``             the power virus, both windows                 pass
 ``+test=reset_core``        core reset alone at its minimum length, in    pass

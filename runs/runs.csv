@@ -27,3 +27,5 @@ top-18,signoff (ECO),3.5,0.0,9.1,0,0,202168,"layout of top-17 on the main line a
 top-19,signoff (ECO),-1.3,,6.0,0,0,205939,"reworked band (arrival buffers, lanes sorted at the sender and shared by the ports behind them, side buffers, per-vault partition arbiter); 108457 synthesized cells, 40680 flops, 60 own chains; band 160 rows, die 1693.2 x 160.9 um (128 rows: 3680 tracks of global-route overflow); one scene a session routed -10.8 / +5.4 ps, after the ECO -1.3 / +6.0 ps; two-node 86.9% (goal 90), hash 42.4%, workload 98.2%"
 part-09,signoff (ECO),20.5,0.0,13.9,0,0,14391,"vault engine with a wait register for results without a credit (RTL since returned to part-08's); 58093 synthesized cells, 12841 flops; flow routed +11.8 / +16.3 ps, after the ECO +11.9 / +14.4 ps; SIGNOFF PASS of the ECO configuration (run s10_part_eco, 29 checks); IR 0.26%; 40.6 mW; 66.3% of the core"
 top-20,routed,-57.5,-90224.1,-28.5,6,0,,"top-19's band over part-09 (global-route figures, one two-corner session); routed with 0 router violations; its timing ECO started at -75.7 ps over 3406 ends (link inputs: the new partition asks about 10 ps more hold there) and was stopped; the band of three-entry through buffers and three visible lookups a stop (113672 synthesized cells, 68 chains) overflowed global route by 118 tracks at 184 rows and ended its first detailed route with 15651 violations, stopped; design returned to top-19"
+top-21a,detailed route (stopped),-78.1,-114958.0,-24.0,9153,623,209224,"band of three visible local lookups and three-entry arrival buffers with every entry visible, over part-09 (107180 synthesized cells, 44532 flops, 68 own chains), at 160 band rows and 8 threads: global route peaked at 145% near the ports of stop 2 (figures after its repair), and the first detailed route stood at 623 violations after 14 passes, stopped"
+top-21,signoff (ECO),2.2,0.0,9.6,539,0,208599,"same band at 176 rows (die 1703.2 x 165.2 um), 6 threads to route, ECO on 4; routed with 0 router violations, one scene a session -14.6 / +9.8 ps; after the ECO's two rounds -4.0 / +9.6 ps on 12 vault-link outputs padded by hold repair, after its output trim (21 same-width swaps) +2.2 / +9.6 ps; flat across the hierarchy +16.1 / +7.3 ps; two-node 90.9% in the sign-off bench (goal 90), hash 46.1%, workload 97.3%"
