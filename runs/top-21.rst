@@ -211,4 +211,10 @@ s11_top_function    pass: lock, design, bench, coverage (100% of lines,
 s11_top_goals       pass: bench, goals (two-node 90.9%)
 ci_top_early        pass on the placed top: lock, placement, sdc,
                     constrained, exceptions
+s11_top_routing     pass: routing (6 of 6 items)
+s11_top_drc         pass: drc (3 of 3 items; 582 of the die's 2,907
+                    windows, 12 jobs alone, 37 minutes); a first DRC run
+                    beside other runs was ended by the out-of-memory
+                    killer with its driver at 19 GB, and a second stopped
+                    when the disk filled with the outputs of earlier runs
 ==================  ===================================================
