@@ -2,8 +2,11 @@
 kind = "block"
 kit = "asap7"
 
-# planned 34,000 cells at the top; ceiling at twice that
-cells = 68000
+# planned 34,000 cells at the top, an estimate; the steering and return
+# networks that the throughput target needs take about 107,000, so the
+# ceiling (1.5 times this) stays under the 110,000 cells that one level
+# can have on the sign-off machine
+cells = 73000
 
 # 3% per rail at 1.2 times the virus power is 2.5% at the simulated power,
 # shared between the levels: 0.5% partition, 2.0% top
