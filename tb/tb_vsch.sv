@@ -651,6 +651,19 @@ module tb_vsch;
     enable(1);
   endtask
 
+  // Write every word of the chosen descriptors and commit them, then let the load pass every port
+  task automatic load_descriptors(input descriptor_t set [8], input bit [7:0] chosen);
+    for (int d = 0; d < 8; d++)
+      if (chosen[d]) begin
+        active[d] = set[d];
+        program_descriptor(d, set[d]);
+      end
+    previous = active;
+    commit();
+    registers();
+    run(COMMIT_CYCLES);
+  endtask
+
   //--------------------------------------------------------------------------
   // Directed cases
   //--------------------------------------------------------------------------
@@ -2018,10 +2031,51 @@ module tb_vsch;
   // BANK_TIME, ALLOWANCE and RESULT_LIMIT
   localparam real TWO_NODE_TARGET = 90.0;
 
+  localparam int HASH_TWO_NODE_WARM = 2500;
+  localparam int HASH_TWO_NODE_WINDOW = 5000;
+
+  // Inside the two-node run the hash chains take shorter windows, because the bench's twelve runs
+  // share one time budget
+  localparam int HASH_TWO_NODE_INNER_WARM = 1500;
+  localparam int HASH_TWO_NODE_INNER_WINDOW = 3000;
+
+  task automatic expect_reset_limits(input string where);
+    reg_expect(REG_BANK_TIME, 28, 32'h3F, $sformatf("%s: BANK_TIME", where));
+    reg_expect(REG_ALLOWANCE, 30, 32'h1FF, $sformatf("%s: ALLOWANCE", where));
+    reg_expect(REG_RESULT_LIMIT, 32'h2222_2222, '1, $sformatf("%s: RESULT_LIMIT", where));
+    registers();
+  endtask
+
+  // With +two_node_report a rate below the target is reported and the run
+  // goes on, so that the sign-off command's mutant and coverage runs,
+  // which need every run to pass, still run; its goal on the figure then
+  // holds the target instead
+  task automatic judge_two_node(input string where);
+    if (measured_rate < TWO_NODE_TARGET && $test$plusargs("two_node_report"))
+      $display("%s: %0.1f%% of eight node reads a cycle, below the %0.1f%% of the specification's Throughput target (reported only)",
+               where, measured_rate, TWO_NODE_TARGET);
+    else if (measured_rate < TWO_NODE_TARGET)
+      fail($sformatf("%s: %0.1f%% of eight node reads a cycle, below the %0.1f%% of the specification's Throughput target, which lookups of two node reads must reach",
+                     where, measured_rate, TWO_NODE_TARGET));
+  endtask
+
+  // Hash lookups on chains of exactly two nodes, every port offering in every cycle with a random
+  // key and type; the eight descriptors must be active
+  task automatic measure_hash_two_node(input int warm, input int window);
+    traffic(GEN_HASH_TWO_NODE, 100);
+    measure_rate("hash_two_node_rate_pct", warm, window);
+    judge_two_node("hash two-node");
+    drain("hash two-node", 20000, 1);
+    $display("hash two-node: %0d chains built, %0d of them ending on the key, %0d lookups on a bucket already built",
+             two_node_chains, two_node_chain_hits, two_node_buckets_again);
+    check_counters("hash two-node");
+  endtask
+
   task automatic test_two_node();
-    int warm;
-    int window;
-    int link_latency;
+    int         warm;
+    int         window;
+    int         link_latency;
+    bit [63:0]  streams [64];
     if (!$value$plusargs("two_node_warm=%d", warm))
       warm = 2500;
     if (!$value$plusargs("two_node_window=%d", window))
@@ -2029,32 +2083,50 @@ module tb_vsch;
     start_up(8'h12);
 
     // confirm the limits are at their reset values
-    reg_expect(REG_BANK_TIME, 28, 32'h3F, "two-node: BANK_TIME");
-    reg_expect(REG_ALLOWANCE, 30, 32'h1FF, "two-node: ALLOWANCE");
-    reg_expect(REG_RESULT_LIMIT, 32'h2222_2222, '1, "two-node: RESULT_LIMIT");
-    registers();
+    expect_reset_limits("two-node");
 
     link_latency = latency;
     traffic(GEN_TWO_NODE, 100);
     measure_rate("two_node_rate_pct", warm, window);
-
-    // With +two_node_report a rate below the target is reported and the run
-    // goes on, so that the sign-off command's mutant and coverage runs,
-    // which need every run to pass, still run; its goal on the figure then
-    // holds the target instead
-    if (measured_rate < TWO_NODE_TARGET && $test$plusargs("two_node_report"))
-      $display("two-node: %0.1f%% of eight node reads a cycle, below the %0.1f%% of the specification's Throughput target (reported only)",
-               measured_rate, TWO_NODE_TARGET);
-    else if (measured_rate < TWO_NODE_TARGET)
-      fail($sformatf("two-node: %0.1f%% of eight node reads a cycle, below the %0.1f%% of the specification's Throughput target, which lookups of two node reads must reach",
-                     measured_rate, TWO_NODE_TARGET));
+    judge_two_node("two-node");
     drain("two-node", 20000, 1);
     check_counters("two-node");
 
-    // Measure one-access hash lookups in the same run, because the sign-off command takes at most
-    // twelve runs; the drain shortened the link latency for its tail, so restore it first
+    // Measure hash chains of two nodes and then one-access hash lookups in the same run, because
+    // the sign-off command takes at most twelve runs. The drain shortened the link latency for its
+    // tail, so restore it before each. The random streams are restored after the chains, so that
+    // the one-access lookups draw what they drew without them.
+    if (!$value$plusargs("hash_two_node_warm=%d", warm))
+      warm = HASH_TWO_NODE_INNER_WARM;
+    if (!$value$plusargs("hash_two_node_window=%d", window))
+      window = HASH_TWO_NODE_INNER_WINDOW;
+    streams = rng_state;
+    latency = link_latency;
+    build_two_node_tables();
+    load_descriptors(two_node_desc, 8'hFF);
+    measure_hash_two_node(warm, window);
+    rng_state = streams;
+
+    // reload the table of the one-access lookups
+    load_descriptors(table_desc, 8'(1 << hash_one_type));
     latency = link_latency;
     measure_hash_rate();
+  endtask
+
+  // Hash chains of exactly two nodes alone, under the reset limits
+  task automatic test_hash_two_node();
+    int warm;
+    int window;
+    if (!$value$plusargs("hash_two_node_warm=%d", warm))
+      warm = HASH_TWO_NODE_WARM;
+    if (!$value$plusargs("hash_two_node_window=%d", window))
+      window = HASH_TWO_NODE_WINDOW;
+    power_on();
+    expect_reset_limits("hash two-node");
+    build_two_node_tables();
+    load_descriptors(two_node_desc, 8'hFF);
+    enable(1);
+    measure_hash_two_node(warm, window);
   endtask
 
   //--------------------------------------------------------------------------
@@ -2942,6 +3014,7 @@ module tb_vsch;
       "workload": test_workload();
       "hash_rate": test_hash_rate();
       "two_node": test_two_node();
+      "hash_two_node": test_hash_two_node();
       "virus": test_virus();
       "reset_core", "reset_fab", "reset_both": test_reset(test != "reset_fab", test != "reset_core");
       "bist": test_bist();

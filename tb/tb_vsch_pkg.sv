@@ -35,7 +35,8 @@ package tb_vsch_pkg;
     GEN_RANDOM,
     GEN_DEFAULT,
     GEN_SWITCH,
-    GEN_TWO_NODE
+    GEN_TWO_NODE,
+    GEN_HASH_TWO_NODE
   } gen_t;
 
   // vault credit behaviour
@@ -191,6 +192,11 @@ package tb_vsch_pkg;
   // Put an emptied entry in front of a bucket: entry invalid, chain to the old head
   function automatic void hash_tombstone(descriptor_t d, bit [127:0] key, int stream);
     routines::hash_tombstone(d, key, stream);
+  endfunction
+
+  // Give a new bucket a chain of exactly two nodes, the second at a random index of the vault
+  function automatic void hash_two_node_chain(descriptor_t d, bit [127:0] key, int stream);
+    routines::hash_two_node_chain(d, key, stream);
   endfunction
 
   //--------------------------------------------------------------------------
@@ -358,6 +364,15 @@ package tb_vsch_pkg;
   int         virus_step [PORTS];
   int         random_types [$];
 
+  // hash tables of two-node chains, one per type, with the second nodes in a region of their own
+  descriptor_t two_node_desc [8];
+  bit [23:0]   two_node_table_base = 24'h20_0000;
+  bit [23:0]   two_node_chain_base = 24'h28_0000;
+  int          two_node_chain_span = 1 << 20;
+  int          two_node_chains;
+  int          two_node_chain_hits;
+  int          two_node_buckets_again;
+
   function automatic Lookup generate_lookup(int port);
     return routines::generate_lookup(port);
   endfunction
@@ -440,6 +455,10 @@ package tb_vsch_pkg;
   // Hash tables of the power virus, one plain and one split by node parity
   function automatic void build_virus_table();
     routines::build_virus_table();
+  endfunction
+
+  function automatic void build_two_node_tables();
+    routines::build_two_node_tables();
   endfunction
 
   // A trie key whose first node is a leaf in the given vault and bank
@@ -710,6 +729,43 @@ package tb_vsch_pkg;
       node_write(vault, node, key, hash_entry(rnd(stream), fresh, 1, 0, stream));
     endfunction
 
+    static function bit [127:0] other_key(bit [127:0] key, int stream);
+      bit [127:0] other;
+      other = rnd128(stream);
+      if (other == key)
+        other[0] = ~other[0];
+      return other;
+    endfunction
+
+    static function void hash_two_node_chain(descriptor_t d, bit [127:0] key, int stream);
+      int        vault;
+      bit [23:0] first;
+      bit [23:0] second;
+      bit        hit;
+
+      // keep a chain once built, so that lookups in flight on it still match; a later key misses there
+      first_node(d, key, 0, vault, first);
+      if (node_exists(vault, first)) begin
+        two_node_buckets_again++;
+        return;
+      end
+
+      // pick a free index in the chain region
+      do
+        second = two_node_chain_base + 24'(rnd(stream) % 32'(two_node_chain_span));
+      while (node_exists(vault, second));
+
+      // second node: this key for half of the chains, another key for the rest, no next bucket
+      hit = chance(stream, 50);
+      node_write(vault, second, hit ? key : other_key(key, stream), hash_entry(30'(rnd(stream)), 24'(rnd(stream)), 0, 1, stream));
+
+      // first node: another key or no entry, then the second node
+      node_write(vault, first, other_key(key, stream), hash_entry(30'(rnd(stream)), second, 1, chance(stream, 50), stream));
+      two_node_chains++;
+      if (hit)
+        two_node_chain_hits++;
+    endfunction
+
     static function bit [127:0] random_bits(int pct, int stream);
       bit [127:0] bits;
       for (int i = 0; i < 128; i++)
@@ -919,6 +975,16 @@ package tb_vsch_pkg;
           lk = make_lookup(port, rnd128(stream), two_node_root, 8'(workload_type), stream);
           if (lk.accesses != 2)
             fail($sformatf("bench: two-node walk of %0d reads for %s", lk.accesses, lk.text()));
+          return lk;
+        end
+        GEN_HASH_TWO_NODE: begin
+          Lookup lk;
+          kind = rnd_range(stream, 0, 7);
+          key = rnd128(stream);
+          hash_two_node_chain(active[kind], key, stream);
+          lk = make_lookup(port, key, 24'(rnd(stream)), 8'(kind), stream);
+          if (lk.accesses != 2)
+            fail($sformatf("bench: hash chain of %0d reads for %s", lk.accesses, lk.text()));
           return lk;
         end
         GEN_HASH_ONE: begin
@@ -1176,6 +1242,15 @@ package tb_vsch_pkg;
         flit1[56] = 0;
         node_write(vault, node, virus_keys[odd][bucket], flit1);
       end
+    endfunction
+
+    // Bases 64K nodes apart, because 2**20 buckets give each vault 2**16 first nodes
+    static function void build_two_node_tables();
+      for (int d = 0; d < 8; d++)
+        two_node_desc[d] = hash_desc(two_node_table_base + 24'(d << 16), 20, rnd(0));
+      two_node_chains = 0;
+      two_node_chain_hits = 0;
+      two_node_buckets_again = 0;
     endfunction
 
     static function bit [127:0] leaf_key(int vault, int bank, int index);
