@@ -502,6 +502,7 @@ module vsch_vault
   logic       admit_to_list;
   logic       admit_context_write;
   logic       admit_write_free;
+  logic       wait_valid_q;
   logic       replay_parked_phase;
   logic       result_valid_q;
   logic       result_replayed_q;
@@ -532,13 +533,15 @@ module vsch_vault
 
   // Admit into the list while four entries are free, else park the lookup. A
   // context word waits for a cycle in which nothing else can enter the write
-  // buffer. An offered result counts unless the merge has assured its grant,
-  // which keeps the grant itself off this path.
+  // buffer. An offered result can enter it only when it misses its grant and
+  // finds the wait register taken, so it counts only then, and only unless
+  // the merge has assured its grant, which keeps the grant itself off this
+  // path.
   assign admit_ready = in_head_valid & ~adm_close & alloc_valid;
   assign admit_to_list = list_four_free;
   assign admit_context_write = ~in_trie | ~admit_to_list;
   assign admit_write_free = wb_admit_room & ~follow_write
-                          & ~(result_valid_q & ~result_replayed_q & ~res_assured[result_port]);
+                          & ~(result_valid_q & ~result_replayed_q & wait_valid_q & ~res_assured[result_port]);
   assign alloc = admit_ready & key_free & ~replay_now & ~(admit_to_list & follow_to_list)
                & (~admit_context_write | admit_write_free);
   assign alloc_park = ~admit_to_list;
@@ -652,7 +655,6 @@ module vsch_vault
   // in which the result register holds no result that could need the wait
   // register. A waiting result therefore never parks; only a result that
   // finds the wait register taken parks in the context SRAM.
-  logic        wait_valid_q;
   logic [63:0] wait_word_q;
   logic [7:0]  wait_tag_q;
   logic        wait_offer;
