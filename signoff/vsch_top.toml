@@ -117,3 +117,9 @@ workload = "test=virus"
 [[goal]]
 figure = "bench_two_node_rate_pct"
 min = 90.0
+
+# The same target for hash chains of two node reads, from the bench's
+# FIGURE hash_two_node_rate_pct, measured inside the two-node run
+[[goal]]
+figure = "bench_hash_two_node_rate_pct"
+min = 90.0
