@@ -331,16 +331,17 @@ $(TOP_ECO)/11_pre_eco.odb: $(TOP_ECO)/10_eco_rcx.spef $(TOP_ECO)/10_eco.odb $(to
 	@grep -E '^eco:' $(TOP_ECO)/11_pre_eco.log
 
 # Last step: swap delay cells for faster ones on outputs that the rounds'
-# hold repair padded past setup, from the hold slack that each fast scene
-# gives in a session of its own
+# hold repair padded past setup, and slower cells of the same width onto
+# outputs short of hold, from the hold that each fast scene gives in a
+# session of its own
 TRIM_HOLD := $(foreach scene,func_ff shift_ff,$(TOP_ECO)/11_pre_eco_hold_$(scene).txt)
 $(TRIM_HOLD): $(TOP_ECO)/11_pre_eco_hold_%.txt: $(TOP_ECO)/11_pre_eco_rcx.spef $(TOP_ECO)/11_pre_eco.odb \
-  flow/eco_trim_hold.tcl flow/read_scenes.tcl
+  flow/eco_trim_hold.tcl flow/eco_outputs.tcl flow/read_scenes.tcl
 	$(top_eco_env) FLOW_RESULTS=$(TOP_ECO) FLOW_SPEF=$< FLOW_SCENE=$* ECO_FROM=11_pre_eco ECO_HOLD_FILE=$@ \
 	  $(call layout_stage,flow/eco_trim_hold.tcl,$(@:.txt=.log))
 	@grep -E '^trim:' $(@:.txt=.log)
 $(TOP_ECO)/11_eco.odb: $(TOP_ECO)/11_pre_eco_rcx.spef $(TOP_ECO)/11_pre_eco.odb $(TRIM_HOLD) flow/eco_trim_top.tcl \
-  $(top_eco_inputs)
+  flow/eco_outputs.tcl $(top_eco_inputs)
 	$(top_eco_env) FLOW_RESULTS=$(TOP_ECO) ECO_RESULTS=$(TOP_ECO) ECO_SPEF=$< ECO_FROM=11_pre_eco ECO_TO=11_eco \
 	  ECO_HOLD_FILES="$(TRIM_HOLD)" $(call layout_stage,flow/eco_trim_top.tcl,$(TOP_ECO)/11_eco.log)
 	@grep -E '^(trim|eco):' $(TOP_ECO)/11_eco.log

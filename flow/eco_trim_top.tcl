@@ -8,7 +8,9 @@
 # alone (one a mode), and swaps delay cells on a missing output's path for
 # faster cells of the same width. A swap's setup gain at SS also bounds the
 # hold that it gives up at FF, where every cell is faster, so the gains on
-# one output stay within its hold slack less a margin.
+# one output stay within its hold slack less a margin. It then pads the
+# outputs that the fast sessions found short of their hold target with a
+# slower cell of the same width, by the hold that those sessions measured.
 
 set from_stage $::env(ECO_FROM)
 set to_stage $::env(ECO_TO)
@@ -18,17 +20,33 @@ set ::env(FLOW_SPEF) $::env(ECO_SPEF)
 set ::env(FLOW_SCENE) func_ss
 source [file join [file dirname [info script]] read_scenes.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
+source [file join [file dirname [info script]] eco_outputs.tcl]
 set block [ord::get_db_block]
 
 # Setup kept in hand at SS, and hold at FF, in ps
 set trim_setup_margin 2.0
 set trim_hold_margin 10.0
 
-# The least hold slack of each output over the fast sessions
+# The least hold slack of each output over the fast sessions, and for the
+# outputs short of the hold target the least hold that each slower cell
+# gives over those sessions, with the most that any session needs
 set hold [dict create]
+set pad_gain [dict create]
+set pad_need [dict create]
 foreach file $::env(ECO_HOLD_FILES) {
   set f [open $file]
   while {[gets $f line] >= 0} {
+    if {[lindex $line 0] eq "pad"} {
+      lassign $line - port inst variant gain need
+      set key [list $port $inst $variant]
+      if {![dict exists $pad_gain $key] || $gain < [dict get $pad_gain $key]} {
+        dict set pad_gain $key $gain
+      }
+      if {![dict exists $pad_need $port] || $need > [dict get $pad_need $port]} {
+        dict set pad_need $port $need
+      }
+      continue
+    }
     lassign $line port slack
     if {![dict exists $hold $port] || $slack < [dict get $hold $port]} {
       dict set hold $port $slack
@@ -43,55 +61,6 @@ if {![dict size $hold]} {
 proc port_setup {port} {
   set paths [find_timing_paths -path_delay max -to $port -group_path_count 1]
   return [get_property [lindex $paths 0] slack]
-}
-
-# Faster cells of the same width: for a delay cell the buffer of its width,
-# then the faster flavors of either
-proc faster {master} {
-  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base flavor]} {
-    return {}
-  }
-  set bases [list $base]
-  foreach {buffer delay} {BUFx2 HB2xp67 BUFx3 HB3xp67 BUFx4 HB4xp67} {
-    if {$base eq $delay} {
-      set bases [list $buffer $base]
-    }
-  }
-  set found {}
-  foreach other $bases {
-    foreach other_flavor {SL L R} {
-      set name ${other}_ASAP7_75t_$other_flavor
-      if {$name ne $master && [llength [get_lib_cells -quiet */$name]]} {
-        lappend found $name
-      }
-    }
-  }
-  return $found
-}
-
-# The buffers and delay cells that drive an output alone, from the port back
-# to the first cell whose output net has another load
-proc output_chain {port} {
-  set chain {}
-  set net [get_nets -of_objects $port]
-  # The port's own net has no other load; each net behind it has one
-  set others 0
-  while {1} {
-    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {[llength $drivers] != 1 || [llength $loads] != $others} {
-      break
-    }
-    set others 1
-    set inst [get_cells -of_objects [lindex $drivers 0]]
-    set master [get_property $inst ref_name]
-    if {![regexp {^(HB[1-4]xp67|BUFx[0-9]+[a-z0-9]*)_ASAP7_75t_} $master]} {
-      break
-    }
-    lappend chain $inst
-    set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
-  }
-  return $chain
 }
 
 set misses {}
@@ -154,6 +123,50 @@ foreach name $misses {
   }
 }
 puts "trim: [dict size $swapped] cells swapped on $trimmed outputs"
+
+# Pad the outputs short of the hold target at FF: one slower cell of the same
+# width on the output's chain, the one of least hold that reaches the need,
+# else of most hold, as long as the output keeps its setup margin here
+set pad_setup_margin 10.0
+set padded 0
+dict for {name need} $pad_need {
+  set port [get_ports $name]
+  set start [port_setup $port]
+  set best {}
+  set best_gain 0.0
+  set best_reaches 0
+  dict for {key gain} $pad_gain {
+    lassign $key port_name inst_name variant
+    if {$port_name ne $name || $gain < 0.05 || [dict exists $swapped $inst_name]} {
+      continue
+    }
+    set inst [get_cells $inst_name]
+    set master [get_property $inst ref_name]
+    replace_cell $inst $variant
+    set setup [port_setup $port]
+    replace_cell $inst $master
+    if {$setup < $pad_setup_margin} {
+      continue
+    }
+    set reaches [expr {$gain >= $need}]
+    if {($reaches && (!$best_reaches || $gain < $best_gain)) || (!$reaches && !$best_reaches && $gain > $best_gain)} {
+      set best [list $inst $variant]
+      set best_gain $gain
+      set best_reaches $reaches
+    }
+  }
+  if {![llength $best]} {
+    puts "trim: $name short of [format %.2f $need] ps of hold at FF, no slower cell fits, left alone"
+    continue
+  }
+  lassign $best inst variant
+  set from [get_property $inst ref_name]
+  replace_cell $inst $variant
+  dict set swapped [get_full_name $inst] [$block findInst [get_full_name $inst]]
+  incr padded
+  puts "trim: $name [get_full_name $inst] $from -> $variant, hold +[format %.2f $best_gain] ps at FF against [format %.2f $need] short, setup [format %.2f $start] -> [format %.2f [port_setup $port]] ps at SS"
+}
+puts "trim: $padded outputs padded"
 
 # Route the swapped cells' nets again
 remove_fillers
