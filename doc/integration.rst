@@ -112,14 +112,15 @@ destinations spread evenly over the partitions, the middle of the block
 carries a quarter of all lookups in each direction, so the block takes at
 most about four lookups a cycle. The specification's target is 90% of the
 node rate at 28 queue entries with uniform addresses and destinations and
-lookups of two or more node reads. The testbench gives 98.9% with its
-trie workload (3.65 reads a lookup) and 90.7 to 93.1% with walks of
-exactly two reads at the reset ``BANK_TIME``, ``ALLOWANCE`` and
+lookups of two or more node reads. The testbench gives 100.1% with its
+trie workload (3.65 reads a lookup, seed 1), 90.4 to 93.1% with trie
+walks of exactly two reads and 90.3 to 92.9% with hash lookups on chains
+of exactly two nodes, both at the reset ``BANK_TIME``, ``ALLOWANCE`` and
 ``RESULT_LIMIT`` (12 seeds of the simulator); the sign-off command's bench
-reads 97.3% and 90.9% (run record top-21). Hash lookups that end on their
-first node give 44.7 to 46.6% after the two-node run over the same seeds
-and 46.1% in the sign-off command's bench, against about 50% that the
-lanes allow.
+reads 98.9%, 92.1% and 91.7% (run record top-22). Hash lookups that end
+on their first node give 45.9 to 47.2% after the two-node run over the
+same seeds and 45.6% in the sign-off command's bench, against about 50%
+that the lanes allow.
 With traffic spread over all partitions the middle lanes of the steering
 network carry what the block takes. A result that finds no credit at
 ``RESULT_LIMIT`` 2 waits in its vault engine's wait register, and parks

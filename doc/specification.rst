@@ -651,11 +651,12 @@ banks, so with a bank time of 28 cycles the scheduler always finds a free
 bank.
 
 Admission takes the write cycle of both SRAMs, so the virus must never park
-a result. A result that the merge refuses is parked through the write
-buffer, so a vault holds back admission in the cycle of an offer whose
-grant the merge cannot assure (fewer than two credits left for its port,
-or a conflict with the held result that the vault would lose). With the
-credits below, every offer is assured.
+a result. A result that the merge refuses goes to the wait register, or
+is parked through the write buffer when that register is taken, so a
+vault holds back admission in the cycle of an offer whose grant the merge
+cannot assure (fewer than two credits left for its port, or a conflict
+with the held result that the vault would lose) while its wait register
+is taken. With the credits below, every offer is assured.
 
 Port p sends all its lookups to one partition, chosen so that every hop of
 every lane carries exactly one lookup stream in each direction and no pair
@@ -813,12 +814,23 @@ results stay in flight until their replay, and count against the port's
 ``ALLOWANCE`` for their vault, so without the wait register the ports at
 the ends of the band reached their allowance in 14 to 16% of the cycles.
 
+A hash lookup writes its context word at admission, through the write
+buffer, which takes one word a cycle. The only other words that can enter
+it in that cycle are a follow-on's write-back and a refused result that
+finds the wait register taken, so admission waits for an offered result
+only when that result has no assured grant and the wait register is
+taken. A trie lookup that joins the pending list writes no context word.
+
 With uniform two-node walks at 28 entries and the reset limits the block
-reaches 91.4, 90.7, 92.9, 91.5, 92.6, 93.1, 90.7, 92.0, 92.7, 91.4, 92.5
-and 92.4% of the node rate (seeds 1 to 12, the simulator) and 90.9% in the
-sign-off command's bench (run record top-21). One-access hash lookups
-give ``hash_node_rate_pct`` 44.7 to 46.6 after the two-node run over the
-same seeds, and 46.1 in the sign-off command's bench. Deeper buffers
+reaches 91.9, 90.5, 92.0, 92.5, 92.2, 92.3, 93.1, 90.4, 92.5, 91.1, 92.5
+and 92.7% of the node rate (seeds 1 to 12, the simulator) and 92.1% in the
+sign-off command's bench. Uniform hash lookups on chains of exactly two
+nodes reach 91.2, 92.2, 92.1, 91.5, 91.3, 92.1, 91.5, 92.2, 91.4, 90.3,
+92.9 and 91.7% (``+test=hash_two_node``, same seeds) and 91.7% in the
+sign-off command's bench, whose two-node run measures them over shorter
+windows (run record top-22). One-access hash lookups give
+``hash_node_rate_pct`` 45.9 to 47.2 after the two-node run over the same
+seeds, and 45.6 in the sign-off command's bench. Deeper buffers
 alone do not raise the two-node figure: with every steering and return
 buffer eight entries deep and the band otherwise that of run top-19 it
 stayed at 84.8 to 88.9% (scratch bench, run record top-21).
@@ -828,9 +840,10 @@ model. The revised vault engine (bank-aware fill from the pending list,
 admission by free tag with parking, first-node context in flops) gives
 93.2 and 86.6 there (3 seeds, 20,000 cycles), and 90.5 to 92.6 at 28
 entries over 60,000 cycles. The testbench's workload run (trie walks of
-3.65 reads a lookup in its window) gives 98.9 (the simulator, seed 1) and
-97.3 in the sign-off command's bench (run record top-21), and 87.8 at 12
-entries before the band change (seed 1, a scratch build).
+3.65 reads a lookup in its window) gives 100.1 (the simulator, seed 1) and
+98.9 in the sign-off command's bench, and 87.6 to 89.8 at 12 entries
+(seeds 1 to 6, a scratch build with ``QUEUE_DEPTH`` 12, run record
+top-22).
 
 Verification
 ------------
@@ -862,12 +875,20 @@ run                         content                                       outcom
                             flits
 ``+test=random +seed=1``    mixed hash and trie traffic with stalls       pass
 ``+test=faults +seed=2``    the same with flit faults                     pass
-``+test=workload``          uniform trie lookups, ``node_rate_pct``       98.9
-``+test=two_node``          uniform trie walks of exactly two node        91.4,
-                            reads at the reset limits,                    pass
-                            ``two_node_rate_pct`` (fails below 90), then
-                            one-access hash lookups
-``+test=hash_rate``         one-access hash lookups, uniform              45.6
+``+test=workload``          uniform trie lookups, ``node_rate_pct``       100.1
+``+test=two_node``          uniform trie walks of exactly two node        91.9,
+                            reads at the reset limits,                    91.3,
+                            ``two_node_rate_pct`` (fails below 90), then  pass
+                            hash lookups on chains of two nodes over
+                            1,500 + 3,000 cycles,
+                            ``hash_two_node_rate_pct`` (fails below 90),
+                            then one-access hash lookups
+``+test=hash_two_node``     uniform hash lookups on chains of exactly     91.2
+                            two nodes at the reset limits, 2,500 +
+                            5,000 cycles, ``hash_two_node_rate_pct``
+                            (fails below 90); not a run of the sign-off
+                            command's bench
+``+test=hash_rate``         one-access hash lookups, uniform              46.2
                             destinations, ``hash_node_rate_pct``
 ``+test=virus``             the power virus, both windows                 pass
 ``+test=reset_core``        core reset alone at its minimum length, in    pass
@@ -881,14 +902,15 @@ run                         content                                       outcom
 ``+test=switch``            a table switched under traffic                pass
 ==========================  ============================================  ========
 
-The outcomes are from the simulator runs of run record top-19, seed 1.
+The outcomes are from the simulator runs of run record top-22, seed 1.
 The top's bench runs ``+test=two_node`` in place of ``+test=hash_rate``,
 because the sign-off command takes twelve runs; the partition's bench
 runs ``+test=hash_rate``. In
 the virus run every vault streams a flit in every cycle of both windows,
 its queue holds 27 or 28 entries, and every port takes 1.00 results a
-cycle. The twelve runs take 41.6 s together in the top's bench check of
-run bench3_top_1, against the command's budget of 40 s.
+cycle. The twelve runs take 27.2 s together in the top's bench check of
+run s12_top_goals (the simulator's own wall times, four runs at a time),
+against the command's budget of 40 s.
 
 The workload run also prints two waits, as upper bounds on how long a
 lookup stays parked, because the bench cannot see parking itself:
