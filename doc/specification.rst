@@ -363,7 +363,11 @@ top-21). With 160 rows the first detailed route of that band stood at 623
 violations after 14 passes, so the band has 176 rows (47.5 um), and with
 the partition of run part-09 (205.3 um wide) the die is 1,703.2 x
 165.2 um (281,430 um2, aspect 10.3 : 1). The top's own scan chains grew
-from 56 to 68 with its flops.
+from 56 to 68 with its flops. A fourth change lets a hash lookup's
+admission in the vault engine go ahead beside an offered result unless
+that result could park, because uniform hash lookups on chains of two
+nodes reached 86 to 88% (run record top-22); the floorplan stayed as it
+was.
 
 Inside a partition the west vault mirrors the east one. The key SRAM
 stands at the partition's outer edge with its pin edge (M4) facing
@@ -540,6 +544,13 @@ pessimistic by that derate; the flow's final report times each mode at
 each corner in a session of its own, as sign-off does. An RVT buffer gives about 2.4 ps at SS for each picosecond at
 FF and an SLVT delay cell about 1.8, so the ECO builds hold delay on these
 paths from SLVT delay cells.
+
+Flat timing across the hierarchy counts the top's port budgets from the
+mean clock arrival of every register of the block, the partitions'
+included, which lay 8.2 ps later at FF than the mean of the top's own
+registers, from which sign-off of the top counts (run record top-22). The
+ECO's last step therefore keeps 12 ps of hold at FF on the top's outputs,
+and pads an output short of it with a slower cell of the same width.
 
 Power grid and IR drop
 ----------------------
