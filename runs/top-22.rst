@@ -46,7 +46,7 @@ Fix
 ---
 
 Admission now waits for an offered result only while the wait register is
-taken (commit 66e5c5b, one term in ``vsch_vault.sv``). The write buffer
+taken (commit b583eec, one term in ``vsch_vault.sv``). The write buffer
 still takes at most one word a cycle; the vault's assertion on it held in
 every bench run.
 
@@ -112,7 +112,7 @@ session counts the port budgets from the mean clock arrival of every
 register of the block (809.6 ps at FF), the partitions' included; the
 top's sessions and sign-off count them from the top's own registers
 (801.4 ps). The output trim now also pads the outputs under 12 ps of hold
-at FF (commit ce31776): the fast sessions try every slower cell of the
+at FF (commit 295b351): the fast sessions try every slower cell of the
 same width on each such output's chain and write the hold that it gives,
 and the SS session takes the one of least hold that reaches 12 ps while
 the output keeps 10 ps of setup. It padded 25 outputs (22 of
