@@ -147,7 +147,9 @@ Sign-off
 The partition of run part-10 after its ECO passes its whole sign-off run
 (run s12_part_eco, 3 jobs: SIGNOFF PASS, 29 checks; it recorded its
 figures, so record had nothing to judge, and a second run to judge them
-was stopped when memory ran short beside the top's run). Its mutants check
+was stopped when memory ran short beside the top's run). A third run,
+alone on 6 jobs, passes all 30 checks, record included (run
+s12_part_eco3, SIGNOFF PASS). Its mutants check
 caught 29 of 30 (the survivor of run record mutants-04) and 20 of 20.
 
 The sign-off command's whole run of the routed top after its ECO was
