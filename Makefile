@@ -340,10 +340,20 @@ $(TRIM_HOLD): $(TOP_ECO)/11_pre_eco_hold_%.txt: $(TOP_ECO)/11_pre_eco_rcx.spef $
 	$(top_eco_env) FLOW_RESULTS=$(TOP_ECO) FLOW_SPEF=$< FLOW_SCENE=$* ECO_FROM=11_pre_eco ECO_HOLD_FILE=$@ \
 	  $(call layout_stage,flow/eco_trim_hold.tcl,$(@:.txt=.log))
 	@grep -E '^trim:' $(@:.txt=.log)
-$(TOP_ECO)/11_eco.odb: $(TOP_ECO)/11_pre_eco_rcx.spef $(TOP_ECO)/11_pre_eco.odb $(TRIM_HOLD) flow/eco_trim_top.tcl \
+
+# The last step also buffers the nets that OpenSTA finds over their slew
+# limit on the same database, one mode at the slow corner a session
+ECO_SLEW := $(foreach mode,func shift,$(TOP_ECO)/11_pre_eco_slew_$(mode).txt)
+$(ECO_SLEW): $(TOP_ECO)/11_pre_eco_slew_%.txt: $(TOP_ECO)/11_pre_eco_rcx.spef $(TOP_ECO)/11_pre_eco.v flow/eco_slew.tcl \
+  constraints/vsch_top.sdc $(ECO_VIEWS) $(GATED_LIBS)
+	SLEW_LIBS="$(call gated_libs,$(FLOW_SLOW_LIBS)) $(ECO)/views/vsch_part_ss.lib" SLEW_NETLIST=$(TOP_ECO)/11_pre_eco.v \
+	  SLEW_TOP=vsch_top SLEW_SPEF=$< SLEW_MODE=$* SLEW_SDC=constraints/vsch_top.sdc SLEW_FILE=$@ \
+	  $(STA) -no_splash -exit flow/eco_slew.tcl > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+	@grep -E '^slew:' $(@:.txt=.log)
+$(TOP_ECO)/11_eco.odb: $(TOP_ECO)/11_pre_eco_rcx.spef $(TOP_ECO)/11_pre_eco.odb $(TRIM_HOLD) $(ECO_SLEW) flow/eco_trim_top.tcl \
   flow/eco_outputs.tcl $(top_eco_inputs)
 	$(top_eco_env) FLOW_RESULTS=$(TOP_ECO) ECO_RESULTS=$(TOP_ECO) ECO_SPEF=$< ECO_FROM=11_pre_eco ECO_TO=11_eco \
-	  ECO_HOLD_FILES="$(TRIM_HOLD)" $(call layout_stage,flow/eco_trim_top.tcl,$(TOP_ECO)/11_eco.log)
+	  ECO_HOLD_FILES="$(TRIM_HOLD)" ECO_SLEW_FILES="$(ECO_SLEW)" $(call layout_stage,flow/eco_trim_top.tcl,$(TOP_ECO)/11_eco.log)
 	@grep -E '^(trim|eco):' $(TOP_ECO)/11_eco.log
 $(TOP_ECO)/%_eco.def $(TOP_ECO)/%_eco.v: $(TOP_ECO)/%_eco.odb
 	@test -f $@

@@ -11,6 +11,9 @@
 # one output stay within its hold slack less a margin. It then pads the
 # outputs that the fast sessions found short of their hold target with a
 # slower cell of the same width, by the hold that those sessions measured.
+# Last, it puts a buffer at the middle of each net that OpenSTA found over
+# its slew limit (flow/eco_slew.tcl), since the router's own timer reads a
+# long net's far end close to its driver.
 
 set from_stage $::env(ECO_FROM)
 set to_stage $::env(ECO_TO)
@@ -168,12 +171,89 @@ dict for {name need} $pad_need {
 }
 puts "trim: $padded outputs padded"
 
-# Route the swapped cells' nets again
+# Nets over their slew limit, from OpenSTA's sessions of each mode
+set slew_nets [dict create]
+foreach file $::env(ECO_SLEW_FILES) {
+  set f [open $file]
+  while {[gets $f line] >= 0} {
+    if {[string match "#*" $line]} {
+      continue
+    }
+    if {[llength $line] != 5 || [lindex $line 0] ne "net"} {
+      error "trim: cannot read the slew line '$line' of $file"
+    }
+    lassign $line - net_name pin slew limit
+    dict set slew_nets $net_name "$pin [format %.1f $slew] ps against $limit ps"
+  }
+  close $f
+}
+
 remove_fillers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
+
+# A buffer between each such net's driver and all its loads, at the middle
+# of the driver and the loads' centre; the net is then routed afresh in two
+# halves, each with a strong driver
+set slew_buffer BUFx4_ASAP7_75t_R
+set dbu [$block getDbUnitsPerMicron]
+set slew_inserted [dict create]
+proc term_centre {term} {
+  if {[string match "*dbITerm*" $term]} {
+    set box [[$term getInst] getBBox]
+  } else {
+    set box [$term getBBox]
+  }
+  return [list [$box xCenter] [$box yCenter]]
+}
+dict for {net_name why} $slew_nets {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "trim: slew net $net_name is not in the database"
+  }
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend driver $bterm
+    } else {
+      lappend loads $bterm
+    }
+  }
+  if {[llength $driver] != 1 || ![llength $loads]} {
+    error "trim: slew net $net_name has [llength $driver] drivers and [llength $loads] loads"
+  }
+  lassign [term_centre [lindex $driver 0]] dx dy
+  set lx 0.0
+  set ly 0.0
+  foreach load $loads {
+    lassign [term_centre $load] x y
+    set lx [expr {$lx + $x}]
+    set ly [expr {$ly + $y}]
+  }
+  set x [expr {($dx + $lx / [llength $loads]) / 2.0 / $dbu}]
+  set y [expr {($dy + $ly / [llength $loads]) / 2.0 / $dbu}]
+  set buffer [insert_buffer -buffer_cell $slew_buffer -net [get_nets $net_name] -location [list $x $y] \
+    -buffer_name slew_buf -net_name slew_net]
+  set name [get_full_name $buffer]
+  dict set slew_inserted $name [$block findInst $name]
+  puts "trim: $net_name ($why) buffered by $name at ([format %.1f $x], [format %.1f $y]) um"
+}
+if {[dict size $slew_inserted]} {
+  legalize_only $block $slew_inserted
+}
+puts "trim: [dict size $slew_inserted] nets over their slew limit buffered"
+
+# Route the swapped and new cells' nets again
 set touched [dict create]
-dict for {name inst} $swapped {
+dict for {name inst} [dict merge $swapped $slew_inserted] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
