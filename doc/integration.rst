@@ -11,7 +11,7 @@ formats and registers are defined in *Rize-VSCH interface*.
 Outline and pins
 ----------------
 
-The outline is 1,703.2 x 165.2 um (aspect 10.3 : 1, run record top-21), against
+The outline is 1,704.0 x 165.2 um (aspect 10.3 : 1, run record top-22), against
 the specification's about 8 : 1, which stays open. *Rize-VSCH
 specification*, section RTL freeze, carries the figure and its history.
 

@@ -367,7 +367,8 @@ from 56 to 68 with its flops. A fourth change lets a hash lookup's
 admission in the vault engine go ahead beside an offered result unless
 that result could park, because uniform hash lookups on chains of two
 nodes reached 86 to 88% (run record top-22); the floorplan stayed as it
-was.
+was, and the partition of run part-10 (205.4 um wide) makes the die
+1,704.0 x 165.2 um.
 
 Inside a partition the west vault mirrors the east one. The key SRAM
 stands at the partition's outer edge with its pin edge (M4) facing

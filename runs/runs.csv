@@ -30,4 +30,4 @@ top-20,routed,-57.5,-90224.1,-28.5,6,0,,"top-19's band over part-09 (global-rout
 top-21a,detailed route (stopped),-78.1,-114958.0,-24.0,9153,623,209224,"band of three visible local lookups and three-entry arrival buffers with every entry visible, over part-09 (107180 synthesized cells, 44532 flops, 68 own chains), at 160 band rows and 8 threads: global route peaked at 145% near the ports of stop 2 (figures after its repair), and the first detailed route stood at 623 violations after 14 passes, stopped"
 top-21,signoff (ECO),2.2,0.0,9.6,539,0,208599,"same band at 176 rows (die 1703.2 x 165.2 um), 6 threads to route, ECO on 4; routed with 0 router violations, one scene a session -14.6 / +9.8 ps; after the ECO's two rounds -4.0 / +9.6 ps on 12 vault-link outputs padded by hold repair, after its output trim (21 same-width swaps) +2.2 / +9.6 ps; flat across the hierarchy +16.1 / +7.3 ps; two-node 90.9% in the sign-off bench (goal 90), hash 46.1%, workload 97.3%"
 part-10,signoff (ECO),27.1,0.0,13.5,0,0,14383,"vault engine's hash admission waits for an offered result only while the wait register is taken; 58188 synthesized cells, 12841 flops; flow routed +20.3 / +16.4 ps; SIGNOFF PASS of the ECO configuration (run s12_part_eco, 29 checks, recorded; run s12_part_eco3, 30 checks with record); IR 0.16% / 0.18%; 40.7 mW; 66% of the core routed"
-top-22,signoff (ECO),13.0,0.0,11.7,776,0,209279,"top-21's floorplan over part-10 (hash admission); 107192 synthesized cells, 44598 flops; routed with 0 router violations, one scene a session +1.5 / +5.4 ps; after the ECO's rounds +13.0 / +3.1 ps, after its output trim padded 25 outputs for flat hold +13.0 / +11.7 ps; flat across the hierarchy +8.6 / +4.3 ps; sign-off slack 36/36; electrical fails on one test_mode net (slew 0.590 ns at SS); two-node 92.1%, hash two-node 91.7% in the sign-off bench (goals 90)"
+top-22,signoff (ECO),13.0,0.0,11.7,776,0,209279,"top-21's floorplan over part-10 (hash admission); 107192 synthesized cells, 44598 flops; routed with 0 router violations, one scene a session +1.5 / +5.4 ps; after the ECO's rounds +13.0 / +3.1 ps, after its output trim padded 25 outputs for flat hold +13.0 / +11.7 ps; flat across the hierarchy +8.6 / +4.3 ps; sign-off slack 36/36; electrical failed on one test_mode net (slew 0.590 ns at SS, run s12_top_full), mended by the ECO's slew buffer (electrical passes, run s13_top_rest); two-node 92.1%, hash two-node 91.7% in the sign-off bench (goals 90)"

@@ -91,7 +91,8 @@ scene a session); after the hot-spot ECO IR 0.16% (VDD) and 0.18% (VSS),
 of 20.
 
 Top: 107,192 cells from synthesis, 44,598 flops, the floorplan of run
-top-21 (176 band rows, 1,703.2 x 165.2 um). Global route left 776 tracks
+top-21 (176 band rows), on a die of 1,704.0 x 165.2 um with this
+partition (1,703.2 um in run top-21). Global route left 776 tracks
 of overflow to its reroute, and read setup -63.9 ps with both corners in
 one session. Detailed route: 0 router violations, 0 antenna faults, 0
 unrouted nets. One mode and corner a session, the routed top meets timing
@@ -190,15 +191,72 @@ Electrical fails on slew, on one net in every mode and corner::
 
 The net (``net284262``) carries ``test_mode`` from the west edge towards
 ``u_part0``. The flow's repair put a BUFx2 (``rebuffer284262``) at
-(3.1, 3.2) um to drive a BUFx2 at (80.6, 3.8) um, and the router took it
-307 um round the die's south-west corner on low metal: 5.5 kOhm and 55 fF
-in both OpenRCX's extraction and sign-off's. A session of the flow on the
-same parasitics reads 309 ps of slew at the load, under the limit, so
-neither the flow nor the ECO repaired it. The net is constant under case
-analysis in both modes, so no timed path crosses it. The mend is a buffer
-at the middle of the net, placed and routed by the timing ECO; it was not
-made in this run, and the row ``vsch_top:electrical:slew/*`` lists the
-miss.
+(3.1, 3.2) um to drive a BUFx2 at (80.6, 3.8) um, 77 um away along the
+die's south edge, and the router took it 307 um, up over partition 0 on
+M7 to y = 116.8 um and back: 5.5 kOhm and 55 fF in both OpenRCX's
+extraction and sign-off's. A session of the flow on the same parasitics
+reads 309 ps of slew at the load, under the limit, so neither the flow
+nor the ECO repaired it. The net is constant under case analysis in both
+modes, so no timed path crosses it.
+
+Slew buffer
+-----------
+
+The ECO's last step now also buffers the nets that OpenSTA finds over
+their slew limit (commit 35b8793). A session of OpenSTA on the database
+that the step starts from (``11_pre_eco``, on its OpenRCX extraction),
+one mode at SS a session, lists each net with a pin over its limit; it
+listed ``net284262`` alone in both modes (589.6 ps at
+``rebuffer284263/A`` against 320 ps), as sign-off had. The step put a
+BUFx4 (``slew_buf447827``) at the middle of the net's driver and load,
+(42.0, 3.6) um, legalized it, and routed both halves afresh with the 50
+nets of the output padding: 52 nets, 0 router violations, antenna faults
+and unrouted nets. Both halves now run along the south edge on M4 to M7.
+The same OpenSTA session on the result lists no pin over its limit. The
+ECO is otherwise unchanged (same 25 outputs padded), and so is its
+timing:
+
+==========  ===============  ===============
+scene       setup (ps)       hold (ps)
+==========  ===============  ===============
+func_ss     +13.0            +31.4
+func_ff     +225.6           +11.7
+shift_ss    +4,691.3         +31.4
+shift_ff    +4,978.3         +11.7
+==========  ===============  ===============
+
+The netlist after the ECO is proved equal to the RTL again (``make
+equiv-top-eco``, EQUIVALENT); flat timing passes every scene (setup
++8.6 ps at SS, hold +4.3 ps at FF), and the clock report reads the same
+figures as above (partition 7 -54.5 ps at SS).
+
+Sign-off after the slew buffer
+------------------------------
+
+The whole run was tried again on this top (run s13_top_full, 6 jobs,
+alone on the machine). It judged 25 checks in 1 hour 47 minutes and was
+stopped in its SDC audit of shift at SS, which had timed 312 of 5,133
+ports in 16 minutes (one mode after the other; on the placed top without
+parasitics each audit takes about 10 minutes, run ci_top_early).
+
+==================  ===================================================
+run                 checks
+==================  ===================================================
+s13_top_full        pass: lock, size, structure, design, bench, equiv,
+                    coverage, placement, gatesim, crossings, grid, rtl,
+                    mutants (26 of 30 and 19 of 20, the same survivors),
+                    macros, lvs, power, drc (582 windows), parasitics,
+                    slack (36 of 36: setup +13.0 ps at SS, hold +11.7 ps
+                    at FF), corners, ir (VDD 1.56%, VSS 1.70%);
+                    electrical: every pin within its limits (worst
+                    0.280 ns at SS against 0.32), failed only because
+                    the row ``vsch_top:electrical:slew/*`` had nothing
+                    left under it; not applicable: rebuilt, frozen,
+                    antenna; stopped in the SDC audit
+s13_top_rest        pass: electrical (13 of 13, with the row removed);
+                    routing, levels, goals and clocks were stopped
+                    unfinished when the session's time ran short
+==================  ===================================================
 
 Clocks and record have no verdict on this top. The row
 ``vsch_top_flow_slack`` was removed, since the routed top meets timing in
