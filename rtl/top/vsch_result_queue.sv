@@ -27,7 +27,7 @@ module vsch_result_queue (
   // every port's limit comes from the top's register.
   vsch_band_fifo #(
     .WIDTH (55),
-    .DEPTH (14)
+    .DEPTH (13)
   ) u_store (
     .core_clk      (core_clk),
     .rst_n         (rst_n),

@@ -50,7 +50,11 @@ module vsch_return_stop (
   logic       west_local_here;
   logic       west_through_grant;
   logic       west_local_grant;
+  logic       local_head_here;
+  logic       local_second_here;
   logic       local_here_valid;
+  logic       local_here_second;
+  logic [54:0] local_here_data;
   logic       local_here_pop;
   logic       local_head_east;
   logic       local_second_east;
@@ -65,10 +69,14 @@ module vsch_return_stop (
   logic [54:0] local_west_data;
   logic       local_west_pop;
 
-  // Sort the two local entries by side. The local port takes only the
-  // head; an onward side takes the older entry for it, so that an entry
-  // that waits for one side does not hold up the one behind it.
-  assign local_here_valid  = local_head_valid & (local_head_data[50:48] == stop_index);
+  // Sort the two local entries by side. Each side, the local port too,
+  // takes the older entry for it, so that an entry that waits for one side
+  // does not hold up the one behind it.
+  assign local_head_here   = local_head_valid & (local_head_data[50:48] == stop_index);
+  assign local_second_here = local_second_valid & (local_second_data[50:48] == stop_index);
+  assign local_here_valid  = local_head_here | local_second_here;
+  assign local_here_second = ~local_head_here;
+  assign local_here_data   = local_here_second ? local_second_data : local_head_data;
   assign local_head_east   = local_head_valid & (local_head_data[50:48] > stop_index);
   assign local_second_east = local_second_valid & (local_second_data[50:48] > stop_index);
   assign local_head_west   = local_head_valid & (local_head_data[50:48] < stop_index);
@@ -95,7 +103,7 @@ module vsch_return_stop (
   );
 
   always_comb begin
-    port_data = {local_head_data[54:51], local_head_data[47:0]};
+    port_data = {local_here_data[54:51], local_here_data[47:0]};
     if (port_grant[0]) begin
       port_data = east_arrival_data;
     end else if (port_grant[1]) begin
@@ -158,7 +166,9 @@ module vsch_return_stop (
   assign west_pop       = west_through_grant;
   assign local_east_pop   = east_local_grant;
   assign local_west_pop   = west_local_grant;
-  assign local_head_pop   = local_here_pop | (local_east_pop & ~local_east_second) | (local_west_pop & ~local_west_second);
-  assign local_second_pop = (local_east_pop & local_east_second) | (local_west_pop & local_west_second);
+  assign local_head_pop   = (local_here_pop & ~local_here_second) | (local_east_pop & ~local_east_second)
+                          | (local_west_pop & ~local_west_second);
+  assign local_second_pop = (local_here_pop & local_here_second) | (local_east_pop & local_east_second)
+                          | (local_west_pop & local_west_second);
 
 endmodule

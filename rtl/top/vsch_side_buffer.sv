@@ -1,4 +1,4 @@
-// Two-entry buffer with both entries visible
+// Buffer with two visible entries and a spare
 
 module vsch_side_buffer #(
   parameter int WIDTH = 176
@@ -18,45 +18,60 @@ module vsch_side_buffer #(
   input  logic             second_pop
 );
 
-  logic head_kept;
-  logic second_kept;
-  logic push;
-  logic head_load;
-  logic second_load;
-  logic head_from_second;
-  logic head_valid_next;
-  logic second_valid_next;
-  logic head_clock;
-  logic second_clock;
+  logic             head_kept;
+  logic             second_kept;
+  logic             push;
+  logic             spare_valid;
+  logic [WIDTH-1:0] spare_data;
+  logic             extra_valid;
+  logic [WIDTH-1:0] extra_data;
+  logic             head_load;
+  logic             second_load;
+  logic             spare_load;
+  logic             head_valid_next;
+  logic             second_valid_next;
+  logic             spare_valid_next;
+  logic             head_clock;
+  logic             second_clock;
+  logic             spare_clock;
 
-  // Let the stop take either entry, so that an entry waiting for one side
-  // does not hold up the entry behind it when that one goes another way.
-  // The entries keep their order: after a pop the older survivor is the
-  // head, and a new entry goes behind the survivors.
+  // Let the stop take either visible entry, so that an entry waiting for
+  // one side does not hold up the entry behind it when that one goes
+  // another way. The entries keep their order: after a pop the older
+  // survivor is the head, then the spare or a new entry. The spare refills
+  // the visible pair in the cycle of a pop, because the registered ready
+  // lets a new entry in only a cycle later.
   assign push        = in_valid & in_ready;
   assign head_kept   = head_valid & ~head_pop;
   assign second_kept = second_valid & ~second_pop;
 
-  assign head_from_second  = ~head_kept & second_kept;
-  assign head_load         = head_from_second | (push & ~head_kept & ~second_kept);
-  assign second_load       = push & (head_kept | second_kept);
-  assign head_valid_next   = head_kept | second_kept | push;
+  // Ready follows the spare, so a push never meets a valid spare
+  assign extra_valid = spare_valid | push;
+  assign extra_data  = spare_valid ? spare_data : in_data;
+
+  assign head_load         = ~head_kept & (second_kept | extra_valid);
+  assign second_load       = (head_kept ^ second_kept) & extra_valid;
+  assign spare_load        = head_kept & second_kept & push;
+  assign head_valid_next   = head_kept | second_kept | extra_valid;
   assign second_valid_next = (head_kept & second_kept) | second_load;
+  assign spare_valid_next  = head_kept & second_kept & extra_valid;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       head_valid   <= 1'b0;
       second_valid <= 1'b0;
+      spare_valid  <= 1'b0;
       in_ready     <= 1'b0;
     end else begin
       head_valid   <= head_valid_next;
       second_valid <= second_valid_next;
+      spare_valid  <= spare_valid_next;
       in_ready     <= in_ready_next;
     end
   end
 
-  // Ready next cycle unless both entries stay occupied
-  assign in_ready_next = ~second_valid_next;
+  // Ready next cycle unless the spare stays occupied
+  assign in_ready_next = ~spare_valid_next;
 
   vsch_clock_gate u_head_gate (
     .clk         (core_clk),
@@ -72,12 +87,23 @@ module vsch_side_buffer #(
     .gclk        (second_clock)
   );
 
+  vsch_clock_gate u_spare_gate (
+    .clk         (core_clk),
+    .enable      (spare_load),
+    .test_enable (cg_test),
+    .gclk        (spare_clock)
+  );
+
   always_ff @(posedge head_clock) begin
-    head_data <= head_from_second ? second_data : in_data;
+    head_data <= second_kept ? second_data : extra_data;
   end
 
   always_ff @(posedge second_clock) begin
-    second_data <= in_data;
+    second_data <= extra_data;
+  end
+
+  always_ff @(posedge spare_clock) begin
+    spare_data <= in_data;
   end
 
 `ifndef SYNTHESIS
@@ -100,6 +126,10 @@ module vsch_side_buffer #(
   a_pop_valid : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (!head_pop || head_valid) && (!second_pop || second_valid))
     else $error("side buffer popped while empty");
+
+  a_spare_behind : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    spare_valid |-> head_valid && second_valid && !push)
+    else $error("side buffer spare out of order");
 `endif
 
 endmodule
