@@ -53,6 +53,8 @@ module vsch_vault
   output logic [63:0]  ctx_rdata
 );
 
+  localparam int WAIT_ENTRIES = 4;
+
   // Register the link inputs
   logic         rsp_valid_q;
   logic         rsp_last_q;
@@ -502,7 +504,8 @@ module vsch_vault
   logic       admit_to_list;
   logic       admit_context_write;
   logic       admit_write_free;
-  logic       wait_valid_q;
+  logic [WAIT_ENTRIES-1:0] wait_valid_q;
+  logic       wait_full;
   logic       replay_parked_phase;
   logic       result_valid_q;
   logic       result_replayed_q;
@@ -534,14 +537,14 @@ module vsch_vault
   // Admit into the list while four entries are free, else park the lookup. A
   // context word waits for a cycle in which nothing else can enter the write
   // buffer. An offered result can enter it only when it misses its grant and
-  // finds the wait register taken, so it counts only then, and only unless
+  // finds every wait entry taken, so it counts only then, and only unless
   // the merge has assured its grant, which keeps the grant itself off this
   // path.
   assign admit_ready = in_head_valid & ~adm_close & alloc_valid;
   assign admit_to_list = list_four_free;
   assign admit_context_write = ~in_trie | ~admit_to_list;
   assign admit_write_free = wb_admit_room & ~follow_write
-                          & ~(result_valid_q & ~result_replayed_q & wait_valid_q & ~res_assured[result_port]);
+                          & ~(result_valid_q & ~result_replayed_q & wait_full & ~res_assured[result_port]);
   assign alloc = admit_ready & key_free & ~replay_now & ~(admit_to_list & follow_to_list)
                & (~admit_context_write | admit_write_free);
   assign alloc_park = ~admit_to_list;
@@ -651,20 +654,48 @@ module vsch_vault
   logic        deliver;
 
   // A result that found no credit waits beside the result register for its
-  // credit, and is offered again in a cycle that brings no other result and
-  // in which the result register holds no result that could need the wait
-  // register. A waiting result therefore never parks; only a result that
-  // finds the wait register taken parks in the context SRAM.
-  logic [63:0] wait_word_q;
-  logic [7:0]  wait_tag_q;
+  // credit in one of four wait entries. A waiting result whose port has a
+  // credit is offered again, the entries taken in turn, in a cycle that
+  // brings no other result. While every entry is taken, none is offered
+  // when the result register holds a result that could need one, so a
+  // waiting result never parks. Only a result that finds every entry taken
+  // parks in the context SRAM, because a parked result is replayed only
+  // between node reads.
+  logic [63:0] wait_word_q [WAIT_ENTRIES];
+  logic [7:0]  wait_tag_q [WAIT_ENTRIES];
+  logic [WAIT_ENTRIES-1:0] wait_ready;
+  logic [1:0]  wait_turn_q;
+  logic [1:0]  wait_pick;
+  logic        wait_any;
+  logic [1:0]  wait_free;
   logic        wait_offer;
   logic        result_missed;
   logic        to_wait;
-  logic        wait_clk;
 
-  assign wait_offer = wait_valid_q & credit_avail[wait_word_q[CTX_PORT +: 3]]
-                    & ~(c_valid & c_result) & ~replay_offer
-                    & ~(result_valid_q & ~result_replayed_q);
+  assign wait_full = &wait_valid_q;
+
+  for (genvar entry = 0; entry < WAIT_ENTRIES; entry++) begin : g_wait_ready
+    assign wait_ready[entry] = wait_valid_q[entry] & credit_avail[wait_word_q[entry][CTX_PORT +: 3]];
+  end
+
+  // Pick the first ready entry from the turn on, and fill the lowest free one
+  always_comb begin
+    wait_any = 1'b0;
+    wait_pick = wait_turn_q;
+    for (int step = WAIT_ENTRIES - 1; step >= 0; step--) begin
+      if (wait_ready[2'(wait_turn_q + 2'(step))]) begin
+        wait_any = 1'b1;
+        wait_pick = 2'(wait_turn_q + 2'(step));
+      end
+    end
+    wait_free = 2'd0;
+    for (int entry = WAIT_ENTRIES - 1; entry >= 0; entry--) begin
+      if (!wait_valid_q[entry]) wait_free = 2'(entry);
+    end
+  end
+
+  assign wait_offer = wait_any & ~(c_valid & c_result) & ~replay_offer
+                    & ~(result_valid_q & ~result_replayed_q & wait_full);
   assign result_load = (c_valid & c_result) | replay_offer | wait_offer;
 
   always_ff @(posedge core_clk) begin
@@ -685,8 +716,8 @@ module vsch_vault
   always_ff @(posedge result_clk) begin
     result_replayed_q <= ~(c_valid & c_result) & replay_offer;
     result_retired_q <= ~(c_valid & c_result) & replay_offer & readback_retired & ~(late & rsp_tag_q == replay_tag_q);
-    result_tag_q <= (c_valid & c_result) ? c_tag : (replay_offer ? replay_tag_q : wait_tag_q);
-    result_word_q <= (c_valid & c_result) ? c_word : (replay_offer ? replay_word : wait_word_q);
+    result_tag_q <= (c_valid & c_result) ? c_tag : (replay_offer ? replay_tag_q : wait_tag_q[wait_pick]);
+    result_word_q <= (c_valid & c_result) ? c_word : (replay_offer ? replay_word : wait_word_q[wait_pick]);
   end
 
   assign res_valid = result_valid_q;
@@ -699,7 +730,7 @@ module vsch_vault
   // late flit taken into account.
   assign deliver = result_valid_q & res_grant;
   assign result_missed = result_valid_q & ~res_grant & ~result_replayed_q;
-  assign to_wait = result_missed & ~wait_valid_q;
+  assign to_wait = result_missed & ~wait_full;
   assign result_park = result_missed & ~to_wait;
   assign result_unpark = deliver & result_replayed_q;
   assign result_release = deliver & (~result_retired_q | (late & rsp_tag_q == result_tag_q));
@@ -707,22 +738,31 @@ module vsch_vault
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      wait_valid_q <= 1'b0;
+      wait_valid_q <= '0;
+      wait_turn_q <= 2'd0;
     end else begin
-      wait_valid_q <= to_wait | (wait_valid_q & ~wait_offer);
+      for (int entry = 0; entry < WAIT_ENTRIES; entry++) begin
+        if (to_wait && wait_free == 2'(entry)) wait_valid_q[entry] <= 1'b1;
+        else if (wait_offer && wait_pick == 2'(entry)) wait_valid_q[entry] <= 1'b0;
+      end
+      if (wait_offer) wait_turn_q <= wait_pick + 2'd1;
     end
   end
 
-  vsch_clock_gate u_wait_gate (
-    .clk        (core_clk),
-    .enable     (to_wait),
-    .test_enable(cg_test),
-    .gclk       (wait_clk)
-  );
+  for (genvar entry = 0; entry < WAIT_ENTRIES; entry++) begin : g_wait
+    logic wait_clk;
 
-  always_ff @(posedge wait_clk) begin
-    wait_word_q <= result_word_q;
-    wait_tag_q <= result_tag_q;
+    vsch_clock_gate u_wait_gate (
+      .clk        (core_clk),
+      .enable     (to_wait && wait_free == 2'(entry)),
+      .test_enable(cg_test),
+      .gclk       (wait_clk)
+    );
+
+    always_ff @(posedge wait_clk) begin
+      wait_word_q[entry] <= result_word_q;
+      wait_tag_q[entry] <= result_tag_q;
+    end
   end
 
   // Free a tag on its late flit a cycle later. The tag cannot be taken again in
@@ -764,7 +804,7 @@ module vsch_vault
     end else begin
       ev_stray <= stray;
       ev_order <= order_break;
-      idle <= ~tags_busy & ~f0_valid_q & ~node_busy & ~result_valid_q & ~wait_valid_q & ~replay_phase_q
+      idle <= ~tags_busy & ~f0_valid_q & ~node_busy & ~result_valid_q & ~(|wait_valid_q) & ~replay_phase_q
             & wb_empty & queue_empty & ~list_head_valid & ~req_valid;
     end
   end
@@ -800,6 +840,17 @@ module vsch_vault
 
   a_one_context_access : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !bist_mode |-> $onehot0({node_context_read, wb_drain, replay_now, renew_now}));
+
+  // A waiting result that misses its grant returns to a wait entry
+  bit result_waited = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (result_load)
+      result_waited <= wait_offer;
+  end
+
+  a_waiting_never_parks : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    result_park |-> !result_waited);
 
   a_one_result : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(c_valid && c_result && replay_offer));
