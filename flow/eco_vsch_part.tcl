@@ -56,9 +56,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 
 # Move clock buffers apart where several stand in one hot square: each goes
-# twice as far from the group's centre, and only they are legalized. Three
-# times as far cost the partition 8 ps of hold at FF in a trial.
-set spread 2
+# two and a half times as far from the group's centre, and only they are
+# legalized. Twice as far left the scheduler's gate cluster of run part-11
+# at 0.502% on VSS, and three times cost the partition 8 ps of hold at FF
+# in a trial.
+set spread 2.5
 set clock_buffers {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} {
