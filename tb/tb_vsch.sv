@@ -1953,6 +1953,12 @@ module tb_vsch;
     longint part_issued;
     longint part_started;
     real    rate;
+
+    // reject a window that holds no 500-cycle step, whose rate would be 0/0 and pass every bar
+    if (window < 500) begin
+      fail($sformatf("%s: a window of %0d cycles holds no step of 500 cycles", figure, window));
+      return;
+    end
     run(warm);
     progress("warm");
     issued = total_issued();
@@ -2031,13 +2037,10 @@ module tb_vsch;
   // BANK_TIME, ALLOWANCE and RESULT_LIMIT
   localparam real TWO_NODE_TARGET = 90.0;
 
-  localparam int HASH_TWO_NODE_WARM = 2500;
-  localparam int HASH_TWO_NODE_WINDOW = 5000;
-
-  // Inside the two-node run the hash chains take shorter windows, because the bench's twelve runs
-  // share one time budget
-  localparam int HASH_TWO_NODE_INNER_WARM = 1500;
-  localparam int HASH_TWO_NODE_INNER_WINDOW = 3000;
+  // The target is a sustained rate, and the first few thousand cycles of traffic run faster than
+  // the block sustains, so each two-node window opens 10,000 cycles after its traffic starts
+  localparam int TWO_NODE_WARM = 10000;
+  localparam int TWO_NODE_WINDOW = 20000;
 
   task automatic expect_reset_limits(input string where);
     reg_expect(REG_BANK_TIME, 28, 32'h3F, $sformatf("%s: BANK_TIME", where));
@@ -2077,9 +2080,9 @@ module tb_vsch;
     int         link_latency;
     bit [63:0]  streams [64];
     if (!$value$plusargs("two_node_warm=%d", warm))
-      warm = 2500;
+      warm = TWO_NODE_WARM;
     if (!$value$plusargs("two_node_window=%d", window))
-      window = 5000;
+      window = TWO_NODE_WINDOW;
     start_up(8'h12);
 
     // confirm the limits are at their reset values
@@ -2097,9 +2100,9 @@ module tb_vsch;
     // tail, so restore it before each. The random streams are restored after the chains, so that
     // the one-access lookups draw what they drew without them.
     if (!$value$plusargs("hash_two_node_warm=%d", warm))
-      warm = HASH_TWO_NODE_INNER_WARM;
+      warm = TWO_NODE_WARM;
     if (!$value$plusargs("hash_two_node_window=%d", window))
-      window = HASH_TWO_NODE_INNER_WINDOW;
+      window = TWO_NODE_WINDOW;
     streams = rng_state;
     latency = link_latency;
     build_two_node_tables();
@@ -2118,9 +2121,9 @@ module tb_vsch;
     int warm;
     int window;
     if (!$value$plusargs("hash_two_node_warm=%d", warm))
-      warm = HASH_TWO_NODE_WARM;
+      warm = TWO_NODE_WARM;
     if (!$value$plusargs("hash_two_node_window=%d", window))
-      window = HASH_TWO_NODE_WINDOW;
+      window = TWO_NODE_WINDOW;
     power_on();
     expect_reset_limits("hash two-node");
     build_two_node_tables();
