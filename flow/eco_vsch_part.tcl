@@ -56,11 +56,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 
 # Move clock buffers apart where several stand in one hot square: each goes
-# two and a half times as far from the group's centre, and only they are
-# legalized. Twice as far left the scheduler's gate cluster of run part-11
-# at 0.502% on VSS, and three times cost the partition 8 ps of hold at FF
-# in a trial.
-set spread 2.5
+# 2.25 times as far from the group's centre, and only they are legalized.
+# On the partition of run part-11, twice as far left the scheduler's gate
+# cluster at 0.502% on VSS, and 2.5 times lengthened four clock pins'
+# wires past the clock slew limit at TT (61.3 ps); three times cost 8 ps of
+# hold at FF in an earlier trial.
+set spread 2.25
 set clock_buffers {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} {
