@@ -661,8 +661,8 @@ module vsch_vault
   // waiting result never parks. Only a result that finds every entry taken
   // parks in the context SRAM, because a parked result is replayed only
   // between node reads.
-  logic [63:0] wait_word_q [WAIT_ENTRIES];
-  logic [7:0]  wait_tag_q [WAIT_ENTRIES];
+  logic [WAIT_ENTRIES-1:0][63:0] wait_word_q;
+  logic [WAIT_ENTRIES-1:0][7:0]  wait_tag_q;
   logic [WAIT_ENTRIES-1:0] wait_ready;
   logic [1:0]  wait_turn_q;
   logic [1:0]  wait_pick;
