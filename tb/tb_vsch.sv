@@ -2895,6 +2895,72 @@ module tb_vsch;
   //--------------------------------------------------------------------------
   // One result port stalled in the workload
   //--------------------------------------------------------------------------
+
+  // Waiting results of ports 1, 2 and 4 leave on their own credits while port 0, whose number
+  // differs from theirs in one bit, stays stalled and holds its one credit of partition 0. With
+  // a limit of 1 for these ports in partition 0, each port's first result takes the credit and
+  // its next two, one in each vault, wait in the wait entries, three to a vault, so that none parks.
+  task automatic stall_waiting_results();
+    int     ports [4];
+    longint results [4];
+    longint released;
+    bit     done;
+    int     traffic_latency;
+    ports = '{0, 1, 2, 4};
+    traffic_latency = latency;
+    latency = DIRECTED_LATENCY;
+    reg_write(part_reg(0, W_RESULT_LIMIT), 32'h2221_2111);
+    registers();
+    enable(1);
+    for (int k = 0; k < 4; k++) begin
+      port_stall[ports[k]] = 1;
+      results[k] = port_results[ports[k]];
+    end
+
+    // take the one credit of each port
+    for (int k = 0; k < 4; k++)
+      send(ports[k], leaf_key(0, 4 * k, 160 + k), LEAF_ROOT, 4);
+    run(150);
+
+    // one waiting result a port in each vault
+    for (int k = 1; k < 4; k++)
+      for (int v = 0; v < 2; v++)
+        send(ports[k], leaf_key(v, 4 * k + 1 + v, 164 + 2 * k + v), LEAF_ROOT, 4);
+    run(200);
+    for (int k = 0; k < 4; k++)
+      if (port_results[ports[k]] != results[k])
+        fail($sformatf("stall: stalled port %0d took %0d results", ports[k], port_results[ports[k]] - results[k]));
+    progress("waiting results in place");
+
+    // release every port but port 0
+    for (int k = 1; k < 4; k++)
+      port_stall[ports[k]] = 0;
+    released = core_cycle;
+    done = 0;
+    while (!done && core_cycle - released < 300) begin
+      run(10);
+      done = 1;
+      for (int k = 1; k < 4; k++)
+        if (port_results[ports[k]] - results[k] < 3)
+          done = 0;
+    end
+    if (!done || port_results[0] != results[0])
+      fail($sformatf("stall: ports 1, 2 and 4 got %0d, %0d and %0d of 3 results in %0d cycles beside stalled port 0, port 0 got %0d",
+                     port_results[1] - results[1], port_results[2] - results[2], port_results[4] - results[3],
+                     core_cycle - released, port_results[0] - results[0]));
+    else
+      $display("stall: ports 1, 2 and 4 got their waiting results %0d cycles after their ready rose, port 0 stalled",
+               core_cycle - released);
+    port_stall[0] = 0;
+    drain("waiting results");
+
+    // restore the limits while the block is idle
+    enable(0);
+    reg_write(part_reg(0, W_RESULT_LIMIT), 32'h2222_2222);
+    registers();
+    latency = traffic_latency;
+  endtask
+
   task automatic test_stall();
     longint earlier [PORTS];
     longint during [PORTS];
@@ -2905,7 +2971,11 @@ module tb_vsch;
     real    nodes_before;
     real    nodes_during;
     string  line;
-    start_up(8'h10);
+    build_tables();
+    power_on();
+    program_tables(8'h10);
+    stall_waiting_results();
+    enable(1);
     traffic(GEN_WORKLOAD, 100);
     run(800);
     for (int p = 0; p < PORTS; p++)
