@@ -11,7 +11,7 @@ formats and registers are defined in *Rize-VSCH interface*.
 Outline and pins
 ----------------
 
-The outline is 1,704.0 x 165.2 um (aspect 10.3 : 1, run record top-22), against
+The outline is 1,728.2 x 165.2 um (aspect 10.5 : 1, run record top-23), against
 the specification's about 8 : 1, which stays open. *Rize-VSCH
 specification*, section RTL freeze, carries the figure and its history.
 
@@ -112,20 +112,21 @@ destinations spread evenly over the partitions, the middle of the block
 carries a quarter of all lookups in each direction, so the block takes at
 most about four lookups a cycle. The specification's target is 90% of the
 node rate at 28 queue entries with uniform addresses and destinations and
-lookups of two or more node reads. The testbench gives 100.1% with its
-trie workload (3.65 reads a lookup, seed 1), 90.4 to 93.1% with trie
-walks of exactly two reads and 90.3 to 92.9% with hash lookups on chains
-of exactly two nodes, both at the reset ``BANK_TIME``, ``ALLOWANCE`` and
-``RESULT_LIMIT`` (12 seeds of the simulator); the sign-off command's bench
-reads 98.9%, 92.1% and 91.7% (run record top-22). Hash lookups that end
-on their first node give 45.9 to 47.2% after the two-node run over the
-same seeds and 45.6% in the sign-off command's bench, against about 50%
-that the lanes allow.
-With traffic spread over all partitions the middle lanes of the steering
-network carry what the block takes. A result that finds no credit at
-``RESULT_LIMIT`` 2 waits in its vault engine's wait register, and parks
-only when that register is taken; parked results count against their
-port's ``ALLOWANCE`` until they are sent.
+lookups of two or more node reads, sustained. The testbench gives 100.4%
+with its trie workload (3.65 reads a lookup, seed 1). Over 20,000 cycles
+that start 10,000 cycles after the traffic, at the reset ``BANK_TIME``,
+``ALLOWANCE`` and ``RESULT_LIMIT``, it gives 93.7 to 94.4% with trie walks
+of exactly two reads and 93.3 to 94.2% with hash lookups on chains of
+exactly two nodes (seeds 1 to 8 of the simulator); the sign-off command's
+bench reads 98.7%, 93.9% and 94.0% (run record top-23). Hash
+lookups that end on their first node give 46.4 to 48.1% after the
+two-node run over the same seeds and 47.2% in the sign-off command's
+bench, against about 50% that the lanes allow.
+With traffic spread over all partitions the middle lanes carry what the
+block takes. A result that finds no credit at ``RESULT_LIMIT`` 2 waits in
+one of its vault engine's four wait entries, and parks only when all four
+are taken; parked results count against their port's ``ALLOWANCE`` until
+they are sent.
 
 A port that holds ``lk<p>_res_ready`` low stops only its own results. The
 port stops taking requests for a vault once its lookups in flight to that

@@ -364,9 +364,9 @@ A vault engine sends a result to its partition's result merge only with
 a result credit for the result's port. A partition may have at most
 ``RESULT_LIMIT.port<p>`` results for port p in flight (sent and not yet
 taken from the port's result buffer at the top). A result without a
-credit waits in the vault engine's wait register, or is parked in the
-context SRAM under its tag when that register is taken, and is sent when a
-credit returns. Parked results do not stop admission.
+credit waits in one of the vault engine's four wait entries, or is parked
+in the context SRAM under its tag when all four are taken, and is sent
+when a credit returns. Parked results do not stop admission.
 
 While port p takes a result in every cycle, a credit is back in partition
 q 5 + 2d cycles after the partition sent the result, where d (``|p - q|``) is
