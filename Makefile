@@ -350,6 +350,22 @@ $(ECO_SLEW): $(TOP_ECO)/11_pre_eco_slew_%.txt: $(TOP_ECO)/11_pre_eco_rcx.spef $(
 	  SLEW_TOP=vsch_top SLEW_SPEF=$< SLEW_MODE=$* SLEW_SDC=constraints/vsch_top.sdc SLEW_FILE=$@ \
 	  $(STA) -no_splash -exit flow/eco_slew.tcl > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
 	@grep -E '^slew:' $(@:.txt=.log)
+# The ECO's result is screened the same way, and no net may stay over its
+# limit; the check must fail on a list that names one
+ECO_SLEW_AFTER := $(foreach mode,func shift,$(TOP_ECO)/11_eco_slew_$(mode).txt)
+$(ECO_SLEW_AFTER): $(TOP_ECO)/11_eco_slew_%.txt: $(TOP_ECO)/11_eco_rcx.spef $(TOP_ECO)/11_eco.v flow/eco_slew.tcl \
+  constraints/vsch_top.sdc $(ECO_VIEWS) $(GATED_LIBS)
+	SLEW_LIBS="$(call gated_libs,$(FLOW_SLOW_LIBS)) $(ECO)/views/vsch_part_ss.lib" SLEW_NETLIST=$(TOP_ECO)/11_eco.v \
+	  SLEW_TOP=vsch_top SLEW_SPEF=$< SLEW_MODE=$* SLEW_SDC=constraints/vsch_top.sdc SLEW_FILE=$@ \
+	  $(STA) -no_splash -exit flow/eco_slew.tcl > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+	@grep -E '^slew:' $(@:.txt=.log)
+.PHONY: check-slew-top-eco
+check-slew-top-eco: $(ECO_SLEW_AFTER)
+	if python3 scripts/check_slew.py tests/cases/slew_over.txt > $(TOP_ECO)/bad_slew.log; \
+	  then echo "check-slew-top-eco: the slew check passed a list with a net over its limit"; exit 1; fi
+	grep -E 'FAIL  mode func: net1 at buf1/A 375.5 ps' $(TOP_ECO)/bad_slew.log
+	python3 scripts/check_slew.py $(ECO_SLEW_AFTER)
+
 $(TOP_ECO)/11_eco.odb: $(TOP_ECO)/11_pre_eco_rcx.spef $(TOP_ECO)/11_pre_eco.odb $(TRIM_HOLD) $(ECO_SLEW) flow/eco_trim_top.tcl \
   flow/eco_outputs.tcl $(top_eco_inputs)
 	$(top_eco_env) FLOW_RESULTS=$(TOP_ECO) ECO_RESULTS=$(TOP_ECO) ECO_SPEF=$< ECO_FROM=11_pre_eco ECO_TO=11_eco \

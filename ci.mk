@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-function ci-function-part ci-function-top ci-layout ci-layout-top ci-layout-rest ci-early-part ci-early-top \
-  ci-layout-checks ci-route-part ci-route-top ci-route-top-eco check-route-checks check-resets-top check-reset-checks check-bumps-top check-bump-checks scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks check-ir-checks model check-band-assertions check-band-unit
+  ci-layout-checks ci-route-part ci-route-top ci-route-top-eco check-slew-top-eco check-route-checks check-resets-top check-reset-checks check-bumps-top check-bump-checks scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks check-ir-checks model check-band-assertions check-band-unit
 
 # Run the function checks beside the layout flow
 ci:
@@ -39,7 +39,7 @@ ci-layout-top:
 	$(MAKE) THREADS=6 flow-top
 	$(MAKE) ci-route-top
 	$(MAKE) THREADS=4 eco-top
-	$(MAKE) ci-route-top-eco
+	$(MAKE) ci-route-top-eco check-slew-top-eco
 	$(MAKE) THREADS=4 equiv-top-eco
 
 ci-layout-rest:

@@ -11,9 +11,9 @@
 # one output stay within its hold slack less a margin. It then pads the
 # outputs that the fast sessions found short of their hold target with a
 # slower cell of the same width, by the hold that those sessions measured.
-# Last, it puts a buffer at the middle of each net that OpenSTA found over
-# its slew limit (flow/eco_slew.tcl), since the router's own timer reads a
-# long net's far end close to its driver.
+# Last, it puts a buffer half way along the routed wire of each net that
+# OpenSTA found over its slew limit (flow/eco_slew.tcl), since the router's
+# own timer reads a long net's far end close to its driver.
 
 set from_stage $::env(ECO_FROM)
 set to_stage $::env(ECO_TO)
@@ -192,9 +192,15 @@ remove_fillers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 
-# A buffer between each such net's driver and all its loads, at the middle
-# of the driver and the loads' centre; the net is then routed afresh in two
-# halves, each with a strong driver
+# A buffer between each such net's driver and all its loads. On a net of
+# one load it goes half way along the routed wire from the driver to the
+# load: the nets over the limit are long because the router detoured them,
+# and the new halves keep to the old route (run top-23: test_mode's net to
+# partition 0 ran 298 um for 75 um between its pins, round partition 0's
+# corner, and a buffer at the middle of its pins left 304 um and 375 ps on
+# the load's side). Nets of several loads, and wires that do not join both
+# pins, take the middle of the driver and the loads' centre. The net is
+# then routed afresh in two halves, each with a strong driver.
 set slew_buffer BUFx4_ASAP7_75t_R
 set dbu [$block getDbUnitsPerMicron]
 set slew_inserted [dict create]
@@ -205,6 +211,111 @@ proc term_centre {term} {
     set box [$term getBBox]
   }
   return [list [$box xCenter] [$box yCenter]]
+}
+# The point half way along a net's routed wire between two pins, as
+# {x y length} in database units, or {} when the wire does not join them.
+# The wire is read as a graph of its points (vias join a point's layers);
+# the path is the shortest one from the point nearest the driver to the
+# point nearest the load.
+proc wire_half_point {net from to} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set edges [dict create]
+  set prev {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION \
+      || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      set prev {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $prev] && $prev ne $point} {
+        set length [expr {abs([lindex $point 0] - [lindex $prev 0]) + abs([lindex $point 1] - [lindex $prev 1])}]
+        dict lappend edges $prev [list $point $length]
+        dict lappend edges $point [list $prev $length]
+      } elseif {![dict exists $edges $point]} {
+        dict set edges $point {}
+      }
+      set prev $point
+    }
+  }
+  if {![dict size $edges]} {
+    return {}
+  }
+  proc nearest {edges target} {
+    set best {}
+    set best_d 0
+    foreach point [dict keys $edges] {
+      set d [expr {abs([lindex $point 0] - [lindex $target 0]) + abs([lindex $point 1] - [lindex $target 1])}]
+      if {![llength $best] || $d < $best_d} {
+        set best $point
+        set best_d $d
+      }
+    }
+    return $best
+  }
+  set start [nearest $edges $from]
+  set goal [nearest $edges $to]
+  # Shortest path over the wire's points
+  set dist [dict create $start 0]
+  set back [dict create]
+  set open [list $start]
+  set done [dict create]
+  while {[llength $open]} {
+    set here {}
+    foreach point $open {
+      if {![llength $here] || [dict get $dist $point] < [dict get $dist $here]} {
+        set here $point
+      }
+    }
+    set open [lsearch -all -inline -not -exact $open $here]
+    dict set done $here 1
+    if {$here eq $goal} {
+      break
+    }
+    foreach edge [dict get $edges $here] {
+      lassign $edge next length
+      if {[dict exists $done $next]} {
+        continue
+      }
+      set d [expr {[dict get $dist $here] + $length}]
+      if {![dict exists $dist $next]} {
+        lappend open $next
+      }
+      if {![dict exists $dist $next] || $d < [dict get $dist $next]} {
+        dict set dist $next $d
+        dict set back $next $here
+      }
+    }
+  }
+  if {![dict exists $done $goal] || $start eq $goal} {
+    return {}
+  }
+  set path [list $goal]
+  while {[lindex $path 0] ne $start} {
+    set path [linsert $path 0 [dict get $back [lindex $path 0]]]
+  }
+  set total [dict get $dist $goal]
+  set half [expr {$total / 2.0}]
+  set walked 0.0
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    set length [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    if {$walked + $length >= $half} {
+      set t [expr {($half - $walked) / double($length)}]
+      set x [expr {round([lindex $a 0] + $t * ([lindex $b 0] - [lindex $a 0]))}]
+      set y [expr {round([lindex $a 1] + $t * ([lindex $b 1] - [lindex $a 1]))}]
+      return [list $x $y $total]
+    }
+    set walked [expr {$walked + $length}]
+  }
+  return [list {*}$b $total]
 }
 dict for {net_name why} $slew_nets {
   set net [$block findNet $net_name]
@@ -240,11 +351,21 @@ dict for {net_name why} $slew_nets {
   }
   set x [expr {($dx + $lx / [llength $loads]) / 2.0 / $dbu}]
   set y [expr {($dy + $ly / [llength $loads]) / 2.0 / $dbu}]
+  set how "the middle of its pins"
+  if {[llength $loads] == 1} {
+    set half [wire_half_point $net [list $dx $dy] [term_centre [lindex $loads 0]]]
+    if {[llength $half]} {
+      lassign $half hx hy length
+      set x [expr {$hx / double($dbu)}]
+      set y [expr {$hy / double($dbu)}]
+      set how "half way along [format %.1f [expr {$length / double($dbu)}]] um of wire"
+    }
+  }
   set buffer [insert_buffer -buffer_cell $slew_buffer -net [get_nets $net_name] -location [list $x $y] \
     -buffer_name slew_buf -net_name slew_net]
   set name [get_full_name $buffer]
   dict set slew_inserted $name [$block findInst $name]
-  puts "trim: $net_name ($why) buffered by $name at ([format %.1f $x], [format %.1f $y]) um"
+  puts "trim: $net_name ($why) buffered by $name at ([format %.1f $x], [format %.1f $y]) um, $how"
 }
 if {[dict size $slew_inserted]} {
   legalize_only $block $slew_inserted
