@@ -31,3 +31,5 @@ top-21a,detailed route (stopped),-78.1,-114958.0,-24.0,9153,623,209224,"band of 
 top-21,signoff (ECO),2.2,0.0,9.6,539,0,208599,"same band at 176 rows (die 1703.2 x 165.2 um), 6 threads to route, ECO on 4; routed with 0 router violations, one scene a session -14.6 / +9.8 ps; after the ECO's two rounds -4.0 / +9.6 ps on 12 vault-link outputs padded by hold repair, after its output trim (21 same-width swaps) +2.2 / +9.6 ps; flat across the hierarchy +16.1 / +7.3 ps; two-node 90.9% in the sign-off bench (goal 90), hash 46.1%, workload 97.3%"
 part-10,signoff (ECO),27.1,0.0,13.5,0,0,14383,"vault engine's hash admission waits for an offered result only while the wait register is taken; 58188 synthesized cells, 12841 flops; flow routed +20.3 / +16.4 ps; SIGNOFF PASS of the ECO configuration (run s12_part_eco, 29 checks, recorded; run s12_part_eco3, 30 checks with record); IR 0.16% / 0.18%; 40.7 mW; 66% of the core routed"
 top-22,signoff (ECO),13.0,0.0,11.7,776,0,209279,"top-21's floorplan over part-10 (hash admission); 107192 synthesized cells, 44598 flops; routed with 0 router violations, one scene a session +1.5 / +5.4 ps; after the ECO's rounds +13.0 / +3.1 ps, after its output trim padded 25 outputs for flat hold +13.0 / +11.7 ps; flat across the hierarchy +8.6 / +4.3 ps; sign-off slack 36/36; electrical failed on one test_mode net (slew 0.590 ns at SS, run s12_top_full), mended by the ECO's slew buffer (electrical passes, run s13_top_rest); two-node 92.1%, hash two-node 91.7% in the sign-off bench (goals 90)"
+part-11,signoff (ECO),31.4,0.0,11.1,0,0,14626,"vault engine with four wait entries for results without a credit (held in packed arrays); 59026 synthesized cells, 13283 flops; die 208.4 x 109.1 um; flow routed +25.2 / +16.4 ps; hot-spot ECO at 2.25 times the clock-buffer spread, IR estimate 0.525% to 0.352% / 0.385%; SIGNOFF PASS of the ECO configuration (run s14_part_final, 29 checks, recorded); IR 0.20% / 0.21%; 40.7 mW; 66% of the core routed; earlier layouts of the same change failed sign-off on clock slew at 2.5 times the spread (run s14_part_eco) and on the RTL check's memory read (runs s14_part_eco, s14_part_rec)"
+top-23,signoff (ECO),2.1,0.0,11.9,1715,0,212013,"return stops with a spare entry over part-11 (four wait entries); 108767 synthesized cells, 44606 flops; die 1728.2 x 165.2 um; routed with 0 router violations, one scene a session +11.6 / +11.8 ps; after the ECO +2.1 / +11.9 ps; the ECO's slew buffers at the middle of the pins left one pin at 375.5 ps (electrical failed, run s14_top_timing), now half way along the routed wire (no net over the limit); sign-off slack 36/36 (+2.3 / +11.9 ps) and 21 checks pass in run s15_top_full, stopped in its SDC audit; flat +16.2 / +11.1 ps; two-node 93.9%, hash two-node 94.0% in the sign-off bench (goals 90), sustained over 20,000 cycles after 10,000"
