@@ -46,6 +46,8 @@ module vsch_vault_unit_tb;
   logic [127:0] key_rdata;
   logic [63:0]  ctx_rdata;
   logic         grant_block = 1'b0;
+  logic         assure_drop = 1'b0;
+  logic [7:0]   res_assured;
 
   vsch_vault #(
     .QUEUE_DEPTH(DEPTH)
@@ -70,6 +72,7 @@ module vsch_vault_unit_tb;
     .res_data    (res_data),
     .res_grant   (res_grant),
     .credit_avail(credit_avail),
+    .res_assured (res_assured),
     .bank_time   (bank_time),
     .adm_close   (adm_close),
     .idle        (idle),
@@ -91,6 +94,12 @@ module vsch_vault_unit_tb;
 
   // The result port grants in the cycle of the offer
   assign res_grant = res_valid & credit_avail[res_port] & ~grant_block;
+
+  // The result merge assures a port's grant only where the offer is sure to
+  // be taken in its cycle; here that is a port with a credit in a cycle that
+  // blocks no grant, and the assurance is withheld in a random quarter of
+  // the cycles, as the merge may withhold it
+  assign res_assured = credit_avail & {8{~grant_block & ~assure_drop}};
 
   // Test knobs, set per phase
   int hash_pct = 50;
@@ -545,6 +554,7 @@ module vsch_vault_unit_tb;
         credit_avail[p] <= port_credit[p] > 0 && p != block_port;
       end
       grant_block <= $urandom_range(9) == 0;
+      assure_drop <= $urandom_range(3) == 0;
 
       if ($isunknown({in_ready, req_valid, res_valid, idle, ev_issue, ev_stray, ev_order, queue_count})) begin
         fail("control output unknown");
