@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-function ci-function-part ci-function-top ci-layout ci-layout-top ci-layout-rest ci-early-part ci-early-top \
-  ci-layout-checks ci-route-part ci-route-top ci-route-top-eco check-vault-unit check-slew-top-eco check-route-checks check-resets-top check-reset-checks check-bumps-top check-bump-checks scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks check-ir-checks model check-band-assertions check-band-unit
+  ci-layout-checks ci-route-part ci-route-top ci-route-top-eco check-units check-slew-top-eco check-route-checks check-resets-top check-reset-checks check-bumps-top check-bump-checks scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks check-ir-checks model check-band-assertions check-band-unit
 
 # Run the function checks beside the layout flow
 ci:
@@ -81,7 +81,7 @@ ci-early-top: $(BUILD)/vsch_top/5_place.odb
 
 ci-layout-checks: check-floorplan-part check-floorplan-top check-vt-part check-vt-top check-checks \
   scan-shift-part x-reset-part scan-shift-top x-reset-top check-scan-checks check-ir-checks check-resets-top \
-  check-bumps-top check-band-assertions check-band-unit check-vault-unit
+  check-bumps-top check-band-assertions check-band-unit check-units
 
 # The committed bump map must be the one that the generator gives for the
 # placed top: its die, the 50 um grid centred on it, and the feed points on
@@ -232,17 +232,23 @@ check-band-unit:
 	done
 	@echo "check-band-unit: every case passed"
 
-# Vault engine unit bench: admission, the pending list, parking and replay,
-# link errors, stray flits, a stalled port, BIST and a reset in traffic,
-# each result against a reference model
-VAULT_UNIT := $(BUILD)/vault_unit
+# Unit benches at seed 1, each judged by its own UNIT PASS line: the vault
+# engine (admission, the pending list, parking and replay, link errors,
+# stray flits, a stalled port, BIST and a reset in traffic), the scheduler,
+# the partition, the register file and the control unit
+UNIT_CHECKS := $(BUILD)/unit
+UNIT_BENCHES := vault sched part regs ctrl
 
-check-vault-unit:
-	@mkdir -p $(VAULT_UNIT)
-	printf '%s\n' tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v $(PART_RTL) tb/unit/vsch_vault_unit_tb.sv \
-	  "-v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" > $(VAULT_UNIT)/files.f
-	$(call simulate_case,$(VAULT_UNIT)/files.f,vsch_vault_unit_tb,,$(VAULT_UNIT)/unit.log) || \
-	  { grep -m 20 ERROR $(VAULT_UNIT)/unit.log; tail -5 $(VAULT_UNIT)/unit.log; echo "check-vault-unit: the run failed"; exit 1; }
-	grep -q '^UNIT PASS' $(VAULT_UNIT)/unit.log || \
-	  { grep -m 20 ERROR $(VAULT_UNIT)/unit.log; tail -5 $(VAULT_UNIT)/unit.log; echo "check-vault-unit: no UNIT PASS"; exit 1; }
-	@echo "check-vault-unit: UNIT PASS"
+check-units:
+	@mkdir -p $(UNIT_CHECKS)
+	printf '%s\n' tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v $(TOP_RTL) \
+	  "-v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" > $(UNIT_CHECKS)/files.f
+	@for bench in $(UNIT_BENCHES); do \
+	  echo "check-units: $$bench"; \
+	  { cat $(UNIT_CHECKS)/files.f; echo tb/unit/vsch_$${bench}_unit_tb.sv; } > $(UNIT_CHECKS)/$$bench.f; \
+	  $(call simulate_case,$(UNIT_CHECKS)/$$bench.f,vsch_$${bench}_unit_tb,,$(UNIT_CHECKS)/$$bench.log) || \
+	    { grep -m 20 -E 'ERROR|FAIL' $(UNIT_CHECKS)/$$bench.log; tail -5 $(UNIT_CHECKS)/$$bench.log; echo "check-units: $$bench: the run failed"; exit 1; }; \
+	  grep -q '^UNIT PASS' $(UNIT_CHECKS)/$$bench.log || \
+	    { grep -m 20 -E 'ERROR|FAIL' $(UNIT_CHECKS)/$$bench.log; tail -5 $(UNIT_CHECKS)/$$bench.log; echo "check-units: $$bench: no UNIT PASS"; exit 1; }; \
+	done
+	@echo "check-units: every unit bench passed"

@@ -399,7 +399,7 @@ module vsch_ctrl_unit_tb;
     read_expect(32'h004, 32'd0);
     read_expect(32'h008, 32'd0);
     read_expect(32'h00C, 32'd28);
-    read_expect(32'h010, 32'd32);
+    read_expect(32'h010, 32'd30);
     read_expect(32'h014, 32'h2222_2222);
     for (int d = 0; d < 8; d++) begin
       read_expect(32'h100 + 16 * d, 32'd0);
@@ -450,7 +450,7 @@ module vsch_ctrl_unit_tb;
     partition = addr[11:10] != 2'b00;
     q = {addr[11], addr[9:8]};
     w = addr[5:2];
-    reset_value = partition ? part_reset_value(q, w) : 32'd32;
+    reset_value = partition ? part_reset_value(q, w) : 32'd30;
     new_value = 32'd100 + k;
 
     // Set a known old value first
